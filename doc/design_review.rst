@@ -1,0 +1,148 @@
+Quandary-FHC design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each fault below was shown with a failing case and fixed in the
+plan or the specification. The last column names the bench run (``+test=``),
+sign-off item or project script that covers it. A second pass over the plan
+found the faults R-01 to R-06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A 16-deep lane FIFO overflows in every basic frame: 64 sample units
+       arrive in 230 core cycles while 51 leave, and the write side sees the
+       read pointer three ``fwd_clk`` cycles late.
+     - serious
+     - 32-deep FIFO, the read pointer skips the non-sample units in one step,
+       depth and fill band derived in the specification (Lane FIFO sizing).
+     - ``workload``: packed mapping with phase wander, overflow, underflow
+       and relock counters stay 0, ``td_samples_per_kcycle`` at 888
+   * - DR-02
+     - Two ``fwd_clk`` scan chains of 800 cannot hold the 4,480 FIFO storage
+       registers plus capture.
+     - serious
+     - 16 chains by domain: one per lane on ``fwd_clk``, one on ``cfg_clk``,
+       eleven on ``core_clk``, at most 800 each.
+     - floorplan and scan check in CI; scan shift simulation on the routed
+       netlist
+   * - DR-03
+     - No port gave ``cfg_clk`` or its phase, so the block's divider could
+       rise one ``core_clk`` cycle away from the chip's AXI master and miss
+       ``axil_awvalid`` by 90 ps. The divider had no defined state.
+     - serious
+     - ``cfg_phase`` input; the divider loads it every cycle and is never
+       reset.
+     - ``reset_phase``; four-state simulation with no unknown control output;
+       sign-off port budgets
+   * - DR-04
+     - A 273-PRB section is a 7,660-byte packet against a 4,096-byte egress
+       FIFO, so a tag failure at PRB 146 cannot be dropped cleanly.
+     - serious
+     - Packets of at most PACKET.max_prb PRBs (52, at most 64), visible only
+       when every PRB passed; rewind, SEQ_ID unchanged, rest dropped and
+       counted.
+     - ``backpressure``
+   * - DR-05
+     - A stopped ``fwd_clk`` left the write side unreset under a synchronous
+       reset; the unknown Gray pointer reached the core side.
+     - serious
+     - Write pointer, acknowledge and lane-alive flag cleared asynchronously;
+       the core side waits for alive and acknowledge.
+     - ``fwd_stop``; four-state simulation with ``fwd_clk`` stopped
+   * - DR-06
+     - A section of numSymbol 14 was released without its symbol, so 13 of
+       14 packets failed the tag check.
+     - serious
+     - Each release carries the symbol offset; header and tag check use
+       startSymbolId plus the offset.
+     - ``workload`` with numSymbol 14 sections, every byte compared
+   * - DR-07
+     - Sign-off holds port registers within 30 ps of their mean arrival,
+       tighter than the 80 ps skew target.
+     - serious
+     - Port registers of each clock fed from matched taps.
+     - sign-off timing, clocks item; the project's skew script
+   * - DR-08
+     - The egress macros hold 64 bits, so ``tlast`` and ``tkeep`` had no
+       storage.
+     - minor
+     - Packet-length FIFO in registers beside the macros.
+     - byte comparison of every packet with ``tkeep`` and ``tlast``
+   * - DR-09
+     - Entries allocated on arrival were held by sections of later slots,
+       so ``cp_tready`` stayed low for up to a slot.
+     - minor
+     - Allocation only when the start symbol is current or next; ``cp_tready``
+       depends on the queue alone.
+     - ``workload`` with the C-plane one slot ahead; cycles with
+       ``cp_tready`` low
+   * - DR-10
+     - The size rule compared the first synthesis with the placed count.
+     - minor
+     - Synthesis compared with the plan less 5,000 cells; placed count
+       confirms.
+     - per-unit cell report at synthesis; placed cells at the trial placement
+   * - DR-11
+     - Only a 904 ps bound held the Gray buses, so a 440 ps spread passed the
+       flow.
+     - minor
+     - Each Gray bus bounded by a 220 ps maximum delay that ignores clock
+       latency, synchronizers placed together.
+     - the project's Gray-bus spread report at SS and FF
+   * - R-01
+     - A section for symbol 7 at the head of a single allocate pointer held
+       back a section for symbol 0 of another carrier until it was late.
+     - serious
+     - The scanner reads every waiting slot and skips future sections; an
+       arrival number keeps release in C-plane order.
+     - ``cplane_errors``: a later section ahead of a current one is sent in
+       time
+   * - R-02
+     - An entry whose last PRB never arrives (a lost lane) was never freed,
+       so all entries filled and allocation stopped; a 6-bit tag also
+       repeated within four slots.
+     - serious
+     - Entries expire at the end of their target symbol, are counted, and
+       step or free; entries only ever target the current or next symbol.
+     - ``relock``: TRK_MISS counts, healthy carriers keep flowing
+   * - R-03
+     - The Gray read pointer jumped by 17 entries at a skip and changed
+       several bits at once, so the write side could see a false fill of 61.
+     - serious
+     - A separate Gray pointer steps by one entry per core cycle towards the
+       read pointer and is the only one that crosses.
+     - ``workload`` with phase wander, overflow stays 0; Gray-bus spread
+       report
+   * - R-04
+     - One numSymbol 14 section held the reclaim pointer, so finished slots
+       behind it could not be reused and later sections were lost.
+     - serious
+     - A state per queue slot, freed when its section finishes; the lowest
+       free slot is reused.
+     - ``workload``: numSymbol 14 sections among single-symbol ones, CP_LATE
+       stays 0
+   * - R-05
+     - The asynchronous assertion of a reset synchronizer reached
+       synchronous logic that feeds a running domain in an untimed cycle.
+     - serious
+     - Two plain registers after each synchronizer; only the last resets
+       the logic. Minimum reset lengths include them.
+     - ``cfg_reset`` and ``core_reset`` in mid-traffic
+   * - R-06
+     - A falling-edge register at the end of a chain behind a rising-edge one
+       lost its captured bit on the first shift pulse.
+     - serious
+     - Falling-edge registers start their chains, ahead of every
+       rising-edge register.
+     - floorplan and scan check; scan shift simulation with independent
+       values across the edge change

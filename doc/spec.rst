@@ -1,0 +1,470 @@
+Quandary-FHC slice specification
+================================
+
+Quandary-FHC is the uplink split-7.2 converter slice of a CPRI-to-eCPRI
+gateway. It receives four CPRI option-8 links from a SerDes quad, each
+carrying two 100 MHz NR antenna-carriers, and passes the eight carriers to
+the FFT engine as time-domain IQ. It compresses the FFT output to 9-bit
+block floating point, stores one symbol of it, and sends it as eCPRI
+U-plane packets for the O-RAN section type 1 messages that arrive on the
+C-plane. The level is ``fhc_slice``, implemented flat in ASAP7 at
+1105.92 MHz with 13 SRAM macros.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The port-level view, including the outcome of requests that meet
+on one resource, is in the Quandary-FHC interface description.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane pins (fwd_clk, DDR)
+     -> lane_capture -> lane_fifo -> hyperframe_align -> axc_demapper   (x4)
+     -> td_scheduler -> fft_td_*                                       (north)
+   fft_fd_* -> bfp_compressor -> grid_memory (9 x 256x256)
+   cp_* -> cplane_parser -> section_queue (2 x 128x64) -> section_tracker
+   section_tracker -> packetizer <- grid_memory
+   packetizer -> egress_fifo (2 x 256x64) -> up_*                     (east)
+   axil_*, sym_strobe -> cfg_regs                                      (south)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - period
+     - uses
+   * - ``core_clk``
+     - port, chip PLL
+     - 1105.92 MHz (9 x 122.88 MHz)
+     - 904.2245 ps
+     - lane FIFO read side onwards, all macros
+   * - ``cfg_clk``
+     - divide-by-two of ``core_clk`` on the block
+     - 552.96 MHz
+     - 1808.449 ps
+     - AXI4-Lite slave, configuration and symbol counter
+   * - ``fwd_clk``
+     - port, forwarded by the quad
+     - 307.2 MHz
+     - 3255.208 ps
+     - DDR capture, lane FIFO write side
+   * - ``scan_clk``
+     - port, chip test controller
+     - 200 MHz
+     - 5000 ps
+     - every register in scan shift
+
+``core_clk`` and ``cfg_clk`` are synchronous and timed together. ``fwd_clk``
+is asynchronous to both; only the lane FIFOs cross between them.
+
+The divider is a single register on ``core_clk`` that loads ``cfg_phase`` in
+every cycle and is never reset. ``cfg_phase`` comes from the chip clock
+controller and is high in the ``core_clk`` cycle before each ``cfg_clk``
+rising edge, so the block's ``cfg_clk`` rises on the same ``core_clk`` edge as
+the chip's own divided clock that drives the AXI4-Lite master. The phase is
+defined from the first ``cfg_phase`` pulse on, and ``cfg_clk`` keeps running
+through every reset. ``cfg_phase`` must toggle in every ``core_clk`` cycle.
+
+Modes
+-----
+
+In the functional mode (``func``) ``test_mode`` and ``scan_en`` are 0. In
+scan shift (``shift``) both are 1. A ``clock_mux`` beside each clock pin then
+switches that domain's root clock to ``scan_clk``, and the ``cfg_clk`` mux
+bypasses the divider. Every clock gate takes ``test_mode | scan_en`` on its
+test enable, and the asynchronous resets of the reset synchronizers and of the
+lane FIFO write side are held inactive while ``test_mode`` is 1.
+
+Resets
+------
+
+Each domain has an active-low reset input, asserted asynchronously and
+released through a two-stage ``reset_sync`` on the domain's clock. The
+synchronizer output passes through two further registers without an
+asynchronous reset, and only the last of these resets the domain's logic
+synchronously. A clock must therefore run for the reset to act. The extra
+stages keep the asynchronous assertion of the synchronizer from reaching
+logic that feeds a running domain in a cycle that timing analysis does not
+cover.
+
+The exceptions are the lane FIFO write pointer, its reset acknowledge and the
+lane-alive flag, which ``fwd_rst_n`` clears asynchronously, because the quad
+may stop ``fwd_clk`` at any time, during reset too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - every ``core_clk`` register: lane read sides and alignment, TD
+       schedule, compressor, grid control, parser, queue, tracker, packetizer,
+       egress FIFO, SEQ_ID counters, event counters; requests the write side
+       of each lane FIFO to empty
+     - 16 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - every ``cfg_clk`` register: AXI4-Lite slave, CONTROL, PACKET,
+       SYM_LOAD, the symbol counter and the eAxC table
+     - 8 ``cfg_clk`` cycles
+   * - ``fwd_rst_n``
+     - capture registers, word alignment and the write side of the four lane
+       FIFOs; the lanes go down
+     - 4 ``fwd_clk`` cycles while ``fwd_clk`` runs; any length while it is
+       stopped
+
+The minimum lengths cover two synchronizer stages, two delay stages and the
+deepest pipeline that the reset must empty, with margin. A reset of one
+domain alone does the following.
+
+* ``core_rst_n`` alone: every ``core_clk`` output goes to its idle value
+  (``fft_td_valid``, ``up_tvalid`` and ``cp_tready`` low) within 4 cycles of
+  the assertion and stays there until the reset has passed the synchronizer
+  and delay stages. Sections in the queue, pending entries and the contents
+  of the egress FIFO are lost. The grid contents are kept but no longer
+  referenced. Each lane is down and relocks after the reset. The
+  configuration registers keep their values.
+* ``cfg_rst_n`` alone: the AXI4-Lite slave stops accepting (``axil_awready``,
+  ``axil_wready`` and ``axil_arready`` low) and returns to idle, and every
+  configuration register takes its reset value. Because CONTROL is then 0,
+  the lanes go down and C-plane messages are consumed and dropped. A response
+  that was pending when the reset came is lost.
+* ``fwd_rst_n`` alone: the capture and write side clear, the core side of
+  each lane sees the lane-alive flag fall, drops its alignment and empties its
+  read side. The lane relocks once ``fwd_clk`` runs again after the reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Lane interface and CPRI framing
+-------------------------------
+
+Each lane has 16 data bits and one control bit, double data rate on
+``fwd_clk`` and centre-aligned at the pins. The half sampled at a rising edge
+followed by the half sampled at the next falling edge form one 32-bit lane
+word when the word alignment is in the rising phase. Each lane carries
+9830.4 Mbit/s, one lane word per ``fwd_clk`` cycle and exactly 5 lane words per
+18 ``core_clk`` cycles.
+
+A CPRI option-8 basic frame is 16 CPRI words of 160 bits, which is 80 lane
+words, 80 ``fwd_clk`` cycles or 288 ``core_clk`` cycles. A hyperframe is 256
+basic frames. The lane word positions in a basic frame are called units 0 to
+79.
+
+.. list-table:: Packed AxC mapping of one basic frame
+   :header-rows: 1
+
+   * - units
+     - content
+   * - 0
+     - first half: basic-frame marker, data ``16'h50BC`` with the control bit
+       set; second half: ``{HFN[7:0], BFN[7:0]}``, the hyperframe and
+       basic-frame numbers, control bit clear
+   * - 1 to 4
+     - control words, ignored by the slice
+   * - 5 to 68
+     - IQ samples: unit ``5 + 2k`` is sample k of carrier A, unit ``6 + 2k``
+       sample k of carrier B, k = 0 to 31
+   * - 69 to 79
+     - stuffing, ignored
+
+The first half of each word is its upper 16 bits. In a sample unit the
+upper half is I and the lower half Q, both two's complement. The control bit
+is set only on the marker half. Lane L carries carriers ``2L`` (A) and
+``2L + 1`` (B). Each carrier therefore delivers 32 samples per basic frame, one
+every 9 ``core_clk`` cycles on average.
+
+``lane_capture`` registers both halves at the pins on their own edges and
+finds the word alignment from the marker: if the marker arrives on a falling
+half, the word is formed from a falling half and the following rising half,
+and the alignment is held until a marker arrives on the other phase. It
+writes one 35-bit entry per ``fwd_clk`` cycle into the lane FIFO: the 32-bit
+word, the two control bits and a basic-frame start flag that is set when the
+first half is the marker.
+
+Lane FIFO and alignment
+-----------------------
+
+The lane FIFO is 32 entries of 35 bits in registers, written on ``fwd_clk``
+and read on ``core_clk``. Both pointers cross as Gray codes through
+``sync_cell``. The read side reads only sample units and skips the 16 units
+from 69 to 4 of the next basic frame in one step, so the read pointer that the
+read side uses can change by 17 at once. The pointer sent to the write side is
+a separate Gray counter that advances by one entry per ``core_clk`` cycle
+until it equals the read pointer, so only one bit of it changes at a time.
+
+The read schedule takes samples evenly while they arrive in a burst, so the
+fill swings within each basic frame. The fill that the read side sees is also
+late by the write pointer's synchronizer lag and moves with the phase wander
+between ``fwd_clk`` and ``core_clk``. The depth of 32 and the fill band are
+derived in the section on lane FIFO sizing.
+
+``hyperframe_align`` has three states.
+
+* Down: the lane is disabled in CONTROL, or the core side has not yet seen
+  the write side's lane-alive flag and its reset acknowledge. The read pointer
+  follows the write pointer and nothing is output.
+* Hunt: the read side reads one entry per cycle while the FIFO is not empty
+  and looks for basic-frame start flags. After four flags each exactly 80
+  units after the previous one, the read side sets its pointer to unit 5 of a
+  basic frame at the phase that centres the fill in the band, and enters
+  lock.
+* Lock: the read side reads one sample per carrier in every 9-cycle frame on
+  a fixed schedule and checks that each basic frame starts with the marker at
+  unit 0. Two consecutive basic frames with the marker missing or misplaced,
+  a fill outside the band, or a write-side overflow drop the lane back to
+  hunt and count a relock.
+
+``fft_td_valid`` is set only for carriers of locked lanes. The sample of
+unit ``5`` or ``6`` in the basic frame whose BFN is 0 carries ``fft_td_sof``
+for its carrier.
+
+Time-domain output
+------------------
+
+``td_scheduler`` merges the eight carriers into a 9-cycle frame that runs
+freely from the end of the core reset. Cycle k of the frame (k = 0 to 7)
+carries carrier k, and cycle 8 is idle. In a carrier's cycle
+``fft_td_valid`` is 1 if its lane is locked, ``fft_td_tag`` is k, and
+``fft_td_i`` and ``fft_td_q`` hold the sample. Each carrier's samples leave in
+their CPRI order, none dropped or repeated while its lane stays locked. With
+all four lanes locked the output carries 8 samples in every 9 cycles, 888.9
+per thousand cycles.
+
+The latency from the lane FIFO read of a sample to its cycle on ``fft_td_*``
+is a fixed pipeline of at most 8 ``core_clk`` cycles, the same for every
+sample of every frame, so the gateway's link-delay compensation holds.
+
+Symbol timing
+-------------
+
+``sym_strobe`` is a one-cycle ``cfg_clk`` pulse at the start of each symbol of
+FFT output. The symbol counter holds frameId (8 bits), subframeId (4 bits,
+0 to 9), slotId (6 bits, 0 or 1) and symbolId (6 bits, 0 to 13), the O-RAN
+timing fields at 30 kHz subcarrier spacing. It advances at each strobe,
+symbolId first, with carries at 14 symbols, 2 slots, 10 subframes and 256
+frames. A value written to SYM_LOAD is taken at the next strobe in place of
+the increment. After ``cfg_rst_n`` the counter is 0.
+
+The symbol index is the counter as a single number,
+``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
+71,679. The parser, queue and tracker compare symbols by index modulo
+71,680: a section whose start symbol index minus the current index, modulo
+71,680, is 0 is current, 1 is next, from 2 to 35,839 is in the future, and
+from 35,840 up is in the past.
+
+Block floating point compression
+--------------------------------
+
+The FFT engine delivers each carrier's symbol as 1,638 pairs of subcarriers,
+two per cycle while ``fft_fd_valid`` is 1, with ``fft_fd_first`` on the first
+pair and ``fft_fd_tag`` naming the carrier. ``fft_fd_iq`` holds I of the even
+subcarrier in bits 15:0, its Q in 31:16, I of the odd subcarrier in 47:32 and
+its Q in 63:48. Six pairs form a PRB, so PRB p of the carrier holds pairs
+``6p`` to ``6p + 5``. A pair arriving before the first ``fft_fd_first`` after
+reset, or after the 1,638th pair of a run, is ignored. A new ``fft_fd_first``
+abandons a PRB that is not complete. The compressor takes a pair in every
+cycle with no back-pressure, one PRB every 6 cycles at most.
+
+For each PRB the compressor forms the one's-complement magnitude of each of
+the 24 values (``v`` for ``v >= 0``, ``~v`` for ``v < 0``), their bitwise OR
+``m``, and the exponent ``e = max(0, bitlength(m) - 8)``, from 0 to 7. Each
+mantissa is ``v >>> e``, an arithmetic shift that truncates towards minus
+infinity. It always fits 9 bits, so no saturation is needed.
+
+The compressed PRB has 28 bytes. Byte 0 is udCompParam, ``{4'b0000, e}``.
+Bytes 1 to 27 hold the 24 mantissas in the order I0, Q0, I1, Q1 to I11, Q11
+(subcarrier 0 of the PRB first), packed most significant bit first, so that
+byte 1 holds bits 8:1 of I0 and byte 2 starts with bit 0 of I0.
+
+Grid
+----
+
+The grid holds one symbol: 2,184 words for 8 carriers of 273 PRBs, at word
+address ``carrier * 273 + PRB``, in nine 256 x 256 macros. Bank ``addr[11:8]``
+holds word ``addr[7:0]``. A grid word holds PRB byte k in bits ``8k + 7:8k``
+(k = 0 to 27) and the PRB's symbol tag in bits 255:224, which is
+``{8'h00, frameId, subframeId, slotId, symbolId}`` of the symbol counter
+when the run's ``fft_fd_first`` arrived.
+
+Writes come only from the compressor and reads only from the packetizer. A
+write has priority: a read of the same bank in the same cycle is refused and
+the packetizer repeats it. The read data is registered once after the bank
+mux, two cycles after the accepted request.
+
+C-plane input
+-------------
+
+The ``cp_*`` AXI4-Stream carries eCPRI messages starting at the eCPRI common
+header. Byte n of a beat is ``cp_tdata[8n + 7:8n]``. Every beat must have
+``cp_tkeep`` equal to 8'hFF. A message is accepted only for section type 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - rule
+   * - 0
+     - eCPRI revision and C bit
+     - 8'h10
+   * - 1
+     - eCPRI message type
+     - 8'h02, real-time control
+   * - 2, 3
+     - payload size, big-endian
+     - 12 + 8 x numberOfSections
+   * - 4, 5
+     - eAxC ID (ecpriRtcid)
+     - found in the eAxC table
+   * - 6, 7
+     - ecpriSeqid
+     - ignored
+   * - 8
+     - dataDirection, payloadVersion, filterIndex
+     - dataDirection 0 (uplink), payloadVersion 1; kept for the U-plane
+   * - 9
+     - frameId
+     -
+   * - 10, 11
+     - subframeId (4), slotId (6), startSymbolId (6)
+     - subframeId at most 9, slotId at most 1, startSymbolId at most 13
+   * - 12
+     - numberOfSections
+     - 1 to 32
+   * - 13
+     - sectionType
+     - 1
+   * - 14
+     - udCompHdr
+     - 8'h91 (9-bit block floating point)
+   * - 15
+     - reserved
+     - ignored
+
+Each section follows as one beat of 8 bytes: sectionId (12 bits), rb, symInc
+and startPrbc (10 bits) in bytes 0 to 2; numPrbc in byte 3, where 0 means up to
+the last PRB; reMask (12 bits) and numSymbol (4 bits) in bytes 4 and 5; ef and
+beamId (15 bits) in bytes 6 and 7. A section is valid if startPrbc is at most
+272, startPrbc + numPrbc is at most 273, numSymbol is from 1 to 14,
+startSymbolId + numSymbol is at most 14, and rb, symInc and ef are 0. reMask
+and beamId are not used.
+
+A message is handled as a whole. Its sections are reserved in the queue as
+they arrive and become visible to allocation only when ``cp_tlast`` ends the
+message in the right place. A header error, an unknown eAxC, a bad
+``cp_tkeep``, or ``cp_tlast`` early or late drops the whole message and frees
+its reserved slots. An invalid section is dropped alone. When CONTROL's
+C-plane enable is 0, every message is consumed and dropped without counting.
+``cp_tready`` is low only while the parser holds a section beat that finds no
+free queue slot, and while the core domain is in reset.
+
+Section queue and allocation
+----------------------------
+
+The queue holds 128 sections of 128 bits in two 1R1W 128 x 64 macros side by
+side. Each slot has a state held in registers: free, reserved, waiting,
+allocated. A new section takes the lowest free slot and gets an 8-bit arrival
+number that counts accepted sections, so that C-plane order survives the
+free choice of slot. A slot is freed as soon as its section is finished, so a
+long section does not hold the slots of the sections behind it.
+
+The single read port of the queue serves the packetizer first and the
+allocation scanner second. The scanner reads the waiting slots in turn and
+classifies the start symbol of each against the current symbol. A section
+whose start symbol is current or next is allocated to a free pending entry;
+one in the past is freed and counted as late; one in the future stays in the
+queue. A section for a later symbol therefore never blocks a section for the
+current one.
+
+Pending entries and release
+---------------------------
+
+``section_tracker`` has ``PENDING_ENTRIES`` entries (32). An entry holds the
+carrier, the last PRB index of the section, the target symbol (start symbol
+plus the symbol offset), the queue slot, the arrival number, the symbol
+offset and the number of symbols.
+
+Every PRB that the compressor writes produces an event of carrier, PRB index
+and the low 6 bits of its symbol index. The event is registered and
+duplicated once for each eight entries, and each entry compares it with its
+carrier, last PRB and target symbol in one cycle. A match marks the entry
+complete. When an entry is allocated or steps to a new target that is the
+current symbol, and the compressor has already written the last PRB of that
+carrier in the current symbol, the entry is complete at once.
+
+At each symbol start, every entry that is not complete and whose target was
+the symbol just ended has expired. The miss is counted, and the entry steps
+to the next symbol if it has one left, or is freed with its queue slot.
+Entries therefore target only the current or the next symbol, and 6 bits of
+symbol index are enough to tell them apart from any PRB event.
+
+The oldest complete entry by arrival number is offered to the packetizer. The
+pick may take several cycles. A release carries the queue slot, the symbol
+offset and whether it is the section's last symbol. After the release the
+entry steps to its next symbol, or frees itself; the queue slot is freed once
+the packetizer has read the section for its last symbol.
+
+U-plane output
+--------------
+
+The packetizer reads the released section and splits it into packets of at
+most PACKET.max_prb PRBs (52 after reset, 1 to 64), in PRB order. For each
+packet it waits until the egress FIFO has room for the whole packet, writes the
+header, then reads each PRB from the grid and checks its tag against the
+section's frameId, subframeId, slotId and startSymbolId plus the offset. A
+packet becomes visible on ``up_*`` only when every PRB has passed. A failed
+tag check means the PRB was overwritten by a later symbol: the egress write
+pointer rewinds to the start of the packet, SEQ_ID stays unchanged, the rest
+of the section's release is dropped and UP_OVERRUN counts once.
+
+.. list-table:: U-plane packet
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - 8'h10
+   * - 1
+     - 8'h00, IQ data
+   * - 2, 3
+     - payload size, 12 + 28 x numPrbu, big-endian
+   * - 4, 5
+     - eAxC ID of the section
+   * - 6
+     - SEQ_ID, one counter for each carrier, from 0 after the core reset
+   * - 7
+     - 8'h80: E bit set, subsequence 0
+   * - 8
+     - byte 8 of the C-plane message
+   * - 9
+     - frameId
+   * - 10, 11
+     - subframeId (4), slotId (6), symbolId (6): startSymbolId plus the offset
+   * - 12 to 14
+     - sectionId (12), rb, symInc, startPrbu (10): the first PRB of the packet
+   * - 15
+     - numPrbu, the PRBs in this packet
+   * - 16 onwards
+     - 28 bytes for each PRB, as stored in the grid
+
+A packet of n PRBs has 16 + 28n bytes. Byte b is ``up_tdata[8(b mod 8) +
+7:8(b mod 8)]`` of beat ``b / 8``. ``up_tkeep`` has a bit for each valid
+byte, all ones except on the last beat, which has ``up_tlast``. A 1-PRB packet
+is 44 bytes, so its last beat has ``up_tkeep`` 8'h0F. The egress FIFO holds
+512 words, two packets of 64 PRBs.
+
+Registers
+---------
+
+See the register map in the interface description.
+
+Lane FIFO sizing
+----------------
+
+To be completed with the lane RTL.
