@@ -209,16 +209,18 @@ derived in the section on lane FIFO sizing.
 * Down: the lane is disabled in CONTROL, or the core side has not yet seen
   the write side's lane-alive flag and its reset acknowledge. The read pointer
   follows the write pointer and nothing is output.
-* Hunt: the read side reads one entry per cycle while the FIFO is not empty
-  and looks for basic-frame start flags. After four flags each exactly 80
-  units after the previous one, the read side sets its pointer to unit 5 of a
-  basic frame at the phase that centres the fill in the band, and enters
-  lock.
+* Hunt: the read side reads one entry every other cycle while the FIFO is
+  not empty, so each entry is checked before the next read, and looks for
+  basic-frame start flags. After four flags each exactly 80 units after the
+  previous one, it reads up to unit 4 of the next basic frame, then waits
+  until the fill reaches the lock target at a carrier A slot and enters lock
+  with the read of unit 5.
 * Lock: the read side reads one sample per carrier in every 9-cycle frame on
   a fixed schedule and checks that each basic frame starts with the marker at
   unit 0. Two consecutive basic frames with the marker missing or misplaced,
-  a fill outside the band, or a write-side overflow drop the lane back to
-  hunt and count a relock.
+  a fill outside the band, or an underflow drop the lane back to hunt and
+  count a relock. A write-side overflow does the same after the empty
+  handshake of the section on lane FIFO sizing.
 
 ``fft_td_valid`` is set only for carriers of locked lanes. The sample of
 unit ``5`` or ``6`` in the basic frame whose BFN is 0 carries ``fft_td_sof``
@@ -237,8 +239,11 @@ all four lanes locked the output carries 8 samples in every 9 cycles, 888.9
 per thousand cycles.
 
 The latency from the lane FIFO read of a sample to its cycle on ``fft_td_*``
-is a fixed pipeline of at most 8 ``core_clk`` cycles, the same for every
-sample of every frame, so the gateway's link-delay compensation holds.
+is 4 ``core_clk`` cycles, within the limit of 8 and the same for every
+sample of every frame, so the gateway's link-delay compensation holds. Lane L
+reads carrier A in cycle ``2L`` of the read frame and carrier B in cycle
+``2L + 1``, and the output frame follows the read frame by 4 cycles. An
+assertion in the RTL holds the latency.
 
 Symbol timing
 -------------
@@ -467,4 +472,124 @@ See the register map in the interface description.
 Lane FIFO sizing
 ----------------
 
-To be completed with the lane RTL.
+The fill of a lane FIFO is the number of entries written and not yet read
+or skipped. It is measured by the read side just before the read of unit 5,
+as the write count that it has seen minus its read pointer. With the packed
+mapping, 64 sample units arrive in 230.4 ``core_clk`` cycles while the read
+schedule takes 51.2, and the 16 units from 69 to 4 then arrive while the
+remaining 12.8 samples are read. Measured at the read of each carrier A
+sample, the fill therefore rises by half an entry per 9-cycle frame, from
+its value at unit 5 to 15.5 entries more at unit 67, and falls back by 16
+when the read pointer skips units 69 to 4 and moves to unit 5 of the next
+basic frame.
+The read of unit 5 also takes unit 0 of the same basic frame for the marker
+check and the BFN, so the five entries before the read pointer must still
+be intact at that moment.
+
+The read side sees the write pointer 2 to 4 ``core_clk`` cycles after the
+write. This is two ``sync_cell`` stages, one register that accepts only a
+single step of the Gray code, and up to one cycle of phase between the
+clocks. The write side sees the read pointer through the stepping pointer,
+which trails the real read pointer by up to 17 entries after each skip and
+catches up at one entry per cycle. It then passes two ``sync_cell`` stages on
+``fwd_clk``, so the write side's view of the fill is too high by the step
+lag plus 2 to 3 ``fwd_clk`` cycles. The phase between the clocks may
+wander by up to one ``fwd_clk`` cycle after lock, which moves every fill
+figure by up to one entry either way.
+
+The figures below were counted cycle by cycle over one basic frame, at every
+phase between the clocks in steps of 0.2 ``core_clk`` cycles, with either
+outcome of a metastable synchronizer stage and with the wander at its
+limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - entries
+   * - fill seen before unit 5 when lock starts
+     - 7 to 9
+   * - fill seen before unit 5 in lock, with wander
+     - 6 to 10
+   * - lowest fill seen at any read in lock
+     - 5
+   * - highest fill seen at any read in lock
+     - 25
+   * - highest occupancy of the storage, unit 0 of the frame included
+     - 26
+   * - highest fill in the write side's view
+     - 28
+   * - fill band, checked before each read of unit 5
+     - 5 to 11
+
+Lock starts at the first carrier A slot at which the fill seen is 7 or more,
+so the fill is 7 to 9 when lock begins. This target centres the margins. The
+read side keeps 4 entries above an underflow, the write side's view stays 4
+entries below its full test at 32, and the storage keeps 6 rows free. A
+16-entry FIFO cannot hold the occupancy of 26, so the depth is 32. A drift of
+two entries from the lock phase leaves the band and realigns the lane, which
+happens before either limit is reached.
+
+Overflow is detected on the write side. A write is flagged when the write
+pointer minus the read pointer that the write side has seen is 32 or more.
+Because that read pointer is never ahead of the real one, a real overwrite
+is never missed, and because the view stays at 28 or below while the fill
+is in the band, the test raises no false alarm there. The flag is a level
+that crosses through ``sync_cell``. The read side sets the sticky overflow
+flag, drops a locked lane to hunt and counts a relock, and runs the empty
+handshake below, which clears the flag. Samples read in the 2 to 4 cycles
+before the flag arrives may come from overwritten rows. Underflow is
+detected on the read side, when a scheduled read in lock finds a fill of 0
+or a read pointer past the write count. That read gives no sample, the
+sticky underflow flag is set and the lane drops to hunt. A flag that is set
+and cleared in the same cycle stays set.
+
+The empty handshake runs after every core reset, after the read side sees
+the lane-alive flag fall, after a Gray step of the write pointer that is not
+a single step, and after an overflow. The write pointer, the acknowledge and
+the lane-alive flag are the only registers cleared asynchronously by the
+``fwd_clk`` reset, and that reset also stops the writes at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - cycles
+   * - 1
+     - read side raises the request and holds both of its pointers at 0
+     - from the first cycle of the cause
+   * - 2
+     - write side sees the request, holds its pointer at 0 and raises the
+       acknowledge
+     - 2 to 4 ``fwd_clk``
+   * - 3
+     - read side sees the acknowledge with the lane-alive flag and drops the
+       request
+     - 2 to 4 ``core_clk``
+   * - 4
+     - write side sees the request fall, drops the acknowledge and writes
+       from entry 0
+     - 2 to 4 ``fwd_clk``
+   * - 5
+     - read side sees the acknowledge fall and lets the lane leave down
+     - 2 to 4 ``core_clk``
+
+The handshake takes 4 to 8 ``fwd_clk`` and 4 to 8 ``core_clk`` cycles, which
+is 18 to 37 ``core_clk`` cycles. Steps 2 and 3 proceed during a core reset, so
+after a core reset of 16 cycles the lane leaves down about 11 cycles after
+the reset ends, and after a ``fwd_clk`` reset about 25 cycles after the pin
+is released. Hunt then needs four markers, and lock follows 1,100 to 1,200
+``core_clk`` cycles after the end of either reset. While ``fwd_clk`` is
+stopped the handshake waits at step 2 or 4, and the read side uses nothing
+from the write side but the lane-alive flag and the acknowledge, which the
+asynchronous clear has made known.
+
+The minimum reset lengths of the reset table hold for the lanes. The lane
+logic on ``core_clk`` needs a single cycle of its delayed reset, and the
+request is raised again from the reset state, so 16 ``core_clk`` cycles are
+enough. The ``fwd_clk`` reset clears the pointer, the acknowledge and the
+lane-alive flag at its assertion. The flag stays low until the third ``fwd_clk``
+edge after the release, at least 7 ``core_clk`` cycles, so the read side
+always sees it fall. Four ``fwd_clk`` cycles while the clock runs, or any
+length while it is stopped, are therefore enough.

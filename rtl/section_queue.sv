@@ -1,0 +1,298 @@
+module section_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+  input  logic [16:0]  sym_index,
+
+  output logic         slot_available,
+  output logic [6:0]   reserve_slot,
+  input  logic         reserve,
+  input  logic         record_write,
+  input  logic [6:0]   record_slot,
+  input  logic [113:0] record_data,
+  input  logic         message_commit,
+  input  logic         message_abort,
+
+  output logic         alloc_valid,
+  output logic [6:0]   alloc_slot,
+  output logic [2:0]   alloc_carrier,
+  output logic [8:0]   alloc_last_prb,
+  output logic [5:0]   alloc_symbol,
+  output logic [7:0]   alloc_arrival,
+  output logic [3:0]   alloc_num_symbol,
+  input  logic         alloc_accept,
+  input  logic         retire_valid,
+  input  logic [6:0]   retire_slot,
+
+  input  logic         section_read,
+  input  logic [6:0]   section_read_slot,
+  input  logic         section_read_free,
+  output logic         section_read_valid,
+  output logic [127:0] section_read_data,
+
+  output logic         ev_cp_late
+);
+
+  localparam logic [1:0] SLOT_FREE      = 2'b00;
+  localparam logic [1:0] SLOT_RESERVED  = 2'b01;
+  localparam logic [1:0] SLOT_WAITING   = 2'b11;
+  localparam logic [1:0] SLOT_ALLOCATED = 2'b10;
+
+  localparam logic [17:0] SYMBOLS_PER_RING = 18'd71680;
+  localparam logic [16:0] HALF_RING        = 17'd35840;
+
+  logic [1:0]   slot_state [128];
+  logic [1:0]   slot_state_next [128];
+  logic [127:0] free_now;
+  logic [127:0] free_after;
+  logic [7:0]   free_first;
+  logic [7:0]   free_after_first;
+  logic [127:0] reserve_decode;
+
+  logic [7:0]   arrival_base;
+  logic [7:0]   arrival_next;
+
+  logic [16:0]  symbol_now;
+  logic [6:0]   scan_slot;
+  logic         scan_waiting;
+  logic         scan_read;
+  logic         macro_read;
+  logic [6:0]   macro_read_addr;
+  logic [63:0]  macro_rdata_low;
+  logic [63:0]  macro_rdata_high;
+
+  logic         read1_packetizer;
+  logic         read1_scan;
+  logic [6:0]   read1_slot;
+  logic         read2_scan;
+  logic [6:0]   read2_slot;
+  logic         data_clock;
+
+  logic [16:0]  start_index;
+  logic [17:0]  distance_direct;
+  logic [16:0]  distance_wrapped;
+  logic [16:0]  distance;
+  logic         class_current;
+  logic         class_next;
+  logic         class_past;
+  logic         late_valid;
+
+  // lowest set bit as {found, index}, by groups of eight
+  function automatic logic [7:0] lowest_index(input logic [127:0] bits);
+    logic [15:0] group_any;
+    logic [15:0] group_below;
+    logic [15:0] group_first;
+    logic [7:0]  members;
+    logic [7:0]  member_below;
+    logic [7:0]  member_first;
+    logic [3:0]  group;
+    logic [2:0]  member;
+    for (int g = 0; g < 16; g++)
+      group_any[g] = |bits[8 * g +: 8];
+    group_below = {group_any[14:0], 1'b0};
+    for (int k = 1; k < 16; k = k * 2)
+      group_below = group_below | (group_below << k);
+    group_first = group_any & ~group_below;
+    members = '0;
+    group   = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_first[g]) begin
+        members = members | bits[8 * g +: 8];
+        group   = group | 4'(g);
+      end
+    end
+    member_below = {members[6:0], 1'b0};
+    for (int k = 1; k < 8; k = k * 2)
+      member_below = member_below | (member_below << k);
+    member_first = members & ~member_below;
+    member = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (member_first[k])
+        member = member | 3'(k);
+    end
+    return {|group_any, group, member};
+  endfunction
+
+  // record macros, low and high halves
+  sram_1r1w_128x64 u_record_low (
+    .clk        (clk),
+    .read       (macro_read),
+    .read_addr  (macro_read_addr),
+    .rdata      (macro_rdata_low),
+    .write      (record_write),
+    .write_addr (record_slot),
+    .wdata      (record_data[63:0])
+  );
+
+  sram_1r1w_128x64 u_record_high (
+    .clk        (clk),
+    .read       (macro_read),
+    .read_addr  (macro_read_addr),
+    .rdata      (macro_rdata_high),
+    .write      (record_write),
+    .write_addr (record_slot),
+    .wdata      ({6'd0, arrival_next, record_data[113:64]})
+  );
+
+  // slot state
+  logic [127:0] scan_decode;
+  logic [127:0] read_decode;
+  logic [127:0] retire_decode;
+
+  always_comb begin
+    reserve_decode = 128'd1 << reserve_slot;
+    scan_decode    = 128'd1 << alloc_slot;
+    read_decode    = 128'd1 << section_read_slot;
+    retire_decode  = 128'd1 << retire_slot;
+    for (int i = 0; i < 128; i++) begin
+      slot_state_next[i] = slot_state[i];
+      case (slot_state[i])
+        SLOT_FREE: begin
+          if (reserve && reserve_decode[i])
+            slot_state_next[i] = SLOT_RESERVED;
+        end
+        SLOT_RESERVED: begin
+          if (message_commit)
+            slot_state_next[i] = SLOT_WAITING;
+          else if (message_abort)
+            slot_state_next[i] = SLOT_FREE;
+        end
+        SLOT_WAITING: begin
+          if (alloc_valid && alloc_accept && scan_decode[i])
+            slot_state_next[i] = SLOT_ALLOCATED;
+          else if (late_valid && scan_decode[i])
+            slot_state_next[i] = SLOT_FREE;
+        end
+        default: begin
+          if (section_read && section_read_free && read_decode[i])
+            slot_state_next[i] = SLOT_FREE;
+          else if (retire_valid && retire_decode[i])
+            slot_state_next[i] = SLOT_FREE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      if (!rst_n)
+        slot_state[i] <= SLOT_FREE;
+      else
+        slot_state[i] <= slot_state_next[i];
+    end
+  end
+
+  // lowest free slot for the next cycle
+  // Both candidates come from registers alone, and the late reserve only selects between them.
+  // A slot freed in this cycle is therefore offered from the cycle after next.
+  always_comb begin
+    for (int i = 0; i < 128; i++)
+      free_now[i] = slot_state[i] == SLOT_FREE;
+    free_after       = free_now & ~reserve_decode;
+    free_first       = lowest_index(free_now);
+    free_after_first = lowest_index(free_after);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_available <= 1'b0;
+      reserve_slot   <= '0;
+    end else if (reserve) begin
+      slot_available <= free_after_first[7];
+      reserve_slot   <= free_after_first[6:0];
+    end else begin
+      slot_available <= free_first[7];
+      reserve_slot   <= free_first[6:0];
+    end
+  end
+
+  // arrival numbers, rolled back when a message is aborted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_base <= '0;
+      arrival_next <= '0;
+    end else if (message_abort) begin
+      arrival_next <= arrival_base;
+    end else begin
+      if (record_write)
+        arrival_next <= arrival_next + 8'd1;
+      if (message_commit)
+        arrival_base <= arrival_next + 8'(record_write);
+    end
+  end
+
+  // read port, packetizer first
+  always_comb begin
+    scan_waiting    = slot_state[scan_slot] == SLOT_WAITING;
+    scan_read       = scan_waiting && !section_read;
+    macro_read      = section_read || scan_read;
+    macro_read_addr = section_read ? section_read_slot : scan_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_slot        <= '0;
+      read1_packetizer <= 1'b0;
+      read1_scan       <= 1'b0;
+      read2_scan       <= 1'b0;
+      section_read_valid <= 1'b0;
+    end else begin
+      if (!(scan_waiting && section_read))
+        scan_slot <= scan_slot + 7'd1;
+      read1_packetizer   <= section_read;
+      read1_scan         <= scan_read;
+      read2_scan         <= read1_scan;
+      section_read_valid <= read1_packetizer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_slot <= scan_slot;
+    read2_slot <= read1_slot;
+    symbol_now <= sym_index;
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read1_packetizer || read1_scan),
+    .test_enable (test_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    section_read_data <= {macro_rdata_high, macro_rdata_low};
+  end
+
+  // classify the start symbol against the current one
+  always_comb begin
+    start_index      = section_read_data[113:97];
+    distance_direct  = {1'b0, start_index} - {1'b0, symbol_now};
+    distance_wrapped = 17'(distance_direct + SYMBOLS_PER_RING);
+    distance         = distance_direct[17] ? distance_wrapped : distance_direct[16:0];
+    class_current    = distance == 17'd0;
+    class_next       = distance == 17'd1;
+    class_past       = distance >= HALF_RING;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+      late_valid  <= 1'b0;
+    end else begin
+      alloc_valid <= read2_scan && (class_current || class_next);
+      late_valid  <= read2_scan && class_past;
+    end
+  end
+
+  assign ev_cp_late = late_valid;
+
+  always_ff @(posedge clk) begin
+    alloc_slot       <= read2_slot;
+    alloc_carrier    <= section_read_data[2:0];
+    alloc_num_symbol <= section_read_data[54:51];
+    alloc_last_prb   <= section_read_data[96:88];
+    alloc_symbol     <= start_index[5:0];
+    alloc_arrival    <= section_read_data[121:114];
+  end
+
+endmodule
