@@ -49,7 +49,7 @@
   "model": "tb/fhc_model.sv",
   "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/fhc_slice.func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/fhc_slice.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

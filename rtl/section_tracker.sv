@@ -373,9 +373,13 @@ module section_tracker #(
   endfunction
 
   logic [3:0]  sweep_position;
+  logic [3:0]  compare_position;
   logic        lane_valid   [LANES];
   logic [7:0]  lane_arrival [LANES];
   logic [5:0]  lane_index   [LANES];
+  logic        lane_valid_q   [LANES];
+  logic [7:0]  lane_arrival_q [LANES];
+  logic [5:0]  lane_index_q   [LANES];
   logic        pair_valid   [2];
   logic [7:0]  pair_arrival [2];
   logic [5:0]  pair_index   [2];
@@ -405,14 +409,14 @@ module section_tracker #(
       end
     end
     for (int j = 0; j < 2; j++) begin
-      if (first_older(lane_valid[2 * j], lane_arrival[2 * j], lane_valid[2 * j + 1], lane_arrival[2 * j + 1])) begin
-        pair_valid[j]   = lane_valid[2 * j];
-        pair_arrival[j] = lane_arrival[2 * j];
-        pair_index[j]   = lane_index[2 * j];
+      if (first_older(lane_valid_q[2 * j], lane_arrival_q[2 * j], lane_valid_q[2 * j + 1], lane_arrival_q[2 * j + 1])) begin
+        pair_valid[j]   = lane_valid_q[2 * j];
+        pair_arrival[j] = lane_arrival_q[2 * j];
+        pair_index[j]   = lane_index_q[2 * j];
       end else begin
-        pair_valid[j]   = lane_valid[2 * j + 1];
-        pair_arrival[j] = lane_arrival[2 * j + 1];
-        pair_index[j]   = lane_index[2 * j + 1];
+        pair_valid[j]   = lane_valid_q[2 * j + 1];
+        pair_arrival[j] = lane_arrival_q[2 * j + 1];
+        pair_index[j]   = lane_index_q[2 * j + 1];
       end
     end
     if (first_older(pair_valid[0], pair_arrival[0], pair_valid[1], pair_arrival[1])) begin
@@ -435,25 +439,47 @@ module section_tracker #(
     end
   end
 
+  // the selected lanes are registered before the compare tree
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_position <= '0;
-      best_valid     <= 1'b0;
-      pick_valid     <= 1'b0;
-    end else if (sweep_position == 4'(POSITIONS - 1)) begin
-      sweep_position <= '0;
-      best_valid     <= 1'b0;
-      pick_valid     <= sweep_valid;
+      sweep_position   <= '0;
+      compare_position <= '0;
+      for (int j = 0; j < LANES; j++)
+        lane_valid_q[j] <= 1'b0;
     end else begin
-      sweep_position <= sweep_position + 4'd1;
-      best_valid     <= sweep_valid;
+      compare_position <= sweep_position;
+      for (int j = 0; j < LANES; j++)
+        lane_valid_q[j] <= lane_valid[j];
+      if (sweep_position == 4'(POSITIONS - 1))
+        sweep_position <= '0;
+      else
+        sweep_position <= sweep_position + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_arrival_q[j] <= lane_arrival[j];
+      lane_index_q[j]   <= lane_index[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+      pick_valid <= 1'b0;
+    end else if (compare_position == 4'(POSITIONS - 1)) begin
+      best_valid <= 1'b0;
+      pick_valid <= sweep_valid;
+    end else begin
+      best_valid <= sweep_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     best_arrival <= sweep_arrival;
     best_index   <= sweep_index;
-    if (sweep_position == 4'(POSITIONS - 1))
+    if (compare_position == 4'(POSITIONS - 1))
       pick_index <= sweep_index;
   end
 
