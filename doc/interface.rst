@@ -181,14 +181,16 @@ Unlisted addresses read 0 with SLVERR and ignore writes with SLVERR.
    * - 0x014
      - LANE_STATUS
      - RO, W1C
-     - 0
-     - [3:0] locked; [7:4] alive; [11:8] overflow, sticky, W1C; [15:12]
-       underflow, sticky, W1C
+     - 0 in [15:8]
+     - [3:0] locked; [7:4] alive, live status from the lanes; [11:8]
+       overflow, sticky, W1C with ``axil_wstrb[1]``; [15:12] underflow,
+       sticky, W1C
    * - 0x020 + 4L
      - RELOCK_L (L = 0 to 3)
      - RO, write clears
      - 0
-     - [15:0] times lane L dropped from lock to hunt
+     - [15:0] times lane L dropped from lock to hunt; a reset that takes
+       the lane down is not counted
    * - 0x030
      - CP_RX
      - RO, write clears
@@ -233,8 +235,11 @@ Unlisted addresses read 0 with SLVERR and ignore writes with SLVERR.
 
 A write to PACKET with max_prb of 0 or over 64, or to SYM_LOAD with a
 subframeId over 9, a slotId over 1 or a symbolId over 13, is ignored and
-answered with SLVERR. A write to SYM_LOAD sets armed. At the next
-``sym_strobe`` the counter takes the value and armed clears.
+answered with SLVERR. A write to SYM_LOAD sets armed, whatever its strobes. At the next
+``sym_strobe`` the counter takes the value and armed clears. Range checks
+apply to the value after the byte strobes are merged. Writes to ID and
+SYM_NOW are ignored and answered with OKAY. Address bits 11:2 are decoded in
+full.
 
 The counters saturate at 65,535. They are held in the ``core_clk`` domain and
 cleared by ``core_rst_n``; the other registers are cleared by ``cfg_rst_n``. A

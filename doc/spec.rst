@@ -256,6 +256,10 @@ symbolId first, with carries at 14 symbols, 2 slots, 10 subframes and 256
 frames. A value written to SYM_LOAD is taken at the next strobe in place of
 the increment. After ``cfg_rst_n`` the counter is 0.
 
+After ``cfg_rst_n`` alone the counter restarts at 0. Waiting sections are then
+judged against the new index by the rule below, and pending entries that no
+longer target the current or next symbol expire at the next strobe.
+
 The symbol index is the counter as a single number,
 ``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
 71,679. The parser, queue and tracker compare symbols by index modulo
@@ -367,7 +371,16 @@ message in the right place. A header error, an unknown eAxC, a bad
 its reserved slots. An invalid section is dropped alone. When CONTROL's
 C-plane enable is 0, every message is consumed and dropped without counting.
 ``cp_tready`` is low only while the parser holds a section beat that finds no
-free queue slot, and while the core domain is in reset.
+free queue slot, for the two cycles after that in which its two-beat hold
+buffer drains, and while the core domain is in reset.
+
+A message is counted once, at its first fault. A fault in bytes 0 to 15
+outranks an unknown eAxC, and CONTROL and the eAxC table are sampled when the
+common header beat is decoded. An invalid section counts in CP_ERR when it is
+seen, so a message that fails later counts once more. A message whose
+sections are all invalid still counts in CP_RX. A missing ``cp_tlast`` is
+found on the last section beat that numberOfSections announces, and the beats
+up to the next ``cp_tlast`` are discarded.
 
 Section queue and allocation
 ----------------------------
@@ -376,7 +389,9 @@ The queue holds 128 sections of 128 bits in two 1R1W 128 x 64 macros side by
 side. Each slot has a state held in registers: free, reserved, waiting,
 allocated. A new section takes the lowest free slot and gets an 8-bit arrival
 number that counts accepted sections, so that C-plane order survives the
-free choice of slot. A slot is freed as soon as its section is finished, so a
+free choice of slot. Arrival numbers are compared modulo 256, so the order is
+exact while the sections that are pending together arrived within 128
+accepted sections of each other, which the queue depth of 128 ensures. A slot is freed as soon as its section is finished, so a
 long section does not hold the slots of the sections behind it.
 
 The single read port of the queue serves the packetizer first and the
@@ -410,7 +425,11 @@ Entries therefore target only the current or the next symbol, and 6 bits of
 symbol index are enough to tell them apart from any PRB event.
 
 The oldest complete entry by arrival number is offered to the packetizer. The
-pick may take several cycles. A release carries the queue slot, the symbol
+pick sweeps four entries a cycle and is held until its handshake, so an entry
+that completes later is offered next even if it is older. A release that is
+accepted after the entry's next symbol has started skips the symbols that
+have passed, counts each in TRK_MISS, and lands on the current symbol with the
+already-written check. A release carries the queue slot, the symbol
 offset and whether it is the section's last symbol. After the release the
 entry steps to its next symbol, or frees itself; the queue slot is freed once
 the packetizer has read the section for its last symbol.
@@ -423,7 +442,10 @@ most PACKET.max_prb PRBs (52 after reset, 1 to 64), in PRB order. For each
 packet it waits until the egress FIFO has room for the whole packet, writes the
 header, then reads each PRB from the grid and checks its tag against the
 section's frameId, subframeId, slotId and startSymbolId plus the offset. A
-packet becomes visible on ``up_*`` only when every PRB has passed. A failed
+packet becomes visible on ``up_*`` only when every PRB has passed. The grid
+reads run up to two PRBs ahead of the packing, also across a packet boundary,
+and each tag is checked when its data returns, so a PRB read before the room
+check of its packet is sent as it was read. A failed
 tag check means the PRB was overwritten by a later symbol: the egress write
 pointer rewinds to the start of the packet, SEQ_ID stays unchanged, the rest
 of the section's release is dropped and UP_OVERRUN counts once.
