@@ -28,28 +28,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904225, "target_ns": 0.904225},
-    {"port": "fwd_clk", "period_ns": 3.255209, "target_ns": 3.255209},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904225,
+      "target_ns": 0.904225
+    },
+    {
+      "port": "fwd_clk",
+      "period_ns": 3.255209,
+      "target_ns": 3.255209
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "fwd_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fwd_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fhc_slice_tb",
-    "files": ["tb/fhc_model.sv", "tb/fhc_slice_tb.sv"],
+    "files": [
+      "tb/fhc_model.sv",
+      "tb/fhc_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=fwd_reset",
+      "+test=resets_together",
+      "+test=reset_phase",
+      "+test=cplane_errors",
+      "+test=backpressure",
+      "+test=fwd_stop",
+      "+test=relock",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/fhc_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/fhc_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/fhc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
