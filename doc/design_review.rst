@@ -7,7 +7,7 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case and fixed in the
 plan or the specification. The last column names the bench run (``+test=``),
 sign-off item or project script that covers it. A second pass over the plan
-found the faults R-01 to R-06.
+found the faults R-01 to R-06, and the first synthesis R-07.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,16 @@ found the faults R-01 to R-06.
        rising-edge register.
      - floorplan and scan check; scan shift simulation with independent
        values across the edge change
+   * - R-07
+     - The plan counted about 650 ``fwd_clk`` registers a lane, but the
+       32 x 35 storage alone is 1,120; the lanes hold 5,054 ``fwd_clk``
+       registers and need seven chains, which leaves eight chains of at
+       most 800 for ``core_clk``. At 32 pending entries the first synthesis
+       has 6,603 ``core_clk`` registers, so a chain would hold 826.
+     - serious
+     - ``PENDING_ENTRIES`` is set to 24, which gives about 6,160 ``core_clk``
+       registers and still holds the 24 sections that the workload keeps
+       open (three per eAxC per slot for eight eAxCs). The ``fwd_clk``
+       chains mix lanes, since one chain a lane would exceed 800.
+     - floorplan and scan check in CI (registers per chain and domain);
+       ``workload``
