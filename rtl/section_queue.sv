@@ -47,7 +47,10 @@ module section_queue (
   logic [127:0] free_after;
   logic [7:0]   free_first;
   logic [7:0]   free_after_first;
+  logic [127:0] free_first_onehot;
+  logic [127:0] free_after_onehot;
   logic [127:0] reserve_decode;
+  logic [127:0] reserve_onehot;
 
   logic [7:0]   arrival_base;
   logic [7:0]   arrival_next;
@@ -113,6 +116,15 @@ module section_queue (
     return {|group_any, group, member};
   endfunction
 
+  // lowest set bit as a one-hot vector
+  function automatic logic [127:0] lowest_onehot(input logic [127:0] bits);
+    logic [127:0] below;
+    below = {bits[126:0], 1'b0};
+    for (int k = 1; k < 128; k = k * 2)
+      below = below | (below << k);
+    return bits & ~below;
+  endfunction
+
   // record macros, low and high halves
   sram_1r1w_128x64 u_record_low (
     .clk        (clk),
@@ -140,7 +152,7 @@ module section_queue (
   logic [127:0] retire_decode;
 
   always_comb begin
-    reserve_decode = 128'd1 << reserve_slot;
+    reserve_decode = reserve_onehot;
     scan_decode    = 128'd1 << alloc_slot;
     read_decode    = 128'd1 << section_read_slot;
     retire_decode  = 128'd1 << retire_slot;
@@ -184,25 +196,31 @@ module section_queue (
 
   // lowest free slot for the next cycle
   // Both candidates come from registers alone, and the late reserve only selects between them.
-  // A slot freed in this cycle is therefore offered from the cycle after next.
+  // A slot freed in this cycle is therefore offered from the cycle after next. The candidate is
+  // also kept as a one-hot vector, which keeps a decoder out of the search.
   always_comb begin
     for (int i = 0; i < 128; i++)
       free_now[i] = slot_state[i] == SLOT_FREE;
-    free_after       = free_now & ~reserve_decode;
-    free_first       = lowest_index(free_now);
-    free_after_first = lowest_index(free_after);
+    free_after        = free_now & ~reserve_onehot;
+    free_first        = lowest_index(free_now);
+    free_after_first  = lowest_index(free_after);
+    free_first_onehot = lowest_onehot(free_now);
+    free_after_onehot = lowest_onehot(free_after);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_available <= 1'b0;
       reserve_slot   <= '0;
+      reserve_onehot <= '0;
     end else if (reserve) begin
       slot_available <= free_after_first[7];
       reserve_slot   <= free_after_first[6:0];
+      reserve_onehot <= free_after_onehot;
     end else begin
       slot_available <= free_first[7];
       reserve_slot   <= free_first[6:0];
+      reserve_onehot <= free_first_onehot;
     end
   end
 
