@@ -1,0 +1,27 @@
+# four-state simulation of the RTL with no unknown control output after reset
+SIM4 = poppy sim
+
+XCHECK_FILES = $(abspath $(sort $(wildcard rtl/*.sv)) $(wildcard tb/models/*.v) tests/xcheck/xcheck_tb.sv)
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@printf '%s\n' $(XCHECK_FILES) > $(BUILD)/xcheck/files.f
+	$(SIM4) -f $(BUILD)/xcheck/files.f --top xcheck_tb > $(BUILD)/xcheck/xcheck.log 2>&1 || (tail -20 $(BUILD)/xcheck/xcheck.log; exit 1)
+	@grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log || (tail -20 $(BUILD)/xcheck/xcheck.log; exit 1)
+	@echo "xcheck: no unknown control output"
+
+# placed netlist, scan stitched, against the RTL in functional mode
+PLACED_NET = $(BUILD)/place/$(DESIGN).v
+
+eqcheck_placed: $(PLACED)
+	rm -rf $(BUILD)/eqcheck_placed && mkdir -p $(BUILD)/eqcheck_placed/in
+	python3 scripts/drop_output.py $(PLACED_NET) scan_out $(BUILD)/eqcheck_placed/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck_placed/in/stages
+	$(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  -o $(BUILD)/eqcheck_placed/in/ref.v $(RTL) > $(BUILD)/eqcheck_placed/ref.log 2>&1
+	(cat tools/eqcheck.yaml; echo "constants: {scan_en: 0, test_mode: 0}") > $(BUILD)/eqcheck_placed/job.yaml
+	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck_placed))
