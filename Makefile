@@ -1,0 +1,103 @@
+DESIGN       = fhc_slice
+THREADS     ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD        = build
+STAMPS       = $(BUILD)/stamps
+SHELL        = /bin/bash
+.SHELLFLAGS  = -o pipefail -c
+
+export THREADS PLATFORM_DIR BUILD DESIGN
+
+include tools/tools.mk
+include tools/checks.mk
+
+RTL        = $(sort $(wildcard rtl/*.sv))
+SDC_FUNC   = constraints/$(DESIGN).func.sdc
+SDC_SHIFT  = constraints/$(DESIGN).shift.sdc
+FLOW_SETUP = flow/settings.tcl flow/setup.tcl
+
+SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
+PLACED     = $(BUILD)/place/$(DESIGN).odb
+
+.PHONY: all synth floorplan place early eqcheck check_floorplan check_floorplan_catches picture versions FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
+# inputs and is rewritten only when that sum changes.
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE $(3)
+	@mkdir -p $(STAMPS)
+	@cat $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FUNC) $(RTL),))
+$(eval $(call content_stamp,floorplan,$(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NET)))
+$(eval $(call content_stamp,place,$(FLOW_SETUP) flow/place.tcl flow/scan_domains.tcl flow/scan_stitch.tcl flow/report_timing.tcl scripts/slack_by_clock.py $(SDC_FUNC) $(SDC_SHIFT),$(FLOORPLAN)))
+
+# synthesis
+synth: $(SYNTH_NET)
+$(SYNTH_NET): $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call synth_cmd,$(DESIGN),$(@D),$(SDC_FUNC),$(RTL)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+	$(call synth_units_cmd,$(DESIGN),$(@D),$(SDC_FUNC),$(RTL)) > $(@D)/synth_units.log 2>&1
+	python3 scripts/unit_cells.py $(@D)/$(DESIGN).units.v > $(@D)/unit_cells.txt
+	@cat $(@D)/unit_cells.txt
+
+# floorplan, power grid and scan swap
+floorplan: $(FLOORPLAN)
+$(FLOORPLAN): $(STAMPS)/floorplan.sum
+	@mkdir -p $(@D)
+	$(call pnr_cmd,flow/floorplan.tcl,$(@D)/floorplan.log) > /dev/null || (tail -20 $(@D)/floorplan.log; exit 1)
+
+# global placement, scan stitching, repair and detailed placement
+place: $(PLACED)
+$(PLACED): $(STAMPS)/place.sum
+	@mkdir -p $(@D)
+	$(call pnr_cmd,flow/place.tcl,$(@D)/place.log) > /dev/null || (tail -20 $(@D)/place.log; exit 1)
+	for mode in func shift; do \
+	  MODE=$$mode $(call pnr_cmd,flow/report_timing.tcl,$(@D)/timing_$$mode.log) > /dev/null || exit 1; \
+	  python3 scripts/slack_by_clock.py $(@D)/timing_$$mode.ends.txt $$mode; \
+	done | tee $(@D)/timing.txt
+
+# constraints and taps of the placed design
+early: $(PLACED)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
+
+# synthesized netlist against the RTL
+eqcheck: $(SYNTH_NET)
+	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+	cp $(SYNTH_NET) $(BUILD)/eqcheck/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages
+	$(call ref_cmd,$(DESIGN),$(BUILD)/eqcheck/in/ref.v,$(RTL)) > $(BUILD)/eqcheck/ref.log 2>&1
+	cp tools/eqcheck.yaml $(BUILD)/eqcheck/job.yaml
+	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck))
+
+# floorplan and scan targets on the placed design
+check_floorplan: $(PLACED)
+	$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
+
+# the check must fail on a floorplan that breaks its targets, with misses that the placed design lacks
+check_floorplan_catches: $(PLACED)
+	-@$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_good.log) > /dev/null
+	-@CHECK_EDITS=tests/cases/bad_floorplan.tcl $(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_bad.log) > /dev/null
+	@grep '^FAIL' $(BUILD)/place/check_good.log | sort > $(BUILD)/place/check_good.fail || true
+	@grep '^FAIL' $(BUILD)/place/check_bad.log | sort > $(BUILD)/place/check_bad.fail || true
+	@if comm -13 $(BUILD)/place/check_good.fail $(BUILD)/place/check_bad.fail | grep .; then \
+	  echo "check_floorplan caught the bad floorplan"; \
+	else \
+	  echo "check_floorplan missed the bad floorplan"; exit 1; \
+	fi
+
+# layout picture
+picture: $(PLACED)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	@ls -l $(BUILD)/place/$(DESIGN).png
+
+versions:
+	@$(tool_versions)
+
+FORCE:

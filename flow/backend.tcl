@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# corners of the session
+# Repair loads the slow and the fast corner together; each view and each judgement of timing takes one corner
+# alone (env CORNERS), because a generated clock mixes the corners' latencies in a session that holds several.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
+set corner_files {ss SS tt TT ff FF}
+define_corners {*}$corners
+
+# technology and cells, RVT and LVT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# libraries by corner
+# The macros have a typical view only, read at every corner; the constraints derate it by 10%.
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set kit [dict get $corner_files $corner]
+  foreach vt {RVT LVT} {
+    foreach group [list AO_${vt}_${kit}_nldm_211120.lib.gz INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
+                        OA_${vt}_${kit}_nldm_211120.lib.gz SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${kit}_nldm_220123.lib] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# cells kept out of repair
+# The Q-output flip-flops have no scan twin, and the smallest sizes crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# wires
+source $platform/setRC.tcl
+# The platform's clock wire value assumes thin layers; the tree is routed on M5 and above.
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# worst slack by path group at each corner
+proc report_corners {label} {
+  foreach corner $::corners {
+    foreach side {max min} {
+      puts "$label $corner $side"
+      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+    }
+  }
+  report_tns -digits 1
+}
+
+# registers on port paths, by their clock pins
+proc port_registers {} {
+  set found {}
+  set sources {}
+  foreach clock [all_clocks] {
+    lappend sources {*}[get_full_name [get_property $clock sources]]
+  }
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] in $sources} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_sequential]} {
+        dict set found [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach port [get_ports * -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_sequential]} {
+        dict set found [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# insertion, skew and port register spread of each clock at each corner
+proc report_clock_trees {label} {
+  set at_ports [port_registers]
+  set dividers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        continue
+      }
+      foreach start [get_fanin -to $source -startpoints_only -levels 3] {
+        lappend dividers [get_full_name [get_cells -of_objects $start]]
+      }
+    }
+  }
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set spread 0.0
+      set port_count 0
+      foreach pin [dict keys $pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+          set pins [dict remove $pins $pin]
+        } elseif {[get_full_name [get_cells -of_objects $pin]] in $dividers} {
+          puts [format "%s %s %s: divider %s at %.1f ps" $label $name $corner [get_full_name $pin] [dict get $pins $pin]]
+          set pins [dict remove $pins $pin]
+        }
+      }
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict for {pin time} $pins {
+        if {[lsearch -exact $at_ports [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+          set spread [expr {max($spread, abs($time - $mean))}]
+          incr port_count
+        }
+      }
+      puts [format "%s %s %s: %d sinks, latency %.1f to %.1f ps, mean %.1f, skew %.1f, %d port registers within %.1f ps of the mean" \
+        $label $name $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $port_count $spread]
+    }
+  }
+}

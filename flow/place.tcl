@@ -1,0 +1,107 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/floorplan/$design.odb
+read_sdc constraints/$design.func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# lane bands
+# Each lane (capture, FIFO, aligner, demapper) stays in its own quarter of the west band, beside the lane's
+# pins, lane 0 to the north. Only registers keep their unit's name, so a logic cell joins a lane when every
+# register or joined cell beside it on its signal nets belongs to that lane, and no port or macro is beside
+# it; nets of more than 32 pins (clocks, resets, enables) are passed over. Three rounds take the logic up to
+# three cells from the lane's registers; further rounds reached into logic that the lanes share.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_of {}
+set free {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {^g_lane\\?\[(\d)\\?\]} [$inst getName] -> index]} {
+    dict set lane_of $inst $index
+  } elseif {[$master isSequential] || ![string match _* [$inst getName]]} {
+    dict set lane_of $inst none
+  } else {
+    lappend free $inst
+  }
+}
+for {set pass 0} {$pass < 3 && [llength $free]} {incr pass} {
+  set joined {}
+  set left {}
+  foreach inst $free {
+    set lanes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set lanes none 1
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $lane_of $neighbour]} {
+          dict set lanes [dict get $lane_of $neighbour] 1
+        } elseif {[[$neighbour getMaster] isBlock]} {
+          dict set lanes none 1
+        }
+      }
+    }
+    if {[dict size $lanes] == 1 && [lindex [dict keys $lanes] 0] ne "none"} {
+      lappend joined $inst [lindex [dict keys $lanes] 0]
+    } else {
+      lappend left $inst
+    }
+  }
+  if {![llength $joined]} {
+    break
+  }
+  dict for {inst lane} $joined {
+    dict set lane_of $inst $lane
+  }
+  set free $left
+}
+
+set core [$block getCoreArea]
+set band_height [expr {([$core yMax] - [$core yMin]) / 4}]
+set band_x1 [expr {[$core xMin] + int(($lane_band - $macro_halo) * $dbu)}]
+foreach lane {0 1 2 3} {
+  set region [odb::dbRegion_create $block lane$lane]
+  $region setRegionType INCLUSIVE
+  set top [expr {[$core yMax] - $lane * $band_height}]
+  odb::dbBox_create $region [$core xMin] [expr {$top - $band_height}] $band_x1 $top
+  odb::dbGroup_create $region lane$lane
+}
+dict for {inst lane} $lane_of {
+  if {$lane ne "none"} {
+    [$block findGroup lane$lane] addInst $inst
+  }
+}
+foreach lane {0 1 2 3} {
+  puts "lane $lane: [llength [[$block findGroup lane$lane] getInsts]] cells in its band"
+}
+
+# first global placement, for the scan order
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location, and a buffer tree for scan_en
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+# test_mode and scan_en are held by case analysis in the functional mode; -case_ports buffers their nets too.
+repair_design -case_ports
+
+# legal placement, then setup repair on estimated wires with ideal clocks
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/place/$design.odb
+write_def $build/place/$design.def
+write_verilog $build/place/$design.v

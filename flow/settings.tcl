@@ -1,0 +1,25 @@
+# outline
+set design fhc_slice
+set core_utilization 0.56
+set core_aspect 1.25
+set die_margin 2.16
+
+# floorplan bands and channels, in microns
+set lane_band 35.0
+set grid_channel 12.0
+set corner_height 40.0
+set macro_halo 2.0
+set macro_gap 2.16
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# scan chains per domain, in scan port order; the functional constraints time the scan ports by this split
+set scan_chain_limit 800
+set scan_chains {fwd_clk 7 cfg_clk 1 core_clk 8}
+
+# placement
+set place_density 0.68
