@@ -101,3 +101,22 @@ versions:
 	@$(tool_versions)
 
 FORCE:
+
+# function checks of the sign-off: lock, design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# the four-state check must reject a design whose control output is unknown after reset
+xcheck_catches:
+	rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
+	cp -r rtl tb tests tools Makefile scripts $(BUILD)/xcheck_fault/
+	cd $(BUILD)/xcheck_fault && patch -s -p1 < tests/faults/xcheck_unreset_flag.patch
+	@if $(MAKE) -s -C $(BUILD)/xcheck_fault xcheck BUILD=$(abspath $(BUILD))/xcheck_fault/build > $(BUILD)/xcheck_fault.log 2>&1; then \
+	  echo "xcheck passed a design with an unreset control register"; exit 1; \
+	else \
+	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck_fault/build/xcheck/xcheck.log && echo "xcheck caught the unreset control register"; \
+	fi
+
+# every check of a landing
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,35 @@
+#!/bin/bash
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+run_check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/  /'
+  fi
+}
+
+run_check function make signoff-function
+run_check xcheck make xcheck
+run_check xcheck_catches make xcheck_catches
+run_check place make place
+run_check equivalence make eqcheck_placed
+run_check early make early
+run_check floorplan make check_floorplan
+run_check floorplan_catches make check_floorplan_catches
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
