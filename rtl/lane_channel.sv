@@ -113,7 +113,15 @@ module lane_channel #(
 
   assign alive = running;
 
+  // the check waits for the first reset, because the delayed reset has none of its own at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // each sample leaves two cycles after its read in its own carrier's slot
-  read_to_sample : assert property (@(posedge clk) disable iff (!rst_n) sample_valid |-> $past(read_enable, 2) && $past(frame_slot, 2) == 4'(2 * LANE) + {3'd0, sample_carrier});
+  read_to_sample : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) sample_valid |-> $past(read_enable, 2) && $past(frame_slot, 2) == 4'(2 * LANE) + {3'd0, sample_carrier});
 
 endmodule

@@ -35,6 +35,14 @@ module td_scheduler (
     end
   end
 
+  // the checks wait for the first reset, because the delayed reset has none of its own at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // lane samples
   // The lanes hold their samples between reads, so this stage needs no enable.
   for (genvar l = 0; l < 4; l++) begin : lane_stage
@@ -44,7 +52,7 @@ module td_scheduler (
     end
 
     // each sample leaves two cycles after it arrives, with its own tag
-    sample_to_port : assert property (@(posedge clk) disable iff (!rst_n) $past(sample_valid[l], 2) |-> fft_td_valid && fft_td_tag == 3'(2 * l) + {2'd0, $past(sample_carrier[l], 2)});
+    sample_to_port : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(sample_valid[l], 2) |-> fft_td_valid && fft_td_tag == 3'(2 * l) + {2'd0, $past(sample_carrier[l], 2)});
   end
 
   always_ff @(posedge clk) begin

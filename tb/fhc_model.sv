@@ -551,6 +551,21 @@ package fhc_model;
       end
     endfunction
 
+    // the symbol counter restarted from previous to now: a section with a pending entry (one symbol long)
+    // expires at the next strobe, a waiting one is judged against the new index
+    function void counter_restart(int previous, int now);
+      for (int n = live.size() - 1; n >= 0; n--) begin
+        if (symbol_class(live[n].start_index, previous) == 0 || symbol_class(live[n].start_index, previous) == 1)
+          count_miss++;
+        else if (symbol_class(live[n].start_index, now) == 3)
+          count_late++;
+        else
+          continue;
+        live.delete(n);
+        resolved.delete(n);
+      end
+    endfunction
+
     // releases of a carrier and symbol whose packets may be cut short by an overwrite
     function void allow_truncation(int carrier, int symbol);
       truncatable[grid_key(carrier, symbol)] = 1'b1;

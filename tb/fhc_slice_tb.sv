@@ -131,6 +131,7 @@ module fhc_slice_tb;
 
   localparam int TICK_DELAY_PS = 60;
   localparam int FD_DELAY = 24;
+  localparam int PENDING_ENTRIES = 24;
 
   string test_name;
   real period_ns;
@@ -1121,10 +1122,27 @@ module fhc_slice_tb;
     configure(4'hF, 1'b1);
     write_ok(PACKET, 5);
     wait_locked(4'hF);
-    start_symbols(503);
+    start_symbols(71669);
     send_symbol(symbol_wrap(sym_now + 1));
     send_symbol(symbol_wrap(sym_now + 2));
+
+    // waiting through the reset: symbol 12 is still ahead of the restarted counter, 71679 has then passed
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(900, 1, 4, 1));
+      send(section_message(3, 12, sections));
+      sections.delete();
+      sections.push_back(default_section(901, 0, 2, 1));
+      send(section_message(4, 71679, sections));
+    end
     wait_symbols(3);
+
+    // a section for the next symbol holds a pending entry through the reset and expires after it
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(902, 0, 3, 1));
+      send(section_message(6, symbol_wrap(sym_now + 1), sections));
+    end
 
     // mid-symbol, lanes streaming, with a write whose response is pending when the reset arrives
     core_wait(300);
@@ -1140,6 +1158,7 @@ module fhc_slice_tb;
     registers.reset();
     model.enabled = 1'b0;
     model.max_prb = 52;
+    model.counter_restart(sym_now, 0);
     lane_disturbed = 4'hF;
     sym_now = 0;
     axil_awvalid = 1'b0;
@@ -1497,6 +1516,36 @@ module fhc_slice_tb;
     core_wait(50);
     write_ok(CONTROL, 32'h10F);
     wait_symbols(5);
+
+    // a full queue holds cp_tready low; the pending entries take the first sections, the rest turn late
+    begin
+      int late_before;
+      int miss_before;
+      int excess;
+      int full_symbol;
+      longint unsigned stall_before;
+      late_before = model.count_late;
+      miss_before = model.count_miss;
+      stall_before = cp_stall_cycles;
+      fd_skip[5] = 1'b1;
+      full_symbol = symbol_wrap(sym_now + 4);
+      for (int m = 0; m < 5; m++) begin
+        sections.delete();
+        for (int n = 0; n < 32; n++)
+          sections.push_back(default_section(32 * m + n, n % 8, 1, 1));
+        send(section_message(5, full_symbol, sections));
+      end
+      wait_cplane_idle();
+      wait_symbols(2);
+      fd_skip[5] = 1'b0;
+      excess = model.count_miss - miss_before - PENDING_ENTRIES;
+      if (excess <= 0 || cp_stall_cycles == stall_before)
+        fail("the queue did not fill");
+      model.count_miss -= excess;
+      model.count_late += excess;
+      $display("queue full: cp_tready low for %0d cycles, %0d sections late", cp_stall_cycles - stall_before,
+               model.count_late - late_before);
+    end
     strobes_on = 1'b0;
     drain_and_check(relocks);
   endtask
@@ -1737,8 +1786,10 @@ module fhc_slice_tb;
       end else begin
         fail($sformatf("offset %0d: SYM_NOW %h after one strobe from %0d", offset, after_first, previous));
       end
-      $display("SYM_LOAD with a strobe at offset %0d: %s", offset,
-               (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3}) ? "loaded at once" : "loaded at the next strobe");
+      if (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3})
+        $display("SYM_LOAD with a strobe at offset %0d: loaded at once", offset);
+      else
+        $display("SYM_LOAD with a strobe at offset %0d: loaded at the next strobe", offset);
     end
     registers.armed = 1'b0;
 
@@ -1813,7 +1864,7 @@ module fhc_slice_tb;
         if (!(b_seen && r_seen))
           fail("read and write in one cycle did not both complete");
         else if (aw_cycle != ar_cycle)
-          $display("note: read and write to %h accepted in different cycles", address);
+          fail($sformatf("read and write of %h presented together were taken in different cycles", address));
         else if (data !== old)
           fail($sformatf("read together with a write to %h returned %h, expected the old %h", address, data, old));
       end
