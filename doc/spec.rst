@@ -405,7 +405,11 @@ current one.
 Pending entries and release
 ---------------------------
 
-``section_tracker`` has ``PENDING_ENTRIES`` entries (32). An entry holds the
+``section_tracker`` has ``PENDING_ENTRIES`` entries, 24 in this
+implementation. The plan allows 16 to 48. Each entry adds about 56
+``core_clk`` registers, and the eight ``core_clk`` scan chains of at most 800
+registers hold 24 entries but not 32; 24 entries still hold the sections of a
+slot when each of the eight eAxCs has three sections open. An entry holds the
 carrier, the last PRB index of the section, the target symbol (start symbol
 plus the symbol offset), the queue slot, the arrival number, the symbol
 offset and the number of symbols.
