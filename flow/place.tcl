@@ -102,6 +102,40 @@ improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# every supply in one piece
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "supply $net is not connected"
+  }
+}
+
+# every macro inside the core, on the manufacturing grid, apart from the others
+set block [ord::get_db_block]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    error "macro [$macro getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $macro &&
+        [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+puts "[llength $macros] macros legal, supplies connected"
+
 write_db $build/place/$design.odb
 write_def $build/place/$design.def
 write_verilog $build/place/$design.v
