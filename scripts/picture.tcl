@@ -13,5 +13,7 @@ foreach macro {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} {
 read_def $folder/$::env(DESIGN).def
 
 # cells, macros and pins, without the supply grid
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $folder/$::env(DESIGN).png
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$folder/$::env(DESIGN).png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $picture
