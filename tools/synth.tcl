@@ -46,10 +46,6 @@ read_sdc -read_dir /opt/signoff $sdc
 # the clock roots keep their names, which the constraints use
 set_dont_touch [get_nets {core_clk_root cfg_clk_root fwd_clk_root}]
 
-# The constraints stop scan_clk at the pins of the clock muxes, which synthesis sees inside the kept mux
-# modules and does not honour; without this group it times scan_clk against the functional clocks.
-set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk fwd_clk}]
-
 if {$units} {
   synthesize
   write_netlist -flat -paths $out/$top.units.v
