@@ -31,12 +31,6 @@ set_clock_uncertainty -setup [expr {65 + $duty_cycle_error}] [get_pins *u_captur
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 65 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
-# scan_clk reaches the registers only through the clock muxes, which test_mode holds on the functional input.
-# The muxes are and-or cells whose consensus term would still pass it, so it is stopped where it enters them,
-# and no register has two clocks.
-set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
-  [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"]
-
 # mode
 # Functional mode: scan shift and test clocking are off.
 set_case_analysis 0 [get_ports test_mode]

@@ -133,7 +133,8 @@ puts [join $report \n]
 proc buffer_group {loads master name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # the net takes its own name, since netlist readers refuse a cell and a wire of one name
+  set net [odb::dbNet_create $block ${name}_net]
   set sum_x 0
   set sum_y 0
   foreach load $loads {

@@ -5,6 +5,20 @@ module clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select_test ? clk_test : clk_func;
+  logic select_func;
+
+  // library cells, so that a held select keeps the other clock out of the timing graph
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -1,9 +1,13 @@
 include = "signoff/fhc_slice.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+synth = "synth"
+
 [files]
-synth = "build/synth/fhc_slice.v"
-def = "build/final/fhc_slice.def"
+synth = "build/$synth/fhc_slice.v"
+def = "build/$stage/fhc_slice.def"
 gds = "build/final/fhc_slice.gds"
 
 [[mode]]
@@ -31,3 +35,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]"]
+reason = "no register has a writable field in bits 30 to 24"
+
+[[allow]]
+what = "unread_input"
+names = ["cp_tdata[56]", "cp_tdata[57]", "cp_tdata[58]", "cp_tdata[59]", "cp_tdata[60]", "cp_tdata[61]", "cp_tdata[62]", "cp_tdata[63]"]
+reason = "byte 7 of every C-plane beat is unused: the low byte of ecpriSeqid, the reserved header byte and the low byte of beamId"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.write_gray", "g_lane[*].u_lane.u_fifo.read_gray"]
+reason = "lane FIFO pointers in Gray code; the read side sends a pointer that steps one entry at a time, so each changes one bit at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.flush_request", "g_lane[*].u_lane.u_fifo.acknowledge", "g_lane[*].u_lane.u_fifo.alive_flag", "g_lane[*].u_lane.u_fifo.overflow_flag"]
+reason = "levels of the empty handshake, the lane-alive flag and the overflow flag, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_fifo.row[*].word"]
+reason = "FIFO words, read only below the write pointer that came through its synchronizer"
