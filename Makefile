@@ -10,7 +10,7 @@ SHELL        = /bin/bash
 export THREADS PLATFORM_DIR BUILD DESIGN
 
 include tools/tools.mk
-include tools/checks.mk
+
 
 RTL        = $(sort $(wildcard rtl/*.sv))
 SDC_FUNC   = constraints/$(DESIGN).func.sdc
@@ -120,3 +120,6 @@ xcheck_catches:
 # every check of a landing
 ci:
 	bash scripts/ci.sh
+
+include tools/checks.mk
+include tools/measure.mk

@@ -1,0 +1,92 @@
+# project measurements that sign-off does not make
+# The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist, and its
+# parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss or ff. Without parasitics the
+# wires are estimated from the placement.
+MEASURE_STAGE   ?= place
+MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).def
+MEASURE_NETLIST ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).v
+MEASURE_SPEF    ?= $(if $(wildcard $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).ss.spef),$(BUILD)/$(MEASURE_STAGE)/$(DESIGN).CORNER.spef)
+MEASURE_DIR      = $(BUILD)/measure
+MEASURE_CORNERS  = ss ff
+SCAN_SEED       ?= 1
+
+.PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
+        gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches
+
+measure: scan_sim clock_report gray_spread lane_margin clock_slew
+measure_catches: scan_sim_catches clock_report_catches gray_spread_catches lane_margin_catches clock_slew_catches
+
+# scan shift and load-capture-unload through every chain
+# The kit's models exist for RVT only, so the simulated copy of the netlist names every cell by its RVT twin,
+# which has the same function.
+SCAN_SIM = poppy sim -nospecify --threads $(THREADS) --seed $(SCAN_SEED)
+STDCELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MACRO_MODELS = $(abspath tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v)
+
+# NETLIST DIR: one shell command, exit status 0 only when the chains and the simulation pass
+scan_sim_cmd = mkdir -p $(2) && rm -f $(2)/scan.log $(2)/chains.failed $(2)/chains.svh $(2)/netlist.v && \
+  { tclsh scripts/scan_chains.tcl $(1) $(2) > $(2)/chains.log || touch $(2)/chains.failed; } && \
+  cat $(2)/chains.log && test -s $(2)/chains.svh && \
+  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)/netlist.v && \
+  printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(abspath $(2)/netlist.v tests/scan/scan_tb.sv) > $(2)/files.f && \
+  { $(SCAN_SIM) +incdir+$(abspath $(2)) -f $(2)/files.f --top scan_tb > $(2)/scan.log 2>&1 || tail -20 $(2)/scan.log; } && \
+  grep -E '^(PASS|FAIL|capture|SCAN)' $(2)/scan.log && \
+  grep -q '^SCAN PASS' $(2)/scan.log && test ! -e $(2)/chains.failed
+
+scan_sim:
+	@$(call scan_sim_cmd,$(MEASURE_NETLIST),$(MEASURE_DIR)/scan)
+
+# the lane capture registers with their edges swapped put falling-edge registers behind rising-edge ones
+scan_sim_catches:
+	@mkdir -p $(MEASURE_DIR)/catches
+	@sed -E -f tests/cases/scan_edges_swapped.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/catches/edges_swapped.v
+	@if ( $(call scan_sim_cmd,$(MEASURE_DIR)/catches/edges_swapped.v,$(MEASURE_DIR)/catches/scan) ) \
+	    > $(MEASURE_DIR)/catches/scan.out 2>&1; then \
+	  echo "scan_sim passed a netlist with misordered chains"; exit 1; fi
+	@grep -E '^FAIL' $(MEASURE_DIR)/catches/scan.out | head -12
+	@grep -q '^FAIL shift chain' $(MEASURE_DIR)/catches/scan.out
+	@echo "scan_sim rejected the misordered chains"
+
+# timing measurements, one laypnr session a corner and mode: SCRIPT MODES EDITS DIR
+measure_timing_cmd = mkdir -p $(4) && status=0 && \
+  for mode in $(2); do for corner in $(MEASURE_CORNERS); do \
+    name=$(basename $(notdir $(1)))_$${mode}_$${corner}; rm -f $(4)/$$name.txt; \
+    MODE=$$mode CORNER=$$corner DEF=$(MEASURE_DEF) SPEF=$(subst CORNER,$$corner,$(MEASURE_SPEF)) \
+      MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt \
+      $(PNR) -log $(4)/$$name.log $(1) > /dev/null 2>&1 || status=1; \
+    if test -s $(4)/$$name.txt; then echo "== $$name"; cat $(4)/$$name.txt; \
+    else echo "FAIL $$name: no report, see $(4)/$$name.log"; status=1; fi; \
+  done; done; exit $$status
+
+# SCRIPT MODES EDITS PATTERN: the script must fail on the edited design, with the pattern in its report
+measure_catches_cmd = mkdir -p $(MEASURE_DIR)/catches && \
+  if ( $(call measure_timing_cmd,$(1),$(2),$(3),$(MEASURE_DIR)/catches) ) > $(MEASURE_DIR)/catches/$(notdir $(1)).out 2>&1; then \
+    echo "$(notdir $(1)) passed a bad design"; exit 1; fi && \
+  grep -E '$(4)' $(MEASURE_DIR)/catches/$(notdir $(1)).out | head -12 && \
+  echo "$(notdir $(1)) rejected the bad design"
+
+clock_report:
+	@$(call measure_timing_cmd,scripts/clock_report.tcl,func,,$(MEASURE_DIR))
+
+clock_report_catches:
+	@$(call measure_catches_cmd,scripts/clock_report.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*(over the limit|SLVT))
+
+gray_spread:
+	@$(call measure_timing_cmd,scripts/gray_spread.tcl,func,,$(MEASURE_DIR))
+
+gray_spread_catches:
+	@$(call measure_catches_cmd,scripts/gray_spread.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*over the limit)
+
+lane_margin:
+	@$(call measure_timing_cmd,scripts/lane_margin.tcl,func,,$(MEASURE_DIR))
+
+lane_margin_catches:
+	@$(call measure_catches_cmd,scripts/lane_margin.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*misses the window)
+
+clock_slew:
+	@$(call measure_timing_cmd,scripts/clock_slew.tcl,func shift,,$(MEASURE_DIR))
+
+clock_slew_catches:
+	@$(call measure_catches_cmd,scripts/clock_slew.tcl,func shift,tests/cases/clock_slew_limited.tcl,FAIL.*over the limit)
