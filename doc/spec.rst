@@ -490,6 +490,67 @@ byte, all ones except on the last beat, which has ``up_tlast``. A 1-PRB packet
 is 44 bytes, so its last beat has ``up_tkeep`` 8'h0F. The egress FIFO holds
 512 words, two packets of 64 PRBs.
 
+Floorplan
+---------
+
+The core holds the synthesized standard cells and the 13 macros at the
+starting utilization of 56%, in a rectangle of 1.25:1 with its long edges
+north and south, rounded up to whole sites and rows. A margin of 2.16 um on
+every side carries the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area at synthesis
+     - 5,747 um2
+   * - macro area
+     - 27,103 um2 (9 x 2,793, 2 x 702, 2 x 281)
+   * - core
+     - 270.81 x 216.81 um, 58,714 um2
+   * - die
+     - 275.13 x 221.13 um
+   * - utilization after placement, with repair and the scan_en tree
+     - 58.6%
+
+The nine grid macros stand against the south edge in two rows of five
+columns, starting 35 um east of the core edge, beyond the lane band. Columns
+1, 3 and 5 are mirrored, so columns 2 and 3 and columns 4 and 5 stand back to
+back, and every pin edge faces a 12 um channel or the east band. Bank 8 stands
+alone in column 3, and the free slot above it holds the read register and the
+last levels of the bank mux. The two egress macros and the two register files
+stand flush with the east edge above a 40 um corner for the configuration
+registers, with their pins facing west. Every macro keeps a 2 um halo.
+
+The lane band is the west 35 um of the core, divided into four regions, one
+for each lane beside its pins, each holding the lane's registers and the
+logic between them. The capture registers stand within 6 um of their pins.
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges: the lanes north to south in the quad's order with ``fwd_clk`` between
+lanes 1 and 2, ``core_clk`` at the middle of the north edge with the
+time-domain outputs west of it and the frequency-domain inputs east of it,
+the C-plane and U-plane streams on the east edge, and resets, scan and
+``cfg_phase`` below the lane band and AXI4-Lite in the south-east corner.
+
+The power grid has M1 rails with M2 follow pins, M5 and M6 straps at a pitch
+of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at
+21.6 um, and the macros' M4 supply pins joined by the M5 straps. Signals route
+on M2 to M7.
+
+Scan
+----
+
+Every register is a scan register except the reset synchronizers and the
+lane FIFO write side's asynchronously cleared registers. There are 16 chains,
+none crossing a clock domain and none longer than 800 registers: seven on
+``fwd_clk`` (722 registers each, the lanes mixed), one on ``cfg_clk`` (314) and
+eight on ``core_clk`` (791). Chains are stitched by placement after the first
+global placement. The falling-edge lane capture registers start their
+chains, ahead of every rising-edge register, so that each keeps its own bit
+through a load, a capture and an unload; no chain ends on a synchronizer's
+first stage. ``scan_en`` has its own buffer tree.
+
 Registers
 ---------
 
