@@ -90,6 +90,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # test_mode and scan_en are held by case analysis in the functional mode; -case_ports buffers their nets too.
 repair_design -case_ports
 
