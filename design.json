@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=fwd_stop",
       "+test=relock",
-      "+test=registers"
+      "+test=registers",
+      "+test=queue_reuse"
     ],
     "timescale": "1ns/1ps"
   },

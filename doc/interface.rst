@@ -248,6 +248,15 @@ When several eAxC table entries hold the same valid ID, the lowest carrier
 index wins. A change to the eAxC table applies to messages whose header beat
 is taken after the write response.
 
+Reset timing
+------------
+
+A reset input is taken through two synchronizer stages and two delay stages
+of its clock. After ``core_rst_n`` rises, ``cp_tready`` and the other ports of
+the ``core_clk`` domain accept their first transfer after the fifth rising edge
+of ``core_clk``. After ``cfg_rst_n`` rises, ``axil_awready``, ``axil_wready`` and
+``axil_arready`` rise after the fifth rising edge of ``cfg_clk``.
+
 Requests that meet on one resource
 ----------------------------------
 

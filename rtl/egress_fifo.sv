@@ -122,8 +122,13 @@ module egress_fifo (
   end
 
   // the packetizer checks the room before each packet
+  // The check waits for the first reset, because the delayed reset has none of its own at power-up.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (used_words <= 10'd512);
   end
 

@@ -212,12 +212,19 @@ module fhc_slice_tb;
   bit lane_second[4];
   int lane_slip[4];
   int lane_corrupt[4];
+  bit marker_missing[4][int];
+  bit marker_misplaced[4][int];
+  bit misplace_on_lock[4];
   logic [31:0] lane_word[4];
   logic [1:0] lane_word_ctrl[4];
   int frame_base[4] = '{250, 247, 244, 241};
   int sample_number[8][logic [31:0]];
   longint sample_pin_ps[8][4096];
+  bit sample_any[8][int];
   longint edge_nominal_ps;
+
+  // a misplaced marker takes the place of sample 28 of carrier A
+  localparam int MISPLACED_UNIT = 61;
 
   function automatic void make_word(int lane);
     int frame;
@@ -232,10 +239,11 @@ module fhc_slice_tb;
     if (unit == 0) begin
       lane_word[lane] = {16'h50BC, 8'(numbered / 256), 8'(numbered)};
       lane_word_ctrl[lane] = 2'b10;
-      if (lane_corrupt[lane] > 0) begin
+      if (lane_corrupt[lane] > 0 || marker_missing[lane].exists(frame)) begin
         lane_word[lane][31:16] = 16'h1234;
         lane_word_ctrl[lane] = 2'b00;
-        lane_corrupt[lane]--;
+        if (lane_corrupt[lane] > 0)
+          lane_corrupt[lane]--;
       end
     end else if (unit >= 5 && unit <= 68) begin
       carrier = 2 * lane + ((unit - 5) % 2);
@@ -243,6 +251,11 @@ module fhc_slice_tb;
       lane_word[lane] = sample_value(carrier, number);
       sample_number[carrier][lane_word[lane]] = number;
       sample_pin_ps[carrier][number % 4096] = edge_nominal_ps;
+      if (unit == MISPLACED_UNIT && marker_misplaced[lane].exists(frame)) begin
+        lane_word[lane] = {16'h50BC, 16'(number)};
+        lane_word_ctrl[lane] = 2'b10;
+        sample_any[carrier][number] = 1'b1;
+      end
     end else begin
       lane_word[lane] = $urandom;
     end
@@ -274,6 +287,9 @@ module fhc_slice_tb;
   // fwd_clk with bounded phase wander, data centred between edges
   int wander_amplitude_ps = 1500;
   bit fwd_stop_request = 1'b0;
+  int fwd_stop_unit = -1;
+  int fwd_burst_halves = 0;
+  real fwd_burst_period_ps;
   bit fwd_stopped = 1'b0;
   int fwd_reset_request = 0;
   longint unsigned fwd_edges = 0;
@@ -296,6 +312,7 @@ module fhc_slice_tb;
     longint half;
     longint this_edge;
     longint next_edge;
+    longint last_edge;
     logic [16:0] value;
     for (int lane = 0; lane < 4; lane++) begin
       lane_frame[lane] = 0;
@@ -310,9 +327,18 @@ module fhc_slice_tb;
     now_ps = 1;
     origin_ps = 5777;
     half = 0;
+    last_edge = 0;
     forever begin
       this_edge = origin_ps + longint'(real'(half) * fwd_period_ps / 2.0) + wander(half);
       next_edge = origin_ps + longint'(real'(half + 1) * fwd_period_ps / 2.0) + wander(half + 1);
+
+      // a fast burst moves the schedule, which then continues from the last fast edge
+      if (fwd_burst_halves > 0) begin
+        this_edge = last_edge + longint'(fwd_burst_period_ps / 2.0);
+        next_edge = this_edge + longint'(fwd_burst_period_ps / 2.0);
+        origin_ps = this_edge - longint'(real'(half) * fwd_period_ps / 2.0) - wander(half);
+        fwd_burst_halves--;
+      end
 
       // data for this edge changes midway from the previous one
       #((this_edge - (next_edge - this_edge) / 2 - now_ps) * 1ps);
@@ -325,12 +351,13 @@ module fhc_slice_tb;
       end
       #((this_edge - now_ps) * 1ps);
       now_ps = this_edge;
+      last_edge = this_edge;
       fwd_clk = (half % 2 == 0);
       if (fwd_clk)
         fwd_edges++;
 
       // stop low after a falling edge, and restart on the same schedule shifted
-      if (!fwd_clk && fwd_stop_request) begin
+      if (!fwd_clk && fwd_stop_request && (fwd_stop_unit < 0 || lane_unit[0] == fwd_stop_unit)) begin
         longint stopped_at;
         stopped_at = now_ps;
         fwd_stopped = 1'b1;
@@ -464,8 +491,8 @@ module fhc_slice_tb;
       fail($sformatf("carrier %0d in the wrong cycle of the 9-cycle frame", carrier));
 
     if (td_in_sync[carrier]) begin
-      if (value === sample_value(carrier, td_next[carrier]) && fft_td_sof === expected_sof(carrier, td_next[carrier])
-          && cycle == td_last_cycle[carrier] + 9) begin
+      if ((value === sample_value(carrier, td_next[carrier]) || sample_any[carrier].exists(td_next[carrier]))
+          && fft_td_sof === expected_sof(carrier, td_next[carrier]) && cycle == td_last_cycle[carrier] + 9) begin
         number = td_next[carrier];
       end else begin
         if (!lane_disturbed[carrier / 2])
@@ -489,6 +516,15 @@ module fhc_slice_tb;
       td_episodes[carrier]++;
       td_latency_min[carrier] = 64'h7fffffff;
       td_latency_max[carrier] = 0;
+
+      // a misplaced marker in the first basic frame of a new lock
+      if (carrier % 2 == 0 && misplace_on_lock[carrier / 2]) begin
+        misplace_on_lock[carrier / 2] = 1'b0;
+        if (number % 32 != 0 || lane_frame[carrier / 2] != number / 32 || lane_unit[carrier / 2] >= MISPLACED_UNIT - 8)
+          fail($sformatf("bench error: lane %0d locked at sample %0d, generator at frame %0d unit %0d", carrier / 2, number,
+                         lane_frame[carrier / 2], lane_unit[carrier / 2]));
+        marker_misplaced[carrier / 2][number / 32] = 1'b1;
+      end
     end
 
     // the first sample of each basic frame leaves at a fixed time after its nominal pin time
@@ -699,6 +735,10 @@ module fhc_slice_tb;
     -> strobe_event;
   endfunction
 
+  // AXI4-Lite outputs as seen at the last tick
+  logic [40:0] axi_outputs;
+  logic [40:0] axi_outputs_before;
+
   // one core cycle, just after the rising edge
   always @(posedge tick) begin
     cycle++;
@@ -721,6 +761,12 @@ module fhc_slice_tb;
       fail($sformatf("control output unknown: fft_td_valid %b up_tvalid %b cp_tready %b", fft_td_valid, up_tvalid, cp_tready));
     if (monitors_on && cfg_tick && cfg_rst_n && $isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
       fail("AXI4-Lite control output unknown");
+
+    // the block's cfg_clk rises with the bench's own, so the AXI4-Lite outputs hold at the core edges between
+    axi_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
+    if (monitors_on && !cfg_tick && axi_outputs !== axi_outputs_before)
+      fail($sformatf("AXI4-Lite outputs changed at a core edge between cfg_clk edges: %h to %h", axi_outputs_before, axi_outputs));
+    axi_outputs_before = axi_outputs;
     if (monitors_on) begin
       td_monitor();
       up_monitor();
@@ -888,6 +934,41 @@ module fhc_slice_tb;
     expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, "UP_OVERRUN");
   endtask
 
+  // sticky lane flags at position 8 (overflow) or 12 (underflow); W1C needs byte strobe 1 and clears each lane alone
+  task automatic clear_lane_flags(int position, logic [3:0] flags, string name);
+    logic [31:0] data;
+    logic [3:0] remaining;
+    int response;
+    read_ok(LANE_STATUS, data);
+    if (data[position +: 4] !== flags)
+      fail($sformatf("LANE_STATUS %s flags %b, expected %b", name, data[position +: 4], flags));
+    axi_write(LANE_STATUS, 32'h0000_FF00, 4'hD, response);
+    read_ok(LANE_STATUS, data);
+    if (response != 0 || data[position +: 4] !== flags)
+      fail($sformatf("LANE_STATUS %s flags %b after a write without byte 1", name, data[position +: 4]));
+    remaining = flags;
+    for (int lane = 0; lane < 4; lane++) begin
+      axi_write(LANE_STATUS, 32'(1) << (position + lane), 4'h2, response);
+      remaining[lane] = 1'b0;
+      read_ok(LANE_STATUS, data);
+      if (response != 0 || data[position +: 4] !== remaining)
+        fail($sformatf("LANE_STATUS %s flags %b after W1C of lane %0d, expected %b", name, data[position +: 4], lane, remaining));
+    end
+  endtask
+
+  task automatic expect_relocks(int relocks[4]);
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(RELOCK + 12'(4 * lane), relocks[lane], 32'hFFFF, $sformatf("RELOCK_%0d", lane));
+  endtask
+
+  // a fast stretch of fwd_clk from the given unit of the lane frames
+  task automatic fwd_burst(int unit, int cycles, real period_ps);
+    wait (lane_unit[0] == unit);
+    fwd_burst_period_ps = period_ps;
+    fwd_burst_halves = 2 * cycles;
+    wait (fwd_burst_halves == 0);
+  endtask
+
   // common set-up
   function automatic logic [15:0] eaxc_id(int carrier);
     return 16'h0100 + 16'(carrier * 16'h0111);
@@ -1006,6 +1087,18 @@ module fhc_slice_tb;
                  td_latency_min[c], td_latency_max[c]);
   endfunction
 
+  // The logic still sees the reset at the fourth core edge after core_rst_n rises (two synchronizer and two
+  // delay stages), so cp_tready is low before that edge; from the fifth edge on the logic has left reset.
+  task automatic check_core_release();
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      core_wait();
+      if (edge_count <= 3 && cp_tready !== 1'b0)
+        fail($sformatf("cp_tready high after core edge %0d of the release", edge_count));
+      if (edge_count == 5 && cp_tready !== 1'b1)
+        fail("cp_tready still low after core edge 5 of the release");
+    end
+  endtask
+
   // core reset of minimum length, with the next message presented as it ends
   task automatic core_reset_pulse(cplane_message next_message);
     core_wait();
@@ -1029,6 +1122,7 @@ module fhc_slice_tb;
     core_reset_window = 1'b0;
     up_bytes.delete();
     up_ignore = 1'b0;
+    check_core_release();
   endtask
 
   // tests
@@ -1182,6 +1276,12 @@ module fhc_slice_tb;
     for (int n = 0; n < 40 && response < 0; n++) begin
       bit taken;
       bit answered;
+
+      // as on core_clk, the slave's logic still sees the reset at the fourth cfg_clk edge after the release
+      if (n >= 1 && n <= 3 && (axil_awready || axil_wready || axil_arready))
+        fail($sformatf("AXI4-Lite ready high after cfg_clk edge %0d of the release", n));
+      if (n == 5 && !(axil_awready && axil_wready && axil_arready))
+        fail("AXI4-Lite ready still low after cfg_clk edge 5 of the release");
       taken = axil_arvalid && axil_arready;
       answered = axil_rvalid && !axil_arvalid;
       data = axil_rdata;
@@ -1340,6 +1440,7 @@ module fhc_slice_tb;
           core_reset_window = 1'b0;
           up_bytes.delete();
           up_ignore = 1'b0;
+          check_core_release();
         end
       join
       expect_register(CP_RX, 0, 32'hFFFF, "CP_RX after the core reset");
@@ -1517,8 +1618,9 @@ module fhc_slice_tb;
     write_ok(CONTROL, 32'h10F);
     wait_symbols(5);
 
-    // a full queue holds cp_tready low; the pending entries take the first sections, the rest turn late
-    begin
+    // a full queue holds cp_tready low; the pending entries take the first sections, the rest turn late.
+    // The second round finds all 128 slots free again after the late sections of the first.
+    for (int round = 0; round < 2; round++) begin
       int late_before;
       int miss_before;
       int excess;
@@ -1534,6 +1636,12 @@ module fhc_slice_tb;
         for (int n = 0; n < 32; n++)
           sections.push_back(default_section(32 * m + n, n % 8, 1, 1));
         send(section_message(5, full_symbol, sections));
+        if (m == 3) begin
+          wait_cplane_idle();
+          core_wait(8);
+          if (cp_stall_cycles != stall_before || cp_tready !== 1'b1)
+            fail($sformatf("cp_tready low before the queue held 128 sections (%0d cycles)", cp_stall_cycles - stall_before));
+        end
       end
       wait_cplane_idle();
       wait_symbols(2);
@@ -1554,7 +1662,7 @@ module fhc_slice_tb;
     int relocks[4] = '{0, 0, 0, 0};
     section_field_t sections[$];
     int first_symbol;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     sym_period = 10000;
     fd_carriers = 8'h03;
     fd_order = '{1, 0, 2, 3, 4, 5, 6, 7};
@@ -1587,6 +1695,37 @@ module fhc_slice_tb;
     drain_and_check(relocks);
     if (model.count_overrun != 1)
       fail($sformatf("%0d releases cut short, expected 1", model.count_overrun));
+
+    // one symbol with every PRB of every carrier, so that every grid word is written and read back
+    begin
+      int full;
+      fd_carriers = 8'h00;
+      fd_order = '{0, 1, 2, 3, 4, 5, 6, 7};
+      fd_prbs = '{default: PRBS_PER_CARRIER};
+      fd_extra_pairs = 0;
+      full = symbol_wrap(sym_now + 2);
+      for (int c = 0; c < 8; c++) begin
+        sections.delete();
+        sections.push_back(default_section(40 + c, 0, 100 + 7 * c, 1));
+        sections.push_back(default_section(50 + c, 100 + 7 * c, 0, 1));
+        send(section_message(c, full, sections));
+      end
+      wait_cplane_idle();
+      sym_period = 1000;
+      strobes_on = 1'b1;
+      next_strobe = cycle + 2;
+      @(strobe_event);
+      sym_period = 13400;
+      core_wait(FD_DELAY + 4);
+      fd_carriers = 8'hFF;
+      @(strobe_event);
+      sym_period = 3000;
+      @(strobe_event);
+      fd_carriers = 8'h00;
+      wait_symbols(1);
+      strobes_on = 1'b0;
+      drain_and_check(relocks);
+    end
   endtask
 
   task automatic test_fwd_stop();
@@ -1614,19 +1753,35 @@ module fhc_slice_tb;
     send_slot(symbol_wrap(sym_now + 1));
     wait_symbols(3);
 
-    // stopped in mid-traffic for two basic frames
+    // stopped in mid-traffic for two basic frames, after unit 40 of a frame, so that the reads of every locked
+    // lane run past the last word written before the next check of the fill band
     lane_disturbed = 4'hF;
+    fwd_stop_unit = 40;
     fwd_stop_request = 1'b1;
+    wait (fwd_stopped);
+    fwd_stop_unit = -1;
     core_wait(600);
     fwd_stop_request = 1'b0;
     wait_locked(4'hF, 6000);
     lane_disturbed = 4'h0;
     read_ok(LANE_STATUS, data);
     $display("LANE_STATUS after the stop: %h", data);
-    if (data[15:12] != 4'h0) begin
-      write_ok(LANE_STATUS, {16'h0, data[15:12], 12'h0});
-      expect_register(LANE_STATUS, 32'h0, 32'hF000, "LANE_STATUS underflow after W1C");
-    end
+    clear_lane_flags(12, 4'hF, "underflow");
+    expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after the W1C");
+
+    // stopped again after unit 76: the skip from unit 68 to unit 5 leaves the read pointer past the write count
+    lane_disturbed = 4'hF;
+    fwd_stop_unit = 76;
+    fwd_stop_request = 1'b1;
+    wait (fwd_stopped);
+    fwd_stop_unit = -1;
+    core_wait(600);
+    fwd_stop_request = 1'b0;
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    for (int lane = 0; lane < 4; lane++)
+      relocks[lane]++;
+    clear_lane_flags(12, 4'hF, "underflow");
     wait_symbols(12);
     strobes_on = 1'b0;
     drain_and_check(relocks);
@@ -1667,6 +1822,143 @@ module fhc_slice_tb;
     drain_and_check(relocks);
     if (model.count_miss == 0)
       fail("no section symbol expired while lane 0 was down");
+
+    // every lane keeps lock through one bad basic frame, and through two that are not consecutive
+    for (int lane = 0; lane < 4; lane++) begin
+      marker_missing[lane][lane_frame[lane] + 2] = 1'b1;
+      marker_missing[lane][lane_frame[lane] + 4] = 1'b1;
+      marker_misplaced[lane][lane_frame[lane] + 6] = 1'b1;
+    end
+    core_wait(9 * 288);
+    expect_relocks(relocks);
+    expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after single bad basic frames");
+
+    // two consecutive bad frames drop every lane to hunt; a bad first frame after the relock keeps the new lock
+    lane_disturbed = 4'hF;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane % 2 == 0)
+        marker_missing[lane][lane_frame[lane] + 2] = 1'b1;
+      else
+        marker_misplaced[lane][lane_frame[lane] + 2] = 1'b1;
+      marker_missing[lane][lane_frame[lane] + 3] = 1'b1;
+      misplace_on_lock[lane] = 1'b1;
+      relocks[lane]++;
+    end
+    core_wait(4 * 288);
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    core_wait(3 * 288);
+    for (int lane = 0; lane < 4; lane++)
+      if (misplace_on_lock[lane])
+        fail($sformatf("bench error: lane %0d relocked without the misplaced marker", lane));
+    expect_relocks(relocks);
+
+    // a fast stretch of fwd_clk overflows every locked lane: sticky flag, one relock each, and lock again
+    lane_disturbed = 4'hF;
+    fwd_burst(20, 60, 1.25 * core_period_ps);
+    core_wait(60);
+    expect_register(LANE_STATUS, 32'h0F00, 32'hFF0F, "LANE_STATUS after the overflow in lock");
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    for (int lane = 0; lane < 4; lane++)
+      relocks[lane]++;
+    expect_relocks(relocks);
+    clear_lane_flags(8, 4'hF, "overflow");
+
+    // without markers the lanes drop and hunt; an overflow while hunting sets the flag and counts no relock
+    lane_disturbed = 4'hF;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_corrupt[lane] = 1000;
+      relocks[lane]++;
+    end
+    core_wait(4 * 288);
+    expect_register(LANE_STATUS, 32'h0000, 32'hFF0F, "LANE_STATUS while hunting");
+    fwd_burst(20, 200, 1.25 * core_period_ps);
+    core_wait(60);
+    expect_register(LANE_STATUS, 32'h0F00, 32'hFF0F, "LANE_STATUS after the overflow in hunt");
+
+    // markers back, each with a misplaced one in the same frame: no four in a row 80 units apart, no lock
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_corrupt[lane] = 0;
+      for (int frame = 0; frame < 6; frame++)
+        marker_misplaced[lane][lane_frame[lane] + 1 + frame] = 1'b1;
+    end
+    core_wait(6 * 288);
+    expect_register(LANE_STATUS, 32'h0, 32'h0F, "LANE_STATUS with misplaced markers in hunt");
+    for (int c = 0; c < 8; c++)
+      if (td_in_sync[c])
+        fail($sformatf("carrier %0d flows while its lane hunts through misplaced markers", c));
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    expect_relocks(relocks);
+    clear_lane_flags(8, 4'hF, "overflow");
+    expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after the lane faults");
+  endtask
+
+  // queue slots freed in a scattered order and taken again lowest first; releases keep C-plane order
+  task automatic test_queue_reuse();
+    int relocks[4] = '{0, 0, 0, 0};
+    section_field_t sections[$];
+    int first;
+    int target;
+    int held;
+    watchdog_cycles = 30000;
+    sym_period = 800;
+    fd_prbs = '{default: 8};
+    release_resets();
+    configure(4'h0, 1'b1);
+    start_symbols(500);
+    first = sym_now;
+    target = symbol_wrap(first + 4);
+
+    // slots 0 to 63 in arrival order: 1, 5, .. 61 for the next symbol; the others wait for later symbols,
+    // the last eight of them on carrier 0 for three symbols from the target symbol
+    held = 0;
+    for (int slot = 0; slot < 64; slot++) begin
+      int carrier;
+      int start;
+      int symbols;
+      symbols = 1;
+      if (slot % 4 == 1) begin
+        carrier = (slot / 4) % 8;
+        start = symbol_wrap(first + 1);
+      end else begin
+        carrier = (held >= 40) ? 0 : 1 + held % 6;
+        start = (held >= 40) ? target : symbol_wrap(target + 4 + 2 * (held % 2));
+        symbols = (held >= 40) ? 3 : 1;
+        held++;
+      end
+      sections.delete();
+      sections.push_back(default_section(1000 + slot, slot % 8, 1, symbols));
+      send(section_message(carrier, start, sections));
+    end
+    wait_cplane_idle();
+    wait_symbols(2);
+
+    // sixteen sections back to back take the sixteen freed slots; every other one ends with the target symbol,
+    // so that the second refill finds free slots between held ones again
+    sections.delete();
+    for (int n = 0; n < 16; n++)
+      sections.push_back(default_section(2000 + n, n % 8, 1, (n % 2 == 1) ? 1 : 3));
+    send(section_message(7, target, sections));
+    wait_cplane_idle();
+    wait_symbols(2);
+
+    // the older sections of carrier 0 complete first and leave first after the stall
+    up_mode = 2;
+    up_low_until = cycle + 450;
+    wait_symbols(1);
+    core_wait(200);
+
+    // eight sections back to back refill the slots of the one-symbol sections, each beside slots still held; a
+    // slot that is offered while held would lose its section here
+    sections.delete();
+    for (int n = 0; n < 8; n++)
+      sections.push_back(default_section(3000 + n, n % 8, 1, 1));
+    send(section_message(6, symbol_wrap(target + 2), sections));
+    wait_symbols(7);
+    strobes_on = 1'b0;
+    drain_and_check(relocks);
   endtask
 
   task automatic test_registers();
@@ -2015,6 +2307,14 @@ module fhc_slice_tb;
 
   initial begin
     @(start_event);
+    if (test_name == "queue_reuse") begin
+      test_queue_reuse();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(start_event);
     if (test_name == "registers") begin
       test_registers();
       conclude();
@@ -2024,7 +2324,7 @@ module fhc_slice_tb;
   initial begin
     @(start_event);
     case (test_name)
-      "workload", "core_reset", "cfg_reset", "fwd_reset", "resets_together", "reset_phase", "cplane_errors", "backpressure", "fwd_stop", "relock", "registers": ;
+      "workload", "core_reset", "cfg_reset", "fwd_reset", "resets_together", "reset_phase", "cplane_errors", "backpressure", "fwd_stop", "relock", "registers", "queue_reuse": ;
       default: fail({"unknown test ", test_name});
     endcase
   end
