@@ -25,3 +25,14 @@ eqcheck_placed: $(PLACED)
 	  -o $(BUILD)/eqcheck_placed/in/ref.v $(RTL) > $(BUILD)/eqcheck_placed/ref.log 2>&1
 	(cat tools/eqcheck.yaml; echo "constants: {scan_en: 0, test_mode: 0}") > $(BUILD)/eqcheck_placed/job.yaml
 	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck_placed))
+
+# the same four-state check on a layout netlist, with the kit's cell models
+XCHECK_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+
+xcheck_netlist:
+	@mkdir -p $(BUILD)/xcheck_netlist
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(XCHECK_NETLIST) > $(BUILD)/xcheck_netlist/netlist.v
+	@printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(abspath $(BUILD)/xcheck_netlist/netlist.v tests/xcheck/xcheck_tb.sv) > $(BUILD)/xcheck_netlist/files.f
+	$(SIM4) -nospecify --threads $(THREADS) -f $(BUILD)/xcheck_netlist/files.f --top xcheck_tb > $(BUILD)/xcheck_netlist/xcheck.log 2>&1 || (tail -20 $(BUILD)/xcheck_netlist/xcheck.log; exit 1)
+	@grep -q '^XCHECK PASS' $(BUILD)/xcheck_netlist/xcheck.log || (tail -20 $(BUILD)/xcheck_netlist/xcheck.log; exit 1)
+	@echo "xcheck_netlist: no unknown control output"
