@@ -1,0 +1,118 @@
+Quandary-FHC slice verification
+===============================
+
+The design is verified by a self-checking top-level bench against a
+transaction-level reference model, by the sign-off command's function, logic,
+timing, layout and deck checks, and by the project's own checks of what the
+sign-off command does not measure.
+
+Reference model and bench
+-------------------------
+
+The model (``tb/fhc_model.sv``) follows the Quandary-FHC slice specification
+without timing: per-carrier sample streams from the lanes, compressed PRBs
+from the FFT pairs, C-plane sections from the messages, their allocation,
+completion, expiry and release order, packet split and headers, SEQ_ID, the
+drops on overwrite, and the registers. The bench (``tb/fhc_slice_tb.sv``)
+drives the ports as the quad, the FFT engine, the Ethernet parser and MAC,
+the AXI4-Lite master and the symbol timing would. It compares every sample on
+``fft_td_*`` with its carrier's stream and its place in the 9-cycle frame,
+and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
+packet, reads every counter at the end of each run, and ends with
+``BENCH PASS`` or ``BENCH FAIL`` and its reason.
+
+Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
+carrier, 10,000 cycles in the back-pressure run), because ``sym_strobe`` sets
+the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
+``core_clk`` periods with a triangular phase wander of 1.5 ns either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - all eight carriers at full rate with the packed mapping and phase
+       wander over about 150 basic frames, the FFT at two subcarriers a
+       cycle, three sections of numSymbol 14 per eAxC per slot with the
+       C-plane one slot ahead, across the symbol counter's wrap; the two
+       throughput figures; overflow, underflow and relock stay 0
+   * - ``core_reset``, ``cfg_reset``, ``fwd_reset``
+     - each reset alone in mid-traffic at its minimum length, the idle
+       outputs during it, and a transfer in the first cycle the port accepts
+       after it
+   * - ``resets_together``
+     - all resets at their minimum lengths, twelve times, asserted at every
+       ``core_clk`` cycle of a Gray pointer transfer in both directions
+   * - ``reset_phase``
+     - ``core_rst_n`` asserted and released in each ``core_clk`` phase of
+       ``cfg_phase`` with AXI4-Lite traffic
+   * - ``cplane_errors``
+     - each header fault, unknown eAxC, bad ``cp_tkeep``, early and late
+       ``cp_tlast``, invalid sections, late sections, a section for a later
+       symbol ahead of a current one, a section arriving after its PRBs, the
+       queue and the pending entries filled
+   * - ``backpressure``
+     - ``up_tready`` low for 1.1 symbols during a 273-PRB section: payload
+       size against bytes to ``tlast``, SEQ_ID continuity, UP_OVERRUN
+   * - ``fwd_stop``
+     - ``fwd_clk`` stopped through every reset and in mid-traffic, the
+       underflow flags of every lane and their clear
+   * - ``relock``
+     - lane loss and relock, the lock and loss rules on every lane, an
+       overflow on every lane, pending entries of a lost lane's carriers
+       expiring while the other carriers flow
+   * - ``registers``
+     - every register, byte strobes, range checks, SLVERR, the symbol
+       counter's carries, a read and a write in one cycle, W1C
+   * - ``queue_reuse``
+     - queue slots freed in a scattered order and refilled, with the release
+       order kept
+
+In every run the AXI4-Lite outputs must change only at the chip's own
+``cfg_clk`` edges. The twelve runs take about 12 s together in the simulator
+and also pass in the four-state simulator.
+
+Not covered by the bench: counter saturation at 65,535, which does not fit
+the runs' time; the exact cycle of a count that meets a clear, which is not
+visible at the ports; and a configuration reset while a section of more than
+one symbol holds a pending entry.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - limit
+   * - four-state simulation, RTL and placed netlist, ``fwd_clk`` stopped
+       through and after reset
+     - ``xcheck``, ``xcheck_netlist``
+     - no unknown control output after reset
+   * - scan shift simulation through the 16 chains, with a load, a capture
+       and an unload of independent values across every edge change
+     - ``scan_sim``
+     - every bit in its place
+   * - clock insertion and skew of each clock, capture skew of each lane,
+       ``cfg_clk`` against ``core_clk``, utilization, SLVT share, at SS and FF
+     - ``clock_report``
+     - 350/80 ps, 420 ps, 350/80 ps, 80 ps, 32%
+   * - arrival spread of each lane FIFO's Gray buses at SS and FF
+     - ``gray_spread``
+     - 300 ps
+   * - per-lane setup and hold margin of the capture registers against the
+       220 ps window at SS and FF
+     - ``lane_margin``
+     - 0 ps or more
+   * - clock slew where the constraints limit it
+     - ``clock_slew``
+     - the constraints' limit
+   * - floorplan and scan targets of the placed design
+     - ``check_floorplan``
+     - the floorplan of the specification
+
+Each check fails when its input or a section of its report is missing, and
+each has a bad input under ``tests/`` that it was seen to reject (targets
+ending in ``_catches``).
