@@ -1,4 +1,4 @@
-include = "signoff/fhc_slice.limits.toml"
+include = ["signoff/fhc_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
