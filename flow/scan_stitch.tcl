@@ -170,3 +170,46 @@ foreach inst [$block getInsts] {
     set_dont_touch [$inst getName]
   }
 }
+
+# test enable buffer trees
+# The clock gates' test enable (test_mode or scan_en) is constant in both modes, so repair leaves its nets
+# alone, and their far gates saw slow edges. Each such net gets a buffer for the gates in each 40 um square.
+set bin_size [expr {40.0 * $dbu}]
+set test_enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [lsearch -exact $test_enable_nets $net] < 0} {
+      lappend test_enable_nets $net
+    }
+  }
+}
+set tree 0
+foreach test_enable_net $test_enable_nets {
+  set bins [dict create]
+  foreach iterm [$test_enable_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {int($x / $bin_size)}],[expr {int($y / $bin_size)}]" $iterm
+  }
+  set groups {}
+  set index 0
+  foreach bin [dict keys $bins] {
+    set loads [dict get $bins $bin]
+    for {set i 0} {$i < [llength $loads]} {incr i 32} {
+      lappend groups [buffer_group [lrange $loads $i [expr {$i + 31}]] BUFx4f_ASAP7_75t_R test_enable_${tree}_$index]
+      incr index
+    }
+  }
+  set root [buffer_group $groups BUFx12f_ASAP7_75t_R test_enable_${tree}_root]
+  $root connect $test_enable_net
+  incr tree
+}
+foreach inst [$block getInsts] {
+  if {[string match test_enable_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+puts "test enable trees: $tree"
