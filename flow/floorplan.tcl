@@ -71,7 +71,8 @@ proc snap {value grid} {
 # Five columns of two rows. The columns stand in back-to-back pairs (2 and 3, 4 and 5) so that every pin
 # edge faces a channel: column 1 and 2 share the west channel, 3 and 4 the middle one, and column 5 faces
 # the east band. Bank 8, whose read data passes through the fewest mux levels, sits alone in column 3, and
-# the free slot above it holds the read register, in the middle of the bank mux.
+# the free slot above it holds the read register, in the middle of the bank mux. Back-to-back columns keep a
+# small gap, because abutted obstructions left the router spacing markers between them.
 set grid [macros_of fakeram7_256x256]
 if {[llength $grid] != 9} {
   error "expected 9 grid macros, found [llength $grid]"
@@ -83,9 +84,9 @@ set row_pitch [expr {ceil($grid_height / $row_height) * $row_height}]
 
 set column_x [list [expr {$core_x0 + $lane_band}]]
 lappend column_x [expr {[lindex $column_x 0] + $grid_width + $grid_channel}]
-lappend column_x [expr {[lindex $column_x 1] + $grid_width}]
+lappend column_x [expr {[lindex $column_x 1] + $grid_width + $macro_gap}]
 lappend column_x [expr {[lindex $column_x 2] + $grid_width + $grid_channel}]
-lappend column_x [expr {[lindex $column_x 3] + $grid_width}]
+lappend column_x [expr {[lindex $column_x 3] + $grid_width + $macro_gap}]
 set column_orient {MY R0 MY R0 MY}
 
 # bank index: {column row}

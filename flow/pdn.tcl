@@ -22,7 +22,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: supply pins on M4, joined by the M5 straps that cross them
+# narrow macros of the east band: dense M5 straps of their own
+# The register files are 8.4 um wide, so the core grid's M5 straps cross them once or twice a net, and the
+# static drop at their pins was twice that of their neighbours. Straps at 1.08 um feed every macro there.
+define_pdn_grid -name east_macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid east_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid east_macros -layers {M4 M5}
+add_pdn_connect -grid east_macros -layers {M5 M6}
+
+# other macros: supply pins on M4, joined by the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -6,7 +6,7 @@ import sys
 # of its net crosses under the bump's pad. Bumps stand on a square grid, VDD and
 # VSS alternating like a checkerboard.
 definition, output = sys.argv[1:3]
-pitch_um = float(sys.argv[3]) if len(sys.argv) > 3 else 43.2
+pitch_um = float(sys.argv[3]) if len(sys.argv) > 3 else 40.0
 pad_um = float(sys.argv[4]) if len(sys.argv) > 4 else 16.0
 layer = "M9"
 
@@ -27,8 +27,9 @@ for block in re.split(r"\n\s*- ", special)[1:]:
 if "VDD" not in straps or "VSS" not in straps:
     sys.exit("no %s straps for VDD and VSS in %s" % (layer, definition))
 
-columns = int((die[2] - die[0]) // pitch_um)
-rows = int((die[3] - die[1]) // pitch_um)
+# the bump grid spans the block from edge to edge, with each pad inside the die
+columns = int((die[2] - die[0] - pad_um) // pitch_um) + 1
+rows = int((die[3] - die[1] - pad_um) // pitch_um) + 1
 margin_x = (die[2] - die[0] - (columns - 1) * pitch_um) / 2
 margin_y = (die[3] - die[1] - (rows - 1) * pitch_um) / 2
 sources = {"VDD": [], "VSS": []}
@@ -46,7 +47,12 @@ for column in range(columns):
             if not vertical and abs(y0 - y) <= pad_um / 2 and min(x0, x1) <= x <= max(x0, x1):
                 points += [(x + dx, y0) for dx in (-pad_um / 2, 0.0, pad_um / 2)]
         if not points:
-            sys.exit("bump of %s at (%.1f, %.1f) has no strap under its pad" % (net, x, y))
+            # no strap of the net under the pad: the bump lands on the nearest one
+            x0, y0, x1, y1 = min((st for st in straps[net] if abs(st[2] - st[0]) < abs(st[3] - st[1])),
+                                 key=lambda st: abs(st[0] - x))
+            if abs(x0 - x) > pitch_um / 2:
+                sys.exit("bump of %s at (%.1f, %.1f) has no strap within reach" % (net, x, y))
+            points = [(x0, y + dy) for dy in (-pad_um / 2, 0.0, pad_um / 2)]
         bumps[net] += 1
         sources[net] += points
 

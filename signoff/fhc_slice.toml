@@ -72,5 +72,5 @@ from = ["g_lane[*].u_lane.u_fifo.row[*].word"]
 reason = "FIFO words, read only below the write pointer that came through its synchronizer"
 
 [[timing.offset]]
-name = ["u_clock_reset.cfg_divider"]
+name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree and stands at the core_clk root by design; it takes cfg_phase against its own clock arrival, which the cfg_phase budget is timed with"
