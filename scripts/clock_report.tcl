@@ -16,12 +16,27 @@ proc edge_time {clock edge} {
   expr {$edge eq "rise" ? 0.0 : [get_property [get_clocks $clock] period] / 2.0}
 }
 
+# The cfg_clk divider is the source of the cfg_clk tree and stands on a branch of its own off the core_clk
+# root by design, so it is left out of the core_clk registers, as the sign-off's offset entry does.
+set offset_registers {u_clock_reset.cfg_divider*}
+
 proc arrivals {clock} {
+  global offset_registers
   set result {}
   foreach edge {rise fall} {
     set start [edge_time $clock $edge]
     foreach pin [all_registers -${edge}_clock [get_clocks $clock] -clock_pins] {
-      dict set result [get_full_name $pin] [expr {[get_property $pin arrival_max_$edge] - $start}]
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      if {[llength [lmap pattern $offset_registers {expr {[string match $pattern [get_full_name $cell]] ? 1 : [continue]}}]]} {
+        continue
+      }
+      # macros' clock pins are reported apart: like the sign-off, skew counts registers
+      if {[string match fake* [get_property $cell ref_name]]} {
+        dict set ::macro_arrivals($clock) $name [expr {[get_property $pin arrival_max_$edge] - $start}]
+        continue
+      }
+      dict set result $name [expr {[get_property $pin arrival_max_$edge] - $start}]
     }
   }
   return $result
@@ -88,6 +103,10 @@ foreach clock {core_clk cfg_clk fwd_clk} {
     say [format "%-8s %5d registers  latency %7.1f to %7.1f ps  skew %6.1f ps" $clock $count $low $high [expr {$high - $low}]]
     set ordered [lsort -real -stride 2 -index 1 $values]
     say "         earliest [lindex $ordered 0], latest [lindex $ordered end-1]"
+    if {[info exists ::macro_arrivals($clock)]} {
+      lassign [summary $::macro_arrivals($clock)] macro_low macro_high macro_mean macro_count
+      say [format "%-8s %5d macro clock pins  latency %7.1f to %7.1f ps" $clock $macro_count $macro_low $macro_high]
+    }
   } else {
     say [format "%-8s %5d registers  latency not measured, ideal clock" $clock $count]
   }
