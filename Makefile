@@ -123,3 +123,4 @@ ci:
 
 include tools/checks.mk
 include tools/measure.mk
+include flow/backend.mk

@@ -107,7 +107,7 @@ proc report_clock_trees {label} {
       set spread 0.0
       set port_count 0
       foreach pin [dict keys $pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
           set pins [dict remove $pins $pin]
         } elseif {[get_full_name [get_cells -of_objects $pin]] in $dividers} {
           puts [format "%s %s %s: divider %s at %.1f ps" $label $name $corner [get_full_name $pin] [dict get $pins $pin]]
@@ -127,4 +127,113 @@ proc report_clock_trees {label} {
         $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $port_count $spread]
     }
   }
+}
+
+# slowest edge at a register clock pin, for a session with one corner
+proc report_clock_slew {label} {
+  set worst 0.0
+  set where ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "%s clock pin slew at most %.1f ps, at %s" $label $worst $where]
+}
+
+# test enable trees split where their loads spread
+# The scan_en tree was grouped by location before the last placement, and some of its leaves, like those of the
+# clock gates' test enable, now reach pins up to 100 um apart, with an edge of over 400 ps at the slow corner.
+# Both nets are held in both modes, so repair sees no slew on them: each net of the two trees whose loads spread
+# over more than 40 um gets one buffer for each half of its loads, halving again until every net is compact.
+proc load_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc split_test_enables {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span 40.0
+  set leaves {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+      # The buffers of the scan_en tree are held as placement stitched them.
+      if {![[$iterm getInst] isDoNotTouch]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] > 1} {
+      lappend leaves $loads
+    }
+  }
+  set split_count 0
+  set added {}
+  while {[llength $leaves]} {
+    set loads [lindex $leaves 0]
+    set leaves [lrange $leaves 1 end]
+    lassign [load_span $loads] x0 y0 x1 y1
+    if {($x1 - $x0 + $y1 - $y0) / double($dbu) <= $span || [llength $loads] < 2} {
+      continue
+    }
+    set axis [expr {$x1 - $x0 > $y1 - $y0 ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap pin $loads {
+      list $pin [lindex [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] $axis]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins [lmap entry $part {lindex $entry 0}]
+      lassign [load_span $pins] a0 b0 a1 b1
+      set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+        -location [list [expr {($a0 + $a1) / 2.0 / $dbu}] [expr {($b0 + $b1) / 2.0 / $dbu}]] \
+        -buffer_name scan_enable_split -net_name scan_enable_split]
+      lappend added $buffer
+      incr split_count
+      lappend leaves $pins
+    }
+  }
+  # Repair takes out buffers on held nets, which it sees as doing nothing, so these are kept.
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
+  puts "test enable nets split: $split_count buffers"
 }

@@ -6,12 +6,53 @@ read_sdc constraints/$design.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-# clock roots at their pins
-# Placement leaves each clock mux between its functional pin and scan_clk on the south edge, which costs the
-# tree four buffers before its root. The core_clk and fwd_clk muxes go beside their functional pins.
+# lane bands open
+# Placement kept each lane in a region of the west band, and the legalizer keeps such a region for its own
+# cells: a clock, hold or repair buffer for a lane would land outside the band, tens of microns from its loads.
+# The lanes stand where placement put them, so the regions go now.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# a buffer behind each input port that meets logic
+# Inputs that meet only register data pins keep their wire; sign-off asks for a buffer where an input meets
+# logic or a scan input.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in {core_clk fwd_clk scan_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^BUF} [$master getName]] && !([$master isSequential] && [[$iterm getMTerm] getName] eq "D")} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port
+  }
+}
+
+# test enable trees split where their loads spread
+split_test_enables
+
+# clock roots at their pins
+# Placement leaves each clock mux between its functional pin and scan_clk on the south edge, which costs the
+# tree four buffers before its root. The core_clk and fwd_clk muxes go beside their functional pins.
 proc driver_of {net_name} {
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -48,11 +89,36 @@ foreach {root port} {core_clk_root core_clk fwd_clk_root fwd_clk} {
 # The divider's clock-to-output, the cfg_clk mux and the cfg_clk tree add up to the cfg_clk insertion delay, and
 # cfg_phase comes from the south-west corner within the core_clk port budget, counted from the core registers'
 # mean arrival. The divider at the root leaves cfg_phase too little time, and the divider among the cfg_clk
-# registers clocks them too late. The divider and the cfg_clk mux therefore stand halfway between the core_clk
-# mux and the middle of the cfg_clk registers, on a branch of their own from the root (below).
-set divider [$block findInst [get_full_name [get_cells -of_objects \
-  [get_pins -of_objects [get_nets cfg_phase] -filter "direction == input"]]]]
+# registers clocks them too late. The divider and the cfg_clk mux therefore stand a third of the way from the
+# core_clk mux to the middle of the cfg_clk registers, on a branch of their own from the root (below).
 set cfg_mux [module_cells [driver_of cfg_clk_root]]
+set divider ""
+foreach cell $cfg_mux {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set inst [$source getInst]
+      if {![$source isOutputSignal] || [lsearch -exact $cfg_mux $inst] >= 0} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        set divider $inst
+      } elseif {[string match INV* [[$inst getMaster] getName]]} {
+        foreach input [[[$inst findITerm A] getNet] getITerms] {
+          if {[$input isOutputSignal] && [[[$input getInst] getMaster] isSequential]} {
+            set divider [$input getInst]
+          }
+        }
+      }
+    }
+  }
+}
+if {$divider eq ""} {
+  error "no divider register found before the cfg_clk mux"
+}
 set cfg_x 0.0
 set cfg_y 0.0
 set cfg_count 0
@@ -65,25 +131,32 @@ foreach iterm [[$block findNet cfg_clk_root] getITerms] {
   }
 }
 lassign [[driver_of core_clk_root] getLocation] root_x root_y
-set cfg_x [expr {round(($cfg_x / $cfg_count + $root_x) / 2)}]
-set cfg_y [expr {round(($cfg_y / $cfg_count + $root_y) / 2)}]
+set divider_share [expr {[info exists ::env(DIVIDER_SHARE)] ? $::env(DIVIDER_SHARE) : 0.35}]
+set cfg_x [expr {round($root_x + ($cfg_x / $cfg_count - $root_x) * $divider_share)}]
+set cfg_y [expr {round($root_y + ($cfg_y / $cfg_count - $root_y) * $divider_share)}]
 set cfg_cells [list $divider]
 foreach load [[[$divider findITerm QN] getNet] getITerms] {
   set inst [$load getInst]
-  if {[$load isInputSignal] && [[$inst getMaster] getName] eq "INVx1_ASAP7_75t_R"} {
+  if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
     lappend cfg_cells $inst
     set divider_inverter $load
   }
 }
 move_beside [concat $cfg_cells $cfg_mux] $cfg_x $cfg_y
 
-# The cfg_clk source path is part of its insertion delay: fast cells keep it near the core tree's.
+# clock source cells fast and held
+# The cfg_clk source path is part of its insertion delay, and each mux adds to its tree's: fast cells keep them
+# short. Repair would size them down or move them along data paths, so they are kept as they stand.
 $divider swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L]
 [$divider_inverter getInst] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
-foreach cell $cfg_mux {
-  if {[[$cell getMaster] getName] eq "OA222x2_ASAP7_75t_R"} {
-    $cell swapMaster [[ord::get_db] findMaster OA222x2_ASAP7_75t_L]
+set source_cells [list $divider [$divider_inverter getInst]]
+foreach root {core_clk_root fwd_clk_root cfg_clk_root} {
+  set mux [driver_of $root]
+  set fast [regsub {x[0-9p]+_ASAP7_75t_[RL]$} [[$mux getMaster] getName] x2_ASAP7_75t_L]
+  if {[[ord::get_db] findMaster $fast] ne "NULL"} {
+    $mux swapMaster [[ord::get_db] findMaster $fast]
   }
+  lappend source_cells {*}[module_cells $mux]
 }
 
 # The divider's output also feeds its scan successor; a buffer keeps that wire off the clock.
@@ -97,6 +170,11 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $scan_loads \
   -location [list [expr {$cfg_x / double($dbu)}] [expr {$cfg_y / double($dbu) - 1.0}]] \
   -buffer_name divider_scan_buffer -net_name divider_scan
 detailed_placement
+
+# The tree builder would move each mux to the middle of its tree, away from the cells that feed it.
+foreach cell $source_cells {
+  $cell setPlacementStatus FIRM
+}
 
 # divider off the tree until its branch is chosen
 set divider_clock [$divider findITerm CLK]
@@ -127,13 +205,16 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # clock trees
-# LVT buffers keep the insertion delay of the core tree under its limit at the slow corner.
+# LVT buffers keep the insertion delay of the core tree under its limit at the slow corner. Leaves of up to 40
+# registers let each lane FIFO row's clock gate drive its 35 registers without a subtree of its own, which
+# would set the pace of the whole fwd_clk tree. A slew of 60 ps at the slow corner stays under the limit at
+# the typical one.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 40
-# The port nets are a few microns long now and need no buffers.
-set_cts_config -skip_nets {core_clk fwd_clk}
+# The port nets are a few microns long now and need no buffers. scan_clk gets branches of its own (below).
+set_cts_config -skip_nets {core_clk fwd_clk scan_clk}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew $clock_skew_limit -max_slew 60 -apply_ndr root_only
+  -max_skew $clock_skew_limit -max_slew 60 -sink_clustering_size 40 -apply_ndr root_only
 
 # divider on its own branch from the root
 set divider_clock_buffer BUFx12f_ASAP7_75t_L
@@ -141,9 +222,10 @@ $divider_clock connect [$block findNet core_clk_root]
 lassign [$divider getLocation] x y
 # The first buffer stands at the root so that the wire to the divider does not load the core tree.
 set load [get_pins [$divider getName]/CLK]
-foreach step {2 1 0} {
-  set at_x [expr {($root_x + ($x - $root_x) * $step / 3.0) / $dbu}]
-  set at_y [expr {($root_y + ($y - $root_y) * $step / 3.0) / $dbu}]
+set divider_steps [expr {max(1, round((abs($x - $root_x) + abs($y - $root_y)) / (45.0 * $dbu)))}]
+for {set step [expr {$divider_steps - 1}]} {$step >= 0} {incr step -1} {
+  set at_x [expr {($root_x + ($x - $root_x) * $step / double($divider_steps)) / $dbu}]
+  set at_y [expr {($root_y + ($y - $root_y) * $step / double($divider_steps)) / $dbu}]
   set buffer [insert_buffer -buffer_cell $divider_clock_buffer -load_pins $load -location [list $at_x $at_y] \
     -buffer_name divider_clock -net_name divider_clock]
   set load [get_pins [get_full_name $buffer]/A]
@@ -191,12 +273,160 @@ estimate_parasitics -placement
 report_corners cts_tree
 report_clock_trees cts_tree
 
+# tree drivers sized for the clock pin slew
+# The tree builder spends slew on delay where it slows branches down to balance them, and registers behind such
+# branches see up to 80 ps at the typical corner, over the limit of 60 ps. A buffer of the tree whose loads see
+# more than the slow-corner figure below on estimated wires takes the next size up, which also moves its
+# registers a few picoseconds earlier; routed leaves came out up to 10 ps slower than estimated.
+set tree_slew_limit 52
+set tree_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_inputs {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tree_sizes [[$inst getMaster] getName]] >= 0 && [string match clkbuf_* [$inst getName]]} {
+    lappend tree_inputs [get_pins [$inst getName]/A]
+  }
+}
+for {set pass 0} {$pass < 5} {incr pass} {
+  set slow_drivers {}
+  foreach pin [concat [all_registers -edge_triggered -clock_pins] $tree_inputs] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $tree_slew_limit} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set size [lsearch -exact $tree_sizes [get_property $driver ref_name]]
+    if {$size >= 0 && $size < [llength $tree_sizes] - 1} {
+      dict set slow_drivers [get_full_name $driver] [lindex $tree_sizes [expr {$size + 1}]]
+    }
+  }
+  if {![dict size $slow_drivers]} {
+    break
+  }
+  puts "tree buffers sized up: [dict size $slow_drivers]"
+  dict for {driver master} $slow_drivers {
+    [$block findInst $driver] swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_trees cts_sized
+
+# scan_clk branches balanced for the shift mode
+# In shift, scan_clk reaches each domain's tree through its clock mux, and the muxes stand beside their own pins,
+# far apart. Paths between the domains (the lane FIFO crossings, cfg_clk and core_clk) are timed in shift as
+# paths of one clock, so each domain's registers must be clocked at about the same time there. Each mux gets a
+# branch of strong buffers from the scan_clk pin that feeds both of its scan_clk inputs, since the timer passes
+# the clock through both, and the branches that reach their registers early get a chain of small buffers for
+# the difference at the slow corner. In the functional mode these branches carry no clock.
+proc scan_clock_pins {} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet scan_clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict lappend found $inst [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+proc chain {loads cell name from_x from_y to_x to_y step} {
+  set count [expr {max(1, round((abs($to_x - $from_x) + abs($to_y - $from_y)) / $step))}]
+  for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $i / double($count)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $i / double($count)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name $name -net_name $name]
+    lappend ::source_cells [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+}
+proc arrival_at {pin clock} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2.0 / $dbu}]
+set scan_y [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2.0 / $dbu + 1.0}]
+dict for {inst loads} [scan_clock_pins] {
+  lassign [$inst getLocation] x y
+  chain $loads BUFx12f_ASAP7_75t_L scan_clock_branch $scan_x $scan_y [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu) + 1.0}] 45.0
+}
+detailed_placement
+estimate_parasitics -placement
+
+# In shift the cfg_clk registers keep the lead of the core_clk registers that they have in the functional mode,
+# so that the paths between them need the same hold margin in both modes; the fwd_clk registers meet the core
+# registers of the lane FIFOs. Each pass pads two thirds of the gap, so that the chains end within a buffer's
+# delay of their aim.
+set offsets [dict create core_clk 0.0 fwd_clk [expr {[info exists ::env(SHIFT_FWD_OFFSET)] ? $::env(SHIFT_FWD_OFFSET) : 50.0}]]
+set core_mean [tcl::mathop::+ {*}[dict values [dict get [::clock_arrival::sinks core_clk] ss]]]
+set core_mean [expr {$core_mean / [dict size [dict get [::clock_arrival::sinks core_clk] ss]]}]
+set cfg_times [dict values [dict get [::clock_arrival::sinks cfg_clk] ss]]
+dict set offsets cfg_clk [expr {[tcl::mathop::+ {*}$cfg_times] / [llength $cfg_times] - $core_mean}]
+set shift_buffer BUFx2_ASAP7_75t_L
+set shift_buffer_delay 16.0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set roots {}
+  dict for {inst loads} [scan_clock_pins] {
+    foreach {clock net} {core_clk core_clk_root fwd_clk fwd_clk_root cfg_clk cfg_clk_root} {
+      if {[[[$inst findITerm Y] getNet] getName] eq $net} {
+        set times [dict values [dict get [::clock_arrival::sinks $clock] ss]]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set arrival [expr {[arrival_at [lindex $loads 0] scan_clk] + $mean - [arrival_at [get_pins [$inst getName]/Y] $clock]}]
+        dict set roots $clock [list $inst $loads [expr {$arrival - [dict get $offsets $clock]}]]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {clock entry} $roots {lindex $entry 2}]]
+  set padded 0
+  dict for {clock entry} $roots {
+    lassign $entry inst loads arrival
+    puts [format "shift: %s registers at %.1f ps through scan_clk, aim %.1f ps, %.1f ps before it" $clock \
+      [expr {$arrival + [dict get $offsets $clock]}] [expr {$latest + [dict get $offsets $clock]}] [expr {$latest - $arrival}]]
+    set count [expr {int(floor(($latest - $arrival) * 2 / 3 / $shift_buffer_delay))}]
+    if {$count == 0 && $latest - $arrival > $shift_buffer_delay} {
+      set count 1
+    }
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [insert_buffer -buffer_cell $shift_buffer -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+        -buffer_name scan_clock_delay -net_name scan_clock_delay]
+      lappend source_cells [$block findInst [get_full_name $buffer]]
+      set loads [get_pins [get_full_name $buffer]/A]
+      incr padded
+    }
+  }
+  if {!$padded} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
+
 # setup and hold repair at both corners
 # Hold is repaired with some margin, since the extracted wires of the route shift the early paths of the fast
 # corner by a few picoseconds.
 set hold_margin 12
-repair_design
+repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
+split_test_enables
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

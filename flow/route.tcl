@@ -15,8 +15,9 @@ report_corners global_route
 # repair on global routes
 # Both corners are loaded, so setup is repaired at the slow one and hold at both.
 set hold_margin 12
-repair_design
+repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
+split_test_enables
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
