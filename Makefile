@@ -117,6 +117,20 @@ xcheck_catches:
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck_fault/build/xcheck/xcheck.log && echo "xcheck caught the unreset control register"; \
 	fi
 
+# the whole sign-off: the layout to GDS with its ECO stage, the views, the sign-off command, then the
+# project's own checks on the routed layout; every part runs, and any failure fails the target
+signoff: final views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
+	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).pins.csv || status=1; \
+	exit $$status
+
+# bump feed points of the drop analysis, from the routed layout
+power_sources: $(FINAL_DB)
+	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/power_sources.toml
+
 # every check of a landing
 ci:
 	bash scripts/ci.sh
