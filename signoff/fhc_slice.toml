@@ -8,7 +8,7 @@ synth = "synth"
 [files]
 synth = "build/$synth/fhc_slice.v"
 def = "build/$stage/fhc_slice.def"
-gds = "build/final/fhc_slice.gds"
+gds = "build/$stage/fhc_slice.gds"
 
 [[mode]]
 name = "func"
