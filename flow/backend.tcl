@@ -215,6 +215,12 @@ proc split_test_enables {} {
     if {($x1 - $x0 + $y1 - $y0) / double($dbu) <= $span || [llength $loads] < 2} {
       continue
     }
+    set driver ""
+    foreach iterm [[$block findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
     set axis [expr {$x1 - $x0 > $y1 - $y0 ? 0 : 1}]
     set sorted [lsort -real -index 1 [lmap pin $loads {
       list $pin [lindex [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] $axis]
@@ -223,8 +229,16 @@ proc split_test_enables {} {
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
       set pins [lmap entry $part {lindex $entry 0}]
       lassign [load_span $pins] a0 b0 a1 b1
+      set x [expr {($a0 + $a1) / 2.0}]
+      set y [expr {($b0 + $b1) / 2.0}]
+      # Halfway from the driver, so that neither the driver nor the new buffer has the whole way to go.
+      if {$driver ne ""} {
+        lassign [$driver getLocation] dx dy
+        set x [expr {($x + $dx) / 2.0}]
+        set y [expr {($y + $dy) / 2.0}]
+      }
       set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
-        -location [list [expr {($a0 + $a1) / 2.0 / $dbu}] [expr {($b0 + $b1) / 2.0 / $dbu}]] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name scan_enable_split -net_name scan_enable_split]
       lappend added $buffer
       incr split_count

@@ -131,7 +131,7 @@ foreach iterm [[$block findNet cfg_clk_root] getITerms] {
   }
 }
 lassign [[driver_of core_clk_root] getLocation] root_x root_y
-set divider_share [expr {[info exists ::env(DIVIDER_SHARE)] ? $::env(DIVIDER_SHARE) : 0.35}]
+set divider_share 0.35
 set cfg_x [expr {round($root_x + ($cfg_x / $cfg_count - $root_x) * $divider_share)}]
 set cfg_y [expr {round($root_y + ($cfg_y / $cfg_count - $root_y) * $divider_share)}]
 set cfg_cells [list $divider]
@@ -368,11 +368,12 @@ dict for {inst loads} [scan_clock_pins] {
 detailed_placement
 estimate_parasitics -placement
 
-# In shift the cfg_clk registers keep the lead of the core_clk registers that they have in the functional mode,
-# so that the paths between them need the same hold margin in both modes; the fwd_clk registers meet the core
-# registers of the lane FIFOs. Each pass pads two thirds of the gap, so that the chains end within a buffer's
-# delay of their aim.
-set offsets [dict create core_clk 0.0 fwd_clk [expr {[info exists ::env(SHIFT_FWD_OFFSET)] ? $::env(SHIFT_FWD_OFFSET) : 50.0}]]
+# In shift the cfg_clk registers keep the lag behind the core_clk registers that they have in the functional
+# mode, so that the paths between them need the same hold margin in both modes. The fwd_clk registers aim 50 ps
+# after the core_clk mean, where the lane FIFOs' core registers in the west band stand, so that the Gray buses
+# need little hold repair in either direction. Each pass pads two thirds of the gap, so that the chains end
+# within a buffer's delay of their aim.
+set offsets [dict create core_clk 0.0 fwd_clk 50.0]
 set core_mean [tcl::mathop::+ {*}[dict values [dict get [::clock_arrival::sinks core_clk] ss]]]
 set core_mean [expr {$core_mean / [dict size [dict get [::clock_arrival::sinks core_clk] ss]]}]
 set cfg_times [dict values [dict get [::clock_arrival::sinks cfg_clk] ss]]
