@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth-1,c9e5eee,synthesis,-194,,,,,34860,32587,estimate; tracker pick path from the sweep position through three arrival compares
 place-1,df5767e,placement,-18.8,-24.7,-8.5,0,,41141,58735,core_clk in func; queue free-slot search; core scan chains of 826 registers at 32 entries
 place-2,0efcc8e,placement,76.6,0,-8.5,0,,39074,58738,all clocks met in both modes at SS with 5% OCV; hold before the tree
+signoff-1,b5b3751,signoff,12.5,0,-3.9,0,0,46532,58714,whole sign-off of the routed layout; fails ir (4.76%), shift hold at FF, one slew each in electrical and clocks, record
