@@ -22,6 +22,8 @@ eqcheck_placed: $(PLACED)
 	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 	  -o $(BUILD)/eqcheck_placed/in/ref.v $(RTL) > $(BUILD)/eqcheck_placed/ref.log 2>&1
 	(cat tools/eqcheck.yaml; echo "constants: {scan_en: 0, test_mode: 0}") > $(BUILD)/eqcheck_placed/job.yaml
 	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck_placed))

@@ -17,6 +17,8 @@ ref_cmd = $(SYNTH) ref --top $(1) --threads $(THREADS) \
   --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   -o $(2) $(3)
 
 # equivalence job, run in its own folder: FOLDER
