@@ -109,7 +109,7 @@ signoff-function:
 # the four-state check must reject a design whose control output is unknown after reset
 xcheck_catches:
 	rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
-	cp -r rtl tb tests tools Makefile scripts $(BUILD)/xcheck_fault/
+	cp -r rtl tb tests tools flow constraints Makefile scripts $(BUILD)/xcheck_fault/
 	cd $(BUILD)/xcheck_fault && patch -s -p1 < tests/faults/xcheck_unreset_flag.patch
 	@if $(MAKE) -s -C $(BUILD)/xcheck_fault xcheck BUILD=$(abspath $(BUILD))/xcheck_fault/build > $(BUILD)/xcheck_fault.log 2>&1; then \
 	  echo "xcheck passed a design with an unreset control register"; exit 1; \
