@@ -975,11 +975,16 @@ module fhc_slice_tb;
   endfunction
 
   task automatic release_resets();
-    core_wait(20);
+    core_wait(19);
+    cfg_wait();
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
     fwd_rst_n = 1'b1;
-    core_wait(24);
+    fork
+      check_core_release();
+      check_cfg_release();
+    join
+    core_wait(14);
   endtask
 
   task automatic configure(logic [3:0] lanes, bit cplane);
@@ -1087,15 +1092,32 @@ module fhc_slice_tb;
                  td_latency_min[c], td_latency_max[c]);
   endfunction
 
-  // The logic still sees the reset at the fourth core edge after core_rst_n rises (two synchronizer and two
-  // delay stages), so cp_tready is low before that edge; from the fifth edge on the logic has left reset.
+  // first transfer after core_clk edge 5
   task automatic check_core_release();
     for (int edge_count = 1; edge_count <= 5; edge_count++) begin
       core_wait();
-      if (edge_count <= 3 && cp_tready !== 1'b0)
-        fail($sformatf("cp_tready high after core edge %0d of the release", edge_count));
+      if (edge_count <= 4 && cp_tready !== 1'b0)
+        fail($sformatf("cp_tready high after core_clk edge %0d of the release, expected from edge 5", edge_count));
       if (edge_count == 5 && cp_tready !== 1'b1)
-        fail("cp_tready still low after core edge 5 of the release");
+        fail("cp_tready still low after core_clk edge 5 of the release");
+    end
+  endtask
+
+  // AXI4-Lite ready after cfg_clk edge 5
+  function automatic void check_cfg_edge(int edge_count);
+    logic [2:0] ready;
+    ready = {axil_awready, axil_wready, axil_arready};
+    if (edge_count >= 1 && edge_count <= 4 && ready !== 3'b000)
+      fail($sformatf("AXI4-Lite ready %b after cfg_clk edge %0d of the release, expected from edge 5", ready, edge_count));
+    if (edge_count == 5 && ready !== 3'b111)
+      fail($sformatf("AXI4-Lite ready %b after cfg_clk edge 5 of the release, expected 111", ready));
+  endfunction
+
+  // The release must be made just after a cfg_event, so that the next one is the first cfg_clk edge.
+  task automatic check_cfg_release();
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      cfg_wait();
+      check_cfg_edge(edge_count);
     end
   endtask
 
@@ -1277,11 +1299,7 @@ module fhc_slice_tb;
       bit taken;
       bit answered;
 
-      // as on core_clk, the slave's logic still sees the reset at the fourth cfg_clk edge after the release
-      if (n >= 1 && n <= 3 && (axil_awready || axil_wready || axil_arready))
-        fail($sformatf("AXI4-Lite ready high after cfg_clk edge %0d of the release", n));
-      if (n == 5 && !(axil_awready && axil_wready && axil_arready))
-        fail("AXI4-Lite ready still low after cfg_clk edge 5 of the release");
+      check_cfg_edge(n);
       taken = axil_arvalid && axil_arready;
       answered = axil_rvalid && !axil_arvalid;
       data = axil_rdata;
@@ -1368,10 +1386,13 @@ module fhc_slice_tb;
         begin
           core_wait(17);
           core_rst_n = 1'b1;
+          core_reset_window = 1'b0;
+          check_core_release();
         end
         begin
           cfg_wait(9);
           cfg_rst_n = 1'b1;
+          check_cfg_release();
         end
         begin
           repeat (4) @(posedge fwd_clk);
@@ -1379,7 +1400,6 @@ module fhc_slice_tb;
           fwd_rst_n = 1'b1;
         end
       join
-      core_reset_window = 1'b0;
       registers.reset();
       model.clear();
       model.clear_counters();
@@ -1737,10 +1757,15 @@ module fhc_slice_tb;
     // stopped through the whole reset
     fwd_stop_request = 1'b1;
     wait (fwd_stopped);
-    core_wait(20);
+    core_wait(19);
+    cfg_wait();
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
-    core_wait(30);
+    fork
+      check_core_release();
+      check_cfg_release();
+    join
+    core_wait(20);
     fwd_rst_n = 1'b1;
     configure(4'hF, 1'b1);
     core_wait(200);
