@@ -12,8 +12,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+# The mesh carries the macros' current from bumps 40 um apart, and no signal uses M8 or M9, so its straps stand
+# at 5.4 um; at 21.6 um the east band dropped 21 mV before the register files' own share.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -23,12 +25,23 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # narrow macros of the east band: dense M5 straps of their own
-# The register files are 8.4 um wide, so the core grid's M5 straps cross them once or twice a net, and the
-# static drop at their pins was twice that of their neighbours. Straps at 1.08 um feed every macro there.
-define_pdn_grid -name east_macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid east_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid east_macros -layers {M4 M5}
-add_pdn_connect -grid east_macros -layers {M5 M6}
+# The register files and egress macros are 8.4 and 16.7 um wide, so the core grid's M5 straps cross them only
+# a few times a net. Straps at 1.08 um feed every macro there.
+# The register files draw about 7 mW each on 8.4 by 33.6 um, and the core grid's M7 straps at 10.8 um pass
+# beside them, so their current ran sideways on the thin M6 straps (9 mV). M7 straps at 2.16 um of their own
+# bring it down onto the macro. The egress macros keep M7 free for the U-plane pins' wires.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid register_files -layers {M7 M8}
+
+define_pdn_grid -name egress_macros -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid egress_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid egress_macros -layers {M4 M5}
+add_pdn_connect -grid egress_macros -layers {M5 M6}
 
 # other macros: supply pins on M4, joined by the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
