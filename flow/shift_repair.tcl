@@ -21,7 +21,15 @@ set_max_delay 220 -ignore_clock_latency \
 # Sign-off picks its own register nearest the mean arrival as the reference of the port budgets, up to 30 ps
 # earlier than this session's, so input paths are repaired as if they started 30 ps sooner.
 set timed_in [delete_from_list [all_inputs] [get_ports {core_clk fwd_clk scan_clk test_mode scan_en}]]
-set_input_delay {*}[at_mean_arrival scan_clk] -min -30 -add_delay $timed_in
+set cfg_in [get_ports -filter "direction == input" {axil_* sym_strobe}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -30 -add_delay [delete_from_list $timed_in $cfg_in]
+
+# The AXI4-Lite and strobe inputs meet registers on the cfg_clk branch, the latest in shift, and after routing
+# sign-off read their hold 14 ps below this repair (-3.9 ps against +10.1 ps at FF). Their functional budget
+# leaves over 800 ps, so after routing they are repaired as if they started 15 ps sooner still. A wider margin
+# for every path put hold buffers on the 452 ps ports and the Gray buses and broke their functional setup.
+set cfg_advance [expr {$stage eq "eco" ? -45 : -30}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min $cfg_advance -add_delay $cfg_in
 
 set hold_margin 10
 if {$stage eq "cts"} {
