@@ -498,6 +498,13 @@ starting utilization of 56%, in a rectangle of 1.25:1 with its long edges
 north and south, rounded up to whole sites and rows. A margin of 2.16 um on
 every side carries the pins.
 
+The outline is frozen with the RTL. The frozen netlist has 5,747 um2 of
+standard cells, and the macros take 27,103 um2, so the core needs
+(5,747 + 27,103) / 0.56 = 58,661 um2. A 1.25:1 rectangle of that area is
+270.79 x 216.63 um. Rounded up to whole sites of 0.054 um (5,015) and rows of
+0.27 um (803), the core is 270.81 x 216.81 um, and with the margin the die is
+275.13 x 221.13 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -510,7 +517,7 @@ every side carries the pins.
    * - core
      - 270.81 x 216.81 um, 58,714 um2
    * - die
-     - 275.13 x 221.13 um
+     - 275.13 x 221.13 um, 60,839 um2
    * - utilization after placement, with repair and the scan_en tree
      - 58.6%
 
@@ -535,8 +542,11 @@ the C-plane and U-plane streams on the east edge, and resets, scan and
 
 The power grid has M1 rails with M2 follow pins, M5 and M6 straps at a pitch
 of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at
-21.6 um, and the macros' M4 supply pins joined by the M5 straps. Signals route
-on M2 to M7.
+5.4 um, and the macros' M4 supply pins joined by the M5 straps. The chip's
+bumps stand on a 40 um grid over the block, VDD and VSS alternating, and each
+feeds the M9 straps under its 16 um pad. The register files and egress macros
+of the east band draw the most current for their size, so they have M5 straps
+at 1.08 um and M7 straps at 2.16 um of their own. Signals route on M2 to M7.
 
 Scan
 ----
@@ -680,3 +690,12 @@ lane-alive flag at its assertion. The flag stays low until the third ``fwd_clk``
 edge after the release, at least 7 ``core_clk`` cycles, so the read side
 always sees it fall. Four ``fwd_clk`` cycles while the clock runs, or any
 length while it is stopped, are therefore enough.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7e53dc5, and the outline of the floorplan
+section with it. The floorplan and scan check in CI and the sign-off's goals
+hold the die and core to the frozen figures. A later change to the RTL needs
+a reason from a sign-off report, the design review or a failing test, and
+the run record that follows it names that reason.

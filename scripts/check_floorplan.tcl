@@ -34,6 +34,8 @@ set target_top_layer M7
 set target_chain_ports 16
 set target_chain_limit 800
 set grid_orient {MY R0 MY R0 MY}
+set frozen_core {270.81 216.81}
+set frozen_die {275.13 221.13}
 
 # settings
 check [expr {$core_utilization == $target_utilization}] "starting utilization setting $core_utilization"
@@ -55,6 +57,13 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 check [expr {abs($core_width / $core_height - $target_aspect) < 0.01}] \
   [format "core %.2f x %.2f um, long edges north and south" $core_width $core_height]
+check [expr {abs($core_width - [lindex $frozen_core 0]) < 0.001 && abs($core_height - [lindex $frozen_core 1]) < 0.001}] \
+  [format "core %.2f x %.2f um, frozen outline %s" $core_width $core_height $frozen_core]
+set die [$block getDieArea]
+set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+check [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
+  [format "die %.2f x %.2f um, frozen outline %s" $die_width $die_height $frozen_die]
 
 set macro_area 0.0
 set cell_area 0.0
