@@ -21,7 +21,7 @@ SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     = $(BUILD)/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early eqcheck check_floorplan check_floorplan_catches picture versions FORCE
+.PHONY: all synth floorplan place early eqcheck check_floorplan check_floorplan_catches picture versions signoff handoff FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -117,15 +117,34 @@ xcheck_catches:
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck_fault/build/xcheck/xcheck.log && echo "xcheck caught the unreset control register"; \
 	fi
 
-# the whole sign-off: the layout to GDS with its ECO stage, the views, the sign-off command, then the
-# project's own checks on the routed layout; every part runs, and any failure fails the target
+# the whole sign-off: the layout to GDS with its ECO stage, the views, the project's own checks on the
+# routed layout with the hand-off tables, then the sign-off command; every part runs, and any failure fails
+# the target. A build folder other than build/ is passed to the sign-off by its variables, and
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_BUILD = $(patsubst build/%,%,$(filter build/%,$(BUILD)))
+SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth -D handoff=$(SIGNOFF_BUILD)/handoff)
 signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff || status=1; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
-	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).pins.csv || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) power_sources || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	exit $$status
+
+# views for the top level, as committed in views/: the abstract, the timing models, the pin order and the
+# lane and Gray-bus tables of the routed layout
+HANDOFF = $(BUILD)/handoff
+handoff: views
+	mkdir -p $(HANDOFF)
+	for file in $(DESIGN).lef $(DESIGN).ss.lib $(DESIGN).tt.lib $(DESIGN).ff.lib; do \
+	  python3 scripts/handoff_copy.py $(BUILD)/final/$$file $(HANDOFF)/$$file || exit 1; \
+	done
+	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(HANDOFF)/$(DESIGN).pins.csv
+	for table in lane_margin gray_spread; do for corner in ss ff; do \
+	  test -s $(BUILD)/measure/$${table}_func_$$corner.txt || exit 1; \
+	  python3 scripts/handoff_copy.py $(BUILD)/measure/$${table}_func_$$corner.txt $(HANDOFF)/$(DESIGN).$$table.$$corner.txt || exit 1; \
+	done; done
 
 # bump feed points of the drop analysis, from the routed layout
 power_sources: $(FINAL_DB)

@@ -8,8 +8,11 @@ behaviour at the ports is in the Quandary-FHC slice interface description.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout in
-``build/final/``:
+``make views`` builds the views from the routed layout in ``build/final/``,
+and ``make handoff`` copies those that the top level takes, with the pin
+order and the two tables, into ``build/handoff/``. The same files are
+committed in ``views/``, and the sign-off's rebuilt check holds them equal to
+the ones built from the layout that it judges.
 
 .. list-table::
    :header-rows: 1
@@ -18,38 +21,43 @@ Views
      - file
      - use
    * - layout
-     - ``fhc_slice.gds``
+     - ``fhc_slice.gds`` (built only)
      - merged with the standard cells; the macros stay black boxes of the kit
    * - abstract
-     - ``fhc_slice.lef``
+     - ``views/fhc_slice.lef``
      - size, pins and obstructions up to M7; the supply pins are the M9 straps
    * - timing model
-     - ``fhc_slice.ss.lib``, ``fhc_slice.tt.lib``, ``fhc_slice.ff.lib``
-     - one corner each, written in a session with only that corner loaded
+     - ``views/fhc_slice.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - one corner each, written in a session with only that corner loaded,
+       from constraints without the port drivers
+   * - pin order
+     - ``views/fhc_slice.pins.csv``
+     - every signal pin by edge, with its layer and position
+   * - lane margins
+     - ``views/fhc_slice.lane_margin.ss.txt``, ``.ff.txt``
+     - capture setup and hold margin of every lane input against the window
+   * - Gray-bus spread
+     - ``views/fhc_slice.gray_spread.ss.txt``, ``.ff.txt``
+     - arrival spread of the Gray pointer buses of the four lane FIFOs
    * - netlist
-     - ``fhc_slice.v``
+     - ``fhc_slice.v`` (built only)
      - the routed netlist with scan
    * - parasitics
-     - ``fhc_slice.ss.spef`` and the other corners
+     - ``fhc_slice.ss.spef`` and the other corners (built only)
      - for flat timing of the chip
    * - constraints
      - ``constraints/fhc_slice.func.sdc``, ``constraints/fhc_slice.shift.sdc``
      - the block's own modes
 
-The views are built, not committed. Until the design is signed off they are
-not compared with a committed copy, and they agree with the layout of the
-run that built them only.
-
 Pin order
 ---------
 
-``make signoff`` writes ``build/final/fhc_slice.pins.csv``, which lists every signal pin by edge, in order along
-the edge (north and south from west to east, east and west from north to
-south), with its layer and position. It is generated from the layout's DEF by
-``scripts/pin_order.py``. The lanes stand on the west edge in the quad's
-order, lane 0 northmost, with ``fwd_clk`` between lanes 1 and 2, so the
-quad's lane-to-lane routing needs no crossing. ``core_clk`` is at the middle
-of the north edge, where the FFT engine abuts.
+The pin order lists every signal pin by edge, in order along the edge (north
+and south from west to east, east and west from north to south). It is
+generated from the layout's DEF by ``scripts/pin_order.py``. The lanes stand
+on the west edge in the quad's order, lane 0 northmost, with ``fwd_clk``
+between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
+``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
 
 Clocks
 ------
@@ -83,7 +91,7 @@ Power
 
 The supply pins are the M9 straps of VDD and VSS. The static drop analysis
 feeds them at the chip's bump sites, given in ``signoff/power_sources.toml``,
-with the macro power of the specification. The drop within the block is part
+with each macro's Liberty power and the specification's figure for it added. The drop within the block is part
 of the 2.5% that the chip allows on each rail, and the chip's own share comes
 on top.
 

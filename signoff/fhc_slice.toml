@@ -4,11 +4,29 @@ design = "design.json"
 [vars]
 stage = "final"
 synth = "synth"
+handoff = "handoff"
 
 [files]
 synth = "build/$synth/fhc_slice.v"
 def = "build/$stage/fhc_slice.def"
 gds = "build/$stage/fhc_slice.gds"
+
+# views for the top level, committed with the layout that made them
+[[rebuilt]]
+committed = "views/fhc_slice.*.lib"
+built = "build/$handoff/fhc_slice.*.lib"
+
+[[rebuilt]]
+committed = "views/fhc_slice.lef"
+built = "build/$handoff/fhc_slice.lef"
+
+[[rebuilt]]
+committed = "views/fhc_slice.pins.csv"
+built = "build/$handoff/fhc_slice.pins.csv"
+
+[[rebuilt]]
+committed = "views/fhc_slice.*.txt"
+built = "build/$handoff/fhc_slice.*.txt"
 
 [[mode]]
 name = "func"
@@ -74,3 +92,14 @@ reason = "FIFO words, read only below the write pointer that came through its sy
 [[timing.offset]]
 name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree, so it stands on a short branch of its own off the core_clk root, ahead of the core_clk registers; it takes cfg_phase against its own clock arrival, which the cfg_phase budget is timed with"
+
+# outline, frozen with the RTL: 275.13 x 221.13 um die, 270.81 x 216.81 um core
+[[goal]]
+figure = "die_area_um2"
+min = 60839
+max = 60840
+
+[[goal]]
+figure = "core_area_um2"
+min = 58714
+max = 58715
