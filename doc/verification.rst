@@ -39,8 +39,9 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        throughput figures; overflow, underflow and relock stay 0
    * - ``core_reset``, ``cfg_reset``, ``fwd_reset``
      - each reset alone in mid-traffic at its minimum length, the idle
-       outputs during it, and a transfer in the first cycle the port accepts
-       after it
+       outputs during it, ``cp_tready`` and the AXI4-Lite ready outputs low
+       up to the fourth and high from the fifth edge of their clock after
+       the release, and a transfer in the first cycle the port accepts
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
        ``core_clk`` cycle of a Gray pointer transfer in both directions
@@ -70,7 +71,8 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        order kept
 
 In every run the AXI4-Lite outputs must change only at the chip's own
-``cfg_clk`` edges. The twelve runs take about 12 s together in the simulator
+``cfg_clk`` edges, and the first-ready edges are checked at the release of
+the resets at the start. The twelve runs take about 12 s together in the simulator
 and also pass in the four-state simulator.
 
 Not covered by the bench: counter saturation at 65,535, which does not fit
