@@ -127,9 +127,10 @@ foreach domain {fwd_clk cfg_clk core_clk} {
 puts [join $report \n]
 
 # scan_en buffer tree
-# Three levels: a buffer for each 32 scan enables along the serpentine path, one for each 32 of those, and a
+# Three levels: a buffer for each 16 scan enables along the serpentine path, one for each 32 of those, and a
 # root at the port. scan_en is held by case analysis in the functional mode, where repair leaves its net alone,
-# so the tree is built here and kept.
+# so the tree is built here and kept. With 32 enables a leaf, the far enables of one leaf reached 325 ps of slew
+# at SS in sign-off's timer (limit 320 ps), where the router's timer read 207 ps.
 proc buffer_group {loads master name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -155,10 +156,10 @@ foreach inst [serpentine [concat {*}[dict values $members]]] {
   lappend enables [$inst findITerm SE]
 }
 set level 0
-foreach master {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+foreach {master group} {BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 32} {
   set inputs {}
-  for {set i 0} {$i < [llength $enables]} {incr i 32} {
-    lappend inputs [buffer_group [lrange $enables $i [expr {$i + 31}]] $master scan_enable_${level}_[expr {$i / 32}]]
+  for {set i 0} {$i < [llength $enables]} {incr i $group} {
+    lappend inputs [buffer_group [lrange $enables $i [expr {$i + $group - 1}]] $master scan_enable_${level}_[expr {$i / $group}]]
   }
   set enables $inputs
   incr level
