@@ -537,8 +537,9 @@ Pins are on M4 on the west and east edges and on M5 on the north and south
 edges: the lanes north to south in the quad's order with ``fwd_clk`` between
 lanes 1 and 2, ``core_clk`` at the middle of the north edge with the
 time-domain outputs west of it and the frequency-domain inputs east of it,
-the C-plane and U-plane streams on the east edge, and resets, scan and
-``cfg_phase`` below the lane band and AXI4-Lite in the south-east corner.
+the C-plane and U-plane streams on the east edge, resets and scan below the
+lane band, and AXI4-Lite in the south-east corner, led by ``cfg_phase``,
+which runs from there to the ``cfg_clk`` divider.
 
 The power grid has M1 rails with M2 follow pins, M5 and M6 straps at a pitch
 of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at

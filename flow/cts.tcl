@@ -87,11 +87,30 @@ foreach {root port} {core_clk_root core_clk fwd_clk_root fwd_clk} {
 
 # cfg_clk divider between the root and its registers
 # The divider's clock-to-output, the cfg_clk mux and the cfg_clk tree add up to the cfg_clk insertion delay, and
-# cfg_phase comes from the south-west corner within the core_clk port budget, counted from the core registers'
+# cfg_phase comes from the south-east corner within the core_clk port budget, counted from the core registers'
 # mean arrival. The divider at the root leaves cfg_phase too little time, and the divider among the cfg_clk
 # registers clocks them too late. The divider and the cfg_clk mux therefore stand a third of the way from the
 # core_clk mux to the middle of the cfg_clk registers, on a branch of their own from the root (below).
 set cfg_mux [module_cells [driver_of cfg_clk_root]]
+
+# the register behind a mux input, through any inverters and buffers between them
+proc register_behind {net depth} {
+  foreach source [$net getITerms] {
+    if {![$source isOutputSignal]} {
+      continue
+    }
+    set inst [$source getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return $inst
+    }
+    if {$depth > 0 && [regexp {^(INV|BUF)} [$master getName]]} {
+      return [register_behind [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return ""
+}
+
 set divider ""
 foreach cell $cfg_mux {
   foreach iterm [$cell getITerms] {
@@ -99,25 +118,30 @@ foreach cell $cfg_mux {
     if {![$iterm isInputSignal] || $net eq "NULL"} {
       continue
     }
+    set driver ""
     foreach source [$net getITerms] {
-      set inst [$source getInst]
-      if {![$source isOutputSignal] || [lsearch -exact $cfg_mux $inst] >= 0} {
-        continue
+      if {[$source isOutputSignal]} {
+        set driver [$source getInst]
       }
-      if {[[$inst getMaster] isSequential]} {
-        set divider $inst
-      } elseif {[string match INV* [[$inst getMaster] getName]]} {
-        foreach input [[[$inst findITerm A] getNet] getITerms] {
-          if {[$input isOutputSignal] && [[[$input getInst] getMaster] isSequential]} {
-            set divider [$input getInst]
-          }
-        }
-      }
+    }
+    if {$driver eq "" || [lsearch -exact $cfg_mux $driver] >= 0} {
+      continue
+    }
+    set found [register_behind $net 3]
+    if {$found ne ""} {
+      set divider $found
     }
   }
 }
 if {$divider eq ""} {
   error "no divider register found before the cfg_clk mux"
+}
+set source_net [[$divider findITerm QN] getNet]
+unset_dont_touch [get_nets [$source_net getName]]
+foreach load [$source_net getITerms] {
+  if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+    unset_dont_touch [get_nets [[[[$load getInst] findITerm Y] getNet] getName]]
+  }
 }
 set cfg_x 0.0
 set cfg_y 0.0

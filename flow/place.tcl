@@ -88,6 +88,24 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location, and a buffer tree for scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# cfg_clk source kept out of repair
+# The divider's output and its inverter carry the cfg_clk source, which the tree stage places beside the cfg_clk
+# mux and sizes, and frees again. Setup repair on ideal clocks took it for data and buffered it once the cfg_phase
+# pin moved.
+set divider [$block findInst {u_clock_reset.cfg_divider$_DFF_P_}]
+set source_nets [list [[$divider findITerm QN] getNet]]
+foreach load [[lindex $source_nets 0] getITerms] {
+  if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+    lappend source_nets [[[$load getInst] findITerm Y] getNet]
+  }
+}
+if {[llength $source_nets] != 2} {
+  error "the cfg_clk divider drives no inverter"
+}
+foreach net $source_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 # a buffer at every port, so that no port meets logic directly
