@@ -231,14 +231,15 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # clock trees
 # LVT buffers keep the insertion delay of the core tree under its limit at the slow corner. Leaves of up to 40
 # registers let each lane FIFO row's clock gate drive its 35 registers without a subtree of its own, which
-# would set the pace of the whole fwd_clk tree. A slew of 60 ps at the slow corner stays under the limit at
-# the typical one.
+# would set the pace of the whole fwd_clk tree. The builder's timer reads a leaf's far clock pins up to 16 ps
+# below sign-off's at the typical corner (55.2 against 71.3 ps on a grid read register in run signoff-4, where
+# the limit is 60 ps), so it aims at 45 ps.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 40
 # The port nets are a few microns long now and need no buffers. scan_clk gets branches of its own (below).
 set_cts_config -skip_nets {core_clk fwd_clk scan_clk}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew $clock_skew_limit -max_slew 60 -sink_clustering_size 40 -apply_ndr root_only
+  -max_skew $clock_skew_limit -max_slew 45 -sink_clustering_size 40 -apply_ndr root_only
 
 # divider on its own branch from the root
 set divider_clock_buffer BUFx12f_ASAP7_75t_L
