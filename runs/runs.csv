@@ -3,3 +3,7 @@ synth-1,c9e5eee,synthesis,-194,,,,,34860,32587,estimate; tracker pick path from 
 place-1,df5767e,placement,-18.8,-24.7,-8.5,0,,41141,58735,core_clk in func; queue free-slot search; core scan chains of 826 registers at 32 entries
 place-2,0efcc8e,placement,76.6,0,-8.5,0,,39074,58738,all clocks met in both modes at SS with 5% OCV; hold before the tree
 signoff-1,b5b3751,signoff,12.5,0,-3.9,0,0,46532,58714,whole sign-off of the routed layout; fails ir (4.76%), shift hold at FF, one slew each in electrical and clocks, record
+signoff-2,381c600,signoff,5.4,0,8.9,0,0,46627,58714,static drop 0.94%; shift hold met; 24 scan enables of one scan_en leaf over the slew limit
+signoff-3,2633a71,signoff,-11.0,-11.0,7.9,0,0,48530,58714,scan_en leaves of 16 pass the slew limit; cfg_phase path 11 ps short
+signoff-4,e625781,signoff,5.4,0,9.1,0,0,46548,58714,cfg_phase pin beside the AXI4-Lite group; one clock pin 71.3 ps at TT
+signoff-5,38e6862,signoff,5.5,0,5.3,0,0,46154,58714,every sign-off check passes; clock trees for 45 ps; plan's cfg_clk balance 142.9 ps open
