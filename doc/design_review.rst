@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case and fixed in the
 plan or the specification. The last column names the bench run (``+test=``),
 sign-off item or project script that covers it. A second pass over the plan
-found the faults R-01 to R-06, and the first synthesis R-07.
+found the faults R-01 to R-06, the first synthesis R-07, and the whole
+sign-off runs of the routed layout R-08 and R-09.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,21 @@ found the faults R-01 to R-06, and the first synthesis R-07.
        chains mix lanes, since one chain a lane would exceed 800.
      - floorplan and scan check in CI (registers per chain and domain);
        ``workload``
+   * - R-08
+     - The plan's M8 and M9 mesh at 21.6 um and the M5 straps alone over
+       the register files let the static drop reach 4.38% on VDD and 4.76%
+       on VSS at the register files (run signoff-1), which draw 7.3 mW each
+       in the analysis on 8.4 by 33.6 um.
+     - serious
+     - The mesh stands at 5.4 um, and the register files get M7 straps at
+       2.16 um of their own; the egress macros keep M7 free for the
+       U-plane wires.
+     - sign-off ir item (0.94%); run record ir-1
+   * - R-09
+     - With ``cfg_phase`` below the lane band, its path to the ``cfg_clk``
+       divider was 337 um long and missed the ``core_clk`` budget by 11 ps
+       at SS (run signoff-3).
+     - serious
+     - ``cfg_phase`` leads the AXI4-Lite group in the south-east corner,
+       about 95 um nearer the divider.
+     - sign-off slack item; floorplan and scan check (pin sides)

@@ -81,10 +81,12 @@ within a few microns of their pins. Nothing cancels the insertion delay of
 against both edges of the ``fwd_clk`` pin. The window at the pins is 220 ps
 either side of every edge, including the quad's lane-to-lane skew. The
 per-lane table of setup and hold margin against that window at SS and FF is
-made by ``make lane_margin`` on the routed layout. In run signoff-1 the worst
-margins were 91.8 ps of setup and 100.7 ps of hold at SS and 134.7 ps at FF.
-The arrival spread of the lane FIFOs' Gray buses, made by ``make
-gray_spread``, was at most 56.3 ps at SS and 25.7 ps at FF.
+made by ``make lane_margin`` on the routed layout and committed as
+``views/fhc_slice.lane_margin.ss.txt`` and ``.ff.txt``. In run signoff-5 the
+worst margins were 65.9 ps of setup and 107.1 ps of hold at SS and 135.0 ps of
+setup and 135.8 ps of hold at FF. The arrival spread of the lane FIFOs' Gray
+buses, made by ``make gray_spread`` and committed beside them, was at most
+81.0 ps at SS and 39.2 ps at FF.
 
 Power
 -----
