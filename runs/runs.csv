@@ -7,3 +7,4 @@ signoff-2,381c600,signoff,5.4,0,8.9,0,0,46627,58714,static drop 0.94%; shift hol
 signoff-3,2633a71,signoff,-11.0,-11.0,7.9,0,0,48530,58714,scan_en leaves of 16 pass the slew limit; cfg_phase path 11 ps short
 signoff-4,e625781,signoff,5.4,0,9.1,0,0,46548,58714,cfg_phase pin beside the AXI4-Lite group; one clock pin 71.3 ps at TT
 signoff-5,38e6862,signoff,5.5,0,5.3,0,0,46154,58714,every sign-off check passes; clock trees for 45 ps; plan's cfg_clk balance 142.9 ps open
+signoff-6,d6c7930,signoff,5.5,0,5.3,0,0,46154,58714,clean checkout; SIGNOFF PASS; plan's cfg_clk balance 142.9 ps open
