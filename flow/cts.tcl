@@ -89,8 +89,10 @@ foreach {root port} {core_clk_root core_clk fwd_clk_root fwd_clk} {
 # The divider's clock-to-output, the cfg_clk mux and the cfg_clk tree add up to the cfg_clk insertion delay, and
 # cfg_phase comes from the south-east corner within the core_clk port budget, counted from the core registers'
 # mean arrival. The divider at the root leaves cfg_phase too little time, and the divider among the cfg_clk
-# registers clocks them too late. The divider and the cfg_clk mux therefore stand a third of the way from the
-# core_clk mux to the middle of the cfg_clk registers, on a branch of their own from the root (below).
+# registers clocks them too late. The divider and the cfg_clk mux therefore stand a fifth of the way from the
+# core_clk mux to the middle of the cfg_clk registers, on a branch of their own from the root (below). At a
+# third of the way, cfg_phase kept 54 ps but the cfg_clk insertion only 0.4 ps of its limit (run signoff-5);
+# a fifth clocks the cfg_clk registers 30 ps earlier.
 set cfg_mux [module_cells [driver_of cfg_clk_root]]
 
 # the register behind a mux input, through any inverters and buffers between them
@@ -155,7 +157,7 @@ foreach iterm [[$block findNet cfg_clk_root] getITerms] {
   }
 }
 lassign [[driver_of core_clk_root] getLocation] root_x root_y
-set divider_share 0.35
+set divider_share 0.2
 set cfg_x [expr {round($root_x + ($cfg_x / $cfg_count - $root_x) * $divider_share)}]
 set cfg_y [expr {round($root_y + ($cfg_y / $cfg_count - $root_y) * $divider_share)}]
 set cfg_cells [list $divider]
