@@ -518,8 +518,8 @@ standard cells, and the macros take 27,103 um2, so the core needs
      - 270.81 x 216.81 um, 58,714 um2
    * - die
      - 275.13 x 221.13 um, 60,839 um2
-   * - utilization after placement, with repair and the scan_en tree
-     - 58.6%
+   * - utilization of the routed layout (run signoff-7)
+     - 59.9%
 
 The nine grid macros stand against the south edge in two rows of five
 columns, starting 35 um east of the core edge, beyond the lane band. Columns
@@ -546,8 +546,20 @@ of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at
 5.4 um, and the macros' M4 supply pins joined by the M5 straps. The chip's
 bumps stand on a 40 um grid over the block, VDD and VSS alternating, and each
 feeds the M9 straps under its 16 um pad. The register files and egress macros
-of the east band draw the most current for their size, so they have M5 straps
-at 1.08 um and M7 straps at 2.16 um of their own. Signals route on M2 to M7.
+of the east band have M5 straps at 1.08 um of their own, and the register
+files, which draw the most current for their size, M7 straps at 2.16 um too. Signals route on M2 to M7.
+
+The clock muxes stand beside their clock pins. ``core_clk`` enters at the
+middle of the north edge, and its tree feeds every ``core_clk`` register and
+the macros' clock pins, which hang on the register tree rather than on a
+tree of their own. The ``cfg_clk`` divider and mux stand on their own branch
+from the ``core_clk`` root, a fifth of the way towards the middle of the
+``cfg_clk`` registers: nearer the root the ``cfg_phase`` path from its pin is
+too long, and nearer the registers the ``cfg_clk`` insertion grows. ``fwd_clk``
+has its own tree in the lane band. In scan shift ``scan_clk`` reaches each
+tree through its mux, with delay on the branches so that the domains are
+clocked close together. The trees are built for 45 ps of slew, which keeps
+every clock pin under the 60 ps that sign-off allows at the typical corner.
 
 Scan
 ----
@@ -560,7 +572,8 @@ eight on ``core_clk`` (791). Chains are stitched by placement after the first
 global placement. The falling-edge lane capture registers start their
 chains, ahead of every rising-edge register, so that each keeps its own bit
 through a load, a capture and an unload; no chain ends on a synchronizer's
-first stage. ``scan_en`` has its own buffer tree.
+first stage. ``scan_en`` has its own buffer tree, with 16 scan enables on
+each leaf buffer.
 
 Registers
 ---------
