@@ -82,11 +82,11 @@ against both edges of the ``fwd_clk`` pin. The window at the pins is 220 ps
 either side of every edge, including the quad's lane-to-lane skew. The
 per-lane table of setup and hold margin against that window at SS and FF is
 made by ``make lane_margin`` on the routed layout and committed as
-``views/fhc_slice.lane_margin.ss.txt`` and ``.ff.txt``. In run signoff-5 the
-worst margins were 65.9 ps of setup and 107.1 ps of hold at SS and 135.0 ps of
-setup and 135.8 ps of hold at FF. The arrival spread of the lane FIFOs' Gray
+``views/fhc_slice.lane_margin.ss.txt`` and ``.ff.txt``. In run signoff-8 the
+worst margins were 68.7 ps of setup and 103.9 ps of hold at SS and 134.6 ps of
+setup and 138.4 ps of hold at FF. The arrival spread of the lane FIFOs' Gray
 buses, made by ``make gray_spread`` and committed beside them, was at most
-81.0 ps at SS and 39.2 ps at FF.
+64.4 ps at SS and 31.2 ps at FF.
 
 Power
 -----
