@@ -21,7 +21,7 @@ SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     = $(BUILD)/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early eqcheck check_floorplan check_floorplan_catches picture versions signoff handoff FORCE
+.PHONY: all synth floorplan place early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -66,15 +66,6 @@ $(PLACED): $(STAMPS)/place.sum
 # constraints and taps of the placed design
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
-
-# synthesized netlist against the RTL
-eqcheck: $(SYNTH_NET)
-	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
-	cp $(SYNTH_NET) $(BUILD)/eqcheck/in/net.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages
-	$(call ref_cmd,$(DESIGN),$(BUILD)/eqcheck/in/ref.v,$(RTL)) > $(BUILD)/eqcheck/ref.log 2>&1
-	cp tools/eqcheck.yaml $(BUILD)/eqcheck/job.yaml
-	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck))
 
 # floorplan and scan targets on the placed design
 check_floorplan: $(PLACED)

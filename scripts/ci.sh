@@ -26,7 +26,7 @@ run_check xcheck make xcheck
 run_check xcheck_catches make xcheck_catches
 run_check place make place
 run_check xcheck_netlist make xcheck_netlist
-run_check equivalence make eqcheck_placed
+run_check equivalence make equivalence_placed
 run_check early make early
 run_check floorplan make check_floorplan
 run_check floorplan_catches make check_floorplan_catches

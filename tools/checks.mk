@@ -13,7 +13,7 @@ xcheck:
 # placed netlist, scan stitched, against the RTL in functional mode
 PLACED_NET = $(BUILD)/place/$(DESIGN).v
 
-eqcheck_placed: $(PLACED)
+equivalence_placed: $(PLACED)
 	rm -rf $(BUILD)/eqcheck_placed && mkdir -p $(BUILD)/eqcheck_placed/in
 	python3 scripts/drop_output.py $(PLACED_NET) scan_out $(BUILD)/eqcheck_placed/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck_placed/in/stages
@@ -38,3 +38,12 @@ xcheck_netlist:
 	$(SIM4) -nospecify --threads $(THREADS) -f $(BUILD)/xcheck_netlist/files.f --top xcheck_tb > $(BUILD)/xcheck_netlist/xcheck.log 2>&1 || (tail -20 $(BUILD)/xcheck_netlist/xcheck.log; exit 1)
 	@grep -q '^XCHECK PASS' $(BUILD)/xcheck_netlist/xcheck.log || (tail -20 $(BUILD)/xcheck_netlist/xcheck.log; exit 1)
 	@echo "xcheck_netlist: no unknown control output"
+
+# synthesized netlist against the RTL
+equivalence: $(SYNTH_NET)
+	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+	cp $(SYNTH_NET) $(BUILD)/eqcheck/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages
+	$(call ref_cmd,$(DESIGN),$(BUILD)/eqcheck/in/ref.v,$(RTL)) > $(BUILD)/eqcheck/ref.log 2>&1
+	cp tools/eqcheck.yaml $(BUILD)/eqcheck/job.yaml
+	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck))
