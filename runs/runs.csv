@@ -10,3 +10,4 @@ signoff-5,38e6862,signoff,5.5,0,5.3,0,0,46154,58714,every sign-off check passes;
 signoff-6,d6c7930,signoff,5.5,0,5.3,0,0,46154,58714,clean checkout; SIGNOFF PASS; plan's cfg_clk balance 142.9 ps open
 signoff-7,6f36cc9,signoff,3.0,0,6.9,0,0,46670,58714,SIGNOFF PASS; divider a fifth of the way; cfg_clk insertion 384.9 ps; plan's balance 96.5 ps at SS open
 signoff-8,93732e7,signoff,3.0,0,6.9,0,0,46670,58714,clean checkout; SIGNOFF PASS; plan's cfg_clk balance 96.5 ps at SS open
+route-1,6f36cc9,final,-20.7,,11.0,0,0,,58714,trial: divider a tenth of the way; Gray bus misses its bound; cfg_clk against core_clk 110.4 ps; not taken

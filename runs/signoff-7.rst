@@ -54,3 +54,10 @@ rebuilt from the tree stage and judged by the whole sign-off, recorded.
 Every target of the specification now keeps at least 3 ps, and the ``cfg_clk``
 insertion 35 ps. The plan's balance of the two trees improved by 46 ps at SS
 and passes at FF; it stays in the pending list at SS.
+
+A trial with the divider a tenth of the way (run route-1, layout to the final
+stage only) did not hold: the tree builder clocked the ``core_clk`` registers
+earlier (244.1 to 284.7 ps at SS) while the ``cfg_clk`` registers moved only
+5 ps, so ``cfg_clk`` against ``core_clk`` grew to 110.4 ps, and a lane 0 Gray
+bus missed its 220 ps bound by 20.7 ps in the flow's own timer. The flow
+stays at a fifth of the way.
