@@ -371,8 +371,9 @@ message in the right place. A header error, an unknown eAxC, a bad
 its reserved slots. An invalid section is dropped alone. When CONTROL's
 C-plane enable is 0, every message is consumed and dropped without counting.
 ``cp_tready`` is low only while the parser holds a section beat that finds no
-free queue slot, for the two cycles after that in which its two-beat hold
-buffer drains, and while the core domain is in reset.
+free queue slot or no arrival number (see below), for the two cycles after
+that in which its two-beat hold buffer drains, and while the core domain is in
+reset.
 
 A message is counted once, at its first fault. A fault in bytes 0 to 15
 outranks an unknown eAxC, and CONTROL and the eAxC table are sampled when the
@@ -387,12 +388,23 @@ Section queue and allocation
 
 The queue holds 128 sections of 128 bits in two 1R1W 128 x 64 macros side by
 side. Each slot has a state held in registers: free, reserved, waiting,
-allocated. A new section takes the lowest free slot and gets an 8-bit arrival
+allocated. A new section takes the lowest free slot and gets a 12-bit arrival
 number that counts accepted sections, so that C-plane order survives the
-free choice of slot. Arrival numbers are compared modulo 256, so the order is
-exact while the sections that are pending together arrived within 128
-accepted sections of each other, which the queue depth of 128 ensures. A slot is freed as soon as its section is finished, so a
+free choice of slot. A slot is freed as soon as its section is finished, so a
 long section does not hold the slots of the sections behind it.
+
+Because slots are freed out of order, the distance between two live sections
+is not bounded by the queue depth: a section of 14 symbols can stay while
+hundreds of one-symbol sections pass. Arrival numbers are compared modulo
+4,096, which is exact while every two live sections (waiting or allocated)
+are less than 2,048 apart. The queue enforces that bound in blocks of 1,024
+numbers. It marks every slot whose number lies in the block before the
+current one, and it gives a section the first number of the next block only
+when no live section is left among the marked slots. Until then the section
+beat finds no arrival number and is held like one that finds no free slot.
+Live numbers therefore lie in two adjacent blocks. The hold never occurs
+while every section leaves the queue before 1,024 later sections have been
+accepted; a section waiting for a later slot counts as live.
 
 The single read port of the queue serves the packetizer first and the
 allocation scanner second. The scanner reads the waiting slots in turn and

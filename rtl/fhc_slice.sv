@@ -133,7 +133,7 @@ module fhc_slice #(
   logic [2:0]   alloc_carrier;
   logic [8:0]   alloc_last_prb;
   logic [5:0]   alloc_symbol;
-  logic [7:0]   alloc_arrival;
+  logic [11:0]  alloc_arrival;
   logic [3:0]   alloc_num_symbol;
   logic         alloc_accept;
   logic         retire_valid;

@@ -18,7 +18,7 @@ module section_queue (
   output logic [2:0]   alloc_carrier,
   output logic [8:0]   alloc_last_prb,
   output logic [5:0]   alloc_symbol,
-  output logic [7:0]   alloc_arrival,
+  output logic [11:0]  alloc_arrival,
   output logic [3:0]   alloc_num_symbol,
   input  logic         alloc_accept,
   input  logic         retire_valid,
@@ -44,6 +44,7 @@ module section_queue (
   logic [1:0]   slot_state [128];
   logic [1:0]   slot_state_next [128];
   logic [127:0] free_now;
+  logic [127:0] live_slots;
   logic [127:0] free_after;
   logic [7:0]   free_first;
   logic [7:0]   free_after_first;
@@ -52,8 +53,12 @@ module section_queue (
   logic [127:0] reserve_decode;
   logic [127:0] reserve_onehot;
 
-  logic [7:0]   arrival_base;
-  logic [7:0]   arrival_next;
+  logic [11:0]  arrival_base;
+  logic [11:0]  arrival_next;
+  logic [9:0]   arrival_ahead;
+  logic [127:0] slot_previous;
+  logic         previous_live;
+  logic         window_closed;
 
   logic [16:0]  symbol_now;
   logic [6:0]   scan_slot;
@@ -143,7 +148,7 @@ module section_queue (
     .rdata      (macro_rdata_high),
     .write      (record_write),
     .write_addr (record_slot),
-    .wdata      ({6'd0, arrival_next, record_data[113:64]})
+    .wdata      ({2'd0, arrival_next, record_data[113:64]})
   );
 
   // slot state
@@ -199,8 +204,10 @@ module section_queue (
   // A slot freed in this cycle is therefore offered from the cycle after next. The candidate is
   // also kept as a one-hot vector, which keeps a decoder out of the search.
   always_comb begin
-    for (int i = 0; i < 128; i++)
-      free_now[i] = slot_state[i] == SLOT_FREE;
+    for (int i = 0; i < 128; i++) begin
+      free_now[i]   = slot_state[i] == SLOT_FREE;
+      live_slots[i] = slot_state[i][1];
+    end
     free_after        = free_now & ~reserve_onehot;
     free_first        = lowest_index(free_now);
     free_after_first  = lowest_index(free_after);
@@ -214,11 +221,11 @@ module section_queue (
       reserve_slot   <= '0;
       reserve_onehot <= '0;
     end else if (reserve) begin
-      slot_available <= free_after_first[7];
+      slot_available <= free_after_first[7] && !window_closed;
       reserve_slot   <= free_after_first[6:0];
       reserve_onehot <= free_after_onehot;
     end else begin
-      slot_available <= free_first[7];
+      slot_available <= free_first[7] && !window_closed;
       reserve_slot   <= free_first[6:0];
       reserve_onehot <= free_first_onehot;
     end
@@ -233,10 +240,37 @@ module section_queue (
       arrival_next <= arrival_base;
     end else begin
       if (record_write)
-        arrival_next <= arrival_next + 8'd1;
+        arrival_next <= arrival_next + 12'd1;
       if (message_commit)
-        arrival_base <= arrival_next + 8'(record_write);
+        arrival_base <= arrival_next + 12'(record_write);
     end
+  end
+
+  // arrival window
+  // Numbers are compared modulo 4,096 and slots are freed out of order, so the next block of 1,024 numbers
+  // is opened only once no waiting or allocated section is left from the block before the current one.
+  // Live numbers then span less than half the range, and the hold costs nothing while every section leaves
+  // before 1,024 later ones arrive. A slot's flag is set when a new block opens and cleared when the slot
+  // takes a number; an aborted message can leave flags set early, which only delays the next opening.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      if (record_write && record_slot == 7'(i))
+        slot_previous[i] <= 1'b0;
+      else if (record_write && arrival_next[9:0] == 10'd0)
+        slot_previous[i] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      previous_live <= 1'b0;
+    else
+      previous_live <= |(slot_previous & live_slots);
+  end
+
+  always_comb begin
+    arrival_ahead = arrival_next[9:0] + 10'(record_write) + 10'(reserve);
+    window_closed = arrival_ahead == 10'd0 && previous_live;
   end
 
   // read port, packetizer first
@@ -310,7 +344,7 @@ module section_queue (
     alloc_num_symbol <= section_read_data[54:51];
     alloc_last_prb   <= section_read_data[96:88];
     alloc_symbol     <= start_index[5:0];
-    alloc_arrival    <= section_read_data[121:114];
+    alloc_arrival    <= section_read_data[125:114];
   end
 
 endmodule

@@ -22,7 +22,7 @@ module section_tracker #(
   input  logic [2:0]  alloc_carrier,
   input  logic [8:0]  alloc_last_prb,
   input  logic [5:0]  alloc_symbol,
-  input  logic [7:0]  alloc_arrival,
+  input  logic [11:0] alloc_arrival,
   input  logic [3:0]  alloc_num_symbol,
   output logic        alloc_accept,
   output logic        retire_valid,
@@ -138,7 +138,7 @@ module section_tracker #(
   logic [2:0]         entry_carrier [ENTRIES];
   logic [8:0]         entry_last    [ENTRIES];
   logic [6:0]         entry_slot    [ENTRIES];
-  logic [7:0]         entry_arrival [ENTRIES];
+  logic [11:0]        entry_arrival [ENTRIES];
   logic [3:0]         entry_num     [ENTRIES];
 
   logic [ENTRIES-1:0] entry_match;
@@ -288,7 +288,7 @@ module section_tracker #(
       logic [2:0] carrier;
       logic [8:0] last_prb;
       logic [6:0] slot;
-      logic [7:0] arrival;
+      logic [11:0] arrival;
       logic [3:0] num_symbol;
 
       clock_gate u_fixed_gate (
@@ -365,32 +365,37 @@ module section_tracker #(
   localparam int LANES     = 4;
   localparam int POSITIONS = (ENTRIES + LANES - 1) / LANES;
 
-  function automatic logic first_older(input logic valid_a, input logic [7:0] arrival_a,
-                                       input logic valid_b, input logic [7:0] arrival_b);
+  // the section queue keeps every two live arrival numbers within half the range
+  function automatic logic first_older(input logic valid_a, input logic [11:0] arrival_a,
+                                       input logic valid_b, input logic [11:0] arrival_b);
     logic a_before_b;
-    a_before_b = 1'((arrival_a - arrival_b) >> 7);
+    a_before_b = 1'((arrival_a - arrival_b) >> 11);
     return valid_a && (!valid_b || a_before_b);
   endfunction
 
   logic [3:0]  sweep_position;
   logic [3:0]  compare_position;
   logic        lane_valid   [LANES];
-  logic [7:0]  lane_arrival [LANES];
+  logic [11:0] lane_arrival [LANES];
   logic [5:0]  lane_index   [LANES];
   logic        lane_valid_q   [LANES];
-  logic [7:0]  lane_arrival_q [LANES];
+  logic [11:0] lane_arrival_q [LANES];
   logic [5:0]  lane_index_q   [LANES];
   logic        pair_valid   [2];
-  logic [7:0]  pair_arrival [2];
+  logic [11:0] pair_arrival [2];
   logic [5:0]  pair_index   [2];
   logic        round_valid;
-  logic [7:0]  round_arrival;
+  logic [11:0] round_arrival;
   logic [5:0]  round_index;
+  logic [3:0]  merge_position;
+  logic        round_valid_q;
+  logic [11:0] round_arrival_q;
+  logic [5:0]  round_index_q;
   logic        best_valid;
-  logic [7:0]  best_arrival;
+  logic [11:0] best_arrival;
   logic [5:0]  best_index;
   logic        sweep_valid;
-  logic [7:0]  sweep_arrival;
+  logic [11:0] sweep_arrival;
   logic [5:0]  sweep_index;
   logic        pick_valid;
   logic [5:0]  pick_index;
@@ -428,26 +433,30 @@ module section_tracker #(
       round_arrival = pair_arrival[1];
       round_index   = pair_index[1];
     end
-    if (first_older(best_valid, best_arrival, round_valid, round_arrival)) begin
+    if (first_older(best_valid, best_arrival, round_valid_q, round_arrival_q)) begin
       sweep_valid   = best_valid;
       sweep_arrival = best_arrival;
       sweep_index   = best_index;
     end else begin
-      sweep_valid   = round_valid;
-      sweep_arrival = round_arrival;
-      sweep_index   = round_index;
+      sweep_valid   = round_valid_q;
+      sweep_arrival = round_arrival_q;
+      sweep_index   = round_index_q;
     end
   end
 
-  // the selected lanes are registered before the compare tree
+  // the selected lanes are registered before the compare tree, and the winner of the four before the merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_position   <= '0;
       compare_position <= '0;
+      merge_position   <= '0;
+      round_valid_q    <= 1'b0;
       for (int j = 0; j < LANES; j++)
         lane_valid_q[j] <= 1'b0;
     end else begin
       compare_position <= sweep_position;
+      merge_position   <= compare_position;
+      round_valid_q    <= round_valid;
       for (int j = 0; j < LANES; j++)
         lane_valid_q[j] <= lane_valid[j];
       if (sweep_position == 4'(POSITIONS - 1))
@@ -462,13 +471,15 @@ module section_tracker #(
       lane_arrival_q[j] <= lane_arrival[j];
       lane_index_q[j]   <= lane_index[j];
     end
+    round_arrival_q <= round_arrival;
+    round_index_q   <= round_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
       pick_valid <= 1'b0;
-    end else if (compare_position == 4'(POSITIONS - 1)) begin
+    end else if (merge_position == 4'(POSITIONS - 1)) begin
       best_valid <= 1'b0;
       pick_valid <= sweep_valid;
     end else begin
@@ -479,7 +490,7 @@ module section_tracker #(
   always_ff @(posedge clk) begin
     best_arrival <= sweep_arrival;
     best_index   <= sweep_index;
-    if (compare_position == 4'(POSITIONS - 1))
+    if (merge_position == 4'(POSITIONS - 1))
       pick_index <= sweep_index;
   end
 
