@@ -15,7 +15,7 @@ include tools/tools.mk
 RTL        = $(sort $(wildcard rtl/*.sv))
 SDC_FUNC   = constraints/$(DESIGN).func.sdc
 SDC_SHIFT  = constraints/$(DESIGN).shift.sdc
-FLOW_SETUP = flow/settings.tcl flow/setup.tcl
+FLOW_SETUP = flow/settings.tcl flow/setup.tcl constraints/scan_chains.tcl
 
 SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
@@ -33,7 +33,7 @@ $(STAMPS)/$(1).sum: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FUNC) $(RTL),))
+$(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FUNC) constraints/scan_chains.tcl $(RTL),))
 $(eval $(call content_stamp,floorplan,$(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NET)))
 $(eval $(call content_stamp,place,$(FLOW_SETUP) flow/place.tcl flow/scan_domains.tcl flow/scan_stitch.tcl flow/report_timing.tcl scripts/slack_by_clock.py $(SDC_FUNC) $(SDC_SHIFT),$(FLOORPLAN)))
 
@@ -71,17 +71,21 @@ early: $(PLACED)
 check_floorplan: $(PLACED)
 	$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
 
-# the check must fail on a floorplan that breaks its targets, with misses that the placed design lacks
+# the check must fail on a floorplan that breaks its targets and on a scan split that the chains do not
+# follow, each time with misses that the placed design lacks
+CHECK_BAD_CASES = bad_floorplan bad_scan_split
 check_floorplan_catches: $(PLACED)
 	-@$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_good.log) > /dev/null
-	-@CHECK_EDITS=tests/cases/bad_floorplan.tcl $(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_bad.log) > /dev/null
 	@grep '^FAIL' $(BUILD)/place/check_good.log | sort > $(BUILD)/place/check_good.fail || true
-	@grep '^FAIL' $(BUILD)/place/check_bad.log | sort > $(BUILD)/place/check_bad.fail || true
-	@if comm -13 $(BUILD)/place/check_good.fail $(BUILD)/place/check_bad.fail | grep .; then \
-	  echo "check_floorplan caught the bad floorplan"; \
-	else \
-	  echo "check_floorplan missed the bad floorplan"; exit 1; \
-	fi
+	@for case in $(CHECK_BAD_CASES); do \
+	  CHECK_EDITS=tests/cases/$$case.tcl $(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_$$case.log) > /dev/null; \
+	  grep '^FAIL' $(BUILD)/place/check_$$case.log | sort > $(BUILD)/place/check_$$case.fail || true; \
+	  if comm -13 $(BUILD)/place/check_good.fail $(BUILD)/place/check_$$case.fail | grep .; then \
+	    echo "check_floorplan caught $$case"; \
+	  else \
+	    echo "check_floorplan missed $$case"; exit 1; \
+	  fi; \
+	done
 
 # layout picture
 picture: $(PLACED)

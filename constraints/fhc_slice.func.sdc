@@ -88,18 +88,21 @@ set_input_delay {*}$fwd_ports -max 452 [get_ports fwd_rst_n]
 set_input_delay {*}$fwd_ports -min 0 [get_ports fwd_rst_n]
 
 # south: scan ports on the clock of their chain
-# The scan stitching gives chains 0 to 6 to fwd_clk, 7 to cfg_clk and 8 to 15 to core_clk.
-foreach {clock first last} {fwd 0 6 cfg 7 7 core 8 15} {
-  set chain_ports {}
-  for {set i $first} {$i <= $last} {incr i} {
-    lappend chain_ports "scan_in\[$i\]" "scan_out\[$i\]"
+source [file join [file dirname [info script]] scan_chains.tcl]
+set chain 0
+foreach {domain count} $scan_chains {
+  set chain_in {}
+  set chain_out {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend chain_in "scan_in\[$chain\]"
+    lappend chain_out "scan_out\[$chain\]"
+    incr chain
   }
-  set chain_in [get_ports [lsearch -all -inline $chain_ports scan_in*]]
-  set chain_out [get_ports [lsearch -all -inline $chain_ports scan_out*]]
-  set_input_delay {*}[set ${clock}_ports] -max 452 $chain_in
-  set_input_delay {*}[set ${clock}_ports] -min 0 $chain_in
-  set_output_delay {*}[set ${clock}_ports] -max 452 $chain_out
-  set_output_delay {*}[set ${clock}_ports] -min 0 $chain_out
+  set clock [string map {_clk _ports} $domain]
+  set_input_delay {*}[set $clock] -max 452 [get_ports $chain_in]
+  set_input_delay {*}[set $clock] -min 0 [get_ports $chain_in]
+  set_output_delay {*}[set $clock] -max 452 [get_ports $chain_out]
+  set_output_delay {*}[set $clock] -min 0 [get_ports $chain_out]
 }
 
 # west: lanes, double data rate and centre-aligned

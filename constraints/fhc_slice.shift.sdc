@@ -39,3 +39,10 @@ set_input_delay {*}$scan_ports -max 2000 $timed_in
 set_input_delay {*}$scan_ports -min 0 $timed_in
 set_output_delay {*}$scan_ports -max 2000 [all_outputs]
 set_output_delay {*}$scan_ports -min 0 [all_outputs]
+
+# scan ports: one pair for each chain of the split
+source [file join [file dirname [info script]] scan_chains.tcl]
+set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+if {[llength [get_ports scan_in*]] != $chain_count || [llength [get_ports scan_out*]] != $chain_count} {
+  error "scan ports do not match the $chain_count chains of the split"
+}

@@ -17,9 +17,8 @@ set max_routing_layer M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
-# scan chains per domain, in scan port order; the functional constraints time the scan ports by this split
-set scan_chain_limit 800
-set scan_chains {fwd_clk 7 cfg_clk 1 core_clk 8}
+# scan chains per domain
+source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
 
 # placement
 set place_density 0.68

@@ -32,7 +32,7 @@ set target_utilization 0.56
 set target_aspect 1.25
 set target_top_layer M7
 set target_chain_ports 16
-set target_chain_limit 800
+set target_chain_limit 1000
 set grid_orient {MY R0 MY R0 MY}
 set frozen_core {270.81 216.81}
 set frozen_die {275.13 221.13}

@@ -94,6 +94,17 @@ if {$chain_count == 0} {
   exit 1
 }
 
+# the split by domain, which names the clock of each chain
+source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
+set chain_domains {}
+dict for {domain count} $scan_chains {
+  lappend chain_domains {*}[lrepeat $count $domain]
+}
+if {[llength $chain_domains] != $chain_count} {
+  puts "FAIL input: the split gives [llength $chain_domains] chains for $chain_count scan ports"
+  exit 1
+}
+
 set failures 0
 set chained [dict create]
 set chains {}
@@ -175,10 +186,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
     puts "FAIL chain $c: no registers"
     incr failures
   }
+  if {$length > $scan_chain_limit} {
+    puts "FAIL chain $c: $length registers, over the limit of $scan_chain_limit"
+    incr failures
+  }
   if {$length > $longest} {
     set longest $length
   }
-  puts [format "chain %2d %4d registers, %3d falling-edge first, output parity %d" $c $length $falling $parity]
+  puts [format "chain %2d %-8s %4d registers, %3d falling-edge first, output parity %d" $c [lindex $chain_domains $c] $length $falling $parity]
   set p 0
   foreach member $members {
     lassign $member inst qn_parity
