@@ -417,11 +417,8 @@ current one.
 Pending entries and release
 ---------------------------
 
-``section_tracker`` has ``PENDING_ENTRIES`` entries, 24 in this
-implementation. The plan allows 16 to 48. Each entry adds about 56
-``core_clk`` registers, and the eight ``core_clk`` scan chains of at most 800
-registers hold 24 entries but not 32; 24 entries still hold the sections of a
-slot when each of the eight eAxCs has three sections open. An entry holds the
+``section_tracker`` has ``PENDING_ENTRIES`` entries, 29 in this
+implementation (see Size). An entry holds the
 carrier, the last PRB index of the section, the target symbol (start symbol
 plus the symbol offset), the queue slot, the arrival number, the symbol
 offset and the number of symbols.
@@ -510,12 +507,12 @@ starting utilization of 56%, in a rectangle of 1.25:1 with its long edges
 north and south, rounded up to whole sites and rows. A margin of 2.16 um on
 every side carries the pins.
 
-The outline is frozen with the RTL. The frozen netlist has 5,747 um2 of
+The outline is frozen with the RTL. The frozen netlist has 6,020 um2 of
 standard cells, and the macros take 27,103 um2, so the core needs
-(5,747 + 27,103) / 0.56 = 58,661 um2. A 1.25:1 rectangle of that area is
-270.79 x 216.63 um. Rounded up to whole sites of 0.054 um (5,015) and rows of
-0.27 um (803), the core is 270.81 x 216.81 um, and with the margin the die is
-275.13 x 221.13 um.
+(6,020 + 27,103) / 0.56 = 59,149 um2. A 1.25:1 rectangle of that area is
+271.91 x 217.53 um. Rounded up to whole sites of 0.054 um (5,036) and rows of
+0.27 um (806), the core is 271.944 x 217.62 um, and with the margin the die is
+276.264 x 221.94 um.
 
 .. list-table::
    :header-rows: 1
@@ -523,15 +520,13 @@ standard cells, and the macros take 27,103 um2, so the core needs
    * - quantity
      - value
    * - standard-cell area at synthesis
-     - 5,747 um2
+     - 6,020 um2
    * - macro area
      - 27,103 um2 (9 x 2,793, 2 x 702, 2 x 281)
    * - core
-     - 270.81 x 216.81 um, 58,714 um2
+     - 271.944 x 217.62 um, 59,180 um2
    * - die
-     - 275.13 x 221.13 um, 60,839 um2
-   * - utilization of the routed layout (run signoff-7)
-     - 59.9%
+     - 276.264 x 221.94 um, 61,314 um2
 
 The nine grid macros stand against the south edge in two rows of five
 columns, starting 35 um east of the core edge, beyond the lane band. Columns
@@ -578,9 +573,12 @@ Scan
 
 Every register is a scan register except the reset synchronizers and the
 lane FIFO write side's asynchronously cleared registers. There are 16 chains,
-none crossing a clock domain and none longer than 800 registers: seven on
-``fwd_clk`` (722 registers each, the lanes mixed), one on ``cfg_clk`` (314) and
-eight on ``core_clk`` (791). Chains are stitched by placement after the first
+none crossing a clock domain and none longer than 1,000 registers: six on
+``fwd_clk`` (842 or 843 registers each, the lanes mixed), one on ``cfg_clk``
+(314) and nine on ``core_clk`` (765 or 766). Six ``fwd_clk`` chains rather
+than seven make the longest chain 843 registers instead of 863. The split by
+domain is kept in one constraints file that the stitcher, both modes'
+constraints, the shift simulation and the floorplan check read. Chains are stitched by placement after the first
 global placement. The falling-edge lane capture registers start their
 chains, ahead of every rising-edge register, so that each keeps its own bit
 through a load, a capture and an unload; no chain ends on a synchronizer's
@@ -716,6 +714,101 @@ lane-alive flag at its assertion. The flag stays low until the third ``fwd_clk``
 edge after the release, at least 7 ``core_clk`` cycles, so the read side
 always sees it fall. Four ``fwd_clk`` cycles while the clock runs, or any
 length while it is stopped, are therefore enough.
+
+Size
+----
+
+``PENDING_ENTRIES`` is chosen to bring the routed layout nearest to the
+planned 50,000 placed cells. Two syntheses of the same RTL that differ only
+in the parameter give 35,457 cells at 24 entries and 39,031 at 48, which is
+149 cells an entry. The routed layout of run signoff-8 had 46,670 cells for a
+synthesis of 33,791, a ratio of 1.381. At that ratio 50,000 placed cells
+need 36,203 synthesized cells, five entries above 24, so the value is 29.
+The synthesis at 29 entries has 35,391 cells, fewer than at 24, because the
+synthesized count moves by several hundred cells from run to run, which is
+why the value is taken from the slope between 24 and 48 and not from single
+runs. The routed count at 29 entries is given in the README.
+
+The order fix of the section queue costs 1,666 synthesized cells at 24
+entries (33,791 before it), about eleven entries' worth, so the value lies
+below the 36 to 48 that the earlier figures suggested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 24
+     - cells at 29
+     - cells at 48
+     - registers at 29
+   * - four lanes
+     - 11,149
+     - 11,127
+     - 11,676
+     - 5,716
+   * - section tracker
+     - 5,525
+     - 6,488
+     - 10,272
+     - 1,878
+   * - section queue
+     - 5,540
+     - 5,264
+     - 5,817
+     - 756
+   * - compressor
+     - 2,724
+     - 2,742
+     - 2,740
+     - 1,214
+   * - packetizer
+     - 2,694
+     - 2,694
+     - 2,769
+     - 950
+   * - grid control and bank mux
+     - 1,686
+     - 1,686
+     - 1,691
+     - 267
+   * - configuration registers
+     - 1,386
+     - 1,382
+     - 1,410
+     - 312
+   * - egress FIFO
+     - 1,353
+     - 1,353
+     - 1,375
+     - 479
+   * - C-plane parser
+     - 957
+     - 945
+     - 945
+     - 363
+   * - event counters
+     - 785
+     - 786
+     - 783
+     - 192
+   * - TD scheduler
+     - 420
+     - 422
+     - 421
+     - 181
+   * - top level and clocks and resets
+     - 657
+     - 657
+     - 677
+     - 13
+   * - total, unit synthesis
+     - 34,876
+     - 35,546
+     - 40,576
+     - 12,321
+
+The per-unit counts come from a second synthesis that keeps each unit's
+name in its cells, so their totals differ from the flat syntheses above.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
 module fhc_slice #(
-  parameter int PENDING_ENTRIES = 24
+  parameter int PENDING_ENTRIES = 29
 ) (
   input  logic         core_clk,
   input  logic         cfg_phase,

@@ -34,8 +34,8 @@ set target_top_layer M7
 set target_chain_ports 16
 set target_chain_limit 1000
 set grid_orient {MY R0 MY R0 MY}
-set frozen_core {270.81 216.81}
-set frozen_die {275.13 221.13}
+set frozen_core {271.944 217.62}
+set frozen_die {276.264 221.94}
 
 # settings
 check [expr {$core_utilization == $target_utilization}] "starting utilization setting $core_utilization"

@@ -93,13 +93,13 @@ reason = "FIFO words, read only below the write pointer that came through its sy
 name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree, so it stands on a short branch of its own off the core_clk root, ahead of the core_clk registers; it takes cfg_phase against its own clock arrival, which the cfg_phase budget is timed with"
 
-# outline, frozen with the RTL: 275.13 x 221.13 um die, 270.81 x 216.81 um core
+# outline, frozen with the RTL: 276.264 x 221.94 um die, 271.944 x 217.62 um core
 [[goal]]
 figure = "die_area_um2"
-min = 60839
-max = 60840
+min = 61314
+max = 61315
 
 [[goal]]
 figure = "core_area_um2"
-min = 58714
-max = 58715
+min = 59180
+max = 59181
