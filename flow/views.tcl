@@ -9,9 +9,10 @@ set ::clock_tree_built 1
 # of the constraints without it, and the top level gives its own drivers.
 set source [open constraints/$design.func.sdc]
 set copy [open $build/final/views_$corners.sdc w]
+set constraints_dir [file normalize constraints]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
-    puts $copy $line
+    puts $copy [string map [list {[file dirname [info script]]} $constraints_dir] $line]
   }
 }
 close $source
