@@ -89,6 +89,12 @@ foreach domain {fwd_clk cfg_clk core_clk} {
       }
     }
 
+    # The cfg_clk divider is clocked on an early branch of its own, far ahead of the core_clk registers' mean
+    # arrival that the scan input budget counts from, so it never takes its scan input from the port.
+    if {[llength $chain] > 1 && [string match *cfg_divider* [[lindex $chain 0] getName]]} {
+      set chain [concat [lrange $chain 1 1] [lrange $chain 0 0] [lrange $chain 2 end]]
+    }
+
     set in [$block findBTerm "scan_in\[$port\]"]
     set from [$in getNet]
     if {$from eq "NULL"} {
