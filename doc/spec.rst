@@ -63,13 +63,24 @@ Clocks
 ``core_clk`` and ``cfg_clk`` are synchronous and timed together. ``fwd_clk``
 is asynchronous to both; only the lane FIFOs cross between them.
 
-The divider is a single register on ``core_clk`` that loads ``cfg_phase`` in
-every cycle and is never reset. ``cfg_phase`` comes from the chip clock
-controller and is high in the ``core_clk`` cycle before each ``cfg_clk``
-rising edge, so the block's ``cfg_clk`` rises on the same ``core_clk`` edge as
-the chip's own divided clock that drives the AXI4-Lite master. The phase is
-defined from the first ``cfg_phase`` pulse on, and ``cfg_clk`` keeps running
-through every reset. ``cfg_phase`` must toggle in every ``core_clk`` cycle.
+``cfg_phase`` comes from the chip clock controller and is high in the
+``core_clk`` cycle before each ``cfg_clk`` rising edge, so the block's
+``cfg_clk`` rises on the same ``core_clk`` edge as the chip's own divided clock
+that drives the AXI4-Lite master. ``cfg_phase`` must toggle in every
+``core_clk`` cycle. It is registered at its pin like any other ``core_clk``
+input, and the divider, a single ``core_clk`` register, loads the inverse of
+that register in every cycle. Because ``cfg_phase`` toggles, the divider is
+high in exactly the cycles after ``cfg_phase`` was high. Neither register is
+reset, so the phase is defined from the second cycle of ``cfg_phase``
+toggling on, and ``cfg_clk`` keeps running through every reset. While
+``cfg_phase`` stays low, ``cfg_clk`` stays high.
+
+The divider stands on an early branch of the ``core_clk`` tree, because its
+clock, clock-to-output and the ``cfg_clk`` tree add up to the ``cfg_clk``
+insertion delay. A path straight from the pin to the divider had only the
+difference between that branch and the ``core_clk`` port registers' mean
+arrival, from which the port budget counts, and missed by 5.1 ps at SS (run
+signoff-9). The register at the pin removes that path.
 
 Modes
 -----
@@ -561,8 +572,9 @@ middle of the north edge, and its tree feeds every ``core_clk`` register and
 the macros' clock pins, which hang on the register tree rather than on a
 tree of their own. The ``cfg_clk`` divider and mux stand on their own branch
 from the ``core_clk`` root, a fifth of the way towards the middle of the
-``cfg_clk`` registers: nearer the root the ``cfg_phase`` path from its pin is
-too long, and nearer the registers the ``cfg_clk`` insertion grows. ``fwd_clk``
+``cfg_clk`` registers: nearer the registers the ``cfg_clk`` insertion grows,
+and nearer the root the ``cfg_clk`` registers were clocked later against the
+``core_clk`` registers. ``fwd_clk``
 has its own tree in the lane band. In scan shift ``scan_clk`` reaches each
 tree through its mux, with delay on the branches so that the domains are
 clocked close together. The trees are built for 45 ps of slew, which keeps

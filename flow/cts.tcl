@@ -86,13 +86,11 @@ foreach {root port} {core_clk_root core_clk fwd_clk_root fwd_clk} {
 }
 
 # cfg_clk divider between the root and its registers
-# The divider's clock-to-output, the cfg_clk mux and the cfg_clk tree add up to the cfg_clk insertion delay, and
-# cfg_phase comes from the south-east corner within the core_clk port budget, counted from the core registers'
-# mean arrival. The divider at the root leaves cfg_phase too little time, and the divider among the cfg_clk
-# registers clocks them too late. The divider and the cfg_clk mux therefore stand a fifth of the way from the
-# core_clk mux to the middle of the cfg_clk registers, on a branch of their own from the root (below). At a
-# third of the way, cfg_phase kept 54 ps but the cfg_clk insertion only 0.4 ps of its limit (run signoff-5);
-# a fifth clocks the cfg_clk registers 30 ps earlier.
+# The divider's clock, its clock-to-output, the cfg_clk mux and the cfg_clk tree add up to the cfg_clk insertion
+# delay. The divider and the cfg_clk mux stand a fifth of the way from the core_clk mux to the middle of the
+# cfg_clk registers, on a branch of their own from the root (below). At a third of the way the cfg_clk insertion
+# kept only 0.4 ps of its limit (run signoff-5), and at a tenth the cfg_clk registers were clocked later against
+# the core_clk registers (run route-1).
 set cfg_mux [module_cells [driver_of cfg_clk_root]]
 
 # the register behind a mux input, through any inverters and buffers between them

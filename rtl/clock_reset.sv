@@ -18,6 +18,7 @@ module clock_reset (
   output logic test_en
 );
 
+  logic cfg_phase_seen;
   logic cfg_divider;
 
   // core root
@@ -28,10 +29,14 @@ module clock_reset (
     .clk_out     (core_clk_root)
   );
 
-  // The divider has no reset: it follows cfg_phase from the first pulse on,
-  // so cfg_clk keeps running through every reset.
+  // cfg_clk divider
+  // cfg_phase is registered at its pin like any core_clk input, and the divider loads the inverse of that
+  // register. cfg_phase toggles in every cycle, so the divider still rises on the edge after each pulse. The
+  // divider stands on an early branch of its own, which left a path straight from the pin too little time.
+  // Neither register has a reset, so cfg_clk keeps running through every reset.
   always_ff @(posedge core_clk_root) begin
-    cfg_divider <= cfg_phase;
+    cfg_phase_seen <= cfg_phase;
+    cfg_divider    <= !cfg_phase_seen;
   end
 
   // cfg root
