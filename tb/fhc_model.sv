@@ -6,6 +6,7 @@ package fhc_model;
   localparam int SYMBOL_COUNT = 71680;
   localparam int EGRESS_WORDS = 512;
   localparam int ORDER_MARGIN = 64;
+  localparam int ARRIVAL_SPAN = 2048;
 
   typedef logic [223:0] prb_bytes_t;
   typedef logic [7:0] byte_queue_t[$];
@@ -476,11 +477,13 @@ package fhc_model;
       return symbol * 8 + carrier;
     endfunction
 
-    // a message taken whole while symbol now is current
-    function void accept(cplane_message message, int now);
+    // a message taken whole while symbol now is current; returns a problem, or an empty string
+    function string accept(cplane_message message, int now);
       parse_result_t result;
+      string problem;
+      problem = "";
       if (!enabled)
-        return;
+        return problem;
       result = parse_message(message, table_id, table_valid);
       count_rx += result.accepted;
       count_err += result.format_errors;
@@ -490,6 +493,8 @@ package fhc_model;
         section = result.sections[s];
         section.arrival = next_arrival;
         next_arrival++;
+        if (problem == "")
+          problem = arrival_span(section);
         if (symbol_class(section.start_index, now) == 3) begin
           count_late++;
           continue;
@@ -499,6 +504,34 @@ package fhc_model;
         if (symbol_class(section.start_index, now) == 0)
           resolve(live.size() - 1, now);
       end
+      return problem;
+    endfunction
+
+    // The queue compares arrival numbers modulo 4,096 and holds a section beat back rather than let two live
+    // sections be 2,048 or more apart, which these unbounded numbers never do. A section whose last symbol is
+    // complete is left out, because the queue may already have freed its slot.
+    function string arrival_span(section_t section);
+      foreach (live[n])
+        if (!resolved[n][live[n].symbols - 1] && section.arrival - live[n].arrival >= ARRIVAL_SPAN)
+          return $sformatf("section %0d of carrier %0d accepted with arrival %0d while section %0d of carrier %0d with arrival %0d is live, %0d apart",
+                           section.section_id, section.carrier, section.arrival, live[n].section_id, live[n].carrier,
+                           live[n].arrival, section.arrival - live[n].arrival);
+      return "";
+    endfunction
+
+    // a section that found every pending entry held until its symbol had passed is dropped as late
+    function bit no_entry(int carrier, int section_id, int start_index);
+      for (int n = 0; n < live.size(); n++)
+        if (live[n].carrier == carrier && live[n].section_id == section_id && live[n].start_index == start_index) begin
+          for (int r = open.size() - 1; r >= 0; r--)
+            if (open[r].section.arrival == live[n].arrival)
+              open.delete(r);
+          live.delete(n);
+          resolved.delete(n);
+          count_late++;
+          return 1'b1;
+        end
+      return 1'b0;
     endfunction
 
     // the compressor has written count PRBs of a carrier in symbol

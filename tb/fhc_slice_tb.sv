@@ -131,7 +131,8 @@ module fhc_slice_tb;
 
   localparam int TICK_DELAY_PS = 60;
   localparam int FD_DELAY = 24;
-  localparam int PENDING_ENTRIES = 24;
+  localparam int ENTRIES_MIN = 16;
+  localparam int ENTRIES_MAX = 48;
 
   string test_name;
   real period_ns;
@@ -146,6 +147,7 @@ module fhc_slice_tb;
   int errors = 0;
   bit verbose = 1'b0;
   bit monitors_on = 1'b0;
+  int pending_entries = 0;
   int released_cycles = 0;
   string first_error = "";
 
@@ -434,6 +436,9 @@ module fhc_slice_tb;
   longint unsigned up_last_beat = 0;
   int up_prbs = 0;
   bit up_ignore = 1'b0;
+  longint unsigned section_first_cycle[int];
+  longint unsigned section_last_cycle[int];
+  int section_packets[int];
 
   // time-domain monitor
   bit td_in_sync[8];
@@ -616,10 +621,14 @@ module fhc_slice_tb;
 
   // c-plane beats
   function automatic void cp_drive(bit reset_now);
+    string problem;
+
     // a beat driven in the last cycle went in at this edge if cp_tready was high in that cycle
     if (cp_tvalid && cp_ready_seen && !reset_now) begin
       if (cp_tlast) begin
-        model.accept(cp_current, sym_now);
+        problem = model.accept(cp_current, sym_now);
+        if (problem != "")
+          fail(problem);
         cp_current = null;
       end else begin
         cp_beat++;
@@ -656,6 +665,7 @@ module fhc_slice_tb;
     bit ready;
     string problem;
     int bytes_in_beat;
+    int section_id;
     if (core_reset_window && cycle >= core_reset_cycle + 4 && up_tvalid)
       fail("up_tvalid high during the core reset");
 
@@ -699,6 +709,13 @@ module fhc_slice_tb;
       else begin
         up_packets++;
         up_prbs += int'(up_bytes[15]);
+        section_id = int'({up_bytes[12], up_bytes[13][7:4]});
+        if (!section_packets.exists(section_id)) begin
+          section_first_cycle[section_id] = cycle;
+          section_packets[section_id] = 0;
+        end
+        section_packets[section_id]++;
+        section_last_cycle[section_id] = cycle;
       end
     end
     up_bytes.delete();
@@ -1474,6 +1491,104 @@ module fhc_slice_tb;
     drain_and_check(relocks);
   endtask
 
+  // pending entries counted at the ports
+  // More sections than the largest size wait for the next symbol of carrier 5, which the FFT skips, and two of
+  // carrier 0 queue behind them. Each entry then expires once in TRK_MISS, and the other sections turn late.
+  task automatic count_entries();
+    section_field_t sections[$];
+    logic [31:0] miss_before;
+    logic [31:0] late_before;
+    logic [31:0] miss_after;
+    logic [31:0] late_after;
+    longint unsigned stall_before;
+    int holders;
+    int target;
+    int late;
+    holders = ENTRIES_MAX + 8;
+    read_ok(TRK_MISS, miss_before);
+    read_ok(CP_LATE, late_before);
+    stall_before = cp_stall_cycles;
+    target = symbol_wrap(sym_now + 1);
+    fd_skip[5] = 1'b1;
+    for (int m = 0; m < 2; m++) begin
+      sections.delete();
+      for (int n = 0; n < holders / 2; n++)
+        sections.push_back(default_section(900 + holders / 2 * m + n, n % fd_prbs[5], 1, 1));
+      send(section_message(5, target, sections));
+    end
+    wait_cplane_idle();
+    core_wait(300);
+
+    sections.delete();
+    sections.push_back(default_section(960, 0, 2, 1));
+    sections.push_back(default_section(961, 4, 2, 1));
+    send(section_message(0, target, sections));
+    wait_cplane_idle();
+    foreach (sections[s])
+      if (!model.no_entry(0, sections[s].section_id, target))
+        fail($sformatf("bench error: section %0d not in the model", sections[s].section_id));
+    if (cp_stall_cycles != stall_before)
+      fail($sformatf("cp_tready low for %0d cycles while sections waited for a pending entry", cp_stall_cycles - stall_before));
+    while (sym_now != symbol_wrap(target + 1))
+      @(strobe_event);
+    fd_skip[5] = 1'b0;
+    core_wait(200);
+
+    read_ok(TRK_MISS, miss_after);
+    read_ok(CP_LATE, late_after);
+    pending_entries = int'(miss_after[15:0] - miss_before[15:0]);
+    late = int'(late_after[15:0] - late_before[15:0]);
+    $display("pending entries: %0d, sections late for want of an entry: %0d", pending_entries, late);
+    if (pending_entries < ENTRIES_MIN || pending_entries > ENTRIES_MAX || pending_entries + late != holders + 2)
+      fail($sformatf("%0d of %0d sections held pending entries and %0d turned late", pending_entries, holders + 2, late));
+    model.count_miss -= holders - pending_entries;
+    model.count_late += holders - pending_entries;
+  endtask
+
+  // sections queued behind full pending entries
+  // Carrier 0 is written first, but its 64 sections get entries only as releases free them. They fill every
+  // freed entry at once, also one whose release is still waiting for the packetizer.
+  task automatic fill_entries();
+    section_field_t sections[$];
+    longint unsigned first_release;
+    int target;
+    target = symbol_wrap(sym_now + 1);
+    for (int c = 1; c < 8; c++) begin
+      sections.delete();
+      for (int n = c - 1; n < pending_entries; n += 7)
+        sections.push_back(default_section(800 + n, (n / 7) % fd_prbs[c], 1, 1));
+      send(section_message(c, target, sections));
+    end
+    wait_cplane_idle();
+    core_wait(300);
+
+    for (int m = 0; m < 2; m++) begin
+      sections.delete();
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(1000 + 32 * m + n, 0, 2, 1));
+      send(section_message(0, target, sections));
+    end
+    sym_period = 3000;
+    wait_symbols(1);
+    sym_period = 1200;
+    while (sym_now != symbol_wrap(target + 2))
+      @(strobe_event);
+
+    first_release = 0;
+    for (int n = 0; n < pending_entries; n++) begin
+      if (!section_packets.exists(800 + n))
+        fail($sformatf("section %0d was never sent", 800 + n));
+      else if (first_release == 0 || section_first_cycle[800 + n] < first_release)
+        first_release = section_first_cycle[800 + n];
+    end
+    for (int id = 1000; id < 1064; id++)
+      if (!section_packets.exists(id))
+        fail($sformatf("section %0d, queued behind full pending entries, was never sent", id));
+      else if (section_first_cycle[id] <= first_release)
+        fail($sformatf("section %0d sent in cycle %0d, before any release freed a pending entry (cycle %0d)", id,
+                       section_first_cycle[id], first_release));
+  endtask
+
   task automatic test_cplane_errors();
     int relocks[4] = '{0, 0, 0, 0};
     section_field_t sections[$];
@@ -1481,7 +1596,7 @@ module fhc_slice_tb;
     header_field_t header;
     cplane_message message;
     int now;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     sym_period = 1200;
     fd_prbs = '{default: 16};
     cp_random_gaps = 1'b1;
@@ -1489,7 +1604,13 @@ module fhc_slice_tb;
     release_resets();
     configure(4'hF, 1'b1);
     write_ok(PACKET, 7);
-    start_symbols(71670);
+
+    // pending entries first, then the error cases from symbol 71670 across the counter wrap
+    start_symbols(71665);
+    count_entries();
+    fill_entries();
+    while (sym_now != 71670)
+      wait_symbols(1);
     now = sym_now;
 
     // a section for a later symbol ahead of one for the next symbol
@@ -1666,7 +1787,7 @@ module fhc_slice_tb;
       wait_cplane_idle();
       wait_symbols(2);
       fd_skip[5] = 1'b0;
-      excess = model.count_miss - miss_before - PENDING_ENTRIES;
+      excess = model.count_miss - miss_before - pending_entries;
       if (excess <= 0 || cp_stall_cycles == stall_before)
         fail("the queue did not fill");
       model.count_miss -= excess;
@@ -1920,6 +2041,114 @@ module fhc_slice_tb;
     expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after the lane faults");
   endtask
 
+  // release order and arrival window around one long section
+  // The output stalls in symbol 9 while carriers 0 to 2 fill the egress FIFO, so that the long section and later
+  // ones of carriers 5 to 7 wait complete together and must leave by arrival number.
+  task automatic long_section_order();
+    section_field_t sections[$];
+    int first;
+    int remaining;
+    int count;
+    int long_id;
+    longint unsigned written_cycle;
+    longint unsigned opened_cycle;
+    longint unsigned stall_before;
+    sym_period = 1000;
+    fd_prbs = '{default: 12};
+    long_id = 3900;
+    first = 14 * 20;
+    start_symbols(first - 1);
+    if (model.next_arrival != 0)
+      fail("bench error: the long section must be the first after the reset");
+    sections.push_back(default_section(long_id, 0, 4, 14));
+    send(section_message(3, first, sections));
+    send_symbol(first);
+
+    // sixteen one-symbol sections a symbol
+    for (int k = 0; k < 8; k++) begin
+      wait_symbols(1);
+      send_symbol(symbol_wrap(first + k + 1));
+    end
+
+    // symbol 9: five sections of all 12 PRBs on each of carriers 0 to 2, two later ones on each of 7, 6 and 5
+    wait_symbols(1);
+    for (int c = 0; c < 3; c++) begin
+      sections.delete();
+      for (int n = 0; n < 5; n++)
+        sections.push_back(default_section(3700 + 8 * c + n, 0, fd_prbs[c], 1));
+      send(section_message(c, symbol_wrap(first + 9), sections));
+    end
+    for (int c = 7; c >= 5; c--) begin
+      sections.delete();
+      sections.push_back(default_section(3800 + 2 * c, 0, 6, 1));
+      sections.push_back(default_section(3801 + 2 * c, 6, fd_prbs[c] - 6, 1));
+      send(section_message(c, symbol_wrap(first + 9), sections));
+    end
+    sym_period = 2000;
+    wait_symbols(1);
+    sym_period = 1000;
+    up_mode = 2;
+    up_low_until = cycle + 900;
+    send_symbol(symbol_wrap(first + 10));
+    wait_cplane_idle();
+
+    // late sections up to arrival 1,935
+    stall_before = cp_stall_cycles;
+    remaining = ARRIVAL_SPAN - model.next_arrival - 4 * 28;
+    for (int m = 0; remaining > 0; m++) begin
+      count = (remaining % 32 > 0) ? remaining % 32 : 32;
+      sections.delete();
+      for (int n = 0; n < count; n++)
+        sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
+      send(section_message(m % 8, symbol_wrap(first - 14), sections));
+      remaining -= count;
+    end
+
+    // the last 112 numbers of the block wait in most other slots for symbol 15, and must not delay the opening
+    for (int m = 0; m < 4; m++) begin
+      sections.delete();
+      for (int n = 0; n < 28; n++)
+        sections.push_back(default_section(3100 + 28 * m + n, 0, 1, 1));
+      send(section_message(4, symbol_wrap(first + 15), sections));
+    end
+
+    // four messages that need the next block
+    for (int m = 0; m < 4; m++) begin
+      sections.delete();
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
+      send(section_message(m, symbol_wrap(first - 14), sections));
+    end
+    wait_symbols(4);
+    up_mode = 0;
+
+    // the last symbol of the long section: the beat waits until that section has been read
+    if (model.next_arrival != ARRIVAL_SPAN || cp_tready !== 1'b0)
+      fail($sformatf("%0d sections accepted and cp_tready %b in the last symbol of the long section, expected %0d and 0",
+                     model.next_arrival, cp_tready, ARRIVAL_SPAN));
+    // last pair of PRB 3 of carrier 3, the fourth run of the FFT
+    written_cycle = strobe_cycle + FD_DELAY + 6 * (3 * fd_prbs[0] + 4);
+    for (int n = 0; n < 2 * sym_period && cp_tready !== 1'b1; n++)
+      core_wait();
+    opened_cycle = cycle;
+    wait_symbols(1);
+    if (!section_packets.exists(long_id) || section_packets[long_id] != 14)
+      fail($sformatf("the long section was sent %0d times, expected 14", section_packets.exists(long_id) ? section_packets[long_id] : 0));
+    else if (opened_cycle <= written_cycle || opened_cycle > section_last_cycle[long_id] + 150)
+      fail($sformatf("cp_tready rose in cycle %0d, the long section's last PRB was written in cycle %0d and sent in cycle %0d",
+                     opened_cycle, written_cycle, section_last_cycle[long_id]));
+    $display("cp_tready low for %0d cycles during the late sections, high again %0d cycles after the long section's last PRB",
+             cp_stall_cycles - stall_before, opened_cycle - written_cycle);
+
+    // sections again after the hold, and a longer symbol 15 for the 112 that waited
+    sym_period = 2000;
+    send_symbol(symbol_wrap(first + 16));
+    wait_symbols(1);
+    sym_period = 1000;
+    wait_symbols(2);
+    strobes_on = 1'b0;
+  endtask
+
   // queue slots freed in a scattered order and taken again lowest first; releases keep C-plane order
   task automatic test_queue_reuse();
     int relocks[4] = '{0, 0, 0, 0};
@@ -1927,11 +2156,14 @@ module fhc_slice_tb;
     int first;
     int target;
     int held;
-    watchdog_cycles = 30000;
-    sym_period = 800;
-    fd_prbs = '{default: 8};
+    watchdog_cycles = 50000;
     release_resets();
     configure(4'h0, 1'b1);
+    long_section_order();
+    drain_and_check(relocks);
+
+    sym_period = 800;
+    fd_prbs = '{default: 8};
     start_symbols(500);
     first = sym_now;
     target = symbol_wrap(first + 4);
