@@ -8,7 +8,8 @@ hazards. Each fault below was shown with a failing case and fixed in the
 plan or the specification. The last column names the bench run (``+test=``),
 sign-off item or project script that covers it. A second pass over the plan
 found the faults R-01 to R-06, the first synthesis R-07, and the whole
-sign-off runs of the routed layout R-08 and R-09.
+sign-off runs of the routed layout R-08 and R-09. A review of the resize to
+the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and the bench for the resized design R-12.
 
 .. list-table::
    :header-rows: 1
@@ -150,16 +151,15 @@ sign-off runs of the routed layout R-08 and R-09.
    * - R-07
      - The plan counted about 650 ``fwd_clk`` registers a lane, but the
        32 x 35 storage alone is 1,120; the lanes hold 5,054 ``fwd_clk``
-       registers and need seven chains, which leaves eight chains of at
-       most 800 for ``core_clk``. At 32 pending entries the first synthesis
-       has 6,603 ``core_clk`` registers, so a chain would hold 826.
+       registers, and with the plan's chains of at most 800 registers the
+       first synthesis at 32 entries put 826 registers in a ``core_clk``
+       chain.
      - serious
-     - ``PENDING_ENTRIES`` is set to 24, which gives about 6,160 ``core_clk``
-       registers and still holds the 24 sections that the workload keeps
-       open (three per eAxC per slot for eight eAxCs). The ``fwd_clk``
-       chains mix lanes, since one chain a lane would exceed 800.
+     - The plan now allows 1,000 registers a chain, and the chain bound no
+       longer limits the size: ``PENDING_ENTRIES`` follows the size rule
+       (RZ-01). The ``fwd_clk`` chains mix lanes.
      - floorplan and scan check in CI (registers per chain and domain);
-       ``workload``
+       scan shift simulation
    * - R-08
      - The plan's M8 and M9 mesh at 21.6 um and the M5 straps alone over
        the register files let the static drop reach 4.38% on VDD and 4.76%
@@ -178,3 +178,79 @@ sign-off runs of the routed layout R-08 and R-09.
      - ``cfg_phase`` leads the AXI4-Lite group in the south-east corner,
        about 95 um nearer the divider.
      - sign-off slack item; floorplan and scan check (pin sides)
+   * - R-10
+     - ``cfg_phase`` went straight from its pin to the ``cfg_clk`` divider,
+       which is clocked on an early branch about 265 ps before the
+       ``core_clk`` port registers' mean arrival that the port budget counts
+       from; the 264 um path missed setup by 5.1 ps at SS (run signoff-9).
+     - serious
+     - ``cfg_phase`` is registered at its pin, and the divider loads the
+       inverse of that register, which gives the same ``cfg_clk`` while
+       ``cfg_phase`` toggles as the specification requires.
+     - sign-off slack item; ``reset_phase`` and ``registers`` runs on the
+       AXI4-Lite side
+   * - R-11
+     - The divider started a ``core_clk`` scan chain, so its scan input came
+       from ``scan_in[7]``, timed from the ``core_clk`` registers' mean
+       arrival, and missed setup by 36 ps at SS (run signoff-9).
+     - serious
+     - The stitcher never lets the divider start a chain.
+     - sign-off slack item; scan shift simulation
+   * - R-12
+     - The allocation scanner takes waiting queue slots in slot order. While
+       every pending entry is in use, a freed entry goes to the next waiting
+       section in slot order, which may be younger than another waiting
+       section, and the two can then leave against C-plane order; the plan
+       allocates in arrival order.
+     - minor
+     - None in this release: allocation in arrival order needs the oldest
+       waiting section found among the queue's slots. The specification
+       states the behaviour, and the README lists it as open.
+     - not covered: the full-entry case of ``cplane_errors`` gives the
+       waiting sections the same PRBs, so that their order does not show
+   * - RZ-01
+     - The size rule had two yardsticks: synthesis at 24 entries against
+       45,000 cells asked for more than 48 entries, the routed layout for
+       about 37; single runs also moved by thousands of cells.
+     - serious
+     - One measure, the routed layout's cell count. The cells per entry come
+       from two syntheses that differ only in ``PENDING_ENTRIES`` (24 and 48),
+       scaled by the routed-to-synthesized ratio of run signoff-8; the value,
+       29, was chosen once and confirmed by one layout (49,242 cells).
+     - run record size-1; the README's placed-cells row
+   * - RZ-02
+     - The bench kept its own ``PENDING_ENTRIES = 24``, so the queue-full
+       part of the C-plane error run expected 24 expiries at any other size.
+     - serious
+     - The bench reads the entry count from the design.
+     - ``cplane_errors`` at 29 entries, with the entry count measured at the
+       ports
+   * - RZ-03
+     - Arrival numbers of 8 bits were compared modulo 256, but slots are
+       freed out of order: a section of 14 symbols could stay pending while
+       more than 128 later sections passed, and a section 131 arrivals later
+       was then released first, against C-plane order.
+     - serious
+     - 12-bit arrival numbers, and the queue opens the next block of 1,024
+       numbers only when no live section is left in the block before the
+       current one, so live numbers are always within 2,048 of each other;
+       the specification and the reference model state the bound.
+     - ``queue_reuse``: a section of 14 symbols completes with sections
+       about 150 arrivals younger and leaves first; arrival numbers used
+       up to 2,047 hold ``cp_tready`` low until it leaves; the case fails on
+       the 8-bit RTL
+   * - RZ-04
+     - The functional constraints had the scan chain-to-clock split typed in
+       apart from the stitcher's settings, so a changed split left a scan
+       port timed on the wrong clock.
+     - minor
+     - One file holds the split; the stitcher, both modes' constraints, the
+       shift simulation and the floorplan check read it.
+     - floorplan and scan check in CI, seen to fail on a bad split
+       (``check_floorplan_catches``)
+   * - RZ-05
+     - ``core_clk`` insertion had 9.7 ps left at 24 entries, and more entries
+       add tracker sinks.
+     - minor
+     - The tree is built again for the resized design and measured at SS.
+     - own clock report at SS on the final layout (README targets table)

@@ -425,6 +425,13 @@ one in the past is freed and counted as late; one in the future stays in the
 queue. A section for a later symbol therefore never blocks a section for the
 current one.
 
+The scanner takes the waiting slots in slot order, not in arrival order. C-plane
+order of release therefore holds among sections that hold pending entries.
+While every entry is in use, sections wait in the queue, and when an entry
+frees, the next waiting section in slot order takes it, which may be younger
+than another waiting section. Sections that wait for an entry can then leave
+out of C-plane order.
+
 Pending entries and release
 ---------------------------
 
@@ -825,8 +832,29 @@ name in its cells, so their totals differ from the flat syntheses above.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7e53dc5, and the outline of the floorplan
+The RTL is frozen as of commit 3c38b6b, and the outline of the floorplan
 section with it. The floorplan and scan check in CI and the sign-off's goals
 hold the die and core to the frozen figures. A later change to the RTL needs
 a reason from a sign-off report, the design review or a failing test, and
 the run record that follows it names that reason.
+
+The RTL was first frozen at commit 7e53dc5 with 24 pending entries. Three
+changes followed, each with its reason, before this freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 07a34a0
+     - 12-bit arrival numbers with the hold on the next block of numbers;
+       the pick's winner of four registered
+     - design review RZ-03 (release order past 128 arrivals); the wider
+       compare was the synthesis estimate's slowest path
+   * - 6d9b348
+     - ``PENDING_ENTRIES`` 29
+     - the size rule, design review RZ-01 (run record size-1)
+   * - 3c38b6b
+     - ``cfg_phase`` registered at its pin
+     - setup miss of 5.1 ps at SS in run signoff-9, design review R-10

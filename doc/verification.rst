@@ -52,7 +52,10 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
      - each header fault, unknown eAxC, bad ``cp_tkeep``, early and late
        ``cp_tlast``, invalid sections, late sections, a section for a later
        symbol ahead of a current one, a section arriving after its PRBs, the
-       queue and the pending entries filled
+       queue filled; the number of pending entries measured at the ports
+       (the rise of TRK_MISS and CP_LATE after 58 sections for a symbol that
+       the FFT skips), every entry held and the sections queued behind them
+       sent only after a release frees one
    * - ``backpressure``
      - ``up_tready`` low for 1.1 symbols during a 273-PRB section: payload
        size against bytes to ``tlast``, SEQ_ID continuity, UP_OVERRUN
@@ -67,12 +70,16 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
      - every register, byte strobes, range checks, SLVERR, the symbol
        counter's carries, a read and a write in one cycle, W1C
    * - ``queue_reuse``
-     - queue slots freed in a scattered order and refilled, with the release
-       order kept
+     - a section of 14 symbols followed by 181 later sections, with the
+       U-plane stalled so that it completes together with sections about
+       150 arrivals younger, released in C-plane order; arrival numbers used
+       up to 2,047 while it is live, ``cp_tready`` low until it leaves and high
+       again within 150 cycles of its last packet; queue slots freed in a
+       scattered order and refilled, with the release order kept
 
 In every run the AXI4-Lite outputs must change only at the chip's own
 ``cfg_clk`` edges, and the first-ready edges are checked at the release of
-the resets at the start. The twelve runs take about 12 s together in the simulator
+the resets at the start. The twelve runs take about 10 s of simulation together
 and also pass in the four-state simulator.
 
 Not covered by the bench: counter saturation at 65,535, which does not fit

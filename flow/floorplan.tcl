@@ -177,9 +177,8 @@ foreach prefix {cp up} {
 spread_pins $stream east [expr {$core_y1 - 4.0}] [expr {$core_y0 + $corner_height + 2.0}]
 
 # south: resets and scan below the lane band, AXI4-Lite with cfg_phase in the south-east corner
-# cfg_phase runs to the cfg_clk divider, which stands between the core_clk pin and the configuration registers.
-# From below the lane band its path was 337 um long and came within 2 ps of the core_clk budget, so it leads the
-# AXI4-Lite group, about 95 um nearer the divider.
+# cfg_phase leads the AXI4-Lite group, the nearest place on the south edge to the cfg_clk divider that its
+# register feeds.
 set test [concat core_rst_n cfg_rst_n test_mode scan_en scan_clk [bus scan_in 15 0] [bus scan_out 15 0]]
 spread_pins $test south [expr {$core_x0 + 1.0}] [expr {$core_x0 + $lane_band - 1.0}]
 set axil {cfg_phase}
