@@ -415,7 +415,11 @@ when no live section is left among the marked slots. Until then the section
 beat finds no arrival number and is held like one that finds no free slot.
 Live numbers therefore lie in two adjacent blocks. The hold never occurs
 while every section leaves the queue before 1,024 later sections have been
-accepted; a section waiting for a later slot counts as live.
+accepted; a section waiting for a later slot counts as live. One case is
+held earlier: a message that is dropped after one of its sections took the
+first number of a block has marked the slots already, and because the
+numbers roll back, the next message opens that block again and is held
+until the marked sections have left.
 
 The single read port of the queue serves the packetizer first and the
 allocation scanner second. The scanner reads the waiting slots in turn and

@@ -74,7 +74,8 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        U-plane stalled so that it completes together with sections about
        150 arrivals younger, released in C-plane order; arrival numbers used
        up to 2,047 while it is live, ``cp_tready`` low until it leaves and high
-       again within 150 cycles of its last packet; queue slots freed in a
+       again within 150 cycles of its last packet, with the held section in
+       queue slot 0, 64 and 127; queue slots freed in a
        scattered order and refilled, with the release order kept
 
 In every run the AXI4-Lite outputs must change only at the chip's own
@@ -84,8 +85,17 @@ and also pass in the four-state simulator.
 
 Not covered by the bench: counter saturation at 65,535, which does not fit
 the runs' time; the exact cycle of a count that meets a clear, which is not
-visible at the ports; and a configuration reset while a section of more than
-one symbol holds a pending entry.
+visible at the ports; a configuration reset while a section of more than
+one symbol holds a pending entry; the arrival-number hold with the held
+section in queue slots other than 0, 64 and 127 (each slot costs about 4,300
+cycles, so all 128 do not fit the run's time); and the order of sections that
+wait for a pending entry while every entry is in use (design review R-12).
+
+Mutants: the sign-off draws 30 mutants over all modules and 20 in control
+logic. The bench catches 29 of 30 and 20 of 20. The survivor stops the slot
+mark of queue slot 88 from being set when a new block of arrival numbers
+opens; it shows only when slot 88 holds the last section of the old block to
+leave, which none of the three slots tried arranges.
 
 Project checks
 --------------

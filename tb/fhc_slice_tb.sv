@@ -752,14 +752,16 @@ module fhc_slice_tb;
     -> strobe_event;
   endfunction
 
-  // AXI4-Lite outputs as seen at the last tick
+  // AXI4-Lite outputs as seen at the last tick, and cfg_phase in the cycle that the edge ends
   logic [40:0] axi_outputs;
   logic [40:0] axi_outputs_before;
+  logic phase_before;
 
   // one core cycle, just after the rising edge
   always @(posedge tick) begin
     cycle++;
     model.now_cycle = longint'(cycle);
+    phase_before = cfg_phase;
     cfg_tick = (cycle % 2 == 0);
     cfg_phase = (cycle % 2 == 1);
     if (cycle > watchdog_cycles) begin
@@ -779,10 +781,12 @@ module fhc_slice_tb;
     if (monitors_on && cfg_tick && cfg_rst_n && $isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
       fail("AXI4-Lite control output unknown");
 
-    // the block's cfg_clk rises with the bench's own, so the AXI4-Lite outputs hold at the core edges between
+    // Every AXI4-Lite output is a cfg_clk register, so none may change on a core_clk edge that ends a cycle with
+    // cfg_phase low. The divider has no reset and takes its phase from the pin, so this holds from the third edge.
     axi_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp, axil_rdata};
-    if (monitors_on && !cfg_tick && axi_outputs !== axi_outputs_before)
-      fail($sformatf("AXI4-Lite outputs changed at a core edge between cfg_clk edges: %h to %h", axi_outputs_before, axi_outputs));
+    if (cycle >= 3 && !phase_before && axi_outputs !== axi_outputs_before)
+      fail($sformatf("AXI4-Lite outputs changed on the core_clk edge after a cycle with cfg_phase low: %h to %h", axi_outputs_before,
+                     axi_outputs));
     axi_outputs_before = axi_outputs;
     if (monitors_on) begin
       td_monitor();
@@ -2149,6 +2153,98 @@ module fhc_slice_tb;
     strobes_on = 1'b0;
   endtask
 
+  // arrival hold with the old live section in a given queue slot
+  // Sections for an earlier symbol fill the slots below it and leave first. They all take PRB 0 of carrier 0, so
+  // that the model sees them complete together, because they outnumber the pending entries and leave in the order
+  // in which entries free.
+  task automatic hold_in_slot(int slot, int held_id);
+    section_field_t sections[$];
+    int filler_symbol;
+    int held_symbol;
+    int boundary;
+    int remaining;
+    int count;
+    longint unsigned written_cycle;
+    longint unsigned opened_cycle;
+    sym_period = 200;
+    fd_prbs = '{default: 8};
+    up_mode = 0;
+    if (model.live.size() != 0 || cp_queue.size() != 0 || cp_current != null)
+      fail("bench error: the queue must be empty before a hold case");
+    start_symbols(symbol_wrap(sym_now + 100));
+    filler_symbol = symbol_wrap(sym_now + 2);
+    held_symbol = symbol_wrap(sym_now + 40);
+
+    for (int n = 0; n < slot; n += 32) begin
+      sections.delete();
+      for (int k = n; k < slot && k < n + 32; k++)
+        sections.push_back(default_section(2100 + k, 0, 1, 1));
+      send(section_message(0, filler_symbol, sections));
+    end
+    sections.delete();
+    sections.push_back(default_section(held_id, fd_prbs[1] - 1, 1, 1));
+    send(section_message(1, held_symbol, sections));
+    wait_cplane_idle();
+
+    // late sections up to the block after next, and a message that needs its first number
+    boundary = (model.next_arrival - 1) / 1024 * 1024 + 2048;
+    remaining = boundary - model.next_arrival;
+    for (int m = 0; remaining > 0; m++) begin
+      count = (remaining % 32 > 0) ? remaining % 32 : 32;
+      sections.delete();
+      for (int n = 0; n < count; n++)
+        sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
+      send(section_message(m % 8, symbol_wrap(sym_now - 100), sections));
+      remaining -= count;
+    end
+    sections.delete();
+    for (int n = 0; n < 32; n++)
+      sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
+    send(section_message(2, symbol_wrap(sym_now - 100), sections));
+
+    // a symbol long enough for the fillers, which leave one by one as pending entries free
+    wait_symbols(1);
+    sym_period = FD_DELAY + 16 * slot + 200;
+    wait_symbols(1);
+    sym_period = 400;
+
+    // the section beat that needs that number waits until the held section has been read
+    while (model.next_arrival < boundary && sym_now != symbol_wrap(held_symbol - 1))
+      core_wait();
+    core_wait(40);
+    if (model.next_arrival != boundary || cp_tready !== 1'b0 || sym_now == symbol_wrap(held_symbol - 1))
+      fail($sformatf("%0d sections accepted and cp_tready %b in symbol %0d, expected %0d and 0 until the section in queue slot %0d is sent in symbol %0d",
+                     model.next_arrival, cp_tready, sym_now, boundary, slot, held_symbol));
+
+    // the counter moves on to the symbol before the held section's
+    write_ok(SYM_LOAD, {8'h0, symbol_time(held_symbol - 1)});
+    while (sym_now != symbol_wrap(held_symbol - 1))
+      @(strobe_event);
+    sym_period = 500;
+    for (int n = 0; n < 1000 && cp_tready !== 1'b1; n++)
+      core_wait();
+    opened_cycle = cycle;
+    if (sym_now != held_symbol)
+      fail($sformatf("cp_tready rose in symbol %0d, the section in queue slot %0d is sent in symbol %0d", sym_now, slot, held_symbol));
+    // last pair of PRB 7 of carrier 1
+    written_cycle = strobe_cycle + FD_DELAY + 6 * 2 * fd_prbs[0];
+    for (int n = 0; n < 300 && !section_packets.exists(held_id); n++)
+      core_wait();
+    if (!section_packets.exists(held_id))
+      fail($sformatf("the section in queue slot %0d was never sent", slot));
+    else if (opened_cycle <= written_cycle || opened_cycle > section_last_cycle[held_id] + 150)
+      fail($sformatf("cp_tready rose in cycle %0d, the last PRB of the section in queue slot %0d was written in cycle %0d and sent in cycle %0d",
+                     opened_cycle, slot, written_cycle, section_last_cycle[held_id]));
+    $display("arrival hold with the old section in queue slot %0d: cp_tready high again %0d cycles after its last PRB", slot,
+             opened_cycle - written_cycle);
+
+    // the held symbol ends, and the late sections of the last message leave the queue before the next case
+    wait_cplane_idle();
+    wait_symbols(1);
+    core_wait(300);
+    strobes_on = 1'b0;
+  endtask
+
   // queue slots freed in a scattered order and taken again lowest first; releases keep C-plane order
   task automatic test_queue_reuse();
     int relocks[4] = '{0, 0, 0, 0};
@@ -2156,7 +2252,7 @@ module fhc_slice_tb;
     int first;
     int target;
     int held;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 60000;
     release_resets();
     configure(4'h0, 1'b1);
     long_section_order();
@@ -2215,6 +2311,11 @@ module fhc_slice_tb;
     send(section_message(6, symbol_wrap(target + 2), sections));
     wait_symbols(7);
     strobes_on = 1'b0;
+    drain_and_check(relocks);
+
+    // the arrival hold again, with the old section in a middle and in the highest queue slot
+    hold_in_slot(64, 3960);
+    hold_in_slot(127, 3961);
     drain_and_check(relocks);
   endtask
 
