@@ -160,6 +160,7 @@ proc load_span {pins} {
   }
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
+set released_enable_buffers {}
 proc split_test_enables {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -197,8 +198,15 @@ proc split_test_enables {} {
       if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
-      # The buffers of the scan_en tree are held as placement stitched them.
-      if {![[$iterm getInst] isDoNotTouch]} {
+      # The buffers of the scan_en and test enable trees are held as placement stitched them. The buffers that
+      # the tree builder puts before the test enables of the clock gates that it copies are held too, but their
+      # inputs are loads like any other: 33 of them on one net reached 324 ps of slew at SS (run signoff-11).
+      set inst [$iterm getInst]
+      if {[string match clkgate_enable* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend ::released_enable_buffers $inst
+      }
+      if {![$inst isDoNotTouch]} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -249,5 +257,9 @@ proc split_test_enables {} {
   foreach buffer $added {
     set_dont_touch $buffer
   }
+  foreach inst $::released_enable_buffers {
+    $inst setDoNotTouch 1
+  }
+  set ::released_enable_buffers {}
   puts "test enable nets split: $split_count buffers"
 }

@@ -47,6 +47,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# lane inputs split at the pin
+# Hold repair in scan shift delays each lane input to its rising-edge capture register. On the net that it shares
+# with the falling-edge capture register, that delay took one input's falling-edge setup margin at SS down to
+# 5 ps (run r14). Each capture register gets a buffer of its own beside the pin, and the nets up to the split are
+# kept from repair, so that each branch gets the hold delay of its own register's modes and corners alone.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane[0-3]_(data\[[0-9]+\]|ctrl)$} [$bterm getName]]} {
+    continue
+  }
+  # past the input buffer that placement gave the pin
+  set net [$bterm getNet]
+  set kept [list $net]
+  while {[llength [$net getITerms]] == 1 && [regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+    lappend kept $net
+  }
+  set branches {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {u_capture\.(rise|fall)_} $name -> edge]} {
+      dict lappend branches $edge [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[lsort [dict keys $branches]] ne {fall rise}} {
+    error "[$bterm getName] does not reach a rising-edge and a falling-edge capture register"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max(([$box xMin] + [$box xMax]) / 2, [$core xMin]) / double($dbu) + 1.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
+  foreach edge {rise fall} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [dict get $branches $edge] -location [list $x $y] \
+      -buffer_name lane_${edge}_buffer -net_name lane_${edge}
+  }
+  foreach kept_net $kept {
+    set_dont_touch [get_nets [$kept_net getName]]
+  }
+}
+
 # test enable trees split where their loads spread
 split_test_enables
 
@@ -168,10 +206,34 @@ foreach load [[[$divider findITerm QN] getNet] getITerms] {
 }
 move_beside [concat $cfg_cells $cfg_mux] $cfg_x $cfg_y
 
+# cfg_clk reset synchronizer beside the configuration registers
+# Placement leaves its two asynchronous registers halfway to the cfg_rst_n pin below the lane band, about 160 um
+# west of every other cfg_clk register, and the branch to them made them the last cfg_clk registers to be clocked
+# (25 ps after the rest at SS). They stand beside the synchronizer's output register instead; the reset input
+# has most of a cfg_clk cycle to cross the die.
+set cfg_sync_cells {}
+set cfg_sync_anchor ""
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_cfg_reset_sync.* [$inst getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set cfg_sync_anchor $inst
+    } else {
+      lappend cfg_sync_cells $inst
+    }
+  }
+}
+if {$cfg_sync_anchor eq "" || [llength $cfg_sync_cells] == 0} {
+  error "no cfg_clk reset synchronizer found"
+}
+lassign [$cfg_sync_anchor getLocation] anchor_x anchor_y
+move_beside $cfg_sync_cells $anchor_x [expr {$anchor_y + $row_height}]
+
 # clock source cells fast and held
 # The cfg_clk source path is part of its insertion delay, and each mux adds to its tree's: fast cells keep them
-# short. Repair would size them down or move them along data paths, so they are kept as they stand.
-$divider swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L]
+# short. At the divider's load of about 2 fF, SDFHx4 switches in about 51 ps at SS against 67 ps for SDFHx2, the
+# slowest stage of the cfg_clk path in run signoff-10. Repair would size these cells down or move them along
+# data paths, so they are kept as they stand.
+$divider swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
 [$divider_inverter getInst] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
 set source_cells [list $divider [$divider_inverter getInst]]
 foreach root {core_clk_root fwd_clk_root cfg_clk_root} {
@@ -233,13 +295,16 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # registers let each lane FIFO row's clock gate drive its 35 registers without a subtree of its own, which
 # would set the pace of the whole fwd_clk tree. The builder's timer reads a leaf's far clock pins up to 16 ps
 # below sign-off's at the typical corner (55.2 against 71.3 ps on a grid read register in run signoff-4, where
-# the limit is 60 ps), so it aims at 45 ps.
+# the limit is 60 ps), so it aims at 45 ps. The 256 grid read registers behind one clock gate were clocked last,
+# 351.5 ps at SS against the limit of 350 (run cts-1): the builder copies clock gates so that each group of
+# registers has one beside it, and the upper half of the levels get wires of double width and spacing, which
+# shortens the trunk nets. Either alone left the latest register over 345 ps.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 40
 # The port nets are a few microns long now and need no buffers. scan_clk gets branches of its own (below).
 set_cts_config -skip_nets {core_clk fwd_clk scan_clk}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew $clock_skew_limit -max_slew 45 -sink_clustering_size 40 -apply_ndr root_only
+  -max_skew $clock_skew_limit -max_slew 45 -sink_clustering_size 40 -apply_ndr half -clone_clock_gates
 
 # divider on its own branch from the root
 set divider_clock_buffer BUFx12f_ASAP7_75t_L

@@ -133,10 +133,11 @@ foreach domain {fwd_clk cfg_clk core_clk} {
 puts [join $report \n]
 
 # scan_en buffer tree
-# Three levels: a buffer for each 16 scan enables along the serpentine path, one for each 32 of those, and a
-# root at the port. scan_en is held by case analysis in the functional mode, where repair leaves its net alone,
-# so the tree is built here and kept. With 32 enables a leaf, the far enables of one leaf reached 325 ps of slew
-# at SS in sign-off's timer (limit 320 ps), where the router's timer read 207 ps.
+# Four levels: a buffer for each 16 scan enables along the serpentine path, one for each 16 of those, one for
+# each 8 of those, and a root at the port. scan_en is held by case analysis in the functional mode, where repair
+# leaves its net alone, so the tree is built here and kept. With 32 enables a leaf, the far enables of one leaf
+# reached 325 ps of slew at SS in sign-off's timer (limit 320 ps), where the router's timer read 207 ps; with 32
+# leaf buffers on each buffer above them, 26 leaf inputs reached 350 ps at 29 entries (run signoff-10).
 proc buffer_group {loads master name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -162,7 +163,7 @@ foreach inst [serpentine [concat {*}[dict values $members]]] {
   lappend enables [$inst findITerm SE]
 }
 set level 0
-foreach {master group} {BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 32} {
+foreach {master group} {BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 8} {
   set inputs {}
   for {set i 0} {$i < [llength $enables]} {incr i $group} {
     lappend inputs [buffer_group [lrange $enables $i [expr {$i + $group - 1}]] $master scan_enable_${level}_[expr {$i / $group}]]
