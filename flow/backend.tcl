@@ -161,7 +161,8 @@ proc load_span {pins} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 set released_enable_buffers {}
-proc split_test_enables {} {
+# A net is split where its loads spread over more than 40 um or, with the argument, where it has more loads.
+proc split_test_enables {{most_loads 100000}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set span 40.0
@@ -220,7 +221,7 @@ proc split_test_enables {} {
     set loads [lindex $leaves 0]
     set leaves [lrange $leaves 1 end]
     lassign [load_span $loads] x0 y0 x1 y1
-    if {($x1 - $x0 + $y1 - $y0) / double($dbu) <= $span || [llength $loads] < 2} {
+    if {(($x1 - $x0 + $y1 - $y0) / double($dbu) <= $span && [llength $loads] <= $most_loads) || [llength $loads] < 2} {
       continue
     }
     set driver ""

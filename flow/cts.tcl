@@ -517,7 +517,7 @@ set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
 set hold_margin 12
 repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
-split_test_enables
+split_test_enables 16
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ report_corners global_route
 set hold_margin 12
 repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
-split_test_enables
+split_test_enables 16
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
