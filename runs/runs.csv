@@ -11,3 +11,13 @@ signoff-6,d6c7930,signoff,5.5,0,5.3,0,0,46154,58714,clean checkout; SIGNOFF PASS
 signoff-7,6f36cc9,signoff,3.0,0,6.9,0,0,46670,58714,SIGNOFF PASS; divider a fifth of the way; cfg_clk insertion 384.9 ps; plan's balance 96.5 ps at SS open
 signoff-8,93732e7,signoff,3.0,0,6.9,0,0,46670,58714,clean checkout; SIGNOFF PASS; plan's cfg_clk balance 96.5 ps at SS open
 route-1,6f36cc9,final,-20.7,,11.0,0,0,,58714,trial: divider a tenth of the way; Gray bus misses its bound; cfg_clk against core_clk 110.4 ps; not taken
+size-1,07a34a0,synthesis,,,,,,35457,32680,two syntheses at 24 and 48 entries (35457 and 39031 cells); 149 cells an entry; PENDING_ENTRIES 29 by the size rule
+signoff-9,6d9b348,final,-36.2,-41.4,,0,0,49242,59180,first layout at 29 entries; scan_in[7] and cfg_phase into the divider miss setup at SS; only slack and electrical run
+r10,3c38b6b,final,,,,0,0,50041,59180,cfg_phase registered at its pin; core_clk insertion 351.5 ps over its limit (own clock report)
+r12,3c38b6b,final,,,,0,0,49503,59180,copied clock gates and wider trunk wires; core_clk insertion 330.5 ps; plan's balance 90.3 ps
+signoff-10,3c38b6b,final,0,0,,0,0,49503,59180,build r12; scan_en leaf inputs over the slew limit; slack passes; only slack clocks electrical run
+r14,3c38b6b,final,,,,0,0,49834,59180,divider on SDFHx4; plan's balance 62.9 ps; one lane input 5.0 ps of setup margin
+r15,3c38b6b,final,,,,0,0,48161,59180,trial: lane inputs split with the falling-edge branch held; lane hold misses by 23.3 ps; not taken
+r16,5980c34,final,,,,0,0,48298,59180,lane inputs split at the pin; worst lane margin 74.1 ps; plan's balance 100.2 ps
+signoff-11,5980c34,signoff,6.9,0,8.4,0,0,48298,59180,build r17; every check but the views passes except electrical (test enable slew 324 ps)
+r18,5ea22e3,final,6.8,0,7.8,0,0,48310,59180,test enable nets split by load count; slack clocks electrical pass; plan's balance 105.0 ps
