@@ -21,7 +21,8 @@ SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     = $(BUILD)/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff FORCE
+.PHONY: all synth floorplan place early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
+        handoff_readback handoff_readback_catches FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -113,9 +114,9 @@ xcheck_catches:
 	fi
 
 # the whole sign-off: the layout to GDS with its ECO stage, the views, the project's own checks on the
-# routed layout with the hand-off tables, then the sign-off command; every part runs, and any failure fails
-# the target. A build folder other than build/ is passed to the sign-off by its variables, and
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# routed layout with the hand-off tables, the sign-off command, then the hand-off timed alone against its
+# figures; every part runs, and any failure fails the target. A build folder other than build/ is passed to
+# the sign-off by its variables, and SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_BUILD = $(patsubst build/%,%,$(filter build/%,$(BUILD)))
 SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth -D handoff=$(SIGNOFF_BUILD)/handoff)
 signoff: final views
@@ -125,21 +126,59 @@ signoff: final views
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
 	exit $$status
 
-# views for the top level, as committed in views/: the abstract, the timing models, the pin order and the
-# lane and Gray-bus tables of the routed layout
+# views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
+# mode and corner, the pin order and the lane and Gray-bus tables of the routed layout; built only, the GDS, the
+# routed netlist and the parasitics of each corner
 HANDOFF = $(BUILD)/handoff
-handoff: views
+handoff: views handoff_sdc extract final
 	mkdir -p $(HANDOFF)
-	for file in $(DESIGN).lef $(DESIGN).ss.lib $(DESIGN).tt.lib $(DESIGN).ff.lib; do \
+	for file in $(DESIGN).lef $(DESIGN).ss.lib $(DESIGN).tt.lib $(DESIGN).ff.lib $(notdir $(HANDOFF_SDC)); do \
 	  python3 scripts/handoff_copy.py $(BUILD)/final/$$file $(HANDOFF)/$$file || exit 1; \
 	done
+	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).v $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do cp $(EXTRACT_SPEF) $(HANDOFF)/$(DESIGN).$$corner.spef || exit 1; done
 	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(HANDOFF)/$(DESIGN).pins.csv
+	python3 scripts/scan_table.py $(MEASURE_DIR)/scan/chains.log $(HANDOFF)/scan_chains.rst
 	for table in lane_margin gray_spread; do for corner in ss ff; do \
 	  test -s $(BUILD)/measure/$${table}_func_$$corner.txt || exit 1; \
 	  python3 scripts/handoff_copy.py $(BUILD)/measure/$${table}_func_$$corner.txt $(HANDOFF)/$(DESIGN).$$table.$$corner.txt || exit 1; \
 	done; done
+
+# the hand-off netlist, parasitics and constraints timed alone, each mode at the slow and the fast corner,
+# against the figures of the sign-off run that judged the layout (SIGNOFF_RUN)
+SIGNOFF_RUN ?= $(BUILD)/signoff
+READBACK     = $(BUILD)/readback
+READBACK_KEYS = func.ss func.ff shift.ss shift.ff
+
+# HANDOFF_DIR OUT_DIR: one shell command, exit status 0 only when every slack is within 1 ps of the sign-off's
+readback_cmd = mkdir -p $(2) && rm -f $(2)/*.txt && \
+  for mode in func shift; do for corner in ss ff; do \
+    MODE=$$mode CORNER=$$corner HANDOFF=$(1) LIBERTY=$(BUILD)/liberty REPORT=$(2)/$$mode.$$corner.txt \
+      sta -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl > $(2)/$$mode.$$corner.log 2>&1; \
+    grep -E '^(readback|FAIL|unannotated)' $(2)/$$mode.$$corner.log; \
+  done; done; \
+  python3 scripts/handoff_readback.py $(SIGNOFF_RUN)/report.json $(foreach key,$(READBACK_KEYS),$(2)/$(key).txt)
+
+handoff_readback: timing_libs
+	@$(call readback_cmd,$(HANDOFF),$(READBACK))
+
+# the read-back must fail on constraints with one port budget changed
+READBACK_CASE = $(READBACK)/catches
+handoff_readback_catches: timing_libs
+	@rm -rf $(READBACK_CASE) && mkdir -p $(READBACK_CASE)/handoff
+	@for file in $(HANDOFF)/*; do ln -s $$(realpath $$file) $(READBACK_CASE)/handoff/ || exit 1; done
+	@rm $(READBACK_CASE)/handoff/$(DESIGN).func.ss.sdc
+	@sed -E -f tests/cases/readback_budget_changed.sed $(HANDOFF)/$(DESIGN).func.ss.sdc > $(READBACK_CASE)/handoff/$(DESIGN).func.ss.sdc
+	@if cmp -s $(HANDOFF)/$(DESIGN).func.ss.sdc $(READBACK_CASE)/handoff/$(DESIGN).func.ss.sdc; then \
+	  echo "tests/cases/readback_budget_changed.sed changed nothing"; exit 1; fi
+	@if ( $(call readback_cmd,$(READBACK_CASE)/handoff,$(READBACK_CASE)) ) > $(READBACK_CASE)/readback.out 2>&1; then \
+	  echo "the read-back passed constraints with a changed budget"; exit 1; fi
+	@grep -E 'FAIL' $(READBACK_CASE)/readback.out
+	@grep -Eq '^func +ss +setup .* FAIL$$' $(READBACK_CASE)/readback.out
+	@echo "the read-back rejected the changed budget"
 
 # bump feed points of the drop analysis, from the routed layout
 power_sources: $(FINAL_DB)

@@ -6,14 +6,21 @@ FINAL_DB      = $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS     = $(BUILD)/final/$(DESIGN).gds
 VIEW_CORNERS  = ss tt ff
 VIEWS         = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).lib)
+EXTRACT_SPEF  = $(BUILD)/extract/$(DESIGN).spef
+HANDOFF_MODES = func shift
+HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(mode).$(corner).sdc))
+TIMING_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views extract timing_libs handoff_sdc
 
 $(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
 $(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB)))
 $(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB)))
+$(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
+$(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl),$(EXTRACT_SPEF) $(TIMING_LIBS)))
 
 # clock trees, setup and hold repair at both corners, then hold repair in scan shift
 cts: $(CTS_DB)
@@ -56,3 +63,37 @@ $(VIEWS) &: $(STAMPS)/views.sum
 	  CORNERS=$$corner $(call pnr_cmd,flow/views.tcl,$(BUILD)/final/views_$$corner.log) > /dev/null || exit 1; \
 	  grep -E "^views (core|cfg|fwd)_clk $$corner" $(BUILD)/final/views_$$corner.log; \
 	done
+
+# parasitics for the hand-off, one file for every corner
+# The router's own extraction gives the vias no resistance, and its hold slack at the fast corner was 4 ps
+# away from the sign-off's, so the open extractor with the kit's cut resistance makes these.
+extract: $(EXTRACT_SPEF)
+$(EXTRACT_SPEF): $(STAMPS)/extract.sum
+	@mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/extract.log flow/handoff_extract.tcl > /dev/null || (tail -20 $(@D)/extract.log; exit 1)
+
+# sequential cells for the hand-off timing
+# The clock gates' CLK to GCLK arc holds only when ENA or SE is 1, and the timer reads that as a state that a
+# gate with its enable tied never enters, so the registers behind it would go unclocked in scan shift. The
+# copies drop the condition, as the sign-off's timing does.
+timing_libs: $(TIMING_LIBS)
+$(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
+
+# constraints of each mode and corner as resolved on the routed layout, one session each, side by side
+# The open timer picks the same register nearest the mean clock arrival as the sign-off does; the router's
+# timer averaged the rising-edge registers only and moved the scan shift setup slack by 4 ps (run handoff-1).
+handoff_sdc: $(HANDOFF_SDC)
+$(HANDOFF_SDC) &: $(STAMPS)/handoff_sdc.sum
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner openroad -no_splash -threads 2 -exit \
+	    -log $(BUILD)/final/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl > /dev/null & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(BUILD)/final/handoff_sdc_$${mode}_$$corner.log; \
+	  grep "^handoff_sdc $$mode $$corner" $$log || { tail -20 $$log; status=1; }; \
+	done; done; \
+	exit $$status

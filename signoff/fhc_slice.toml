@@ -24,9 +24,18 @@ built = "build/$handoff/fhc_slice.lef"
 committed = "views/fhc_slice.pins.csv"
 built = "build/$handoff/fhc_slice.pins.csv"
 
+# scan chain table of the integration notes, from the shift simulation of the routed netlist
+[[rebuilt]]
+committed = "doc/scan_chains.rst"
+built = "build/$handoff/scan_chains.rst"
+
 [[rebuilt]]
 committed = "views/fhc_slice.*.txt"
 built = "build/$handoff/fhc_slice.*.txt"
+
+[[rebuilt]]
+committed = "views/fhc_slice.*.sdc"
+built = "build/$handoff/fhc_slice.*.sdc"
 
 [[mode]]
 name = "func"
