@@ -21,3 +21,5 @@ r15,3c38b6b,final,,,,0,0,48161,59180,trial: lane inputs split with the falling-e
 r16,5980c34,final,,,,0,0,48298,59180,lane inputs split at the pin; worst lane margin 74.1 ps; plan's balance 100.2 ps
 signoff-11,5980c34,signoff,6.9,0,8.4,0,0,48298,59180,build r17; every check but the views passes except electrical (test enable slew 324 ps)
 r18,5ea22e3,final,6.8,0,7.8,0,0,48310,59180,test enable nets split by load count; slack clocks electrical pass; plan's balance 105.0 ps
+signoff-12,54bce24,signoff,6.8,0,7.8,0,0,48310,59180,clean checkout; SIGNOFF PASS; read-back within 0.001 ps; plan's cfg_clk balance 105.0 ps at SS open
+release-1,54bce24,release,6.8,0,7.8,0,0,48310,59180,clean checkout; signoff --release: SIGNOFF PASS; project's cfg_clk balance open
