@@ -3,16 +3,18 @@ Quandary-FHC slice integration notes
 
 ``fhc_slice`` is delivered as a hard block for the gateway chip, which holds
 eight copies. This document is for the owner of the chip's top level. The
-behaviour at the ports is in the Quandary-FHC slice interface description.
+behaviour at the ports is in the Quandary-FHC slice interface description,
+and the design in the Quandary-FHC slice specification. Figures below come
+from the run named beside them; the runs are recorded in ``runs/``.
 
 Views
 -----
 
-``make views`` builds the views from the routed layout in ``build/final/``,
-and ``make handoff`` copies those that the top level takes, with the pin
-order and the two tables, into ``build/handoff/``. The same files are
-committed in ``views/``, and the sign-off's rebuilt check holds them equal to
-the ones built from the layout that it judges.
+``make handoff`` collects the views of the routed layout in
+``build/handoff/``. Those that are small and text are also committed in
+``views/``, and the sign-off's rebuilt check holds them equal to the ones
+built from the layout that it judges. The others are built only, since a
+repository keeps no GDS, netlist or parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +28,23 @@ the ones built from the layout that it judges.
    * - abstract
      - ``views/fhc_slice.lef``
      - size, pins and obstructions up to M7; the supply pins are the M9 straps
-   * - timing model
+   * - timing models
      - ``views/fhc_slice.ss.lib``, ``.tt.lib``, ``.ff.lib``
      - one corner each, written in a session with only that corner loaded,
        from constraints without the port drivers
+   * - routed netlist
+     - ``fhc_slice.v`` (built only)
+     - the netlist with scan, for flat timing and simulation of the chip
+   * - parasitics
+     - ``fhc_slice.ss.spef``, ``.tt.spef``, ``.ff.spef`` (built only)
+     - for flat timing of the chip
+   * - constraints
+     - ``views/fhc_slice.func.ss.sdc`` and the other modes and corners
+     - the block's own constraints resolved on the routed layout, one file
+       for each mode and corner, with every port budget written out as a
+       plain delay against the clock pin of the register nearest the mean
+       clock arrival at that corner (``-reference_pin``) and every exception
+       with its reason; they source no other file
    * - pin order
      - ``views/fhc_slice.pins.csv``
      - every signal pin by edge, with its layer and position
@@ -39,15 +54,14 @@ the ones built from the layout that it judges.
    * - Gray-bus spread
      - ``views/fhc_slice.gray_spread.ss.txt``, ``.ff.txt``
      - arrival spread of the Gray pointer buses of the four lane FIFOs
-   * - netlist
-     - ``fhc_slice.v`` (built only)
-     - the routed netlist with scan
-   * - parasitics
-     - ``fhc_slice.ss.spef`` and the other corners (built only)
-     - for flat timing of the chip
-   * - constraints
-     - ``constraints/fhc_slice.func.sdc``, ``constraints/fhc_slice.shift.sdc``
-     - the block's own modes
+
+The hand-off constraints, netlist and parasitics read alone in a fresh
+timing session give the sign-off's worst setup and hold slack of each mode
+at SS and FF within a picosecond (``make handoff_readback``, run
+handoff-1). In scan shift, such a session needs the copies of the kit's
+sequential Liberty that ``make timing_libs`` writes, in which the clock
+gates' arc has no condition on its enables; with the kit's own files the
+registers behind gates whose enables are tied go unclocked.
 
 Pin order
 ---------
@@ -58,52 +72,128 @@ generated from the layout's DEF by ``scripts/pin_order.py``. The lanes stand
 on the west edge in the quad's order, lane 0 northmost, with ``fwd_clk``
 between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
 ``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
+AXI4-Lite, ``sym_strobe`` and ``cfg_phase`` are in the south-east corner, and
+the resets and scan ports on the south edge below the lane band.
 
 Clocks
 ------
 
-``core_clk`` comes from the chip PLL. ``cfg_phase`` must come from the chip
-clock controller that divides ``core_clk`` for the AXI4-Lite master, high in
-the ``core_clk`` cycle before each rising edge of that divided clock, so that
-the block's own ``cfg_clk`` rises on the same edge. ``fwd_clk`` comes with the
-lane data from the quad and may stop at any time. ``scan_clk`` drives every
-register in scan shift.
+``core_clk`` comes from the chip PLL. ``fwd_clk`` comes with the lane data
+from the quad. ``scan_clk`` drives every register in scan shift. The block's
+clock insertion delays are in the timing models, and a chip-level tree that
+balances the blocks must use them, not ideal figures. From the pin to the
+registers, in the views' sessions of run signoff-12 (no OCV):
 
-The block's clock insertion delays are in the timing model. A chip-level
-tree that balances the blocks must use them, not the ideal figures.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 268.2 to 296.5 ps
+     - 198.1 to 224.0 ps
+     - 157.4 to 184.0 ps
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - 328.8 to 369.9 ps
+     - 241.4 to 275.1 ps
+     - 191.6 to 221.0 ps
+   * - ``fwd_clk``
+     - 208.6 to 224.6 ps
+     - 155.1 to 169.1 ps
+     - 125.0 to 138.2 ps
+
+With the specification's 5% OCV, the project's clock report gives at SS
+294.9 to 326.4 ps on ``core_clk``, 356.6 to 400.0 ps on ``cfg_clk`` and 231.1 to 249.0 ps on
+``fwd_clk``, against the specification's 350, 420 and 350 ps.
+
+``cfg_phase`` must come from the chip clock controller that divides
+``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
+before each rising edge of that divided clock and toggles in every cycle, so
+that the block's own ``cfg_clk`` rises on the same edge. It is registered at
+its pin like any ``core_clk`` input, within the 452 ps budget. ``cfg_clk``
+follows it from the second cycle of toggling on, and stays high while
+``cfg_phase`` stays low.
+
+``fwd_clk`` may stop at any time, during reset too. A stopped ``fwd_clk``
+leaves the lanes down; their FIFO write side is cleared by ``fwd_rst_n``
+whether or not the clock runs, and the core side waits for the lane-alive
+flag before it uses a lane again.
+
+Resets
+------
+
+Each reset input is active low and asynchronous, and is released through a
+synchronizer on its own clock. Each must be held for at least its minimum
+length, with its clock running where the table says so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+   * - ``fwd_rst_n``
+     - 4 ``fwd_clk`` cycles while ``fwd_clk`` runs; any length while it is
+       stopped
+
+No port accepts a transfer while the logic behind it is in reset. What a
+reset of one domain alone does is in the specification's Resets section.
 
 Source-synchronous capture
 --------------------------
 
 The lane inputs are captured on both edges of ``fwd_clk`` in registers
 within a few microns of their pins. Nothing cancels the insertion delay of
-``fwd_clk``, so the timing model gives each lane input setup and hold arcs
-against both edges of the ``fwd_clk`` pin. The window at the pins is 220 ps
-either side of every edge, including the quad's lane-to-lane skew. The
-per-lane table of setup and hold margin against that window at SS and FF is
-made by ``make lane_margin`` on the routed layout and committed as
-``views/fhc_slice.lane_margin.ss.txt`` and ``.ff.txt``. In run signoff-8 the
-worst margins were 68.7 ps of setup and 103.9 ps of hold at SS and 134.6 ps of
-setup and 138.4 ps of hold at FF. The arrival spread of the lane FIFOs' Gray
-buses, made by ``make gray_spread`` and committed beside them, was at most
-64.4 ps at SS and 31.2 ps at FF.
+``fwd_clk``, so the timing models give each lane input setup and hold arcs
+against both edges of the ``fwd_clk`` pin: the top level times the quad's
+launch against the rising and the falling edge at the block's ``fwd_clk``
+pin, with the window of 220 ps either side of every edge, including the
+quad's lane-to-lane skew, as the data's valid time. The per-lane table of
+setup and hold margin against that window at SS and FF is made by
+``make lane_margin`` on the routed layout and committed in ``views/``. In run
+signoff-12 the worst margins were 72.0 ps of setup and 99.7 ps of hold at SS and 137.1 ps of setup and 123.3 ps of hold at FF. The arrival
+spread of the lane FIFOs' Gray buses, made by ``make gray_spread`` and
+committed beside them, was at most 59.7 ps at SS and 25.1 ps at FF, against
+300 ps.
+
+Scan
+----
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. In shift,
+``test_mode`` and ``scan_en`` are 1 and every register runs on ``scan_clk``.
+The split of the chains by clock is kept in ``constraints/scan_chains.tcl``,
+which the stitcher, the constraints of both modes, the shift simulation and
+the floorplan check read. The table below is generated from the shift
+simulation of the routed netlist. Falling-edge registers stand at the head
+of their chains. ASAP7's scan flip-flop has only an inverting output, so a
+bit reaches ``scan_out`` inverted where the last column says so;
+``build/measure/scan/chains.txt`` lists each register with its position and
+polarity.
+
+.. include:: scan_chains.rst
 
 Power
 -----
 
 The supply pins are the M9 straps of VDD and VSS. The static drop analysis
-feeds them at the chip's bump sites, given in ``signoff/power_sources.toml``,
-with each macro's Liberty power and the specification's figure for it added. The drop within the block is part
-of the 2.5% that the chip allows on each rail, and the chip's own share comes
-on top.
+feeds them at the chip's bump sites, a 40 um grid of 16 um pads with VDD and
+VSS alternating, given as feed points in ``signoff/power_sources.toml``
+(180 on VDD and 189 on VSS). Each macro draws its Liberty power with the
+specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
+128x64 macro), and the logic draws the power of the workload run of the
+bench at 1105.92 MHz. In run signoff-12 the block took 96.3 mW, of which
+83.5 mW in the macros, and its static drop was 0.78% on VDD (5.5 mV) and
+1.00% on VSS (7.0 mV), both at the section queue's register files in the
+east band.
 
-Scan
-----
-
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
-``fwd_clk`` registers, chain 7 the ``cfg_clk`` registers and chains 8 to 15
-the ``core_clk`` registers. In shift, ``test_mode`` and ``scan_en`` are 1 and
-every register runs on ``scan_clk``. ASAP7's scan flip-flop has only an
-inverting output, so a chain inverts every bit that passes an odd number of
-its registers; ``build/measure/scan/chains.txt`` lists each register with its
-position and polarity.
+The specification's limit of 2.5% per rail covers the drop from the chip's
+supply to the cells, and the drops of the levels add. The block uses 0.78%
+of it on VDD and 1.00% on VSS, so the chip's grid from its supply to the
+bumps over the block may drop at most 1.72% on VDD and 1.50% on VSS. The
+macro power of the analysis is an estimate,
+because the macros have only a typical Liberty view.
