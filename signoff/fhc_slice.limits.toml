@@ -104,3 +104,9 @@ min = 888
 [[goal]]
 figure = "bench_prb_per_kcycle"
 min = 166
+
+# outline at 56% starting utilization, frozen with the RTL: 276.264 x 221.94 um die
+[[goal]]
+figure = "die_area_um2"
+min = 61314
+max = 61315
