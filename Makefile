@@ -88,10 +88,13 @@ check_floorplan_catches: $(PLACED)
 	  fi; \
 	done
 
-# layout picture
-picture: $(PLACED)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
-	@ls -l $(BUILD)/place/$(DESIGN).png
+# layout picture of a stage, the routed layout by default
+picture: STAGE ?= final
+picture:
+	@mkdir -p $(BUILD)
+	STAGE=$(STAGE) openroad -no_splash -threads 1 -exit scripts/picture.tcl > $(BUILD)/picture_$(STAGE).log 2>&1 || \
+	  (tail -5 $(BUILD)/picture_$(STAGE).log; exit 1)
+	@ls -l $(BUILD)/$(STAGE)/$(DESIGN).png
 
 versions:
 	@$(tool_versions)
