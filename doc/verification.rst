@@ -76,26 +76,37 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        up to 2,047 while it is live, ``cp_tready`` low until it leaves and high
        again within 150 cycles of its last packet, with the held section in
        queue slot 0, 64 and 127; queue slots freed in a
-       scattered order and refilled, with the release order kept
+       scattered order and refilled, with the release order kept; then the
+       same hold with the held section in each of the 128 queue slots in
+       turn, each time the only live section of the block before the
+       current one, and four sections sent after it from the new block;
+       CP_LATE saturated at 65,535 by the late sections
 
 In every run the AXI4-Lite outputs must change only at the chip's own
 ``cfg_clk`` edges, and the first-ready edges are checked at the release of
-the resets at the start. The twelve runs take about 10 s of simulation together
-and also pass in the four-state simulator.
+the resets at the start. The twelve runs take about 14 s of simulation
+together, of which the hold in every queue slot takes about 4 s, and also
+pass in the four-state simulator.
 
-Not covered by the bench: counter saturation at 65,535, which does not fit
-the runs' time; the exact cycle of a count that meets a clear, which is not
-visible at the ports; a configuration reset while a section of more than
-one symbol holds a pending entry; the arrival-number hold with the held
-section in queue slots other than 0, 64 and 127 (each slot costs about 4,300
-cycles, so all 128 do not fit the run's time); and the order of sections that
-wait for a pending entry while every entry is in use (design review R-12).
+The hold in every queue slot costs about 1,330 cycles a slot. The section
+for slot k waits for a far symbol behind k - 1 sections for a near one and
+the section of slot k - 1. A load of the symbol counter then turns the near
+ones late, so that they leave at once, and late sections run up to the next
+block of arrival numbers.
+
+Not covered by the bench: saturation of the counters other than CP_LATE,
+which does not fit the runs' time; the exact cycle of a count that meets a
+clear, which is not visible at the ports; a configuration reset while a
+section of more than one symbol holds a pending entry; and the order of
+sections that wait for a pending entry while every entry is in use (design
+review R-12).
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
-logic. The bench catches 29 of 30 and 20 of 20. The survivor stops the slot
-mark of queue slot 88 from being set when a new block of arrival numbers
-opens; it shows only when slot 88 holds the last section of the old block to
-leave, which none of the three slots tried arranges.
+logic, and the mutant check catches 30 of 30 and 20 of 20. The mutant that
+stops the slot mark of queue slot 88 from being set when a new block of
+arrival numbers opens fails ``queue_reuse`` only in the hold in every queue
+slot, because the cases with the held section in slots 0, 64 and 127 do not
+reach it.
 
 Project checks
 --------------

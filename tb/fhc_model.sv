@@ -584,16 +584,27 @@ package fhc_model;
       end
     endfunction
 
-    // the symbol counter restarted from previous to now: a section with a pending entry (one symbol long)
-    // expires at the next strobe, a waiting one is judged against the new index
-    function void counter_restart(int previous, int now);
+    // The symbol counter was loaded or restarted, from previous to now. An entry whose target is neither the
+    // current nor the next symbol any more expires with one miss, and the section leaves without a packet. A
+    // waiting section is judged against the new index.
+    function void counter_jump(int previous, int now);
       for (int n = live.size() - 1; n >= 0; n--) begin
-        if (symbol_class(live[n].start_index, previous) == 0 || symbol_class(live[n].start_index, previous) == 1)
-          count_miss++;
-        else if (symbol_class(live[n].start_index, now) == 3)
+        int offset;
+        int first;
+        offset = symbol_wrap(previous - live[n].start_index);
+        if (offset < live[n].symbols || symbol_class(live[n].start_index, previous) == 1) begin
+          first = (offset < live[n].symbols) ? offset : 0;
+          while (first < live[n].symbols && resolved[n][first])
+            first++;
+          if (first < live[n].symbols && symbol_class(symbol_wrap(live[n].start_index + first), now) <= 1)
+            continue;
+          if (first < live[n].symbols)
+            count_miss++;
+        end else if (symbol_class(live[n].start_index, now) == 3) begin
           count_late++;
-        else
+        end else begin
           continue;
+        end
         live.delete(n);
         resolved.delete(n);
       end

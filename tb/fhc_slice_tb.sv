@@ -941,18 +941,22 @@ module fhc_slice_tb;
       fail($sformatf("%s reads %h, expected %h", name, data & mask, expected & mask));
   endtask
 
+  function automatic logic [31:0] saturated(int count);
+    return (count > 65535) ? 65535 : count;
+  endfunction
+
   // every event counter against the model
   task automatic check_counters(int relocks[4]);
     for (int lane = 0; lane < 4; lane++)
       if (relocks[lane] >= 0)
-        expect_register(RELOCK + 12'(4 * lane), relocks[lane], 32'hFFFF, $sformatf("RELOCK_%0d", lane));
-    expect_register(CP_RX, model.count_rx, 32'hFFFF, "CP_RX");
-    expect_register(CP_ERR, model.count_err, 32'hFFFF, "CP_ERR");
-    expect_register(CP_UNKNOWN, model.count_unknown, 32'hFFFF, "CP_UNKNOWN");
-    expect_register(CP_LATE, model.count_late, 32'hFFFF, "CP_LATE");
-    expect_register(TRK_MISS, model.count_miss, 32'hFFFF, "TRK_MISS");
-    expect_register(UP_TX, model.count_tx, 32'hFFFF, "UP_TX");
-    expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, "UP_OVERRUN");
+        expect_register(RELOCK + 12'(4 * lane), saturated(relocks[lane]), 32'hFFFF, $sformatf("RELOCK_%0d", lane));
+    expect_register(CP_RX, saturated(model.count_rx), 32'hFFFF, "CP_RX");
+    expect_register(CP_ERR, saturated(model.count_err), 32'hFFFF, "CP_ERR");
+    expect_register(CP_UNKNOWN, saturated(model.count_unknown), 32'hFFFF, "CP_UNKNOWN");
+    expect_register(CP_LATE, saturated(model.count_late), 32'hFFFF, "CP_LATE");
+    expect_register(TRK_MISS, saturated(model.count_miss), 32'hFFFF, "TRK_MISS");
+    expect_register(UP_TX, saturated(model.count_tx), 32'hFFFF, "UP_TX");
+    expect_register(UP_OVERRUN, saturated(model.count_overrun), 32'hFFFF, "UP_OVERRUN");
   endtask
 
   // sticky lane flags at position 8 (overflow) or 12 (underflow); W1C needs byte strobe 1 and clears each lane alone
@@ -1050,6 +1054,11 @@ module fhc_slice_tb;
     repeat (count) @(strobe_event);
   endtask
 
+  task automatic strobe_now();
+    next_strobe = cycle;
+    @(strobe_event);
+  endtask
+
   task automatic send(cplane_message message);
     cp_queue.push_back(message);
   endtask
@@ -1063,6 +1072,20 @@ module fhc_slice_tb;
   function automatic cplane_message section_message(int carrier, int start, section_field_t sections[$]);
     return build_message(default_header(eaxc_id(carrier), start, sections.size()), sections);
   endfunction
+
+  // late sections, which the scanner frees at once
+  task automatic send_late(int count);
+    section_field_t sections[$];
+    int size;
+    for (int m = 0; count > 0; m++) begin
+      size = (count % 32 > 0) ? count % 32 : 32;
+      sections.delete();
+      for (int n = 0; n < size; n++)
+        sections.push_back(default_section(n, n % 8, 1, 1));
+      send(section_message(m % 8, symbol_wrap(sym_now - 100), sections));
+      count -= size;
+    end
+  endtask
 
   // sections for one slot: three per eAxC, numSymbol 14
   task automatic send_slot(int slot_start);
@@ -1295,7 +1318,7 @@ module fhc_slice_tb;
     registers.reset();
     model.enabled = 1'b0;
     model.max_prb = 52;
-    model.counter_restart(sym_now, 0);
+    model.counter_jump(sym_now, 0);
     lane_disturbed = 4'hF;
     sym_now = 0;
     axil_awvalid = 1'b0;
@@ -2245,6 +2268,127 @@ module fhc_slice_tb;
     strobes_on = 1'b0;
   endtask
 
+  // arrival hold with the old section in every queue slot
+  // Section k waits for symbol first + 4k in queue slot k, behind k - 1 fillers and section k - 1. A counter load
+  // drops the fillers as late and gives section k - 1 a pending entry, so that when late sections reach the next
+  // block, section k - 1 is the only marked one live and the beat that needs the first number waits for it.
+  task automatic hold_in_every_slot();
+    section_field_t sections[$];
+    int first;
+    int boundary;
+    int previous;
+    int opened_min;
+    int opened_max;
+    longint unsigned start_cycle;
+    longint unsigned written_cycle;
+    longint unsigned opened_cycle;
+    longint unsigned limit;
+    if (model.live.size() != 0 || cp_queue.size() != 0 || cp_current != null)
+      fail("bench error: the queue must be empty before the hold in every slot");
+    start_cycle = cycle;
+    watchdog_cycles = cycle + 128 * 2000 + 10000;
+    sym_period = 1000000;
+    fd_carriers = 8'h02;
+    fd_prbs[1] = 1;
+    up_mode = 0;
+    opened_min = 1000;
+    opened_max = 0;
+    start_symbols(symbol_wrap(sym_now + 20));
+    first = symbol_wrap(sym_now + 4);
+
+    // section 0 in the empty queue, then a new block with no older section live
+    sections.delete();
+    sections.push_back(default_section(2400, 0, 1, 1));
+    send(section_message(1, first, sections));
+    wait_cplane_idle();
+    send_late((model.next_arrival + 1023) / 1024 * 1024 + 32 - model.next_arrival);
+    wait_cplane_idle();
+    core_wait(200);
+
+    for (int slot = 1; slot <= 128; slot++) begin
+      for (int id = 2560; id < 2564; id++)
+        if (section_packets.exists(id)) begin
+          section_packets.delete(id);
+          section_first_cycle.delete(id);
+          section_last_cycle.delete(id);
+        end
+
+      // fillers in slots 0 to slot - 2, then section slot
+      if (slot < 128) begin
+        for (int n = 0; n < slot - 1; n += 32) begin
+          sections.delete();
+          for (int k = n; k < slot - 1 && k < n + 32; k++)
+            sections.push_back(default_section(k, k % 8, 1, 1));
+          send(section_message((n / 32) % 8, symbol_wrap(sym_now + 2), sections));
+        end
+        sections.delete();
+        sections.push_back(default_section(2400 + slot, 0, 1, 1));
+        send(section_message(1, symbol_wrap(first + 4 * slot), sections));
+        wait_cplane_idle();
+      end
+
+      // late sections up to the next block, four sections that need its first numbers, and the load
+      boundary = (model.next_arrival + 1023) / 1024 * 1024;
+      send_late(boundary - model.next_arrival);
+      sections.delete();
+      for (int n = 0; n < 4; n++)
+        sections.push_back(default_section(2560 + n, 0, 1, 1));
+      send(section_message(1, symbol_wrap(first + 4 * (slot - 1)), sections));
+      previous = sym_now;
+      write_ok(SYM_LOAD, {8'h0, symbol_time(first + 4 * (slot - 1) - 1)});
+      strobe_now();
+      model.counter_jump(previous, sym_now);
+
+      // held until the section of slot - 1 is sent in the next symbol
+      while (model.next_arrival < boundary)
+        core_wait();
+      core_wait(12);
+      if (model.next_arrival != boundary || cp_tready !== 1'b0)
+        fail($sformatf("%0d sections accepted and cp_tready %b, expected %0d and 0 while the section in queue slot %0d is live",
+                       model.next_arrival, cp_tready, boundary, slot - 1));
+      strobe_now();
+      written_cycle = strobe_cycle + FD_DELAY + 6;
+      while (cycle <= written_cycle) begin
+        if (model.next_arrival != boundary || cp_tready !== 1'b0)
+          fail($sformatf("cp_tready %b in cycle %0d, before the last PRB of the section in queue slot %0d was written in cycle %0d",
+                         cp_tready, cycle, slot - 1, written_cycle));
+        core_wait();
+      end
+      for (int n = 0; n < 300 && cp_tready !== 1'b1; n++)
+        core_wait();
+      opened_cycle = cycle;
+      if (cp_tready !== 1'b1)
+        fail($sformatf("cp_tready still low in cycle %0d, the last PRB of the section in queue slot %0d was written in cycle %0d",
+                       cycle, slot - 1, written_cycle));
+
+      // the section of slot - 1 is sent, then the four behind the hold
+      limit = cycle + 300;
+      while (cycle < limit && !(section_packets.exists(2400 + slot - 1) && section_packets.exists(2563)))
+        core_wait();
+      if (!section_packets.exists(2400 + slot - 1))
+        fail($sformatf("the section in queue slot %0d was never sent", slot - 1));
+      else if (opened_cycle > section_last_cycle[2400 + slot - 1] + 150)
+        fail($sformatf("cp_tready rose in cycle %0d, the section in queue slot %0d was sent in cycle %0d", opened_cycle, slot - 1,
+                       section_last_cycle[2400 + slot - 1]));
+      for (int id = 2560; id < 2564; id++)
+        if (!section_packets.exists(id))
+          fail($sformatf("section %0d, held behind the section in queue slot %0d, was never sent", id, slot - 1));
+        else if (section_first_cycle[id] <= section_last_cycle[2400 + slot - 1])
+          fail($sformatf("section %0d, held behind the section in queue slot %0d, sent ahead of it", id, slot - 1));
+      if (opened_cycle - written_cycle < opened_min)
+        opened_min = int'(opened_cycle - written_cycle);
+      if (opened_cycle - written_cycle > opened_max)
+        opened_max = int'(opened_cycle - written_cycle);
+      core_wait(4);
+    end
+    $display("arrival hold in queue slots 0 to 127: cp_tready high again %0d to %0d cycles after the last PRB, %0d cycles a slot",
+             opened_min, opened_max, (cycle - start_cycle) / 128);
+    fd_carriers = 8'hFF;
+    fd_prbs = '{default: 8};
+    strobes_on = 1'b0;
+    sym_period = 1000;
+  endtask
+
   // queue slots freed in a scattered order and taken again lowest first; releases keep C-plane order
   task automatic test_queue_reuse();
     int relocks[4] = '{0, 0, 0, 0};
@@ -2316,6 +2460,8 @@ module fhc_slice_tb;
     // the arrival hold again, with the old section in a middle and in the highest queue slot
     hold_in_slot(64, 3960);
     hold_in_slot(127, 3961);
+    drain_and_check(relocks);
+    hold_in_every_slot();
     drain_and_check(relocks);
   endtask
 
