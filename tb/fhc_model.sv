@@ -434,6 +434,7 @@ package fhc_model;
     int count_miss;
     int count_tx;
     int count_overrun;
+    int stale_symbols;
 
     section_t live[$];
     bit [13:0] resolved[$];
@@ -471,6 +472,7 @@ package fhc_model;
       count_miss = 0;
       count_tx = 0;
       count_overrun = 0;
+      stale_symbols = 0;
     endfunction
 
     static function int grid_key(int carrier, int symbol);
@@ -585,8 +587,9 @@ package fhc_model;
     endfunction
 
     // The symbol counter was loaded or restarted, from previous to now. An entry whose target is neither the
-    // current nor the next symbol any more expires with one miss, and the section leaves without a packet. A
-    // waiting section is judged against the new index.
+    // current nor the next symbol any more expires with one miss, and the section leaves without a packet. Each
+    // symbol that it had left may add one to TRK_MISS or to UP_OVERRUN, or neither. A waiting section is judged
+    // against the new index.
     function void counter_jump(int previous, int now);
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
@@ -600,6 +603,9 @@ package fhc_model;
             continue;
           if (first < live[n].symbols)
             count_miss++;
+          for (int k = first + 1; k < live[n].symbols; k++)
+            if (!resolved[n][k])
+              stale_symbols++;
         end else if (symbol_class(live[n].start_index, now) == 3) begin
           count_late++;
         end else begin

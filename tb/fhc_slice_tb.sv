@@ -947,6 +947,8 @@ module fhc_slice_tb;
 
   // every event counter against the model
   task automatic check_counters(int relocks[4]);
+    logic [31:0] miss;
+    logic [31:0] overrun;
     for (int lane = 0; lane < 4; lane++)
       if (relocks[lane] >= 0)
         expect_register(RELOCK + 12'(4 * lane), saturated(relocks[lane]), 32'hFFFF, $sformatf("RELOCK_%0d", lane));
@@ -954,9 +956,13 @@ module fhc_slice_tb;
     expect_register(CP_ERR, saturated(model.count_err), 32'hFFFF, "CP_ERR");
     expect_register(CP_UNKNOWN, saturated(model.count_unknown), 32'hFFFF, "CP_UNKNOWN");
     expect_register(CP_LATE, saturated(model.count_late), 32'hFFFF, "CP_LATE");
-    expect_register(TRK_MISS, saturated(model.count_miss), 32'hFFFF, "TRK_MISS");
     expect_register(UP_TX, saturated(model.count_tx), 32'hFFFF, "UP_TX");
-    expect_register(UP_OVERRUN, saturated(model.count_overrun), 32'hFFFF, "UP_OVERRUN");
+    read_ok(TRK_MISS, miss);
+    read_ok(UP_OVERRUN, overrun);
+    if (miss[15:0] < saturated(model.count_miss) || overrun[15:0] < saturated(model.count_overrun)
+        || miss[15:0] + overrun[15:0] > saturated(model.count_miss) + saturated(model.count_overrun) + model.stale_symbols)
+      fail($sformatf("TRK_MISS reads %0d and UP_OVERRUN %0d, expected %0d and %0d with up to %0d more between them", miss[15:0],
+                     overrun[15:0], saturated(model.count_miss), saturated(model.count_overrun), model.stale_symbols));
   endtask
 
   // sticky lane flags at position 8 (overflow) or 12 (underflow); W1C needs byte strobe 1 and clears each lane alone
@@ -1276,7 +1282,7 @@ module fhc_slice_tb;
     int relocks[4] = '{0, 0, 0, 0};
     logic [31:0] data;
     int response;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 45000;
     sym_period = 1000;
     release_resets();
     configure(4'hF, 1'b1);
@@ -1295,6 +1301,13 @@ module fhc_slice_tb;
       sections.push_back(default_section(901, 0, 2, 1));
       send(section_message(4, 71679, sections));
     end
+
+    // ten symbols from 71670, sent in the three before the reset, so that its entry then targets the next symbol
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(903, 4, 4, 10));
+      send(section_message(0, 71670, sections));
+    end
     wait_symbols(3);
 
     // a section for the next symbol holds a pending entry through the reset and expires after it
@@ -1306,6 +1319,8 @@ module fhc_slice_tb;
 
     // mid-symbol, lanes streaming, with a write whose response is pending when the reset arrives
     core_wait(300);
+    if (!section_packets.exists(903) || section_packets[903] != 3)
+      fail("bench error: the ten-symbol section must have been sent in its first three symbols before the cfg reset");
     strobes_on = 1'b0;
     axil_bready = 1'b0;
     axil_awaddr = PACKET;
@@ -1373,6 +1388,25 @@ module fhc_slice_tb;
     send_slot(symbol_wrap(sym_now + 13));
     wait_symbols(28);
     strobes_on = 1'b0;
+
+    // The ten-symbol section must have left its queue slot. Were it still live, the section beat that needs
+    // arrival number 2,048 would wait for it.
+    begin
+      longint unsigned limit;
+      logic [31:0] miss;
+      logic [31:0] overrun;
+      limit = cycle + 4000;
+      send_late(2048 + 32 - model.next_arrival);
+      while ((cp_queue.size() > 0 || cp_current != null) && cycle < limit)
+        core_wait();
+      if (cp_current != null)
+        fail($sformatf("C-plane held at arrival number %0d, with a section from before the cfg reset still live", model.next_arrival));
+      core_wait(300);
+      read_ok(TRK_MISS, miss);
+      read_ok(UP_OVERRUN, overrun);
+      $display("after the cfg reset: TRK_MISS %0d and UP_OVERRUN %0d, from %0d and %0d with up to %0d more between them", miss[15:0],
+               overrun[15:0], model.count_miss, model.count_overrun, model.stale_symbols);
+    end
     drain_and_check(relocks);
   endtask
 
