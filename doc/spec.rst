@@ -267,9 +267,20 @@ symbolId first, with carries at 14 symbols, 2 slots, 10 subframes and 256
 frames. A value written to SYM_LOAD is taken at the next strobe in place of
 the increment. After ``cfg_rst_n`` the counter is 0.
 
-After ``cfg_rst_n`` alone the counter restarts at 0. Waiting sections are then
-judged against the new index by the rule below, and pending entries that no
-longer target the current or next symbol expire at the next strobe.
+After ``cfg_rst_n`` alone the counter restarts at 0, and waiting sections are
+judged against the new index by the rule below. A pending entry keeps its
+place relative to the strobes, not to the index: an entry that targeted the
+current symbol at the reset expires at the next strobe, and one that targeted
+the next symbol expires at the strobe after that, unless a PRB event matches
+it first. Each expiry counts one miss. An entry whose section has symbols
+left then steps to the current symbol of the restarted counter and is
+released when that symbol's last PRB is written. The packetizer checks the
+PRBs against the section's own symbol (startSymbolId plus the offset), whose
+index belongs to the counter before the reset. A release whose two indices
+differ in their low 6 bits therefore fails the tag check, counts once in
+UP_OVERRUN and sends nothing, and one whose low bits agree is sent with the
+section's own header. The entry is freed with its queue slot after the
+section's last symbol.
 
 The symbol index is the counter as a single number,
 ``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
@@ -558,6 +569,12 @@ alone in column 3, and the free slot above it holds the read register and the
 last levels of the bank mux. The two egress macros and the two register files
 stand flush with the east edge above a 40 um corner for the configuration
 registers, with their pins facing west. Every macro keeps a 2 um halo.
+Placement holds the ``cfg_clk`` domain in that corner, beside the ``axil_``
+pins: every register behind the ``cfg_clk`` mux, including the port
+registers and the ``cfg_clk`` reset synchronizer, and the logic between
+them. Left free, placement spread these registers over 120 um of the east
+side, and the tree that reached them clocked the last one 43 ps after the
+first.
 
 The lane band is the west 35 um of the core, divided into four regions, one
 for each lane beside its pins, each holding the lane's registers and the
@@ -583,10 +600,10 @@ middle of the north edge, and its tree feeds every ``core_clk`` register and
 the macros' clock pins, which hang on the register tree rather than on a
 tree of their own. The ``cfg_clk`` divider and mux stand on their own branch
 from the ``core_clk`` root, a fifth of the way towards the middle of the
-``cfg_clk`` registers: nearer the registers the ``cfg_clk`` insertion grows,
-and nearer the root the ``cfg_clk`` registers were clocked later against the
-``core_clk`` registers. ``fwd_clk``
-has its own tree in the lane band. In scan shift ``scan_clk`` reaches each
+``cfg_clk`` registers, and the ``cfg_clk`` tree runs from there to the
+corner and spreads only inside it, so the ``cfg_clk`` registers are clocked
+within a few picoseconds of each other and close to the ``core_clk``
+registers. ``fwd_clk`` has its own tree in the lane band. In scan shift ``scan_clk`` reaches each
 tree through its mux, with delay on the branches so that the domains are
 clocked close together. The trees are built for 45 ps of slew, which keeps
 every clock pin under the 60 ps that sign-off allows at the typical corner.
