@@ -199,11 +199,12 @@ proc split_test_enables {{most_loads 100000}} {
       if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
-      # The buffers of the scan_en and test enable trees are held as placement stitched them. The buffers that
-      # the tree builder puts before the test enables of the clock gates that it copies are held too, but their
-      # inputs are loads like any other: 33 of them on one net reached 324 ps of slew at SS (run signoff-11).
+      # The buffers of the scan_en and test enable trees are held so that repair leaves them, and so are the
+      # buffers that the tree builder puts before the test enables of the clock gates that it copies, but their
+      # inputs are loads like any other: 33 of the latter on one net reached 324 ps of slew at SS (run
+      # signoff-11), and a scan_en net whose 16 buffers spread over 97 um reached 320.6 ps (build r20).
       set inst [$iterm getInst]
-      if {[string match clkgate_enable* [$inst getName]] && [$inst isDoNotTouch]} {
+      if {[regexp {^(clkgate_enable|scan_enable_[0-9]|test_enable_[0-9])} [$inst getName]] && [$inst isDoNotTouch]} {
         $inst setDoNotTouch 0
         lappend ::released_enable_buffers $inst
       }

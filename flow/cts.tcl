@@ -56,11 +56,18 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^lane[0-3]_(data\[[0-9]+\]|ctrl)$} [$bterm getName]]} {
     continue
   }
-  # past the input buffer that placement gave the pin
+  # past the input buffer that placement gave the pin, and any buffers or inverters that setup repair on ideal
+  # clocks strung after it
   set net [$bterm getNet]
   set kept [list $net]
-  while {[llength [$net getITerms]] == 1 && [regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  while {1} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] ""]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     lappend kept $net
   }
   set branches {}
@@ -205,28 +212,6 @@ foreach load [[[$divider findITerm QN] getNet] getITerms] {
   }
 }
 move_beside [concat $cfg_cells $cfg_mux] $cfg_x $cfg_y
-
-# cfg_clk reset synchronizer beside the configuration registers
-# Placement leaves its two asynchronous registers halfway to the cfg_rst_n pin below the lane band, about 160 um
-# west of every other cfg_clk register, and the branch to them made them the last cfg_clk registers to be clocked
-# (25 ps after the rest at SS). They stand beside the synchronizer's output register instead; the reset input
-# has most of a cfg_clk cycle to cross the die.
-set cfg_sync_cells {}
-set cfg_sync_anchor ""
-foreach inst [$block getInsts] {
-  if {[string match u_clock_reset.u_cfg_reset_sync.* [$inst getName]]} {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set cfg_sync_anchor $inst
-    } else {
-      lappend cfg_sync_cells $inst
-    }
-  }
-}
-if {$cfg_sync_anchor eq "" || [llength $cfg_sync_cells] == 0} {
-  error "no cfg_clk reset synchronizer found"
-}
-lassign [$cfg_sync_anchor getLocation] anchor_x anchor_y
-move_beside $cfg_sync_cells $anchor_x [expr {$anchor_y + $row_height}]
 
 # clock source cells fast and held
 # The cfg_clk source path is part of its insertion delay, and each mux adds to its tree's: fast cells keep them

@@ -4,15 +4,46 @@ read_db $build/floorplan/$design.odb
 read_sdc constraints/$design.func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# lane bands
+# lane bands and the configuration corner
 # Each lane (capture, FIFO, aligner, demapper) stays in its own quarter of the west band, beside the lane's
-# pins, lane 0 to the north. Only registers keep their unit's name, so a logic cell joins a lane when every
-# register or joined cell beside it on its signal nets belongs to that lane, and no port or macro is beside
-# it; nets of more than 32 pins (clocks, resets, enables) are passed over. Three rounds take the logic up to
-# three cells from the lane's registers; further rounds reached into logic that the lanes share.
+# pins, lane 0 to the north. The cfg_clk domain stays in the south-east corner below the east band, beside the
+# axil_ pins, so that its tree is compact and its registers are clocked together (its registers spread over
+# 120 um of the east side in run signoff-12, and the last was clocked 43 ps after the first). Only registers
+# keep their unit's name, so a logic cell joins a lane or the corner when every register or joined cell beside
+# it on its signal nets belongs there, and no port or macro is beside it; nets of more than 32 pins (clocks,
+# resets, enables) are passed over. Three rounds take the logic up to three cells from the registers; further
+# rounds reached into logic that the lanes share.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set lane_of {}
+
+# cfg_clk registers, found from the cfg_clk mux through clock gates and buffers
+set cfg_registers {}
+set clock_nets [list [$block findNet cfg_clk_root]]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      dict set cfg_registers $inst 1
+    } elseif {[string match ICG* [$master getName]] || [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {[dict size $cfg_registers] < 100} {
+  error "only [dict size $cfg_registers] cfg_clk registers found behind cfg_clk_root"
+}
+
+set domain_of {}
 set free {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -20,9 +51,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^g_lane\\?\[(\d)\\?\]} [$inst getName] -> index]} {
-    dict set lane_of $inst $index
+    dict set domain_of $inst lane$index
+  } elseif {[dict exists $cfg_registers $inst]} {
+    dict set domain_of $inst cfg
   } elseif {[$master isSequential] || ![string match _* [$inst getName]]} {
-    dict set lane_of $inst none
+    dict set domain_of $inst none
   } else {
     lappend free $inst
   }
@@ -31,26 +64,26 @@ for {set pass 0} {$pass < 3 && [llength $free]} {incr pass} {
   set joined {}
   set left {}
   foreach inst $free {
-    set lanes {}
+    set domains {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
         continue
       }
       if {[llength [$net getBTerms]]} {
-        dict set lanes none 1
+        dict set domains none 1
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {[dict exists $lane_of $neighbour]} {
-          dict set lanes [dict get $lane_of $neighbour] 1
+        if {[dict exists $domain_of $neighbour]} {
+          dict set domains [dict get $domain_of $neighbour] 1
         } elseif {[[$neighbour getMaster] isBlock]} {
-          dict set lanes none 1
+          dict set domains none 1
         }
       }
     }
-    if {[dict size $lanes] == 1 && [lindex [dict keys $lanes] 0] ne "none"} {
-      lappend joined $inst [lindex [dict keys $lanes] 0]
+    if {[dict size $domains] == 1 && [lindex [dict keys $domains] 0] ne "none"} {
+      lappend joined $inst [lindex [dict keys $domains] 0]
     } else {
       lappend left $inst
     }
@@ -58,8 +91,8 @@ for {set pass 0} {$pass < 3 && [llength $free]} {incr pass} {
   if {![llength $joined]} {
     break
   }
-  dict for {inst lane} $joined {
-    dict set lane_of $inst $lane
+  dict for {inst domain} $joined {
+    dict set domain_of $inst $domain
   }
   set free $left
 }
@@ -74,13 +107,37 @@ foreach lane {0 1 2 3} {
   odb::dbBox_create $region [$core xMin] [expr {$top - $band_height}] $band_x1 $top
   odb::dbGroup_create $region lane$lane
 }
-dict for {inst lane} $lane_of {
-  if {$lane ne "none"} {
-    [$block findGroup lane$lane] addInst $inst
+
+# the corner: east of the grid, below the lowest east band macro
+set grid_east [$core xMin]
+set band_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { set grid_east [expr {max($grid_east, [$box xMax])}] }
+    fakeram_256x64 - fakeregfile_128x64 { set band_bottom [expr {min($band_bottom, [$box yMin])}] }
   }
 }
-foreach lane {0 1 2 3} {
-  puts "lane $lane: [llength [[$block findGroup lane$lane] getInsts]] cells in its band"
+set halo [expr {int($macro_halo * $dbu)}]
+set region [odb::dbRegion_create $block cfg]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$grid_east + $halo}] [$core yMin] [$core xMax] [expr {$band_bottom - $halo}]
+odb::dbGroup_create $region cfg
+
+dict for {inst domain} $domain_of {
+  if {$domain ne "none"} {
+    [$block findGroup $domain] addInst $inst
+  }
+}
+foreach domain {lane0 lane1 lane2 lane3 cfg} {
+  set group [$block findGroup $domain]
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  puts [format "%s: %d cells in its region, %.0f%% of it" $domain [llength [$group getInsts]] \
+    [expr {100.0 * $area / ([$box getDX] * double([$box getDY]))}]]
 }
 
 # first global placement, for the scan order

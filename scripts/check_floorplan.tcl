@@ -145,6 +145,47 @@ foreach inst $macros {
   }
 }
 
+# configuration corner: every cfg_clk register east of the grid and below the east band
+set grid_east [$core xMin]
+set band_bottom [$core yMax]
+foreach inst $macros {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { set grid_east [expr {max($grid_east, [[$inst getBBox] xMax])}] }
+    fakeregfile_128x64 - fakeram_256x64 { set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}] }
+  }
+}
+set cfg_registers {}
+set clock_nets [list [$block findNet cfg_clk_root]]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|BUF|INV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend cfg_registers $inst
+    }
+  }
+}
+set outside {}
+foreach inst $cfg_registers {
+  set box [$inst getBBox]
+  if {[$box xMin] < $grid_east || [$box yMax] > $band_bottom} {
+    lappend outside [$inst getName]
+  }
+}
+check [expr {[llength $cfg_registers] > 100 && [llength $outside] == 0}] \
+  "cfg_clk registers in the south-east corner: [llength $outside] of [llength $cfg_registers] outside [lrange $outside 0 2]"
+
 # keep-outs: no standard cell within the halo of a macro
 set intruders 0
 foreach inst [$block getInsts] {
