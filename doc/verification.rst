@@ -42,9 +42,14 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        outputs during it, ``cp_tready`` and the AXI4-Lite ready outputs low
        up to the fourth and high from the fifth edge of their clock after
        the release, and a transfer in the first cycle the port accepts; in
-       ``cfg_reset`` a section of ten symbols holds a pending entry through
-       the reset after three of its symbols were sent, sends no packet after
-       it, counts its expiry in TRK_MISS and leaves its queue slot, which
+       ``cfg_reset`` three sections hold pending entries through the reset,
+       one for the current symbol and two for the next, of which one has ten
+       symbols and three of them sent. TRK_MISS and UP_OVERRUN are read
+       after the reset and in each of the eight symbols that follow. The
+       first section expires at the first strobe and the other two at the
+       second. The ten-symbol section then overruns once in each of its six
+       remaining symbols, whose indices differ from the restarted counter's in
+       the low 6 bits, sends no packet, and leaves its queue slot, which
        2,000 later sections show by passing the arrival-number hold
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
@@ -98,22 +103,21 @@ the section of slot k - 1. A load of the symbol counter then turns the near
 ones late, so that they leave at once, and late sections run up to the next
 block of arrival numbers.
 
-After a configuration reset, the Quandary-FHC slice specification (Symbol
-timing, Pending entries and release) gives one miss for the expiry of an
-entry that no longer targets the current or next symbol, but not what the
-symbols that its section still has count. The bench therefore accepts up to
-one count in TRK_MISS or UP_OVERRUN for each of them. For the ten-symbol
-section of ``cfg_reset``, with seven symbols left, the design counts one miss
-and six overruns.
-
 Not covered by the bench: saturation of the counters other than CP_LATE,
 which does not fit the runs' time; the exact cycle of a count that meets a
-clear, which is not visible at the ports; the strobe at which an entry
-expires after a configuration reset, which the specification (Symbol timing)
-gives as the next strobe while the design counts the miss at the second
-strobe after the reset, so the bench checks the count only at the end of the
-run; and the order of sections that wait for a pending entry while every
-entry is in use (design review R-12).
+clear, which is not visible at the ports; the order of sections that wait
+for a pending entry while every entry is in use (design review R-12); and a
+configuration reset after an odd number of strobes since the previous one,
+where the design disagrees with the specification.
+
+``cfg_reset`` applies its reset after an even number of strobes. After an
+odd number the reset clears the strobe toggle, and the tracker takes that as
+a symbol start. Every held entry then expires one strobe earlier than the
+Quandary-FHC slice specification (Symbol timing) gives: the entry for the
+current symbol at the reset itself, those for the next symbol at the first
+strobe, and the overruns of the ten-symbol section fall in symbols 1 to 6.
+With one more strobe before the reset, ``cfg_reset`` reads TRK_MISS as 1
+before the first strobe and fails.
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
 logic, and the mutant check catches 30 of 30 and 20 of 20. The mutant that

@@ -240,6 +240,8 @@ package fhc_model;
     int last_prb;
     int start_index;
     int arrival;
+    int shift;
+    int held;
   } section_t;
 
   // outcome of one message
@@ -349,6 +351,8 @@ package fhc_model;
       section.prb_count = (field == 0) ? PRBS_PER_CARRIER - section.start_prb : field;
       section.last_prb = section.start_prb + section.prb_count - 1;
       section.arrival = 0;
+      section.shift = 0;
+      section.held = -1;
       result.sections.push_back(section);
     end
     return result;
@@ -434,7 +438,6 @@ package fhc_model;
     int count_miss;
     int count_tx;
     int count_overrun;
-    int stale_symbols;
 
     section_t live[$];
     bit [13:0] resolved[$];
@@ -472,7 +475,6 @@ package fhc_model;
       count_miss = 0;
       count_tx = 0;
       count_overrun = 0;
-      stale_symbols = 0;
     endfunction
 
     static function int grid_key(int carrier, int symbol);
@@ -546,21 +548,29 @@ package fhc_model;
           resolve(n, symbol);
     endfunction
 
+    // A release is checked against the section's own symbol, which differs from the written one only after a
+    // configuration reset. A difference in the low 6 bits fails the tag check and sends nothing.
     function void resolve(int n, int symbol);
       int offset;
+      int own;
       int key;
       release_record record;
-      offset = symbol_wrap(symbol - live[n].start_index);
-      if (offset >= live[n].symbols || resolved[n][offset])
+      offset = symbol_wrap(symbol - live[n].shift - live[n].start_index);
+      if (offset >= live[n].symbols || offset == live[n].held || resolved[n][offset])
         return;
       key = grid_key(live[n].carrier, symbol);
       if (!grid.exists(key) || grid[key].size() <= live[n].last_prb)
         return;
       resolved[n] = resolved[n] | (14'd1 << offset);
+      own = symbol_wrap(live[n].start_index + offset);
+      if (own % 64 != symbol % 64) begin
+        count_overrun++;
+        return;
+      end
       record = new();
       record.section = live[n];
       record.offset = offset;
-      record.symbol = symbol;
+      record.symbol = own;
       for (int p = live[n].start_prb; p <= live[n].last_prb; p++)
         record.prbs.push_back(grid[key][p]);
       record.split(max_prb);
@@ -574,11 +584,13 @@ package fhc_model;
     function void symbol_end(int symbol);
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
-        offset = symbol_wrap(symbol - live[n].start_index);
+        offset = symbol_wrap(symbol - live[n].shift - live[n].start_index);
         if (offset < live[n].symbols && !resolved[n][offset]) begin
           count_miss++;
           resolved[n] = resolved[n] | (14'd1 << offset);
         end
+        if (offset == live[n].held)
+          live[n].held = -1;
         if (offset < SYMBOL_COUNT / 2 && offset >= live[n].symbols - 1) begin
           live.delete(n);
           resolved.delete(n);
@@ -586,30 +598,28 @@ package fhc_model;
       end
     endfunction
 
-    // The symbol counter was loaded or restarted, from previous to now. An entry whose target is neither the
-    // current nor the next symbol any more expires with one miss, and the section leaves without a packet. Each
-    // symbol that it had left may add one to TRK_MISS or to UP_OVERRUN, or neither. A waiting section is judged
-    // against the new index.
+    // The symbol counter restarted from previous at now. An entry keeps its place relative to the strobes, so its
+    // symbols map to the new count with a shift, but it holds the low bits of its old target until that target's
+    // strobe expires it. The bench writes no PRB with those low bits meanwhile, so no event matches it first.
+    // A waiting section is judged against the new index.
     function void counter_jump(int previous, int now);
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
         int first;
-        offset = symbol_wrap(previous - live[n].start_index);
-        if (offset < live[n].symbols || symbol_class(live[n].start_index, previous) == 1) begin
+        offset = symbol_wrap(previous - live[n].shift - live[n].start_index);
+        if (offset < live[n].symbols || symbol_class(live[n].start_index + live[n].shift, previous) == 1) begin
           first = (offset < live[n].symbols) ? offset : 0;
           while (first < live[n].symbols && resolved[n][first])
             first++;
-          if (first < live[n].symbols && symbol_class(symbol_wrap(live[n].start_index + first), now) <= 1)
+          if (first < live[n].symbols) begin
+            live[n].held = first;
+            live[n].shift = symbol_wrap(live[n].shift + now - previous);
             continue;
-          if (first < live[n].symbols)
-            count_miss++;
-          for (int k = first + 1; k < live[n].symbols; k++)
-            if (!resolved[n][k])
-              stale_symbols++;
-        end else if (symbol_class(live[n].start_index, now) == 3) begin
-          count_late++;
-        end else begin
+          end
+        end else if (symbol_class(live[n].start_index, now) != 3) begin
           continue;
+        end else begin
+          count_late++;
         end
         live.delete(n);
         resolved.delete(n);

@@ -947,8 +947,6 @@ module fhc_slice_tb;
 
   // every event counter against the model
   task automatic check_counters(int relocks[4]);
-    logic [31:0] miss;
-    logic [31:0] overrun;
     for (int lane = 0; lane < 4; lane++)
       if (relocks[lane] >= 0)
         expect_register(RELOCK + 12'(4 * lane), saturated(relocks[lane]), 32'hFFFF, $sformatf("RELOCK_%0d", lane));
@@ -957,12 +955,8 @@ module fhc_slice_tb;
     expect_register(CP_UNKNOWN, saturated(model.count_unknown), 32'hFFFF, "CP_UNKNOWN");
     expect_register(CP_LATE, saturated(model.count_late), 32'hFFFF, "CP_LATE");
     expect_register(UP_TX, saturated(model.count_tx), 32'hFFFF, "UP_TX");
-    read_ok(TRK_MISS, miss);
-    read_ok(UP_OVERRUN, overrun);
-    if (miss[15:0] < saturated(model.count_miss) || overrun[15:0] < saturated(model.count_overrun)
-        || miss[15:0] + overrun[15:0] > saturated(model.count_miss) + saturated(model.count_overrun) + model.stale_symbols)
-      fail($sformatf("TRK_MISS reads %0d and UP_OVERRUN %0d, expected %0d and %0d with up to %0d more between them", miss[15:0],
-                     overrun[15:0], saturated(model.count_miss), saturated(model.count_overrun), model.stale_symbols));
+    expect_register(TRK_MISS, saturated(model.count_miss), 32'hFFFF, "TRK_MISS");
+    expect_register(UP_OVERRUN, saturated(model.count_overrun), 32'hFFFF, "UP_OVERRUN");
   endtask
 
   // sticky lane flags at position 8 (overflow) or 12 (underflow); W1C needs byte strobe 1 and clears each lane alone
@@ -1282,6 +1276,8 @@ module fhc_slice_tb;
     int relocks[4] = '{0, 0, 0, 0};
     logic [31:0] data;
     int response;
+    int miss_base;
+    int overrun_base;
     watchdog_cycles = 45000;
     sym_period = 1000;
     release_resets();
@@ -1302,7 +1298,9 @@ module fhc_slice_tb;
       send(section_message(4, 71679, sections));
     end
 
-    // ten symbols from 71670, sent in the three before the reset, so that its entry then targets the next symbol
+    // Ten symbols from 71670, sent in the three before the reset, so that its entry then targets the next symbol.
+    // Its symbols 71674 to 71679 (low 6 bits 58 to 63) land on symbols 2 to 7 of the restarted counter, so every
+    // release after the reset fails the tag check.
     begin
       section_field_t sections[$];
       sections.push_back(default_section(903, 4, 4, 10));
@@ -1310,11 +1308,15 @@ module fhc_slice_tb;
     end
     wait_symbols(3);
 
-    // a section for the next symbol holds a pending entry through the reset and expires after it
+    // Sections for the next and the current symbol hold pending entries through the reset. The FFT never writes
+    // PRB 200, so the second can only expire.
     begin
       section_field_t sections[$];
       sections.push_back(default_section(902, 0, 3, 1));
       send(section_message(6, symbol_wrap(sym_now + 1), sections));
+      sections.delete();
+      sections.push_back(default_section(904, 200, 3, 1));
+      send(section_message(5, sym_now, sections));
     end
 
     // mid-symbol, lanes streaming, with a write whose response is pending when the reset arrives
@@ -1334,6 +1336,8 @@ module fhc_slice_tb;
     model.enabled = 1'b0;
     model.max_prb = 52;
     model.counter_jump(sym_now, 0);
+    miss_base = model.count_miss;
+    overrun_base = model.count_overrun;
     lane_disturbed = 4'hF;
     sym_now = 0;
     axil_awvalid = 1'b0;
@@ -1375,6 +1379,8 @@ module fhc_slice_tb;
     expect_register(CONTROL, 0, 32'hFFFFFFFF, "CONTROL after the cfg reset");
     expect_register(EAXC, 0, 32'hFFFFFFFF, "EAXC_0 after the cfg reset");
     expect_register(LANE_STATUS, 32'hF0, 32'hFF, "LANE_STATUS with the lanes disabled");
+    expect_register(TRK_MISS, model.count_miss, 32'hFFFF, "TRK_MISS after the cfg reset");
+    expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, "UP_OVERRUN after the cfg reset");
 
     // configuration again, and a slot of traffic from the restarted counter
     for (int c = 0; c < 8; c++)
@@ -1386,15 +1392,31 @@ module fhc_slice_tb;
     next_strobe = cycle + 2;
     @(strobe_event);
     send_slot(symbol_wrap(sym_now + 13));
-    wait_symbols(28);
+
+    // Section 904 expires at the first strobe, 902 and 903 at the second, and 903 overruns once in each of
+    // symbols 2 to 7. The counters are read late in each symbol, after the FFT output.
+    for (int strobes = 1; strobes <= 8; strobes++) begin
+      int misses;
+      int overruns;
+      misses = (strobes >= 2) ? 3 : 1;
+      overruns = (strobes >= 2) ? ((strobes < 7) ? strobes : 7) - 1 : 0;
+      core_wait(700);
+      if (model.count_miss != miss_base + misses || model.count_overrun != overrun_base + overruns)
+        fail($sformatf("bench error: the model counts %0d misses and %0d overruns %0d strobes after the cfg reset, expected %0d and %0d",
+                       model.count_miss - miss_base, model.count_overrun - overrun_base, strobes, misses, overruns));
+      expect_register(TRK_MISS, model.count_miss, 32'hFFFF, $sformatf("TRK_MISS %0d strobes after the cfg reset", strobes));
+      expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, $sformatf("UP_OVERRUN %0d strobes after the cfg reset", strobes));
+      wait_symbols(1);
+    end
+    wait_symbols(20);
     strobes_on = 1'b0;
+    if (section_packets[903] != 3)
+      fail($sformatf("section 903 sent %0d packets, expected only the 3 from before the cfg reset", section_packets[903]));
 
     // The ten-symbol section must have left its queue slot. Were it still live, the section beat that needs
     // arrival number 2,048 would wait for it.
     begin
       longint unsigned limit;
-      logic [31:0] miss;
-      logic [31:0] overrun;
       limit = cycle + 4000;
       send_late(2048 + 32 - model.next_arrival);
       while ((cp_queue.size() > 0 || cp_current != null) && cycle < limit)
@@ -1402,10 +1424,6 @@ module fhc_slice_tb;
       if (cp_current != null)
         fail($sformatf("C-plane held at arrival number %0d, with a section from before the cfg reset still live", model.next_arrival));
       core_wait(300);
-      read_ok(TRK_MISS, miss);
-      read_ok(UP_OVERRUN, overrun);
-      $display("after the cfg reset: TRK_MISS %0d and UP_OVERRUN %0d, from %0d and %0d with up to %0d more between them", miss[15:0],
-               overrun[15:0], model.count_miss, model.count_overrun, model.stale_symbols);
     end
     drain_and_check(relocks);
   endtask
