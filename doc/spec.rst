@@ -272,15 +272,19 @@ judged against the new index by the rule below. A pending entry keeps its
 place relative to the strobes, not to the index: an entry that targeted the
 current symbol at the reset expires at the next strobe, and one that targeted
 the next symbol expires at the strobe after that, unless a PRB event matches
-it first. Each expiry counts one miss. An entry whose section has symbols
-left then steps to the current symbol of the restarted counter and is
-released when that symbol's last PRB is written. The packetizer checks the
-PRBs against the section's own symbol (startSymbolId plus the offset), whose
-index belongs to the counter before the reset. A release whose two indices
-differ in their low 6 bits therefore fails the tag check, counts once in
-UP_OVERRUN and sends nothing, and one whose low bits agree is sent with the
-section's own header. The entry is freed with its queue slot after the
-section's last symbol.
+it first. Each expiry counts one miss. The configuration registers pass each
+strobe to the tracker as a change of a toggle, which the reset clears. When
+the toggle is set at the reset, because an odd number of strobes has passed
+since it was last cleared, the tracker takes the reset itself as a symbol
+start, and both expiries come one strobe earlier: at the reset for an entry
+that targeted the current symbol, and at the next strobe for one that
+targeted the next symbol. An entry whose section has symbols left then steps
+to the current symbol of the restarted counter and is released when that
+symbol's last PRB is written. The packetizer checks the PRBs' tag, written
+from the restarted counter, against the section's own symbol (startSymbolId
+plus the offset), so a release fails the tag check, counts once in
+UP_OVERRUN and sends nothing unless the two symbols are the same. The entry
+is freed with its queue slot after the section's last symbol.
 
 The symbol index is the counter as a single number,
 ``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
