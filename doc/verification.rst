@@ -41,16 +41,21 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
      - each reset alone in mid-traffic at its minimum length, the idle
        outputs during it, ``cp_tready`` and the AXI4-Lite ready outputs low
        up to the fourth and high from the fifth edge of their clock after
-       the release, and a transfer in the first cycle the port accepts; in
-       ``cfg_reset`` three sections hold pending entries through the reset,
-       one for the current symbol and two for the next, of which one has ten
+       the release, and a transfer in the first cycle the port accepts.
+       ``cfg_reset`` applies its reset twice, after an even and then after
+       an odd number of strobes, each time with the access in the first
+       cycle. Three sections hold pending entries through each reset, one
+       for the current symbol and two for the next, of which one has ten
        symbols and three of them sent. TRK_MISS and UP_OVERRUN are read
-       after the reset and in each of the eight symbols that follow. The
-       first section expires at the first strobe and the other two at the
-       second. The ten-symbol section then overruns once in each of its six
-       remaining symbols, whose indices differ from the restarted counter's in
-       the low 6 bits, sends no packet, and leaves its queue slot, which
-       2,000 later sections show by passing the arrival-number hold
+       after the reset and in each of the eight symbols that follow. After
+       the even count the first section expires at the first strobe and the
+       other two at the second. After the odd count the first expires at the
+       reset and the other two at the first strobe. The ten-symbol section
+       then overruns once in each of its six remaining symbols and sends no
+       packet. After the odd count the indices of those symbols equal the
+       restarted counter's in their low 8 bits, so only the whole-symbol tag
+       check stops them. Both ten-symbol sections leave their queue slots, which 2,000
+       later sections show by passing the arrival-number hold
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
        ``core_clk`` cycle of a Gray pointer transfer in both directions
@@ -105,19 +110,8 @@ block of arrival numbers.
 
 Not covered by the bench: saturation of the counters other than CP_LATE,
 which does not fit the runs' time; the exact cycle of a count that meets a
-clear, which is not visible at the ports; the order of sections that wait
-for a pending entry while every entry is in use (design review R-12); and a
-configuration reset after an odd number of strobes since the previous one,
-where the design disagrees with the specification.
-
-``cfg_reset`` applies its reset after an even number of strobes. After an
-odd number the reset clears the strobe toggle, and the tracker takes that as
-a symbol start. Every held entry then expires one strobe earlier than the
-Quandary-FHC slice specification (Symbol timing) gives: the entry for the
-current symbol at the reset itself, those for the next symbol at the first
-strobe, and the overruns of the ten-symbol section fall in symbols 1 to 6.
-With one more strobe before the reset, ``cfg_reset`` reads TRK_MISS as 1
-before the first strobe and fails.
+clear, which is not visible at the ports; and the order of sections that
+wait for a pending entry while every entry is in use (design review R-12).
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
 logic, and the mutant check catches 30 of 30 and 20 of 20. The mutant that

@@ -549,7 +549,7 @@ package fhc_model;
     endfunction
 
     // A release is checked against the section's own symbol, which differs from the written one only after a
-    // configuration reset. A difference in the low 6 bits fails the tag check and sends nothing.
+    // configuration reset. Any difference fails the tag check and sends nothing.
     function void resolve(int n, int symbol);
       int offset;
       int own;
@@ -563,7 +563,7 @@ package fhc_model;
         return;
       resolved[n] = resolved[n] | (14'd1 << offset);
       own = symbol_wrap(live[n].start_index + offset);
-      if (own % 64 != symbol % 64) begin
+      if (own != symbol) begin
         count_overrun++;
         return;
       end
@@ -600,9 +600,14 @@ package fhc_model;
 
     // The symbol counter restarted from previous at now. An entry keeps its place relative to the strobes, so its
     // symbols map to the new count with a shift, but it holds the low bits of its old target until that target's
-    // strobe expires it. The bench writes no PRB with those low bits meanwhile, so no event matches it first.
-    // A waiting section is judged against the new index.
-    function void counter_jump(int previous, int now);
+    // strobe expires it. The bench writes no PRB of the entry's carrier with those low bits meanwhile, so no event
+    // matches it first. A waiting section is judged against the new index. With as_strobe set the tracker also
+    // takes the restart as a symbol start, which ends symbol previous there and moves every entry one strobe ahead.
+    function void counter_jump(int previous, int now, bit as_strobe = 1'b0);
+      if (as_strobe) begin
+        symbol_end(previous);
+        previous = symbol_wrap(previous + 1);
+      end
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
         int first;
@@ -762,6 +767,7 @@ package fhc_model;
     logic [31:0] packet;
     logic [31:0] sym_load;
     bit armed;
+    bit toggle;
     logic [31:0] eaxc[8];
 
     function new();
@@ -773,6 +779,7 @@ package fhc_model;
       packet = 52;
       sym_load = 0;
       armed = 0;
+      toggle = 0;
       for (int c = 0; c < CARRIERS; c++)
         eaxc[c] = 0;
     endfunction
@@ -843,6 +850,7 @@ package fhc_model;
 
     function void strobe();
       armed = 1'b0;
+      toggle = !toggle;
     endfunction
 
     function void copy_table(ref logic [15:0] table_id[8], ref bit table_valid[8]);

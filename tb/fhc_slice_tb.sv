@@ -1272,57 +1272,10 @@ module fhc_slice_tb;
     end
   endtask
 
-  task automatic test_cfg_reset();
-    int relocks[4] = '{0, 0, 0, 0};
+  // cfg reset of minimum length in mid-symbol, with a write whose response is pending when it arrives
+  task automatic cfg_reset_pulse();
     logic [31:0] data;
     int response;
-    int miss_base;
-    int overrun_base;
-    watchdog_cycles = 45000;
-    sym_period = 1000;
-    release_resets();
-    configure(4'hF, 1'b1);
-    write_ok(PACKET, 5);
-    wait_locked(4'hF);
-    start_symbols(71669);
-    send_symbol(symbol_wrap(sym_now + 1));
-    send_symbol(symbol_wrap(sym_now + 2));
-
-    // waiting through the reset: symbol 12 is still ahead of the restarted counter, 71679 has then passed
-    begin
-      section_field_t sections[$];
-      sections.push_back(default_section(900, 1, 4, 1));
-      send(section_message(3, 12, sections));
-      sections.delete();
-      sections.push_back(default_section(901, 0, 2, 1));
-      send(section_message(4, 71679, sections));
-    end
-
-    // Ten symbols from 71670, sent in the three before the reset, so that its entry then targets the next symbol.
-    // Its symbols 71674 to 71679 (low 6 bits 58 to 63) land on symbols 2 to 7 of the restarted counter, so every
-    // release after the reset fails the tag check.
-    begin
-      section_field_t sections[$];
-      sections.push_back(default_section(903, 4, 4, 10));
-      send(section_message(0, 71670, sections));
-    end
-    wait_symbols(3);
-
-    // Sections for the next and the current symbol hold pending entries through the reset. The FFT never writes
-    // PRB 200, so the second can only expire.
-    begin
-      section_field_t sections[$];
-      sections.push_back(default_section(902, 0, 3, 1));
-      send(section_message(6, symbol_wrap(sym_now + 1), sections));
-      sections.delete();
-      sections.push_back(default_section(904, 200, 3, 1));
-      send(section_message(5, sym_now, sections));
-    end
-
-    // mid-symbol, lanes streaming, with a write whose response is pending when the reset arrives
-    core_wait(300);
-    if (!section_packets.exists(903) || section_packets[903] != 3)
-      fail("bench error: the ten-symbol section must have been sent in its first three symbols before the cfg reset");
     strobes_on = 1'b0;
     axil_bready = 1'b0;
     axil_awaddr = PACKET;
@@ -1332,12 +1285,10 @@ module fhc_slice_tb;
     axil_wvalid = 1'b1;
     cfg_wait(4);
     cfg_rst_n = 1'b0;
+    model.counter_jump(sym_now, 0, registers.toggle);
     registers.reset();
     model.enabled = 1'b0;
     model.max_prb = 52;
-    model.counter_jump(sym_now, 0);
-    miss_base = model.count_miss;
-    overrun_base = model.count_overrun;
     lane_disturbed = 4'hF;
     sym_now = 0;
     axil_awvalid = 1'b0;
@@ -1379,10 +1330,10 @@ module fhc_slice_tb;
     expect_register(CONTROL, 0, 32'hFFFFFFFF, "CONTROL after the cfg reset");
     expect_register(EAXC, 0, 32'hFFFFFFFF, "EAXC_0 after the cfg reset");
     expect_register(LANE_STATUS, 32'hF0, 32'hFF, "LANE_STATUS with the lanes disabled");
-    expect_register(TRK_MISS, model.count_miss, 32'hFFFF, "TRK_MISS after the cfg reset");
-    expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, "UP_OVERRUN after the cfg reset");
+  endtask
 
-    // configuration again, and a slot of traffic from the restarted counter
+  // configuration again and the first strobe of the restarted counter
+  task automatic restart_after_cfg_reset();
     for (int c = 0; c < 8; c++)
       td_desync(c);
     configure(4'hF, 1'b1);
@@ -1391,21 +1342,83 @@ module fhc_slice_tb;
     strobes_on = 1'b1;
     next_strobe = cycle + 2;
     @(strobe_event);
+  endtask
+
+  // TRK_MISS and UP_OVERRUN against the model, which must also count what the test expects since the reset
+  task automatic expect_held_counts(int strobes, int misses, int overruns, int miss_base, int overrun_base);
+    string when;
+    when = (strobes == 0) ? "after the cfg reset" : $sformatf("%0d strobes after the cfg reset", strobes);
+    if (model.count_miss != miss_base + misses || model.count_overrun != overrun_base + overruns)
+      fail($sformatf("bench error: the model counts %0d misses and %0d overruns %s, expected %0d and %0d", model.count_miss - miss_base,
+                     model.count_overrun - overrun_base, when, misses, overruns));
+    expect_register(TRK_MISS, model.count_miss, 32'hFFFF, {"TRK_MISS ", when});
+    expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, {"UP_OVERRUN ", when});
+  endtask
+
+  task automatic test_cfg_reset();
+    int relocks[4] = '{0, 0, 0, 0};
+    int miss_base;
+    int overrun_base;
+    watchdog_cycles = 65000;
+    sym_period = 1000;
+    release_resets();
+    configure(4'hF, 1'b1);
+    write_ok(PACKET, 5);
+    wait_locked(4'hF);
+    start_symbols(71669);
+    send_symbol(symbol_wrap(sym_now + 1));
+    send_symbol(symbol_wrap(sym_now + 2));
+
+    // waiting through the reset: symbol 12 is still ahead of the restarted counter, 71679 has then passed
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(900, 1, 4, 1));
+      send(section_message(3, 12, sections));
+      sections.delete();
+      sections.push_back(default_section(901, 0, 2, 1));
+      send(section_message(4, 71679, sections));
+    end
+
+    // Ten symbols from 71670, sent in the three before the reset, so that its entry then targets the next symbol.
+    // Its symbols 71674 to 71679 land on symbols 2 to 7 of the restarted counter, so every release after the
+    // reset fails the tag check.
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(903, 4, 4, 10));
+      send(section_message(0, 71670, sections));
+    end
+    wait_symbols(3);
+
+    // Sections for the next and the current symbol hold pending entries through the reset. The FFT never writes
+    // PRB 200, so the second can only expire.
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(902, 0, 3, 1));
+      send(section_message(6, symbol_wrap(sym_now + 1), sections));
+      sections.delete();
+      sections.push_back(default_section(904, 200, 3, 1));
+      send(section_message(5, sym_now, sections));
+    end
+
+    // mid-symbol, lanes streaming, after an even number of strobes
+    core_wait(300);
+    if (!section_packets.exists(903) || section_packets[903] != 3)
+      fail("bench error: the ten-symbol section must have been sent in its first three symbols before the cfg reset");
+    if (registers.toggle)
+      fail("bench error: the first cfg reset must come after an even number of strobes");
+    miss_base = model.count_miss;
+    overrun_base = model.count_overrun;
+    cfg_reset_pulse();
+    expect_held_counts(0, 0, 0, miss_base, overrun_base);
+    restart_after_cfg_reset();
     send_slot(symbol_wrap(sym_now + 13));
 
     // Section 904 expires at the first strobe, 902 and 903 at the second, and 903 overruns once in each of
     // symbols 2 to 7. The counters are read late in each symbol, after the FFT output.
     for (int strobes = 1; strobes <= 8; strobes++) begin
-      int misses;
-      int overruns;
-      misses = (strobes >= 2) ? 3 : 1;
-      overruns = (strobes >= 2) ? ((strobes < 7) ? strobes : 7) - 1 : 0;
       core_wait(700);
-      if (model.count_miss != miss_base + misses || model.count_overrun != overrun_base + overruns)
-        fail($sformatf("bench error: the model counts %0d misses and %0d overruns %0d strobes after the cfg reset, expected %0d and %0d",
-                       model.count_miss - miss_base, model.count_overrun - overrun_base, strobes, misses, overruns));
-      expect_register(TRK_MISS, model.count_miss, 32'hFFFF, $sformatf("TRK_MISS %0d strobes after the cfg reset", strobes));
-      expect_register(UP_OVERRUN, model.count_overrun, 32'hFFFF, $sformatf("UP_OVERRUN %0d strobes after the cfg reset", strobes));
+      expect_held_counts(strobes, (strobes >= 2) ? 3 : 1, (strobes >= 2) ? ((strobes < 7) ? strobes : 7) - 1 : 0, miss_base,
+                         overrun_base);
       wait_symbols(1);
     end
     wait_symbols(20);
@@ -1413,7 +1426,50 @@ module fhc_slice_tb;
     if (section_packets[903] != 3)
       fail($sformatf("section 903 sent %0d packets, expected only the 3 from before the cfg reset", section_packets[903]));
 
-    // The ten-symbol section must have left its queue slot. Were it still live, the section beat that needs
+    // The same held sections through a second reset, taken 33 strobes after the first. Section 913 runs from 253
+    // to 262, and its symbols 257 to 262 land on symbols 1 to 6 of the restarted counter, which they equal in the
+    // low 8 bits, so only the whole-symbol tag check stops their releases. Section 912 is on a carrier that the FFT
+    // writes before the reset, because runs that start after it are tagged with symbol 0, the low bits of 912's
+    // target.
+    write_ok(PACKET, 5);
+    start_symbols(252);
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(913, 4, 4, 10));
+      send(section_message(0, 253, sections));
+    end
+    wait_symbols(3);
+    begin
+      section_field_t sections[$];
+      sections.push_back(default_section(912, 0, 3, 1));
+      send(section_message(1, symbol_wrap(sym_now + 1), sections));
+      sections.delete();
+      sections.push_back(default_section(914, 200, 3, 1));
+      send(section_message(5, sym_now, sections));
+    end
+    core_wait(300);
+    if (!section_packets.exists(913) || section_packets[913] != 3)
+      fail("bench error: the second ten-symbol section must have been sent in its first three symbols before the cfg reset");
+    if (!registers.toggle)
+      fail("bench error: the second cfg reset must come after an odd number of strobes");
+    miss_base = model.count_miss;
+    overrun_base = model.count_overrun;
+    cfg_reset_pulse();
+
+    // The tracker takes this reset as a symbol start. Section 914 expires at the reset, 912 and 913 at the first
+    // strobe, and 913 overruns once in each of symbols 1 to 6.
+    expect_held_counts(0, 1, 0, miss_base, overrun_base);
+    restart_after_cfg_reset();
+    for (int strobes = 1; strobes <= 8; strobes++) begin
+      core_wait(700);
+      expect_held_counts(strobes, 3, (strobes < 6) ? strobes : 6, miss_base, overrun_base);
+      wait_symbols(1);
+    end
+    strobes_on = 1'b0;
+    if (section_packets[913] != 3)
+      fail($sformatf("section 913 sent %0d packets, expected only the 3 from before the cfg reset", section_packets[913]));
+
+    // The ten-symbol sections must have left their queue slots. Were one still live, the section beat that needs
     // arrival number 2,048 would wait for it.
     begin
       longint unsigned limit;
@@ -1422,7 +1478,7 @@ module fhc_slice_tb;
       while ((cp_queue.size() > 0 || cp_current != null) && cycle < limit)
         core_wait();
       if (cp_current != null)
-        fail($sformatf("C-plane held at arrival number %0d, with a section from before the cfg reset still live", model.next_arrival));
+        fail($sformatf("C-plane held at arrival number %0d, with a section from before a cfg reset still live", model.next_arrival));
       core_wait(300);
     end
     drain_and_check(relocks);
