@@ -444,15 +444,35 @@ detailed_placement
 estimate_parasitics -placement
 
 # In shift the cfg_clk registers keep the lag behind the core_clk registers that they have in the functional
-# mode, so that the paths between them need the same hold margin in both modes. The fwd_clk registers aim 50 ps
-# after the core_clk mean, where the lane FIFOs' core registers in the west band stand, so that the Gray buses
-# need little hold repair in either direction. Each pass pads two thirds of the gap, so that the chains end
-# within a buffer's delay of their aim.
-set offsets [dict create core_clk 0.0 fwd_clk 50.0]
-set core_mean [tcl::mathop::+ {*}[dict values [dict get [::clock_arrival::sinks core_clk] ss]]]
-set core_mean [expr {$core_mean / [dict size [dict get [::clock_arrival::sinks core_clk] ss]]}]
+# mode, so that the paths between them need the same hold margin in both modes. The lane FIFOs' Gray buses run
+# both ways between the fwd_clk registers and the lanes' own core_clk registers, and the hold buffers that shift
+# needs on them count against their 220 ps bound in the functional mode. The domains' scan_clk branches part at
+# the pin, so in shift each bus needs hold buffers for the OCV of two whole trees as well as for the lag between
+# them, and whichever side is clocked later pays the lag. The fwd_clk registers therefore aim 37 ps after the
+# mean of the lanes' core_clk registers, between two aims that each left one bus with under 5 ps at SS once
+# routed: 50 ps after the mean of all core_clk registers left the write pointer's bus 22.6 ps and the read
+# pointer's 2.5 ps (build r23), and 25 ps after the lanes' mean left 4.9 and 21.6 ps (build r25); 37 ps left
+# 5.9 and 10.8 ps (build r26). The lanes' mean itself left the write pointer's bus 8.7 ps short of hold at FF
+# in shift (build r24). Each pass pads two thirds of the gap, so that the chains end within a buffer's delay of
+# their aim.
+set fwd_lag 37.0
+set core_times [dict get [::clock_arrival::sinks core_clk] ss]
+set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_times]] / [dict size $core_times]}]
+set lane_times {}
+dict for {pin time} $core_times {
+  if {[string match {g_lane*} [get_full_name $pin]]} {
+    lappend lane_times $time
+  }
+}
+if {![llength $lane_times]} {
+  error "no core_clk register of a lane found"
+}
+set offsets [dict create core_clk 0.0 \
+  fwd_clk [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times] - $core_mean + $fwd_lag}]]
 set cfg_times [dict values [dict get [::clock_arrival::sinks cfg_clk] ss]]
 dict set offsets cfg_clk [expr {[tcl::mathop::+ {*}$cfg_times] / [llength $cfg_times] - $core_mean}]
+puts [format "shift: aims after the core_clk mean, fwd_clk %.1f ps, cfg_clk %.1f ps" [dict get $offsets fwd_clk] \
+  [dict get $offsets cfg_clk]]
 set shift_buffer BUFx2_ASAP7_75t_L
 set shift_buffer_delay 16.0
 for {set pass 0} {$pass < 5} {incr pass} {
