@@ -23,3 +23,8 @@ signoff-11,5980c34,signoff,6.9,0,8.4,0,0,48298,59180,build r17; every check but 
 r18,5ea22e3,final,6.8,0,7.8,0,0,48310,59180,test enable nets split by load count; slack clocks electrical pass; plan's balance 105.0 ps
 signoff-12,54bce24,signoff,6.8,0,7.8,0,0,48310,59180,clean checkout; SIGNOFF PASS; read-back within 0.001 ps; plan's cfg_clk balance 105.0 ps at SS open
 release-1,54bce24,release,6.8,0,7.8,0,0,48310,59180,clean checkout; signoff --release: SIGNOFF PASS; project's cfg_clk balance open
+r20,f06c9c4,final,11.0,0,9.5,0,0,48649,59180,cfg_clk corner; plan's balance 57.0 ps; electrical fails on one scan_en net (320.6 ps)
+r23,f06c9c4,final,2.7,0,9.5,0,0,48061,59180,scan_en trunk nets split; balance 50.3 ps; read pointer Gray bus 2.7 ps after shift hold buffers
+r24,f06c9c4,final,0.9,0,-8.7,0,0,48171,59180,trial on f06c9c4: shift aim of fwd_clk at the lanes' core_clk mean; write pointer Gray bus misses shift hold at FF
+r25,f06c9c4,final,5.5,0,9.0,0,0,48098,59180,trial on f06c9c4: shift aim 25 ps after the lanes' mean
+r26,cfb2a4c,final,7.2,0,9.4,0,0,48108,59180,shift aim 37 ps after the lanes' mean; balance 49.8 ps SS and 38.3 ps FF
