@@ -10,6 +10,8 @@ sign-off item or project script that covers it. A second pass over the plan
 found the faults R-01 to R-06, the first synthesis R-07, and the whole
 sign-off runs of the routed layout R-08 and R-09. A review of the resize to
 the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and the bench for the resized design R-12.
+The release 1.0 layout and the bench's configuration reset with held pending
+entries found R-13 and R-14.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +210,30 @@ the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and th
        states the behaviour, and the README lists it as open.
      - not covered: the full-entry case of ``cplane_errors`` gives the
        waiting sections the same PRBs, so that their order does not show
+   * - R-13
+     - Placement spread the ``cfg_clk`` registers over 80 by 120 um of the
+       east side, and the tree that reached them clocked the last one 43 ps
+       after the first and 105.0 ps after the earliest ``core_clk`` register
+       at SS, against the plan's 80 ps (run signoff-12).
+     - serious
+     - Placement holds the ``cfg_clk`` domain in the south-east corner that
+       the plan gives it, so its tree spreads only there.
+     - own clock report at SS and FF (49.8 and 38.3 ps, run record cts-2);
+       floorplan and scan check in CI, seen to fail on a register moved out
+       of the corner
+   * - R-14
+     - The specification said that after a configuration reset every pending
+       entry that no longer targets the current or next symbol expires at
+       the next strobe. The tracker counts strobes relative to each entry,
+       so an entry for the next symbol expires at the second strobe, and
+       after an odd number of strobes the reset itself clears the strobe
+       toggle and counts as a symbol start.
+     - minor
+     - The specification states the design's behaviour (Symbol timing); the
+       RTL is frozen and unchanged.
+     - ``cfg_reset``: two configuration resets, after an even and an odd
+       number of strobes, with entries held for the current and the next
+       symbol and a ten-symbol section; counters read between strobes
    * - RZ-01
      - The size rule had two yardsticks: synthesis at 24 entries against
        45,000 cells asked for more than 48 entries, the routed layout for
