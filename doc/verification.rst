@@ -99,8 +99,9 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
 In every run the AXI4-Lite outputs must change only at the chip's own
 ``cfg_clk`` edges, and the first-ready edges are checked at the release of
 the resets at the start. The twelve runs take about 14 s of simulation
-together, of which the hold in every queue slot takes about 4 s, and also
-pass in the four-state simulator.
+together, of which the hold in every queue slot takes about 4 s. They also
+pass in the four-state simulator, which is run by hand on the bench and not
+in CI.
 
 The hold in every queue slot costs about 1,330 cycles a slot. The section
 for slot k waits for a far symbol behind k - 1 sections for a near one and
