@@ -88,13 +88,14 @@ check_floorplan_catches: $(PLACED)
 	  fi; \
 	done
 
-# layout picture of a stage, the routed layout by default
+# layout picture of a stage, the routed layout by default, in PICTURE if given
 picture: STAGE ?= final
+picture: PICTURE ?= $(BUILD)/$(STAGE)/$(DESIGN).png
 picture:
 	@mkdir -p $(BUILD)
-	STAGE=$(STAGE) openroad -no_splash -threads 1 -exit scripts/picture.tcl > $(BUILD)/picture_$(STAGE).log 2>&1 || \
+	STAGE=$(STAGE) PICTURE=$(PICTURE) openroad -no_splash -threads 1 -exit scripts/picture.tcl > $(BUILD)/picture_$(STAGE).log 2>&1 || \
 	  (tail -5 $(BUILD)/picture_$(STAGE).log; exit 1)
-	@ls -l $(BUILD)/$(STAGE)/$(DESIGN).png
+	@ls -l $(PICTURE)
 
 versions:
 	@$(tool_versions)
