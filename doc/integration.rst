@@ -82,7 +82,7 @@ Clocks
 from the quad. ``scan_clk`` drives every register in scan shift. The block's
 clock insertion delays are in the timing models, and a chip-level tree that
 balances the blocks must use them, not ideal figures. From the pin to the
-registers, in the views' sessions of run signoff-12 (no OCV):
+registers, in the views' sessions of run signoff-13 (no OCV):
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +92,21 @@ registers, in the views' sessions of run signoff-12 (no OCV):
      - TT
      - FF
    * - ``core_clk``
-     - 268.2 to 296.5 ps
-     - 198.1 to 224.0 ps
-     - 157.4 to 184.0 ps
+     - 256.2 to 283.1 ps
+     - 187.1 to 213.1 ps
+     - 147.7 to 174.0 ps
    * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 328.8 to 369.9 ps
-     - 241.4 to 275.1 ps
-     - 191.6 to 221.0 ps
+     - 299.3 to 302.9 ps
+     - 222.5 to 226.4 ps
+     - 179.3 to 183.7 ps
    * - ``fwd_clk``
-     - 208.6 to 224.6 ps
-     - 155.1 to 169.1 ps
-     - 125.0 to 138.2 ps
+     - 172.5 to 192.4 ps
+     - 127.9 to 142.3 ps
+     - 103.2 to 114.6 ps
 
 With the specification's 5% OCV, the project's clock report gives at SS
-294.9 to 326.4 ps on ``core_clk``, 356.6 to 400.0 ps on ``cfg_clk`` and 231.1 to 249.0 ps on
-``fwd_clk``, against the specification's 350, 420 and 350 ps.
+282.2 to 310.6 ps on ``core_clk``, 327.8 to 332.0 ps on ``cfg_clk`` and 193.7 to
+214.7 ps on ``fwd_clk``, against the specification's 350, 420 and 350 ps.
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
@@ -156,10 +156,10 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-12 the worst margins were 72.0 ps of setup and 99.7 ps of hold at SS and 137.1 ps of setup and 123.3 ps of hold at FF. The arrival
-spread of the lane FIFOs' Gray buses, made by ``make gray_spread`` and
-committed beside them, was at most 59.7 ps at SS and 25.1 ps at FF, against
-300 ps.
+signoff-13 the worst margins were 64.9 ps of setup and 103.0 ps of hold at
+SS and 130.6 ps of setup and 135.6 ps of hold at FF. The arrival spread of
+the lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
+them, was at most 69.8 ps at SS and 31.8 ps at FF, against 300 ps.
 
 Scan
 ----

@@ -449,7 +449,8 @@ order of release therefore holds among sections that hold pending entries.
 While every entry is in use, sections wait in the queue, and when an entry
 frees, the next waiting section in slot order takes it, which may be younger
 than another waiting section. Sections that wait for an entry can then leave
-out of C-plane order.
+out of C-plane order. This departs from the plan, which allocates in arrival
+order, and stays open in this release (design review R-12).
 
 Pending entries and release
 ---------------------------
