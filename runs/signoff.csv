@@ -1,16 +1,16 @@
 name,figure,value
 fhc_slice,bench_prb_per_kcycle,166
 fhc_slice,bench_td_samples_per_kcycle,888
-fhc_slice,cell_area_um2,8373.1
+fhc_slice,cell_area_um2,8324.28
 fhc_slice,core_area_um2,59180.5
 fhc_slice,die_area_um2,61314
 fhc_slice,excepted_endpoints,576
 fhc_slice,exceptions,14
-fhc_slice,hold_slack_ns,0.00784
+fhc_slice,hold_slack_ns,0.009388
 fhc_slice,max_delays_ns,1.12423
 fhc_slice,period_ns,0.904224
-fhc_slice,power_mw,96.2778
-fhc_slice,setup_slack_ns,0.006756
+fhc_slice,power_mw,95.8154
+fhc_slice,setup_slack_ns,0.007154
 fhc_slice,synth_cells,35304
-fhc_slice,timed_endpoints,56400
-fhc_slice,wire_length_um,865239
+fhc_slice,timed_endpoints,56182
+fhc_slice,wire_length_um,861673
