@@ -195,3 +195,4 @@ ci:
 include tools/checks.mk
 include tools/measure.mk
 include flow/backend.mk
+include flow/eco1.mk
