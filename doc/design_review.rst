@@ -11,7 +11,8 @@ found the faults R-01 to R-06, the first synthesis R-07, and the whole
 sign-off runs of the routed layout R-08 and R-09. A review of the resize to
 the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and the bench for the resized design R-12.
 The release 1.0 layout and the bench's configuration reset with held pending
-entries found R-13 and R-14.
+entries found R-13 and R-14. Release 1.2 fixes R-12 and R-14 with the
+functional ECO eco1, whose own review follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -199,17 +200,19 @@ entries found R-13 and R-14.
      - The stitcher never lets the divider start a chain.
      - sign-off slack item; scan shift simulation
    * - R-12
-     - The allocation scanner takes waiting queue slots in slot order. While
-       every pending entry is in use, a freed entry goes to the next waiting
-       section in slot order, which may be younger than another waiting
-       section, and the two can then leave against C-plane order; the plan
-       allocates in arrival order.
+     - The allocation scanner of release 1.1 takes waiting queue slots in
+       slot order. While every pending entry is in use, a freed entry goes to
+       the next waiting section in slot order, which may be younger than
+       another waiting section, and the two can then leave against C-plane
+       order. The plan allocates in arrival order.
      - minor
-     - None in this release: allocation in arrival order needs the oldest
-       waiting section found among the queue's slots. The specification
-       states the behaviour, and the README lists it as open.
-     - not covered: the full-entry case of ``cplane_errors`` gives the
-       waiting sections the same PRBs, so that their order does not show
+     - Fixed in release 1.2 by ECO eco1. Each sweep of the queue lists the
+       oldest eligible sections committed before it began and allocates
+       them in order, and the tracker's pick takes a snapshot of the
+       complete entries at the start of each round (specification, Section
+       queue and allocation; Pending entries and release).
+     - |order_run|: sections that wait for an entry while every entry is in
+       use, with their PRBs already written, sent in C-plane order
    * - R-13
      - Placement spread the ``cfg_clk`` registers over 80 by 120 um of the
        east side, and the tree that reached them clocked the last one 43 ps
@@ -229,11 +232,14 @@ entries found R-13 and R-14.
        after an odd number of strobes the reset itself clears the strobe
        toggle and counts as a symbol start.
      - minor
-     - The specification states the design's behaviour (Symbol timing); the
-       RTL is frozen and unchanged.
-     - ``cfg_reset``: two configuration resets, after an even and an odd
-       number of strobes, with entries held for the current and the next
-       symbol and a ten-symbol section; counters read between strobes
+     - Fixed in release 1.2 by ECO eco1. The tracker ignores the strobe
+       toggle while the ``cfg_clk`` domain is in reset and takes its value
+       as the new reference when the domain leaves reset, so the reset is
+       never a symbol start (specification, Symbol timing).
+     - |reset_run|: configuration resets after an even and after an odd
+       number of strobes, each with entries held for the current and the
+       next symbol and a ten-symbol section, give the same expiries and
+       counts
    * - RZ-01
      - The size rule had two yardsticks: synthesis at 24 entries against
        45,000 cells asked for more than 48 entries, the routed layout for
@@ -280,3 +286,85 @@ entries found R-13 and R-14.
      - minor
      - The tree is built again for the resized design and measured at SS.
      - own clock report at SS on the final layout (README targets table)
+
+ECO review
+----------
+
+The plan of the functional ECO eco1 (arrival-order allocation, and a
+configuration reset that is never a symbol start) was reviewed in the same
+way against the requirements and the frozen design of release 1.1. Each
+finding was checked against the frozen RTL, and the plan was fixed.
+
+.. |order_run| replace:: ``eco_order``
+.. |rate_run| replace:: ``eco_rate``
+.. |reset_run| replace:: ``cfg_reset``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-01
+     - A section committed during a sweep can be listed ahead of an older
+       one. Slots 5 and 100 are the lowest free, a message puts X (arrival
+       700) in slot 5 and Y (701) in slot 100, and it commits while the
+       sweep is at slot 50. The sweep lists Y and allocates it, and X is
+       found one sweep later, so Y can take the last entry or leave first.
+     - serious
+     - Each sweep takes the committed arrival count as its limit and lists
+       only sections older than it.
+     - |order_run|: a message whose older section lands behind the sweep
+       and the younger ahead of it, at several sweep positions, with
+       allocation and release order checked against the model
+   * - E-02
+     - The pick visits four entries a cycle. S1 is allocated to entry 5 in
+       cycle t and the younger S2 to entry 21 in cycle t + 1, both complete
+       at once. A round that began at t - 2 passed entry 5 before S1 was
+       active and reaches entry 21 after S2 is complete, so S2 leaves first.
+       This happens in 3 of the 8 phases of the round, and in 4 of 8 when
+       one PRB event completes both.
+     - serious
+     - Each round takes a snapshot of the complete entries at its start and
+       considers only those, which adds at most one round to the release
+       latency.
+     - |order_run|: two sections completed by one PRB event, and two
+       allocated in consecutive cycles and complete at once, in every phase
+       of the round, with release order checked
+   * - E-03
+     - A list of 8 allocates about 2,132 sections a symbol, fewer than the
+       stated rate, so with the queue full sections go late in every
+       symbol.
+     - serious
+     - K = 10, derived in the specification (Section queue and allocation,
+       Allocation rate).
+     - |rate_run|: one-PRB sections on all eight carriers at the stated rate
+       with the queue full, sections a symbol measured, no section late or
+       missed for want of allocation
+   * - E-04
+     - A configuration reset leaves a stale list. At symbol index 40,000
+       (low six bits 0) the list holds section A for that symbol and every
+       entry is in use. ``cfg_rst_n`` restarts the counter at 0, which in release
+       1.2 is never a symbol start. An entry frees and A is offered, and the
+       tracker's 6-bit distance accepts it as current although the
+       specification judges it past, so A expires as a miss or fails the
+       tag check.
+     - minor
+     - The list, a waiting offer and the sweep in progress are discarded
+       when the ``cfg_clk`` domain leaves reset, read from the same timed
+       reset as the tracker's mask, and whenever the symbol index changes.
+     - |reset_run|: a configuration reset with every entry in use and a
+       listed section, which is freed as late after the reset
+   * - E-05
+     - The list keeps the tracker's fields of each section, 41 bits, which
+       makes 410 new registers at K = 10. Stitched into one chain, they take
+       a ``core_clk`` chain of 766 registers to 1,176, over the limit of
+       1,000 and far from the other eight.
+     - minor
+     - The new registers are stitched into the nine ``core_clk`` chains by
+       location, so each stays within 1,000 and the chains differ by a few.
+     - scan shift simulation of every chain on the ECO layout; the
+       floorplan and scan check

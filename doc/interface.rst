@@ -2,8 +2,8 @@ Quandary-FHC slice interface
 ============================
 
 This document describes what is seen at the ports and registers of
-``fhc_slice``. The behaviour behind them is in the Quandary-FHC slice
-specification.
+``fhc_slice`` in release 1.2. The behaviour behind them is in the
+Quandary-FHC slice specification.
 
 Ports
 -----
@@ -257,6 +257,52 @@ the ``core_clk`` domain accept their first transfer after the fifth rising edge
 of ``core_clk``. After ``cfg_rst_n`` rises, ``axil_awready``, ``axil_wready`` and
 ``axil_arready`` rise after the fifth rising edge of ``cfg_clk``.
 
+A configuration reset alone restarts the symbol counter at 0, but it is
+never a symbol start, whatever the number of strobes before it. A
+``sym_strobe`` that ``cfg_clk`` took before ``cfg_rst_n`` asserted is still
+one. The counters are held through the reset and count as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - after ``cfg_rst_n`` alone
+   * - TRK_MISS
+     - one at the first ``sym_strobe`` after the reset for each section in a
+       pending entry that targeted the current symbol when the reset
+       asserted, and one at the second strobe for each that targeted the
+       next symbol, unless the section's last PRB is written first
+   * - CP_LATE
+     - one for each waiting section whose start symbol the restarted counter
+       puts in the past, when the queue next reads it, including a section
+       that was about to take a pending entry
+   * - UP_OVERRUN
+     - one for each release after the reset of a section whose own symbol
+       differs from the restarted counter's, and no packet is sent for that
+       release
+
+U-plane packet order
+--------------------
+
+A section's packets leave in PRB order. Sections leave one at a time, in the
+order set by the section tracker. A section completes when its last PRB is
+written, or when it takes a pending entry if that PRB has already been
+written. The tracker picks the oldest complete section in rounds of 8
+``core_clk`` cycles, among the sections that were complete when the round
+began, and offers its pick once the packetizer has taken the previous one.
+Sections complete at the start of one round therefore leave in C-plane
+order, which is the order in which ``cp_*`` delivered them, and a section
+that completes during a round waits at least for the next round.
+
+A section takes a pending entry once its start symbol is the current or the
+next symbol. While every entry is in use, such sections wait, and each freed
+entry goes to the oldest of them in C-plane order. A younger section never
+takes an entry while an older one that could use it waits, except in the
+``core_clk`` cycle of a symbol start. In that cycle a section that could take
+an entry in the previous symbol may still take one ahead of an older section
+that the new symbol has made eligible. Sections that wait for an entry after
+their PRBs were written therefore leave in C-plane order.
+
 Requests that meet on one resource
 ----------------------------------
 
@@ -272,7 +318,14 @@ Requests that meet on one resource
        returns the new word
    * - queue read port
      - packetizer and allocation scanner in the same cycle
-     - the packetizer is served
+     - the packetizer is served, and the scanner visits the same slot again
+       in the next cycle
+   * - pending entry
+     - several waiting sections whose start symbol is current or next
+     - the oldest in C-plane order takes the next free entry
+   * - U-plane output
+     - several sections complete at the start of one pick round
+     - the oldest in C-plane order is sent first
    * - queue slot
      - parser reservation and release of a finished section in the same cycle
      - the parser takes the lowest slot that was free before the cycle
@@ -289,3 +342,7 @@ Requests that meet on one resource
      - SYM_LOAD write and ``sym_strobe`` in the same cycle
      - the strobe increments the old value; the new value waits for the next
        strobe
+   * - symbol start
+     - ``sym_strobe`` taken by ``cfg_clk`` and ``cfg_rst_n`` asserted
+       after it
+     - the strobe is a symbol start; the reset is not

@@ -14,6 +14,13 @@ This document is the reference for the RTL, the reference model and the
 testbench. The port-level view, including the outcome of requests that meet
 on one resource, is in the Quandary-FHC interface description.
 
+It describes release 1.2, which is release 1.1 with the functional ECO eco1.
+Release 1.1 allocated waiting sections to pending entries in queue slot
+order, so sections that waited for an entry could leave against C-plane
+order, and its tracker took a configuration reset after an odd number of
+strobes as a symbol start. The ECO fixes both (design review R-12 and
+R-14).
+
 Data flow
 ---------
 
@@ -267,24 +274,34 @@ symbolId first, with carries at 14 symbols, 2 slots, 10 subframes and 256
 frames. A value written to SYM_LOAD is taken at the next strobe in place of
 the increment. After ``cfg_rst_n`` the counter is 0.
 
-After ``cfg_rst_n`` alone the counter restarts at 0, and waiting sections are
-judged against the new index by the rule below. A pending entry keeps its
-place relative to the strobes, not to the index: an entry that targeted the
-current symbol at the reset expires at the next strobe, and one that targeted
-the next symbol expires at the strobe after that, unless a PRB event matches
-it first. Each expiry counts one miss. The configuration registers pass each
-strobe to the tracker as a change of a toggle, which the reset clears. When
-the toggle is set at the reset, because an odd number of strobes has passed
-since it was last cleared, the tracker takes the reset itself as a symbol
-start, and both expiries come one strobe earlier: at the reset for an entry
-that targeted the current symbol, and at the next strobe for one that
-targeted the next symbol. An entry whose section has symbols left then steps
-to the current symbol of the restarted counter and is released when that
-symbol's last PRB is written. The packetizer checks the PRBs' tag, written
-from the restarted counter, against the section's own symbol (startSymbolId
-plus the offset), so a release fails the tag check, counts once in
-UP_OVERRUN and sends nothing unless the two symbols are the same. The entry
-is freed with its queue slot after the section's last symbol.
+The configuration registers pass each strobe to the tracker as a change of a
+toggle, and the tracker takes each change as a symbol start. The
+configuration reset clears the toggle, so the tracker ignores the toggle
+while the ``cfg_clk`` domain is in reset and takes its value as the new
+reference when the domain leaves reset. A configuration reset is therefore
+never a symbol start, whatever the number of strobes before it, while a
+strobe that ``cfg_clk`` took before the reset asserted is still one.
+``cfg_clk`` is synchronous to ``core_clk``, so the tracker reads the last
+stage of the domain's reset (``cfg_rst_sn``), which clears the domain's
+logic, on a timed path. The toggle clears on the ``cfg_clk`` edge after
+``cfg_rst_sn`` falls and holds until the domain leaves reset, so the tracker
+masks only the one ``core_clk`` cycle in which it would see that clear. The
+mask does not cover a change made by a strobe on the edge at which
+``cfg_rst_sn`` falls.
+
+After ``cfg_rst_n`` alone the counter restarts at 0. The queue discards its
+allocation list, and waiting sections are judged against the new index by
+the rule below. A pending entry keeps its place relative to the strobes, not
+to the index. An entry that targeted the current symbol at the reset expires
+at the next strobe, and one that targeted the next symbol expires at the
+strobe after that, unless a PRB event matches it first. Each expiry counts one miss. An entry whose section
+has symbols left then steps to the current symbol of the restarted counter
+and is released when that symbol's last PRB is written. The packetizer checks
+the PRBs' tag, written from the restarted counter, against the section's own
+symbol (startSymbolId plus the offset), so a release fails the tag check,
+counts once in UP_OVERRUN and sends nothing unless the two symbols are the
+same. The entry is freed with its queue slot after the section's last
+symbol.
 
 The symbol index is the counter as a single number,
 ``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
@@ -437,20 +454,114 @@ numbers roll back, the next message opens that block again and is held
 until the marked sections have left.
 
 The single read port of the queue serves the packetizer first and the
-allocation scanner second. The scanner reads the waiting slots in turn and
-classifies the start symbol of each against the current symbol. A section
-whose start symbol is current or next is allocated to a free pending entry;
-one in the past is freed and counted as late; one in the future stays in the
-queue. A section for a later symbol therefore never blocks a section for the
-current one.
+allocation scanner second. The scanner works in sweeps. A sweep visits the
+slots 0 to 127 in order, one slot a cycle. It reads a waiting slot from the
+record macros and passes any other slot without a read. When the packetizer
+reads the macros in the same cycle, the visit of that slot is repeated in the
+next cycle.
 
-The scanner takes the waiting slots in slot order, not in arrival order. C-plane
-order of release therefore holds among sections that hold pending entries.
-While every entry is in use, sections wait in the queue, and when an entry
-frees, the next waiting section in slot order takes it, which may be younger
-than another waiting section. Sections that wait for an entry can then leave
-out of C-plane order. This departs from the plan, which allocates in arrival
-order, and stays open in this release (design review R-12).
+At the start of each sweep the queue takes the committed arrival count as the
+sweep's limit. This is the arrival number that the next committed section
+will receive (``arrival_base``). A section committed before the sweep began
+has an arrival number older than the limit, compared modulo 4,096 as above.
+The limit is needed because a message commits all its sections at once, and
+they can land in slots on both sides of the sweep's position. Without it, the
+younger of two sections of one message could be listed ahead of the older,
+which the sweep has already passed (design review E-01).
+
+Each record is classified against the current symbol when it returns from
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start symbol
+     - committed
+     - outcome
+   * - past
+     - any time
+     - the slot is freed and counted in CP_LATE
+   * - current or next
+     - before the sweep began
+     - a candidate for the list
+   * - current or next
+     - after the sweep began
+     - stays waiting for the next sweep
+   * - future
+     - any time
+     - stays waiting
+
+The list holds up to K = 10 candidates (``LIST_DEPTH``), sorted by arrival
+number with the oldest first, together with the record fields that the
+tracker needs. A candidate is inserted at its place when the list is not full
+or when it is older than the youngest listed section, which then drops out.
+A section that drops out stays waiting in the queue and is found again by a
+later sweep.
+
+The sweep ends when its last slot has been classified, and the offer phase
+follows. The listed sections are offered to the tracker one at a time,
+oldest first, and each is allocated as soon as the tracker has a free entry,
+at most one a cycle. When the list is empty, the next sweep begins at slot 0
+with a new limit. No slot is read for allocation during the offer phase, and
+late sections are freed only by sweeps.
+
+Every eligible section that a sweep saw and did not list is younger than the
+youngest listed one, and every section committed after the sweep began is
+younger than all of them. An eligible section is therefore allocated only
+when no older eligible section waits in the queue, older meaning an earlier
+arrival number modulo 4,096. Sections that wait for a pending entry take the
+entries in C-plane order, and a section for a later symbol still never
+blocks one for the current symbol.
+
+A change of the symbol index makes other sections eligible. In every cycle in
+which the index differs from the value that the queue registered in the
+previous cycle, and in the cycle in which the ``cfg_clk`` domain leaves reset,
+the queue discards the list, an offer that waits for an entry and the sweep
+in progress, and drops the sweep's reads in flight. A new sweep then begins
+at slot 0 with a new limit. The index changes at each symbol start, a load
+from SYM_LOAD included, and when the configuration reset clears the counter.
+An offer that the tracker accepts in that cycle is still allocated, although
+the queue classified it against the previous symbol. A section listed
+before a configuration reset is therefore never offered against the
+restarted counter. The next sweep judges it against the new index and frees
+it as late if that index puts it in the past (design review E-04).
+
+Allocation rate
+~~~~~~~~~~~~~~~
+
+Allocation must keep up with the design's stated section rate, so that no
+section goes late for want of a sweep. That rate is one-PRB sections on all
+eight carriers, 273 x 8 = 2,184 sections in a symbol of 39,456 ``core_clk``
+cycles with the queue full, which the packetizer can send.
+
+The packetizer reads the queue once for each released section symbol, which
+is p = 2,184 / 39,456 = 0.0554 reads a cycle at that rate. With the queue
+full every slot is waiting, so each of these reads repeats a visit, and a
+sweep of 128 slots takes 128 / (1 - p) = 135.5 cycles. The last record
+returns after the read latency of 3 cycles, the K listed sections take K
+offers, and one cycle starts the next sweep. A sweep that allocates K
+sections therefore takes C = 139.5 + K cycles. One sweep is lost at each symbol start, which leaves
+K x (39,456 - C) / C sections a symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - cycles a sweep
+     - sections a symbol
+   * - 8
+     - 147.5
+     - 2,132
+   * - 9
+     - 148.5
+     - 2,382
+   * - 10
+     - 149.5
+     - 2,629
+
+A list of 8 falls short of the stated rate (design review E-03). K = 10 gives
+20% above it, which covers sweeps that wait for a free entry and those that
+lose cycles to bursts of packetizer reads.
 
 Pending entries and release
 ---------------------------
@@ -476,11 +587,24 @@ Entries therefore target only the current or the next symbol, and 6 bits of
 symbol index are enough to tell them apart from any PRB event.
 
 The oldest complete entry by arrival number is offered to the packetizer. The
-pick sweeps four entries a cycle and is held until its handshake, so an entry
-that completes later is offered next even if it is older. A release that is
-accepted after the entry's next symbol has started skips the symbols that
-have passed, counts each in TRK_MISS, and lands on the current symbol with the
-already-written check. A release carries the queue slot, the symbol
+pick visits four entries a cycle, so a round over the 29 entries takes eight
+cycles. At the start of each round the pick takes a snapshot of the entries
+that are active and complete. The round considers only entries of the
+snapshot that are still active and complete when it visits them, and an
+entry that is allocated again during the round leaves the snapshot. An entry
+that completes during a round is first considered in the next round, which
+adds at most one round (8 cycles) to the release latency. Among the entries
+complete at the start of a round, the oldest is released first, so two
+sections completed by one PRB event, or allocated in consecutive cycles and
+complete at once, leave in arrival order (design review E-02). Without the
+snapshot, a round that compares entries visited in different cycles could
+pick the younger of the two.
+
+The pick is held until its handshake, so an entry that completes later is
+offered next even if it is older. A release that is accepted after the
+entry's next symbol has started skips the symbols that have passed, counts
+each in TRK_MISS, and lands on the current symbol with the already-written
+check. A release carries the queue slot, the symbol
 offset and whether it is the section's last symbol. After the release the
 entry steps to its next symbol, or frees itself; the queue slot is freed once
 the packetizer has read the section for its last symbol.
@@ -863,6 +987,11 @@ section with it. The floorplan and scan check in CI and the sign-off's goals
 hold the die and core to the frozen figures. A later change to the RTL needs
 a reason from a sign-off report, the design review or a failing test, and
 the run record that follows it names that reason.
+
+Release 1.2 keeps this RTL and the scripts of release 1.1 as they are. Its
+changes to the queue and the tracker are a patch that the build applies to a
+copy, and the ECO places the changed logic on the routed database of release
+1.1.
 
 The RTL was first frozen at commit 7e53dc5 with 24 pending entries. Three
 changes followed, each with its reason, before this freeze:
