@@ -117,20 +117,24 @@ xcheck_catches:
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck_fault/build/xcheck/xcheck.log && echo "xcheck caught the unreset control register"; \
 	fi
 
-# the whole sign-off: the layout to GDS with its ECO stage, the views, the project's own checks on the
-# routed layout with the hand-off tables, the sign-off command, then the hand-off timed alone against its
-# figures; every part runs, and any failure fails the target. A build folder other than build/ is passed to
-# the sign-off by its variables, and SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the whole sign-off: release 1.1's layout to GDS with its repair stage, the views, the project's own checks on
+# the routed layout with the hand-off tables; then the functional ECO eco1 on that layout with the same checks
+# (release 1.2); the sign-off command on both, and each hand-off timed alone against its figures. Every part
+# runs, and any failure fails the target. The committed views are release 1.2's, so release 1.1's run compares
+# them with the ECO's hand-off. A build folder other than build/ is passed to release 1.1's sign-off by its
+# variables, and SIGNOFF_ARGS=--record renews the runs' tables.
 SIGNOFF_BUILD = $(patsubst build/%,%,$(filter build/%,$(BUILD)))
-SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth -D handoff=$(SIGNOFF_BUILD)/handoff)
+SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth) -D handoff=eco1/handoff
 signoff: final views
 	status=0; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \
+	$(MAKE) eco1_checks || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
+	$(MAKE) eco1_signoff || status=1; \
 	exit $$status
 
 # views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
