@@ -1,6 +1,6 @@
 diff -ruN a/rtl/fhc_slice.sv b/rtl/fhc_slice.sv
---- a/rtl/fhc_slice.sv	2026-12-24 18:33:34.205945075 +0000
-+++ b/rtl/fhc_slice.sv	2026-12-24 18:34:54.657898662 +0000
+--- a/rtl/fhc_slice.sv	2026-12-24 20:43:05.647335885 +0000
++++ b/rtl/fhc_slice.sv	2026-12-24 20:43:05.651494249 +0000
 @@ -349,6 +349,7 @@
    section_queue u_section_queue (
      .clk                (core_clk_root),
@@ -18,8 +18,8 @@ diff -ruN a/rtl/fhc_slice.sv b/rtl/fhc_slice.sv
      .sym_index         (sym_index),
      .sym_toggle        (sym_toggle),
 diff -ruN a/rtl/section_queue.sv b/rtl/section_queue.sv
---- a/rtl/section_queue.sv	2026-12-24 18:33:34.206838879 +0000
-+++ b/rtl/section_queue.sv	2026-12-24 18:34:54.497466818 +0000
+--- a/rtl/section_queue.sv	2026-12-24 20:43:05.647830561 +0000
++++ b/rtl/section_queue.sv	2026-12-24 20:43:05.650966401 +0000
 @@ -1,6 +1,7 @@
  module section_queue (
    input  logic         clk,
@@ -343,8 +343,8 @@ diff -ruN a/rtl/section_queue.sv b/rtl/section_queue.sv
  
  endmodule
 diff -ruN a/rtl/section_tracker.sv b/rtl/section_tracker.sv
---- a/rtl/section_tracker.sv	2026-12-24 18:33:34.206891016 +0000
-+++ b/rtl/section_tracker.sv	2026-12-24 18:34:54.657603400 +0000
+--- a/rtl/section_tracker.sv	2026-12-24 20:43:05.647899821 +0000
++++ b/rtl/section_tracker.sv	2026-12-24 20:43:05.651275439 +0000
 @@ -3,6 +3,7 @@
  ) (
    input  logic        clk,
@@ -378,9 +378,13 @@ diff -ruN a/rtl/section_tracker.sv b/rtl/section_tracker.sv
  
    // written PRB event, one copy for each eight entries and one for the progress table
    logic        group_event_valid   [GROUPS];
-@@ -399,6 +409,18 @@
+@@ -398,7 +408,22 @@
+   logic [11:0] sweep_arrival;
    logic [5:0]  sweep_index;
    logic        pick_valid;
++  logic        pick_dropped;
++  logic [ENTRIES-1:0] taken_last_round;
++  logic [ENTRIES-1:0] taken_this_round;
    logic [5:0]  pick_index;
 +  logic [ENTRIES-1:0] pick_snapshot;
 +  logic [ENTRIES-1:0] round_members;
@@ -397,7 +401,7 @@ diff -ruN a/rtl/section_tracker.sv b/rtl/section_tracker.sv
  
    always_comb begin
      for (int j = 0; j < LANES; j++) begin
-@@ -407,7 +429,7 @@
+@@ -407,7 +432,7 @@
        lane_index[j]   = '0;
        for (int p = 0; p < POSITIONS; p++) begin
          if (LANES * p + j < ENTRIES && sweep_position == 4'(p)) begin
@@ -406,3 +410,43 @@ diff -ruN a/rtl/section_tracker.sv b/rtl/section_tracker.sv
            lane_arrival[j] = entry_arrival[LANES * p + j];
            lane_index[j]   = 6'(LANES * p + j);
          end
+@@ -475,15 +500,29 @@
+     round_index_q   <= round_index;
+   end
+ 
++  // entries taken again since the round that gave the pick read them
++  // The merge ends two cycles into the next round, so the pick can name an entry that was released and
++  // allocated to a younger section after its visit; such a pick is dropped.
++  always_ff @(posedge clk) begin
++    if (sweep_position == 4'd0) begin
++      taken_last_round <= taken_this_round | alloc_take;
++      taken_this_round <= '0;
++    end else begin
++      taken_this_round <= taken_this_round | alloc_take;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       best_valid <= 1'b0;
+       pick_valid <= 1'b0;
+     end else if (merge_position == 4'(POSITIONS - 1)) begin
+       best_valid <= 1'b0;
+-      pick_valid <= sweep_valid;
++      pick_valid <= sweep_valid && !(taken_last_round[sweep_index] || taken_this_round[sweep_index] || alloc_take[sweep_index]);
+     end else begin
+       best_valid <= sweep_valid;
++      if (pick_dropped)
++        pick_valid <= 1'b0;
+     end
+   end
+ 
+@@ -527,6 +566,8 @@
+       end
+     end
+     load_offer = (!release_valid || handshake) && pick_valid && pick_current;
++    // a pick whose entry was released or taken again waits for the next round
++    pick_dropped = |(pick_onehot & (alloc_take | entry_handshake));
+   end
+ 
+   always_ff @(posedge clk) begin
