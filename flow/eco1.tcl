@@ -37,12 +37,18 @@ set new_registers {}
 set clock_hooks {}
 set touched_nets {}
 
+# The database keeps the brackets of a flattened name escaped, as the netlist's reader stored them.
+proc db_name {name} {
+  set plain [string map {\\[ [ \\] ]} $name]
+  return [string map {[ \\[ ] \\]} $plain]
+}
+
 proc layout_net {kind args} {
   set block [ord::get_db_block]
   switch $kind {
     old {
       lassign $args name pin
-      set inst [$block findInst $name]
+      set inst [$block findInst [db_name $name]]
       if {$inst eq "NULL"} {
         error "eco1: no cell $name in the layout"
       }
@@ -76,6 +82,14 @@ proc layout_net {kind args} {
   error "eco1: unknown reference $kind"
 }
 
+proc eco_rename {old_name new_name} {
+  set inst [[ord::get_db_block] findInst [db_name $old_name]]
+  if {$inst eq "NULL"} {
+    error "eco1: no register $old_name to rename"
+  }
+  $inst rename [db_name $new_name]
+}
+
 proc eco_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
@@ -84,7 +98,7 @@ proc eco_net {name} {
 # A new clock gate takes the cell that the tree builder gave the gates of release 1.1.
 proc eco_register {name master} {
   if {[string match ICG* $master]} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ICGx3_ASAP7_75t_L] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ICGx3_ASAP7_75t_L] [db_name $name]]
     lappend ::new_cells $inst
     lappend ::new_registers $inst
     return
@@ -93,13 +107,13 @@ proc eco_register {name master} {
     error "eco1: no scan twin for $master"
   }
   set scan_master [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
-  set inst [odb::dbInst_create [ord::get_db_block] $scan_master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $scan_master [db_name $name]]
   lappend ::new_cells $inst
   lappend ::new_registers $inst
 }
 
 proc eco_gate {name master} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [db_name $name]]
   lappend ::new_cells $inst
   if {[string match ICG* $master]} {
     lappend ::new_registers $inst
@@ -108,12 +122,12 @@ proc eco_gate {name master} {
 
 proc eco_connect {name pin kind args} {
   set net [layout_net $kind {*}$args]
-  [[[ord::get_db_block] findInst $name] findITerm $pin] connect $net
+  [[[ord::get_db_block] findInst [db_name $name]] findITerm $pin] connect $net
   dict set ::touched_nets [$net getName] 1
 }
 
 proc eco_reconnect {name pin kind args} {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  set iterm [[[ord::get_db_block] findInst [db_name $name]] findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
     dict set ::touched_nets [[$iterm getNet] getName] 1
   }
@@ -358,7 +372,7 @@ set root_hooks {}
 foreach hook $clock_hooks {
   lassign $hook name pin kind reference_args
   if {$kind eq "new"} {
-    [[$block findInst $name] findITerm $pin] connect [layout_net $kind {*}$reference_args]
+    [[$block findInst [db_name $name]] findITerm $pin] connect [layout_net $kind {*}$reference_args]
   } else {
     lappend root_hooks $hook
   }
@@ -434,7 +448,7 @@ set leaf_added {}
 set leaf_room 3
 foreach hook $root_hooks {
   lassign $hook name pin kind reference_args
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   set net [layout_net $kind {*}$reference_args]
   if {$net ne $core_root} {
     error "eco1: $name is clocked from [$net getName], which the ECO does not handle"

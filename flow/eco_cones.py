@@ -194,7 +194,8 @@ frozen = Netlist(frozen_path)
 patched = Netlist(patched_path)
 
 # Synthesis names a register after its RTL name and the kind of flop that it inferred, so a register that gains
-# an enable changes its suffix. It keeps its layout name, and the patched netlist takes that name.
+# an enable changes its suffix. The comparison pairs it with its frozen twin under the frozen name, and the
+# patch renames the layout's register to the patched name, which the equivalence check pairs.
 def base_name(name):
     return name.split("$")[0]
 
@@ -677,6 +678,9 @@ with open(patch_path, "w") as patch:
             patch.write(f"eco_reconnect {{{name}}} {pin} {tcl_reference(net_reference[net])}\n")
     for name in removed_sequential:
         patch.write(f"eco_remove_register {{{name}}}\n")
+    # last, since every line above names the registers as the layout does
+    for patched_name, frozen_name in sorted(renamed.items()):
+        patch.write(f"eco_rename {{{frozen_name}}} {{{patched_name}}}\n")
 
 by_unit = defaultdict(int)
 for name, pin, net, kind in changed:

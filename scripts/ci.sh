@@ -22,6 +22,7 @@ run_check() {
 }
 
 run_check function make signoff-function
+run_check eco1_function make eco1_function
 run_check xcheck make xcheck
 run_check xcheck_catches make xcheck_catches
 run_check place make place
