@@ -79,10 +79,12 @@ eco1_checks: eco1
 	$(MAKE) eco1_check_floorplan || status=1; \
 	exit $$status
 
-# the floorplan and scan check reads a placed database, here the ECO layout
+# the floorplan and scan check reads a placed database without fill, here the ECO layout before its final
+# stage, and release 1.1's outline
 eco1_check_floorplan: eco1
 	mkdir -p $(ECO1_BUILD)/layout_check/place
-	ln -sfn $(abspath $(ECO1_BUILD))/final/$(DESIGN).odb $(ECO1_BUILD)/layout_check/place/$(DESIGN).odb
+	ln -sfn $(abspath $(ECO1_DB)) $(ECO1_BUILD)/layout_check/place/$(DESIGN).odb
+	ln -sfn $(abspath $(BUILD))/floorplan $(ECO1_BUILD)/layout_check/floorplan
 	BUILD=$(ECO1_BUILD)/layout_check $(call pnr_cmd,scripts/check_floorplan.tcl,$(ECO1_BUILD)/layout_check/check_floorplan.log)
 
 # the ECO's sign-off, then its hand-off timed alone against it

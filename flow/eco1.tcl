@@ -528,7 +528,35 @@ dict for {domain count} $scan_chains {
 dict for {chain length} $chain_length {
   puts "eco1: chain $chain holds $length registers before the ECO"
 }
-set scan_enable_net {}
+# A new register takes the scan enable net whose buffer is nearest, among those with fewer than 60 loads, so
+# that the tree keeps its bound of 64 loads a net.
+set enable_nets {}
+foreach member [dict keys $chain_of] {
+  set net [[$member findITerm SE] getNet]
+  if {$net ne "NULL" && ![dict exists $enable_nets $net]} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      dict set enable_nets $net [$driver getLocation]
+    }
+  }
+}
+proc scan_enable_near {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  dict for {net place} $::enable_nets {
+    if {[llength [$net getITerms]] > 60} {
+      continue
+    }
+    lassign $place nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 foreach inst $new_registers {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -555,12 +583,12 @@ foreach inst $new_registers {
   $next disconnect
   [$inst findITerm SI] connect $link
   $next connect [[$inst findITerm QN] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect [scan_enable_near $inst]
   dict set chain_of $inst $chain
   dict incr chain_length $chain
   dict set touched_nets [$link getName] 1
   dict set touched_nets [[[$inst findITerm QN] getNet] getName] 1
-  dict set touched_nets [[[$best findITerm SE] getNet] getName] 1
+  dict set touched_nets [[[$inst findITerm SE] getNet] getName] 1
 }
 dict for {chain length} $chain_length {
   puts "eco1: chain $chain holds $length registers after the ECO"
