@@ -30,3 +30,4 @@ r25,f06c9c4,final,5.5,0,9.0,0,0,48098,59180,trial on f06c9c4: shift aim 25 ps af
 r26,cfb2a4c,final,7.2,0,9.4,0,0,48108,59180,shift aim 37 ps after the lanes' mean; balance 49.8 ps SS and 38.3 ps FF
 signoff-13,ce1c76a,signoff,7.2,0,9.4,0,0,48108,59180,clean checkout; SIGNOFF PASS; make signoff exits 0; read-back within 0.001 ps; plan's cfg_clk balance 49.8 ps at SS
 release-2,ce1c76a,release,7.2,0,9.4,0,0,48108,59180,clean checkout; signoff --release: SIGNOFF PASS 29; mutants 30 of 30
+eco1-1,f771966,eco,-246.3,,,0,,,,ECO builds e1 to e9; stage report; patch from value and structure with one substitution
