@@ -110,9 +110,29 @@ ones late, so that they leave at once, and late sections run up to the next
 block of arrival numbers.
 
 Not covered by the bench: saturation of the counters other than CP_LATE,
-which does not fit the runs' time; the exact cycle of a count that meets a
-clear, which is not visible at the ports; and the order of sections that
-wait for a pending entry while every entry is in use (design review R-12).
+which does not fit the runs' time; and the exact cycle of a count that meets a
+clear, which is not visible at the ports. Release 1.1's bench does not cover
+the order of sections that wait for a pending entry while every entry is in
+use (design review R-12).
+
+Release 1.2's bench is the patch in ``eco/eco1``, run by the ECO's sign-off
+configuration. The run ``registers,arrival_order`` adds the arrival-order
+cases: R-12 (64 sections in slots whose order differs from their arrival
+order, completed by one PRB event), E-01 (a message committed at 17 points of
+a sweep), E-02 (two sections completed by one event over 10 offsets, and two
+allocations in consecutive cycles over 10 offsets) and E-03 (2,184 one-PRB
+sections on all eight carriers in one symbol with the queue full, printed as
+the figure sections_per_symbol). ``cfg_reset`` expects release 1.2's expiry
+after an odd strobe count and adds a reset while sections are listed for an
+entry (E-04). The model checks that no section is released while an older
+one was complete and eligible no later. Known weaknesses: the pick round's
+phase is not visible at the ports, so the consecutive-allocation case rests
+on the specification's sweep timing to step its phase; the E-04 case bounds
+the number of sections sent loosely (16 to 48); the stated-rate case is
+capped at the 2,184 sections offered, so its headroom shows only in when the
+symbol's last section left; and the whole bench took 32 to 45 s on this
+machine, around the sign-off's 40 s aim. All 12 runs pass on the patched RTL,
+and the mutant check caught every mutant there.
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
 logic, and the mutant check catches 30 of 30 and 20 of 20. The mutant that
