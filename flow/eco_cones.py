@@ -219,7 +219,11 @@ for net, loads in patched.loads.items():
     patched.loads[net] = [(renamed.get(name, name), pin) for name, pin in loads]
 
 # values of every net under random patterns, the same at the leaves of both netlists
-PATTERNS = 4096
+# A third of the patterns sets each leaf bit with a probability of one half, a third with 1/16 and a third with
+# 15/16. The uneven thirds make wide equality compares (a symbol index against its registered copy) true in
+# about one pattern of eight, which even patterns never do.
+SEGMENT = 2048
+PATTERNS = 3 * SEGMENT
 MASK = (1 << PATTERNS) - 1
 compiled = {}
 
@@ -244,7 +248,13 @@ def leaf_value(name):
     seed = int.from_bytes(digest[:8], "little")
     import random
     generator = random.Random(seed)
-    return generator.getrandbits(PATTERNS)
+    even = generator.getrandbits(SEGMENT)
+    sparse = generator.getrandbits(SEGMENT)
+    dense = generator.getrandbits(SEGMENT)
+    for _ in range(3):
+        sparse &= generator.getrandbits(SEGMENT)
+        dense |= generator.getrandbits(SEGMENT)
+    return even | (sparse << SEGMENT) | (dense << (2 * SEGMENT))
 
 
 def vectors(netlist):

@@ -114,14 +114,14 @@ max = 59181
 start = "build/final/fhc_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# bounds of the ECO, from the patch that the two syntheses give (1,884 gates and 531 registers and clock gates
-# in the patched cones, 69 dead cells of release 1.1, 3,520 nets whose pins change)
-# the patch's 2,415 cells and 50 copies of its clock gates, and up to 1,200 buffers from the setup, hold and slew repair of the new logic and the hold repair of the new scan links
+# bounds of the ECO, from the patch that the two syntheses give (1,891 gates and 531 registers and clock gates
+# in the patched cones, 84 dead cells of release 1.1, 3,565 nets whose pins change)
+# the patch's 2,422 cells and 50 copies of its clock gates, and up to 1,200 buffers from the setup, hold and slew repair of the new logic and the hold repair of the new scan links
 [[goal]]
 figure = "cells_added"
 max = 3600
 
-# the 69 cells whose cones the patch replaces, and buffers of those nets that repair takes out
+# the 84 cells whose cones the patch replaces, and buffers of those nets that repair takes out
 [[goal]]
 figure = "cells_removed"
 max = 200
@@ -131,7 +131,7 @@ max = 200
 figure = "cells_moved"
 max = 0
 
-# the 3,520 nets whose pins the patch, the clock hook-up and the scan stitching change, and the nets that repair buffers split
+# the 3,565 nets whose pins the patch, the clock hook-up and the scan stitching change, and the nets that repair buffers split
 [[goal]]
 figure = "nets_rerouted"
 max = 7000
