@@ -366,5 +366,6 @@ finding was checked against the frozen RTL, and the plan was fixed.
      - minor
      - The new registers are stitched into the nine ``core_clk`` chains by
        location, so each stays within 1,000 and the chains differ by a few.
-     - scan shift simulation of every chain on the ECO layout; the
-       floorplan and scan check
+     - scan shift simulation of every chain on the ECO layout (the nine
+       ``core_clk`` chains hold 822 to 825 registers); the floorplan and scan
+       check

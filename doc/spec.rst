@@ -744,7 +744,9 @@ Every register is a scan register except the reset synchronizers and the
 lane FIFO write side's asynchronously cleared registers. There are 16 chains,
 none crossing a clock domain and none longer than 1,000 registers: six on
 ``fwd_clk`` (842 or 843 registers each, the lanes mixed), one on ``cfg_clk``
-(314) and nine on ``core_clk`` (765 or 766). Six ``fwd_clk`` chains rather
+(314) and nine on ``core_clk`` (822 to 825 in release 1.2, whose ECO
+stitches its 521 new registers into these chains by
+location; 765 or 766 in release 1.1). Six ``fwd_clk`` chains rather
 than seven make the longest chain 843 registers instead of 863. The split by
 domain is kept in one constraints file that the stitcher, both modes'
 constraints, the shift simulation and the floorplan check read. Chains are stitched by placement after the first
