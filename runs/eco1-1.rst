@@ -100,11 +100,49 @@ registers kept their cones.
 Run eco1-2
 ----------
 
-The last build (e9) with the patches of commit 060a427: 2,415 new cells in the
-patch (1,884 gates, 531 registers and clock gates), 69 cells removed, 50
-copies of the new clock gates, 3,520 nets routed again, no router violation.
-The project's checks on it pass (see the README's release 1.2 table). The
-whole ECO sign-off had passed 16 checks, none failed, when the records were
-committed; its remaining checks (equivalence, decks, power and drop among
-them) had not reported, so no figure of theirs is given here. No picture of
-the ECO's cells alone was drawn.
+The ninth build, with the patches of commit 060a427: 2,415 cells in the patch
+(1,884 gates, 531 registers and clock gates), 69 cells removed, 50 copies of
+the new clock gates, 3,520 nets routed again. The project's checks passed on
+it. The whole ECO sign-off passed 27 checks and failed three::
+
+    FAIL  equiv   fail registers: 2 of 12843 registers' next states differ from
+                  the synthesised netlist: u_section_queue.alloc_valid,
+                  u_section_tracker.pick_valid
+    FAIL  gatesim fail final/test=registers,arrival_order: BENCH FAIL release
+                  of carrier 0 symbol 20 section 101 (arrival 1) sent ahead of
+                  the older carrier 0 symbol 20 section 100 (arrival 0)
+    (rtl failed on the same two registers)
+    figures: setup_slack_ns=0.007148 hold_slack_ns=0.009534 cells_added 3378
+             cells_removed 117 cells_moved 0 nets_rerouted 6093
+
+Cause: both registers depend on the queue's compare of the symbol index with
+its registered copy, a 17-bit equality that even random patterns never make
+true. ``alloc_valid`` was judged unchanged, since both netlists gave it 0 on
+every pattern, and the new cone of ``pick_valid`` reused a net that agreed
+with the patched one on every pattern but not in general. Fix: a third of the
+patterns set each leaf bit with a probability of 1/16 and a third with 15/16,
+which makes such compares true in about one pattern of eight. The patch then
+names 58 changed sinks, ``alloc_valid`` among them.
+
+Run eco1-3
+----------
+
+The same build with that fix (commit e066c43): 2,422 cells in the patch
+(1,891 gates, 531 registers and clock gates), 84 cells removed, 50 gate
+copies, 3,565 nets routed again. The sign-off's equivalence check passes (6 of
+6 items). The project's checks pass: ``core_clk`` 282.8 to 346.8 ps at SS
+(skew 64.0 ps), ``cfg_clk`` 329.2 to 333.3 ps, the nine ``core_clk`` chains
+822 to 825 registers. The whole sign-off of this layout is the clean-checkout
+run that follows (see the README).
+
+Where the ECO's cells went
+--------------------------
+
+.. image:: eco1-cells.png
+
+Cells of the ECO layout whose box is not a cell box of release 1.1's layout,
+drawn by ``scripts/eco_cells_picture.py`` from the shapes that
+``scripts/picture.tcl`` writes for the two layouts, then by
+``scripts/picture.py``. The new queue logic sits beside the C-plane parser and
+queue control along the north edge, the tracker's beside the tracker above
+bank 8, and repair buffers near the egress FIFO.
