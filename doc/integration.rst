@@ -82,7 +82,8 @@ Clocks
 from the quad. ``scan_clk`` drives every register in scan shift. The block's
 clock insertion delays are in the timing models, and a chip-level tree that
 balances the blocks must use them, not ideal figures. From the pin to the
-registers, in the views' sessions of run signoff-13 (no OCV):
+registers, in the views' sessions of release 1.2's layout in run signoff-14
+(no OCV):
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +93,23 @@ registers, in the views' sessions of run signoff-13 (no OCV):
      - TT
      - FF
    * - ``core_clk``
-     - 256.2 to 283.1 ps
-     - 187.1 to 213.1 ps
-     - 147.7 to 174.0 ps
+     - 256.8 to 315.2 ps
+     - 187.5 to 230.7 ps
+     - 148.1 to 184.2 ps
    * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 299.3 to 302.9 ps
-     - 222.5 to 226.4 ps
-     - 179.3 to 183.7 ps
+     - 300.5 to 304.1 ps
+     - 223.5 to 227.3 ps
+     - 180.1 to 184.5 ps
    * - ``fwd_clk``
      - 172.5 to 192.4 ps
      - 127.9 to 142.3 ps
      - 103.2 to 114.6 ps
 
 With the specification's 5% OCV, the project's clock report gives at SS
-282.2 to 310.6 ps on ``core_clk``, 327.8 to 332.0 ps on ``cfg_clk`` and 193.7 to
-214.7 ps on ``fwd_clk``, against the specification's 350, 420 and 350 ps.
+282.8 to 346.8 ps on ``core_clk``, 329.2 to 333.3 ps on ``cfg_clk`` and 193.7 to
+214.7 ps on ``fwd_clk``, against the specification's 350, 420 and 350 ps. The
+latest ``core_clk`` registers are the ECO's section list, behind its own clock
+gates; release 1.1 had 282.2 to 310.6 ps.
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
@@ -156,7 +159,7 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-13 the worst margins were 64.9 ps of setup and 103.0 ps of hold at
+signoff-14 (release 1.2) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
 SS and 130.6 ps of setup and 135.6 ps of hold at FF. The arrival spread of
 the lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
 them, was at most 69.8 ps at SS and 31.8 ps at FF, against 300 ps.

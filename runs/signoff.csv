@@ -14,3 +14,19 @@ fhc_slice,setup_slack_ns,0.007154
 fhc_slice,synth_cells,35304
 fhc_slice,timed_endpoints,56182
 fhc_slice,wire_length_um,861673
+fhc_slice_eco1,bench_prb_per_kcycle,166
+fhc_slice_eco1,bench_sections_per_symbol,2184
+fhc_slice_eco1,bench_td_samples_per_kcycle,888
+fhc_slice_eco1,cell_area_um2,8800.63
+fhc_slice_eco1,core_area_um2,59180.5
+fhc_slice_eco1,die_area_um2,61314
+fhc_slice_eco1,excepted_endpoints,576
+fhc_slice_eco1,exceptions,14
+fhc_slice_eco1,hold_slack_ns,0.009721
+fhc_slice_eco1,max_delays_ns,1.12423
+fhc_slice_eco1,period_ns,0.904224
+fhc_slice_eco1,power_mw,96.3712
+fhc_slice_eco1,setup_slack_ns,0.007148
+fhc_slice_eco1,synth_cells,37494
+fhc_slice_eco1,timed_endpoints,58386
+fhc_slice_eco1,wire_length_um,918734
