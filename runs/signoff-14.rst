@@ -43,7 +43,7 @@ equal those of run signoff-13. Release 1.2 against release 1.1:
      - 327.8 to 332.0 ps; 49.8 ps
      - 329.2 to 333.3 ps; 64.0 ps
    * - ``core_clk`` port registers from their mean
-     - 9.5 ps (SS)
+     - 11.6 ps (SS)
      - 19.8 ps (SS)
    * - clock-pin slew at TT
      - 39.2 ps
