@@ -32,3 +32,4 @@ signoff-13,ce1c76a,signoff,7.2,0,9.4,0,0,48108,59180,clean checkout; SIGNOFF PAS
 release-2,ce1c76a,release,7.2,0,9.4,0,0,48108,59180,clean checkout; signoff --release: SIGNOFF PASS 29; mutants 30 of 30
 eco1-1,f771966,eco,-246.3,,,0,,,,ECO builds e1 to e9; stage report; patch from value and structure with one substitution
 signoff-14,d1df1c3,signoff,7.1,0,9.7,0,0,51357,59180,clean checkout; SIGNOFF PASS for release 1.1 (28) and release 1.2 (29); make signoff exits 0; read-back within 1 ps
+release-3,d1df1c3,release,7.1,0,9.7,0,0,51357,59180,clean checkout; signoff --release of release 1.2: SIGNOFF PASS 30; every mutant caught
