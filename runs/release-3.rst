@@ -2,7 +2,7 @@ Run release-3: release bars of release 1.2
 ==========================================
 
 ``signoff run signoff/fhc_slice_eco1.toml --release`` on the clean checkout
-of commit d1df1c3, after run signoff-14 had built it, 26 minutes.
+of commit d1df1c3, after run signoff-14 had built it, about 24 minutes.
 
 ::
 
