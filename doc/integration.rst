@@ -189,10 +189,10 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (180 on VDD and 189 on VSS). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-13 the block took 95.8 mW, of which
-83.5 mW in the macros, and its static drop was 0.78% on VDD (5.5 mV) and
-1.00% on VSS (7.0 mV), both at the section queue's register files in the
-east band.
+bench at 1105.92 MHz. In run signoff-14 release 1.2 took 96.4 mW (release
+1.1 95.8 mW), of which 83.5 mW in the macros, and its static drop was 0.78% on
+VDD (5.5 mV) and 1.00% on VSS (7.0 mV), both at the section queue's register
+files in the east band.
 
 The specification's limit of 2.5% per rail covers the drop from the chip's
 supply to the cells, and the drops of the levels add. The block uses 0.78%
