@@ -14,12 +14,14 @@ This document is the reference for the RTL, the reference model and the
 testbench. The port-level view, including the outcome of requests that meet
 on one resource, is in the Quandary-FHC interface description.
 
-It describes release 1.2, which is release 1.1 with the functional ECO eco1.
-Release 1.1 allocated waiting sections to pending entries in queue slot
-order, so sections that waited for an entry could leave against C-plane
+It describes release 1.3. Release 1.2 is release 1.1 with the functional
+ECO eco1. Release 1.1 allocated waiting sections to pending entries in queue
+slot order, so sections that waited for an entry could leave against C-plane
 order, and its tracker took a configuration reset after an odd number of
 strobes as a symbol start. The ECO fixes both (design review R-12 and
-R-14).
+R-14). Release 1.3 is release 1.2 with the power recovery ECO eco2, which
+clocks each macro port only in the cycles that use it (see Macro clocks).
+What is seen at the ports is that of release 1.2.
 
 Data flow
 ---------
@@ -661,6 +663,384 @@ byte, all ones except on the last beat, which has ``up_tlast``. A 1-PRB packet
 is 44 bytes, so its last beat has ``up_tkeep`` 8'h0F. The egress FIFO holds
 512 words, two packets of 64 PRBs.
 
+Macro clocks
+------------
+
+Each memory wrapper gates its macro's clock by the macro's own access, so a
+macro port is clocked only in the cycles that use it. The gate is the
+project's ``clock_gate`` wrapper. Its test enable (the cell's SE) is the
+memory wrapper's new ``test_en`` input, which carries ``test_mode | scan_en``
+as for every other gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - gate instance
+     - enable
+     - gated macro pin
+     - instances
+   * - ``sram_256x256``
+     - ``u_clock_gate``
+     - ``enable``, the macro's ``ce_in``
+     - ``clk``
+     - 9, grid banks 0 to 8
+   * - ``sram_256x64``
+     - ``u_clock_gate``
+     - ``enable``, the macro's ``ce_in``
+     - ``clk``
+     - 2, egress macros 0 and 1
+   * - ``sram_1r1w_128x64``
+     - ``u_read_gate``
+     - ``read``, the macro's ``ren_in``
+     - ``rclk``
+     - 2, section queue records, low and high
+   * - ``sram_1r1w_128x64``
+     - ``u_write_gate``
+     - ``write``, the macro's ``wen_in``
+     - ``wclk``
+     - 2, section queue records, low and high
+
+The gate latches its enable while CLK is low, so it passes exactly the edge on
+which the macro samples the access. An idle macro gets no edge and holds both
+its contents and its read data output. In release 1.2 an idle macro was
+clocked with its enable low, and the models of the 256 x 256 and 256 x 64
+macros drive an unknown word on the output in such a cycle. Neither the
+unknown word nor the held one shows at a port, because every consumer of macro
+read data captures it only in the cycle after its own access: the grid's read
+register through ``read_select``, the egress prefetch buffer through
+``read_pending_macro``, and the section queue's read register in the cycle
+after ``macro_read``. A read and a write of one register file in the same
+cycle open both of its gates on the same edge, so the read still returns the
+old word. Every enable is 0 after every reset. The behaviour at every port is
+therefore that of release 1.2, and release 1.2's bench applies unchanged.
+
+In scan shift ``test_en`` is 1, every gate is open, and every macro sees
+``scan_clk`` as in release 1.2. The gates hold no scanned state.
+
+In the RTL every gate is the wrapper's ``ICGx1_ASAP7_75t_R``, which cannot
+drive a macro clock pin of 25 fF (design review P-01). In release 1.2 each
+macro clock pin is driven alone by a leaf buffer of the ``core_clk`` tree. The
+ECO puts a sized LVT gate in place of that leaf. The gate takes the leaf's
+input net and drives the macro pin alone, and its size follows the leaf that
+it replaces, so that the pin arrives within 10 ps of its release 1.2 arrival
+at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf in release 1.2
+     - gate in release 1.3
+     - macro pins
+   * - ``BUFx6f_ASAP7_75t_L``
+     - ``ICGx5_ASAP7_75t_L``
+     - 13: grid banks 0, 2 to 4 and 6 to 8, both egress macros, the four
+       register file clocks
+   * - ``BUFx12f_ASAP7_75t_L``
+     - ``ICGx8DC_ASAP7_75t_L``
+     - 2: grid banks 1 and 5
+
+The macro clock pins are held to the clock-pin slew of 60 ps at the typical
+corner (see Floorplan) by the project's own clock-pin slew check, because the
+sign-off's clock item counts register clock pins only. A gate's clock pin
+loads the parent net differently from the buffer it replaces, and release
+1.2's ``core_clk`` insertion is within 3.2 ps of its limit, so the clock report
+is read again for every register under each changed net.
+
+Power
+~~~~~
+
+The macro Liberty views charge 1.345 pJ on each clock edge whatever the
+enable. Two edges a cycle at 1105.92 MHz make 2.975 mW for each clock pin and
+44.6 mW for the 15 pins, out of the 96.4 mW that release 1.2 takes in the
+bench's workload run (run signoff-14). A gated pin draws its clock power only
+in its enabled cycles, so it saves 2.975 mW x (1 - d), where d is the static
+probability of its enable. The duties below are those of the sign-off's
+activity of release 1.2's routed netlist in the workload run (signoff-14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - pins
+     - enable duty d
+     - of which writes
+     - saving
+   * - grid banks 0 to 7, ``clk``
+     - 8
+     - 0.0229 to 0.0232
+     - 0.0116 to 0.0119
+     - 23.25 mW
+   * - grid bank 8, ``clk``
+     - 1
+     - 0
+     - 0
+     - 2.97 mW
+   * - egress macros, ``clk``
+     - 2
+     - 0.368
+     - 0.184
+     - 3.76 mW
+   * - register files, ``rclk``
+     - 2
+     - 0.1367 (one enable for both)
+     -
+     - 5.14 mW
+   * - register files, ``wclk``
+     - 2
+     - 0.00162
+     - 0.00162
+     - 5.94 mW
+   * - all
+     - 15
+     -
+     -
+     - 41.06 mW
+
+The grid saves 26.2 mW of this. The workload never addresses bank 8, so its
+clock stops for the whole run. The gates themselves see ``core_clk`` in every
+cycle. The LVT Liberty view at TT (25 ps at CLK, 25 fF on GCLK) gives an
+ICGx5 2.5 fJ a cycle while open and 0.4 fJ while closed, and an ICGx8DC
+5.3 fJ and 0.7 fJ. Counted as open in every cycle, the 15 gates take 0.05 mW.
+The leaf buffers that they replace took about as much, and the gated nets
+switch less, which the derivation leaves out. Release 1.3 is therefore
+expected at 96.4 - 41.06 + 0.05 = 55.4 mW in the workload run.
+
+The ECO's own goal on power_mw is at most 58 mW, set before its first run.
+It is the 55.4 mW of the derivation with 2.6 mW of room for the gates, any
+logic that synthesis adds on the enable nets, any repair buffers, and for
+activity that the run of the routed netlist distributes differently from
+release 1.2's. The first estimate, which took a grid bank's clock at one
+cycle in 27 from the compressor's full rate and the register file read
+clocks as running through most of every sweep, was a saving of 30 to 35 mW,
+and the design review estimated 37 to 39 mW for the workload. The measured
+duties give more, because the workload leaves bank 8 idle, the register file
+write clocks are enabled in 0.16% of cycles, and the read clocks in 14%.
+
+The sign-off's power check counts the gating because it takes the activity
+of each gated clock pin from the workload run. It adds the specification's
+per-macro figure (3.5, 1.5 and 1.2 mW) whatever the clock does, and the
+macros have only a typical Liberty view, so every macro power figure here is
+an estimate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable must now meet the gate's setup at the gate's clock pin, which
+leads the macro's clock pin by the gate's delay. An enable path therefore
+loses that lead plus the gate's setup, less the macro's own setup of 50 ps.
+The figures below come from the kit's NLDM Liberty views of the sequential
+and buffer cells by bilinear interpolation, for 25 fF on the output (the
+macro clock pin, without wire) and a transition at CLK of 40 ps at SS, 25 ps
+at TT and 20 ps at FF. The ENA transition is taken equal to that of CLK, and
+the setup is the larger of the rising and falling ENA figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - CLK to GCLK rise, SS / TT / FF (ps)
+     - GCLK rise transition, SS / TT / FF (ps)
+     - ENA setup, SS / TT / FF (ps)
+   * - ``ICGx5_ASAP7_75t_L``
+     - 55.3 / 37.2 / 27.7
+     - 65.3 / 42.8 / 31.2
+     - 54.2 / 35.4 / 28.5
+   * - ``ICGx8DC_ASAP7_75t_L``
+     - 36.2 / 24.2 / 17.8
+     - 40.9 / 26.5 / 19.2
+     - 91.6 / 56.2 / 39.5
+   * - ``ICGx1_ASAP7_75t_R``
+     - 183.6 / 113.9 / 76.5
+     - 356.6 / 219.7 / 149.2
+     - 70.9 / 46.4 / 30.4
+   * - ``BUFx6f_ASAP7_75t_L``, leaf
+     - 44.7 / 29.8 / 22.0
+     - 53.9 / 35.5 / 26.0
+     -
+   * - ``BUFx12f_ASAP7_75t_L``, leaf
+     - 34.6 / 23.5 / 17.9
+     - 32.2 / 22.1 / 17.1
+     -
+
+The wrapper's RVT gate is over the library's transition limit of 320 ps at SS
+(179.3 ps of delay and 356.7 ps of transition with 20 ps at CLK), and it
+would take about 190 ps from every enable path. The sized gates keep the
+transition at TT within 60 ps before wire. The ENA hold of both sized gates
+is negative at every corner (-12.9 ps for ICGx5 and -13.9 ps for ICGx8DC at
+FF). At SS an ICGx5 costs an enable path 55.3 + 54.2 - 50 = 59.5 ps and an
+ICGx8DC 36.2 + 91.6 - 50 = 77.8 ps.
+
+.. list-table:: Enable path budget at SS
+   :header-rows: 1
+
+   * - macro pins
+     - gate
+     - cost (ps)
+     - enable slack at the macro pin, release 1.2 (ps)
+     - estimate at the gate (ps)
+     - read at the gate, run eco2-1 (ps)
+   * - grid banks 0, 2 to 4, 6 to 8
+     - ICGx5
+     - 59.5
+     - +124.2 (bank 3)
+     - +64.7
+     - +70.9 (bank 3)
+   * - grid banks 1 and 5
+     - ICGx8DC
+     - 77.8
+     - +124.2 or more
+     - +46.4 or more
+     - +86.5 (bank 5)
+   * - egress macros
+     - ICGx5
+     - 59.5
+     - +124.2 or more
+     - +64.7 or more
+     - +168.8 (macro 0)
+   * - register files, ``rclk``
+     - ICGx5
+     - 59.5
+     - +74.8 (low), +75.6 (high)
+     - +15.3, +16.1
+     - +31.1 (low), +32.9 (high)
+   * - register files, ``wclk``
+     - ICGx5
+     - 59.5
+     - not read
+     -
+     - +455.2 (low), +531.3 (high)
+
+The slack at the macro pin is that of the enable at its ``ce_in``,
+``ren_in`` or ``wen_in`` in release 1.2. Bank 3 has the lowest chip enable
+slack of all 11 macros, which bounds the rows without a figure of their own.
+The estimate charges the whole gate delay as lead against release 1.2's
+arrival, and its slews are assumed. On the layout the gate's clock pin sits
+on the leaf's input net, and the macro pin arrives a few picoseconds later
+than in release 1.2, so the readings come out 6 to 17 ps better. The
+readings decide.
+
+Run eco2-1 read the enable paths and the macro pin arrivals on release 1.2's
+layout with the sign-off's parasitics and 5% OCV, with trial gates put in
+place of the leaves in a timing session. The new nets have no wire
+parasitics, so these figures are estimates before routing.
+
+.. list-table:: Macro clock pins with trial gates, run eco2-1
+   :header-rows: 1
+
+   * - macro pin
+     - leaf
+     - gate
+     - arrival in release 1.2, SS / FF (ps)
+     - arrival with the gate, SS / FF (ps)
+     - enable setup slack at the gate, SS (ps)
+   * - egress macro 0 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 317.4 / 187.2
+     - 324.8 / 190.1
+     - +168.8
+   * - egress macro 1 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 318.5 / 191.2
+     - 323.8 / 191.6
+     - +247.8
+   * - grid bank 0 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 317.7 / 190.4
+     - 323.0 / 190.7
+     - +163.0
+   * - grid bank 1 ``clk``
+     - BUFx12f
+     - ICGx8DC
+     - 310.0 / 188.0
+     - 304.8 / 182.3
+     - +123.9
+   * - grid bank 2 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 317.1 / 189.8
+     - 323.0 / 190.7
+     - +101.0
+   * - grid bank 3 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 318.3 / 188.7
+     - 322.8 / 188.2
+     - +70.9
+   * - grid bank 4 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 311.8 / 181.7
+     - 315.1 / 179.6
+     - +217.0
+   * - grid bank 5 ``clk``
+     - BUFx12f
+     - ICGx8DC
+     - 184.8 / 109.0
+     - 182.6 / 104.3
+     - +86.5
+   * - grid bank 6 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 315.2 / 186.4
+     - 323.3 / 189.3
+     - +227.7
+   * - grid bank 7 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 314.5 / 182.8
+     - 320.3 / 183.7
+     - +201.0
+   * - grid bank 8 ``clk``
+     - BUFx6f
+     - ICGx5
+     - 314.4 / 184.0
+     - 315.1 / 179.6
+     - +208.6
+   * - record high ``rclk``
+     - BUFx6f
+     - ICGx5
+     - 320.9 / 187.9
+     - 326.4 / 188.1
+     - +32.9
+   * - record high ``wclk``
+     - BUFx6f
+     - ICGx5
+     - 321.2 / 188.2
+     - 326.4 / 188.1
+     - +531.3
+   * - record low ``rclk``
+     - BUFx6f
+     - ICGx5
+     - 322.4 / 190.3
+     - 330.3 / 192.8
+     - +31.1
+   * - record low ``wclk``
+     - BUFx6f
+     - ICGx5
+     - 322.7 / 190.6
+     - 330.3 / 192.8
+     - +455.2
+
+With the sized gates every macro pin arrives within 10 ps of release 1.2,
+from -5.2 to +8.1 ps at SS and from -5.7 to +2.9 ps at FF. An ICGx5 in place
+of the BUFx12f leaves of banks 1 and 5 arrives 14.6 and 17.1 ps late at SS,
+so those two take an ICGx8DC. Where the lead was read, it is 57.4 to 58.9 ps
+for an ICGx5 and 36.4 and 37.3 ps for the two ICGx8DC at SS. The ENA hold
+slack at FF is +112 ps or more at every gate.
+
+Every enable path meets its gate's setup at SS with OCV. The tightest is the
+register files' read enable, +31.1 ps for the low half and +32.9 ps for the
+high half, against +74.8 and +75.6 ps at the macro pins in release 1.2. No
+enable is therefore decoded from a register one cycle earlier, and eco2 adds
+no register and changes no scan chain (design review P-02). An ICGx8DC at
+the register file read clocks was read at -1 ps in the same session. Its
+setup at SS is about 37 ps longer than an ICGx5's, more than it gains in
+lead, which is one reason the size follows the leaf and not the load.
+
 Floorplan
 ---------
 
@@ -727,7 +1107,9 @@ files, which draw the most current for their size, M7 straps at 2.16 um too. Sig
 The clock muxes stand beside their clock pins. ``core_clk`` enters at the
 middle of the north edge, and its tree feeds every ``core_clk`` register and
 the macros' clock pins, which hang on the register tree rather than on a
-tree of their own. The ``cfg_clk`` divider and mux stand on their own branch
+tree of their own. In release 1.3 each macro clock pin is driven by its
+clock gate, which stands in place of the pin's leaf buffer (see Macro
+clocks). The ``cfg_clk`` divider and mux stand on their own branch
 from the ``core_clk`` root, a fifth of the way towards the middle of the
 ``cfg_clk`` registers, and the ``cfg_clk`` tree runs from there to the
 corner and spreads only inside it, so the ``cfg_clk`` registers are clocked
@@ -746,7 +1128,8 @@ none crossing a clock domain and none longer than 1,000 registers: six on
 ``fwd_clk`` (842 or 843 registers each, the lanes mixed), one on ``cfg_clk``
 (314) and nine on ``core_clk`` (822 to 825 in release 1.2, whose ECO
 stitches its 521 new registers into these chains by
-location; 765 or 766 in release 1.1). Six ``fwd_clk`` chains rather
+location; 765 or 766 in release 1.1). Release 1.3 keeps release 1.2's
+chains, because its macro clock gates hold no scanned state. Six ``fwd_clk`` chains rather
 than seven make the longest chain 843 registers instead of 863. The split by
 domain is kept in one constraints file that the stitcher, both modes'
 constraints, the shift simulation and the floorplan check read. Chains are stitched by placement after the first
@@ -993,7 +1376,10 @@ the run record that follows it names that reason.
 Release 1.2 keeps this RTL and the scripts of release 1.1 as they are. Its
 changes to the queue and the tracker are a patch that the build applies to a
 copy, and the ECO places the changed logic on the routed database of release
-1.1.
+1.1. Release 1.3 keeps the RTL, the scripts and the eco1 patches of release
+1.2 in the same way. Its change to the memory wrappers is a second patch,
+applied after eco1's, and its ECO places the macro clock gates on the routed
+database of release 1.2.
 
 The RTL was first frozen at commit 7e53dc5 with 24 pending entries. Three
 changes followed, each with its reason, before this freeze:
