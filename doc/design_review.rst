@@ -12,7 +12,8 @@ sign-off runs of the routed layout R-08 and R-09. A review of the resize to
 the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and the bench for the resized design R-12.
 The release 1.0 layout and the bench's configuration reset with held pending
 entries found R-13 and R-14. Release 1.2 fixes R-12 and R-14 with the
-functional ECO eco1, whose own review follows the table.
+functional ECO eco1, whose own review follows the table. The power recovery
+ECO eco2 of release 1.3 has its own review after that.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +370,71 @@ finding was checked against the frozen RTL, and the plan was fixed.
      - scan shift simulation of every chain on the ECO layout (the nine
        ``core_clk`` chains hold 822 to 825 registers); the floorplan and scan
        check
+
+Power recovery review
+---------------------
+
+The plan of the power recovery ECO eco2 (a clock gate on every macro clock
+pin) was reviewed in the same way against the requirements, release 1.2's
+RTL and the macro and cell Liberty views. Each finding was checked against
+the views, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-01
+     - The wrapper's gate cell cannot drive a macro clock pin. The pin is
+       25 fF, and ``ICGx1_ASAP7_75t_R`` at SS with 20 ps at its clock input
+       drives it with 179 ps of delay and a 357 ps transition, over the
+       library's limit of 320 ps, at all 15 gates. Its clock pin then leads
+       the macro's by 179 ps, which takes about 190 ps from every enable
+       path. Timing repair does not resize cells on clock nets, and the
+       sign-off's clock-pin slew item counts register pins only.
+     - serious
+     - Each macro pin's leaf buffer is replaced by a sized LVT gate on the
+       leaf's input net, ``ICGx5_ASAP7_75t_L`` for a ``BUFx6f`` leaf and
+       ``ICGx8DC_ASAP7_75t_L`` for a ``BUFx12f``, which keeps the pin's
+       arrival within 10 ps of release 1.2's at SS and FF (specification,
+       Macro clocks). The project's clock-pin slew check includes the macro
+       clock pins. The clock report is read again for every register under
+       each changed net, because ``core_clk`` insertion has 3.2 ps left.
+     - run eco2-1, macro pin arrivals before and with trial gates at SS and
+       FF (-5.7 to +8.1 ps) and enable slacks with the gate's lead; run
+       eco2-2, clock report and clock-pin slew check with the macro pins on
+       the ECO layout; sign-off slew and capacitance items in signoff-15 and
+       release-4
+   * - P-02
+     - The fallback for a late enable, decoding the access from a register
+       one cycle earlier, adds ``core_clk`` registers, for example one for
+       the register files' read enable (``scan_waiting`` through a 128-way
+       mux of slot states, ORed with the packetizer's read). The plan gave
+       eco2 no stitching step, so the register would stay outside every
+       chain, and a fallback chosen after the first ECO run would escape the
+       cell and net bounds set before it.
+     - minor
+     - The fallback is decided before the first ECO run from the enable
+       slack on release 1.2's layout less the gate's lead, and its
+       registers would be scan flops stitched by location. Every enable
+       meets its gate's setup at SS with OCV, the tightest being the
+       register files' read enable at +31.1 ps, so eco2 adds no register
+       and changes no chain (specification, Macro clocks, Enable timing).
+     - run eco2-1, enable slack at every gate; the floorplan and scan check
+       and the shift simulation of all 16 chains on the ECO netlist, and
+       the ECO's own bounds set before its first run, in signoff-15 and
+       release-4
+
+The same review found sound the clock power of 2.975 mW a pin and 44.6 mW
+for the 15 pins, and release 1.2's 83.5 mW of macro power as 36.9 mW of the
+specification's per-macro figures, 44.6 mW of clock pins and about 1.7 mW of
+leakage and data pins. It estimated a grid saving of 25.8 mW at the full
+rate and 37 to 39 mW in all for the workload run. It also found sound the
+behaviour at every port, same-bank write priority, back-to-back reads, a
+register file read and write in one cycle, enables at 0 after every reset,
+``test_en`` in shift, the gates' enable hold at FF and hold out of the
+macros at FF.
