@@ -47,3 +47,21 @@ equivalence: $(SYNTH_NET)
 	$(call ref_cmd,$(DESIGN),$(BUILD)/eqcheck/in/ref.v,$(RTL)) > $(BUILD)/eqcheck/ref.log 2>&1
 	cp tools/eqcheck.yaml $(BUILD)/eqcheck/job.yaml
 	$(call eqcheck_cmd,$$(realpath $(BUILD)/eqcheck))
+
+# the bench's runs in the four-state simulator, on the RTL and bench that BENCH4_FILES lists, one run a plusarg
+# A run passes only with BENCH PASS in its log and exit status 0.
+BENCH4_RUNS  = workload core_reset cfg_reset fwd_reset resets_together reset_phase cplane_errors backpressure \
+               fwd_stop relock registers,arrival_order queue_reuse
+BENCH4_FILES ?= $(abspath $(sort $(wildcard rtl/*.sv)) $(wildcard tb/models/*.v) tb/fhc_model.sv tb/fhc_slice_tb.sv)
+BENCH4_DIR   ?= $(BUILD)/bench_four_state
+
+bench_four_state:
+	@mkdir -p $(BENCH4_DIR) && rm -f $(BENCH4_DIR)/*.log
+	@printf '%s\n' $(BENCH4_FILES) > $(BENCH4_DIR)/files.f
+	@status=0; \
+	for run in $(BENCH4_RUNS); do \
+	  $(SIM4) --timescale 1ns/1ps -f $(BENCH4_DIR)/files.f --top fhc_slice_tb +test=$$run > $(BENCH4_DIR)/$$run.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(BENCH4_DIR)/$$run.log \
+	    && echo "bench_four_state $$run: BENCH PASS" \
+	    || { echo "bench_four_state $$run: FAIL, see $(BENCH4_DIR)/$$run.log"; grep -m3 -E 'ERROR|FAIL|rror' $(BENCH4_DIR)/$$run.log; status=1; }; \
+	done; exit $$status
