@@ -119,12 +119,13 @@ xcheck_catches:
 
 # the whole sign-off: release 1.1's layout to GDS with its repair stage, the views, the project's own checks on
 # the routed layout with the hand-off tables; then the functional ECO eco1 on that layout with the same checks
-# (release 1.2); the sign-off command on both, and each hand-off timed alone against its figures. Every part
-# runs, and any failure fails the target. The committed views are release 1.2's, so release 1.1's run compares
-# them with the ECO's hand-off. A build folder other than build/ is passed to release 1.1's sign-off by its
-# variables, and SIGNOFF_ARGS=--record renews the runs' tables.
+# (release 1.2), and the power recovery ECO eco2 on the eco1 layout with the same checks and the bench's runs in
+# the four-state simulator (release 1.3); the sign-off command on all three, and each hand-off timed alone
+# against its figures. Every part runs, and any failure fails the target. The committed views are release 1.3's,
+# so the runs of releases 1.1 and 1.2 compare them with the eco2 hand-off. A build folder other than build/ is
+# passed to release 1.1's sign-off by its variables, and SIGNOFF_ARGS=--record renews the runs' tables.
 SIGNOFF_BUILD = $(patsubst build/%,%,$(filter build/%,$(BUILD)))
-SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth) -D handoff=eco1/handoff
+SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth) -D handoff=eco2/handoff
 signoff: final views
 	status=0; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
@@ -132,9 +133,12 @@ signoff: final views
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \
 	$(MAKE) eco1_checks || status=1; \
+	$(MAKE) eco2_checks || status=1; \
+	$(MAKE) eco2_bench_four_state || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
-	$(MAKE) eco1_signoff || status=1; \
+	$(MAKE) eco1_signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) -D handoff=eco2/handoff" || status=1; \
+	$(MAKE) eco2_signoff || status=1; \
 	exit $$status
 
 # views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
@@ -200,3 +204,4 @@ include tools/checks.mk
 include tools/measure.mk
 include flow/backend.mk
 include flow/eco1.mk
+include flow/eco2.mk

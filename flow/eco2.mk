@@ -1,0 +1,108 @@
+# power recovery ECO eco2 on the routed database of release 1.2
+# The frozen RTL and bench are copied into the build, the patches of eco/eco1 are applied to the copy and then
+# the RTL patch of eco/eco2. The bench is release 1.2's, unchanged.
+ECO2         = eco/eco2
+ECO2_BUILD   = build/eco2
+ECO2_SRC     = $(ECO2_BUILD)/src
+ECO2_PATCHES = $(ECO1_PATCHES) $(ECO2)/rtl.patch
+ECO2_RTL     = $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_TOML    = signoff/$(DESIGN)_eco2.toml
+
+.PHONY: eco2_src eco2_function
+
+$(eval $(call content_stamp,eco2_src,$(RTL) $(wildcard tb/*.sv) $(ECO2_PATCHES),))
+
+# twice-patched copy of the RTL and bench
+eco2_src: $(ECO2_SRC)/.applied
+$(ECO2_SRC)/.applied: $(STAMPS)/eco2_src.sum
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -s -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# function checks of the ECO: lock, design, bench, coverage and mutants on the twice-patched copy
+eco2_function: eco2_src
+	signoff run $(ECO2_TOML) --only lock,design,bench,coverage,mutants --out build/signoff_eco2_function
+
+# synthesis of the twice-patched RTL, the reference of the ECO's equivalence
+ECO2_SYNTH_NET = $(ECO2_BUILD)/synth/$(DESIGN).v
+
+.PHONY: eco2_synth
+
+$(eval $(call content_stamp,eco2_synth,tools/synth.tcl $(SDC_FUNC) constraints/scan_chains.tcl,$(ECO2_SRC)/.applied $(ECO2_RTL)))
+
+eco2_synth: $(ECO2_SYNTH_NET)
+$(ECO2_SYNTH_NET): $(STAMPS)/eco2_synth.sum
+	@mkdir -p $(@D)
+	$(call synth_cmd,$(DESIGN),$(@D),$(SDC_FUNC),$(ECO2_RTL)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+ECO2_PATCH = $(ECO2_BUILD)/patch/$(DESIGN).tcl
+ECO2_DB    = $(ECO2_BUILD)/eco/$(DESIGN).odb
+ECO2_START = $(ECO1_BUILD)/final/$(DESIGN).odb
+
+.PHONY: eco2_patch eco2_layout eco2 eco2_checks eco2_check_floorplan eco2_signoff
+
+$(eval $(call content_stamp,eco2_patch,flow/eco_cones.py flow/eco2.mk,$(ECO1_SYNTH_NET) $(ECO2_SYNTH_NET) $(ECO1_BUILD)/final/$(DESIGN).v))
+$(eval $(call content_stamp,eco2_layout,$(BACKEND_SETUP) flow/eco2.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/scan_chains.tcl,$(ECO2_PATCH) $(ECO2_START)))
+
+# the patch: changed cones of the eco2 synthesis against the eco1 one, for release 1.2's routed layout
+# The patch generator names new cells and nets with the prefix eco1_, which release 1.2's layout already uses,
+# so the new names of this patch take eco2_ instead.
+eco2_patch: $(ECO2_PATCH)
+$(ECO2_PATCH): $(STAMPS)/eco2_patch.sum
+	@mkdir -p $(@D)
+	python3 flow/eco_cones.py $(ECO1_LIB_DIR) $(ECO1_SYNTH_NET) $(ECO2_SYNTH_NET) $(ECO1_BUILD)/final/$(DESIGN).v \
+	  $(@D)/cones.tcl $(@D)/report.txt > $(@D)/eco_cones.log 2>&1 || (tail -20 $(@D)/eco_cones.log; exit 1)
+	@head -12 $(@D)/report.txt
+	@if grep -q 'old {eco1_' $(@D)/cones.tcl; then echo "the patch names a cell of eco1 that its new names would shadow"; exit 1; fi
+	sed 's/{eco1_/{eco2_/g' $(@D)/cones.tcl > $@
+
+# the ECO on release 1.2's routed database, then hold repair in scan shift as after the frozen repair rounds
+eco2_layout: $(ECO2_DB)
+$(ECO2_DB): $(STAMPS)/eco2_layout.sum
+	@mkdir -p $(@D)
+	ECO_START=$(ECO2_START) ECO_PATCH=$(ECO2_PATCH) BUILD=$(ECO2_BUILD) \
+	  $(call pnr_cmd,flow/eco2.tcl,$(@D)/eco2.log) > /dev/null || (tail -20 $(@D)/eco2.log; exit 1)
+	@grep -E '^eco2: [0-9]|^eco2_after' $(@D)/eco2.log
+	for corner in ff ss; do \
+	  STAGE=eco CORNERS=$$corner BUILD=$(ECO2_BUILD) $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
+	done
+
+# fill, checks, GDS and views of the ECO layout by the frozen scripts, in the ECO's build folder
+ECO2_MAKE = $(MAKE) BUILD=$(ECO2_BUILD) -o $(abspath $(ECO2_DB)) -o $(ECO2_DB)
+eco2: $(ECO2_DB)
+	$(ECO2_MAKE) final views
+
+# the ECO's own checks, with the hand-off built from the ECO layout
+ECO2_XCHECK_FILES = $(abspath $(ECO2_RTL) $(wildcard tb/models/*.v) tests/xcheck/xcheck_tb.sv)
+eco2_checks: eco2
+	status=0; \
+	$(ECO2_MAKE) xcheck XCHECK_FILES="$(ECO2_XCHECK_FILES)" || status=1; \
+	$(ECO2_MAKE) xcheck_netlist XCHECK_NETLIST=$(ECO2_BUILD)/final/$(DESIGN).v || status=1; \
+	$(ECO2_MAKE) -k measure MEASURE_STAGE=final || status=1; \
+	$(ECO2_MAKE) handoff || status=1; \
+	$(MAKE) eco2_check_floorplan || status=1; \
+	exit $$status
+
+# the floorplan and scan check reads a placed database without fill, here the ECO layout before its final
+# stage, and release 1.1's outline
+eco2_check_floorplan: eco2
+	mkdir -p $(ECO2_BUILD)/layout_check/place
+	ln -sfn $(abspath $(ECO2_DB)) $(ECO2_BUILD)/layout_check/place/$(DESIGN).odb
+	ln -sfn $(abspath $(BUILD))/floorplan $(ECO2_BUILD)/layout_check/floorplan
+	BUILD=$(ECO2_BUILD)/layout_check $(call pnr_cmd,scripts/check_floorplan.tcl,$(ECO2_BUILD)/layout_check/check_floorplan.log)
+
+# the ECO's sign-off, then its hand-off timed alone against it
+eco2_signoff: eco2_checks
+	status=0; \
+	signoff run $(ECO2_TOML) $(SIGNOFF_ARGS) --out $(ECO2_BUILD)/signoff || status=1; \
+	$(ECO2_MAKE) handoff_readback SIGNOFF_RUN=$(ECO2_BUILD)/signoff || status=1; \
+	exit $$status
+
+# the bench's twelve runs in the four-state simulator on the twice-patched RTL and release 1.2's bench
+ECO2_BENCH4_FILES = $(abspath $(ECO2_RTL) $(wildcard tb/models/*.v) $(ECO2_SRC)/tb/fhc_model.sv $(ECO2_SRC)/tb/fhc_slice_tb.sv)
+eco2_bench_four_state: eco2_src
+	$(MAKE) bench_four_state BENCH4_FILES="$(ECO2_BENCH4_FILES)" BENCH4_DIR=$(ECO2_BUILD)/bench_four_state
