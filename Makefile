@@ -22,6 +22,7 @@ FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     = $(BUILD)/place/$(DESIGN).odb
 
 .PHONY: all synth floorplan place early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
+        bench_four_state_catches \
         handoff_readback handoff_readback_catches FORCE
 all: place
 
@@ -116,6 +117,20 @@ xcheck_catches:
 	else \
 	  grep -q 'XCHECK FAIL' $(BUILD)/xcheck_fault/build/xcheck/xcheck.log && echo "xcheck caught the unreset control register"; \
 	fi
+
+# the bench's four-state runs must fail on a design whose control register is unknown after reset
+BENCH4_FAULT = $(BUILD)/bench4_fault
+bench_four_state_catches:
+	rm -rf $(BENCH4_FAULT) && mkdir -p $(BENCH4_FAULT)
+	cp -r rtl $(BENCH4_FAULT)/
+	patch -s -p1 -d $(BENCH4_FAULT) < tests/faults/xcheck_unreset_flag.patch
+	@if $(MAKE) -s bench_four_state BENCH4_RUNS=workload BENCH4_DIR=$(BENCH4_FAULT)/runs \
+	    BENCH4_FILES="$(abspath $(addprefix $(BENCH4_FAULT)/,$(RTL)) $(wildcard tb/models/*.v) tb/fhc_model.sv tb/fhc_slice_tb.sv)" \
+	    > $(BENCH4_FAULT)/catches.log 2>&1; then \
+	  echo "bench_four_state passed a design with an unreset control register"; exit 1; \
+	fi
+	@grep -m3 -E 'FAIL|ERROR' $(BENCH4_FAULT)/catches.log
+	@echo "bench_four_state rejected the unreset control register"
 
 # the whole sign-off: release 1.1's layout to GDS with its repair stage, the views, the project's own checks on
 # the routed layout with the hand-off tables; then the functional ECO eco1 on that layout with the same checks
