@@ -180,13 +180,44 @@ proc net_driver {net} {
 }
 
 # gates in place of the macros' leaf buffers
-# Each macro clock pin has a leaf buffer of its own. The gate takes the buffer's input net and the buffer's place,
-# drives the pin alone, and the buffer goes. ICGx8DC keeps the pins' arrival within 10 ps of the buffers' at SS
-# and FF, where ICGx5 came 12 to 22 ps late at SS (run eco2-3).
+# Each macro clock pin has a leaf buffer of its own. The gate takes the buffer's input net and place, drives the
+# pin alone, and the buffer goes. ICGx8DC keeps the pins' arrival within 10 ps of the buffers' at SS and FF,
+# where ICGx5 came 12 to 22 ps late at SS (run eco2-3). Its clock pin of 5.7 fF, against 1.2 to 2.3 fF for the
+# buffers, delays the rest of the parent net's tree, and on a trunk net that held the latest core_clk registers
+# it took their insertion to 352.2 ps (run eco2-4). A gate whose parent net feeds more than 1,000 register clock
+# pins through other buffers therefore takes ICGx5, whose clock pin of 2.1 fF loads the net no more than the
+# buffer did.
 set gate_for_leaf {
   BUFx6f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
+set trunk_gate ICGx5_ASAP7_75t_L
+set trunk_sinks 1000
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|ICG|CKINV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
 set enable_of_clock {clk ce_in rclk ren_in wclk wen_in}
 set removed_cells {}
 set gate_of_pin {}
@@ -206,14 +237,18 @@ foreach hook $macro_hooks {
   if {$gate eq "" || ![dict exists $gate_clocks $gate]} {
     error "eco2: [$gated_net getName] has no new clock gate as its driver"
   }
-  $gate swapMaster [[ord::get_db] findMaster [dict get $gate_for_leaf $leaf_master]]
+  set parent_net [[$leaf findITerm A] getNet]
+  set gate_master [dict get $gate_for_leaf $leaf_master]
+  if {[llength [clock_sinks $parent_net]] > $trunk_sinks} {
+    set gate_master $trunk_gate
+  }
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
   set enable_net [[$macro findITerm [dict get $enable_of_clock $pin]] getNet]
   if {$enable_net eq "NULL"} {
     error "eco2: [$macro getName] has no net on its [dict get $enable_of_clock $pin] pin"
   }
   [$gate findITerm ENA] connect $enable_net
   dict set touched_nets [$enable_net getName] 1
-  set parent_net [[$leaf findITerm A] getNet]
   [$gate findITerm CLK] connect $parent_net
   $gated_net setSigType CLOCK
   $iterm disconnect
@@ -457,30 +492,6 @@ report_macro_pins eco2_after
 # registers under the changed clock nets
 # A gate's clock pin loads its parent net differently from the buffer that it replaced, so every register
 # clock pin under those nets is read again.
-proc clock_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|ICG|CKINV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif {![$master isBlock]} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
 set moved {}
 dict for {pin gate} $gate_of_pin {
   set parent [[[$block findInst [lindex $gate 0]] findITerm CLK] getNet]
