@@ -169,9 +169,12 @@ Project checks
        220 ps window at SS and FF
      - ``lane_margin``
      - 0 ps or more
-   * - clock slew where the constraints limit it
+   * - slew at every pin of the clock trees in both modes at SS, TT and FF,
+       with the worst register and macro clock pins reported apart
      - ``clock_slew``
-     - the constraints' limit
+     - 60 ps at register and macro clock pins at TT, the library's
+       max_transition at every pin (clock gate pins included), the
+       constraints' clock path limit where they set one
    * - floorplan and scan targets of the placed design
      - ``check_floorplan``
      - the floorplan of the specification

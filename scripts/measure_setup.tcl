@@ -51,7 +51,7 @@ foreach macro $macro_masters {
 }
 
 # liberty of the corner
-set corner_tag [dict get {ss SS ff FF} $corner]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
@@ -60,7 +60,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$group
   }
 }
-# The macros have only a typical view, which serves both corners; the constraints derate it.
+# The macros have only a typical view, which serves every corner; the constraints derate it.
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
