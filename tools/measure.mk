@@ -1,6 +1,6 @@
 # project measurements that sign-off does not make
 # The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist, and its
-# parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss or ff. Without parasitics the
+# parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss, tt or ff. Without parasitics the
 # wires are estimated from the placement.
 MEASURE_STAGE   ?= place
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).def
@@ -8,13 +8,16 @@ MEASURE_NETLIST ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).v
 MEASURE_SPEF    ?= $(if $(wildcard $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).ss.spef),$(BUILD)/$(MEASURE_STAGE)/$(DESIGN).CORNER.spef)
 MEASURE_DIR      = $(BUILD)/measure
 MEASURE_CORNERS  = ss ff
+SLEW_CORNERS     = ss tt ff
 SCAN_SEED       ?= 1
 
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
-        gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches
+        gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
+        clock_slew_macro_catches
 
 measure: scan_sim clock_report gray_spread lane_margin clock_slew
-measure_catches: scan_sim_catches clock_report_catches gray_spread_catches lane_margin_catches clock_slew_catches
+measure_catches: scan_sim_catches clock_report_catches gray_spread_catches lane_margin_catches clock_slew_catches \
+                 clock_slew_macro_catches
 
 # scan shift and load-capture-unload through every chain
 # The kit's models exist for RVT only, so the simulated copy of the netlist names every cell by its RVT twin,
@@ -49,9 +52,9 @@ scan_sim_catches:
 	@grep -q '^FAIL shift chain' $(MEASURE_DIR)/catches/scan.out
 	@echo "scan_sim rejected the misordered chains"
 
-# timing measurements, one laypnr session a corner and mode: SCRIPT MODES EDITS DIR
+# timing measurements, one laypnr session a corner and mode: SCRIPT MODES EDITS DIR [CORNERS]
 measure_timing_cmd = mkdir -p $(4) && status=0 && \
-  for mode in $(2); do for corner in $(MEASURE_CORNERS); do \
+  for mode in $(2); do for corner in $(or $(5),$(MEASURE_CORNERS)); do \
     name=$(basename $(notdir $(1)))_$${mode}_$${corner}; rm -f $(4)/$$name.txt; \
     MODE=$$mode CORNER=$$corner DEF=$(MEASURE_DEF) SPEF=$(subst CORNER,$$corner,$(MEASURE_SPEF)) \
       MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt \
@@ -60,11 +63,12 @@ measure_timing_cmd = mkdir -p $(4) && status=0 && \
     else echo "FAIL $$name: no report, see $(4)/$$name.log"; status=1; fi; \
   done; done; exit $$status
 
-# SCRIPT MODES EDITS PATTERN: the script must fail on the edited design, with the pattern in its report
-measure_catches_cmd = mkdir -p $(MEASURE_DIR)/catches && \
-  if ( $(call measure_timing_cmd,$(1),$(2),$(3),$(MEASURE_DIR)/catches) ) > $(MEASURE_DIR)/catches/$(notdir $(1)).out 2>&1; then \
+# SCRIPT MODES EDITS PATTERN [CORNERS]: the script must fail on the edited design, with the pattern in its report
+# Each edits file has its own folder, so that two catches of one script keep their reports apart.
+measure_catches_cmd = dir=$(MEASURE_DIR)/catches/$(basename $(notdir $(3))) && mkdir -p $$dir && \
+  if ( $(call measure_timing_cmd,$(1),$(2),$(3),$$dir,$(5)) ) > $$dir/$(notdir $(1)).out 2>&1; then \
     echo "$(notdir $(1)) passed a bad design"; exit 1; fi && \
-  grep -E '$(4)' $(MEASURE_DIR)/catches/$(notdir $(1)).out | head -12 && \
+  grep -E '$(4)' $$dir/$(notdir $(1)).out | head -12 && \
   echo "$(notdir $(1)) rejected the bad design"
 
 clock_report:
@@ -86,7 +90,11 @@ lane_margin_catches:
 	@$(call measure_catches_cmd,scripts/lane_margin.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*misses the window)
 
 clock_slew:
-	@$(call measure_timing_cmd,scripts/clock_slew.tcl,func shift,,$(MEASURE_DIR))
+	@$(call measure_timing_cmd,scripts/clock_slew.tcl,func shift,,$(MEASURE_DIR),$(SLEW_CORNERS))
 
 clock_slew_catches:
-	@$(call measure_catches_cmd,scripts/clock_slew.tcl,func shift,tests/cases/clock_slew_limited.tcl,FAIL.*over the limit)
+	@$(call measure_catches_cmd,scripts/clock_slew.tcl,func shift,tests/cases/clock_slew_limited.tcl,FAIL.*over the limit,$(SLEW_CORNERS))
+
+# the unsized gate of the memory wrapper alone on a grid macro's clock pin
+clock_slew_macro_catches:
+	@$(call measure_catches_cmd,scripts/clock_slew.tcl,func shift,tests/cases/clock_slew_macro_gate.tcl,^over .* u_grid_memory\.g_bank\[0\]\.u_sram\.u_macro/clk$$,$(SLEW_CORNERS))
