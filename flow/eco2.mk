@@ -85,6 +85,7 @@ eco2_checks: eco2
 	$(ECO2_MAKE) -k measure MEASURE_STAGE=final || status=1; \
 	$(ECO2_MAKE) handoff || status=1; \
 	$(MAKE) eco2_check_floorplan || status=1; \
+	$(MAKE) eco2_macro_arrival || status=1; \
 	exit $$status
 
 # the floorplan and scan check reads a placed database without fill, here the ECO layout before its final
@@ -106,3 +107,28 @@ eco2_signoff: eco2_checks
 ECO2_BENCH4_FILES = $(abspath $(ECO2_RTL) $(wildcard tb/models/*.v) $(ECO2_SRC)/tb/fhc_model.sv $(ECO2_SRC)/tb/fhc_slice_tb.sv)
 eco2_bench_four_state: eco2_src
 	$(MAKE) bench_four_state BENCH4_FILES="$(ECO2_BENCH4_FILES)" BENCH4_DIR=$(ECO2_BUILD)/bench_four_state
+
+# every macro clock pin against its release 1.2 arrival, at the slow and the fast corner
+ECO2_ARRIVAL = $(ECO2_BUILD)/macro_arrival
+# LAYOUT_DIR TAG EDITS: one corner loop over the arrival script, against the eco1 layout's tables when TAG is
+# not "before"
+macro_arrival_cmd = mkdir -p $(ECO2_ARRIVAL) && status=0 && for corner in ss ff; do \
+    MODE=func CORNER=$$corner DEF=$(1)/$(DESIGN).def SPEF=$(1)/$(DESIGN).$$corner.spef MEASURE_EDITS=$(3) \
+      REFERENCE=$(if $(filter before,$(2)),,$(ECO2_ARRIVAL)/before_$$corner.txt) REPORT=$(ECO2_ARRIVAL)/$(2)_$$corner.txt \
+      $(call pnr_cmd,scripts/macro_clock_arrival.tcl,$(ECO2_ARRIVAL)/$(2)_$$corner.log) > /dev/null 2>&1 || status=1; \
+    if test -s $(ECO2_ARRIVAL)/$(2)_$$corner.txt; then cat $(ECO2_ARRIVAL)/$(2)_$$corner.txt; \
+    else echo "FAIL $(2) $$corner: no report"; status=1; fi; \
+  done; exit $$status
+
+.PHONY: eco2_macro_arrival eco2_macro_arrival_catches
+eco2_macro_arrival: eco2
+	@$(call macro_arrival_cmd,$(ECO1_BUILD)/final,before,)
+	@$(call macro_arrival_cmd,$(ECO2_BUILD)/final,after,)
+
+# the check must fail on a macro pin driven by the wrapper's unsized gate
+eco2_macro_arrival_catches: eco2
+	@if ( $(call macro_arrival_cmd,$(ECO2_BUILD)/final,catches,tests/cases/clock_slew_macro_gate.tcl) ) \
+	    > $(ECO2_ARRIVAL)/catches.out 2>&1; then \
+	  echo "macro_clock_arrival passed a macro pin behind the unsized gate"; exit 1; fi
+	@grep -E '^FAIL' $(ECO2_ARRIVAL)/catches.out | head -4
+	@echo "macro_clock_arrival rejected the unsized gate"
