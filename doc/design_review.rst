@@ -398,17 +398,19 @@ the views, and the plan was fixed.
        sign-off's clock-pin slew item counts register pins only.
      - serious
      - Each macro pin's leaf buffer is replaced by a sized LVT gate on the
-       leaf's input net, ``ICGx5_ASAP7_75t_L`` for a ``BUFx6f`` leaf and
-       ``ICGx8DC_ASAP7_75t_L`` for a ``BUFx12f``, which keeps the pin's
-       arrival within 10 ps of release 1.2's at SS and FF (specification,
-       Macro clocks). The project's clock-pin slew check includes the macro
-       clock pins. The clock report is read again for every register under
-       each changed net, because ``core_clk`` insertion has 3.2 ps left.
-     - run eco2-1, macro pin arrivals before and with trial gates at SS and
-       FF (-5.7 to +8.1 ps) and enable slacks with the gate's lead; run
-       eco2-2, clock report and clock-pin slew check with the macro pins on
-       the ECO layout; sign-off slew and capacitance items in signoff-15 and
-       release-4
+       leaf's input net: ``ICGx8DC_ASAP7_75t_L``, and ``ICGx5_ASAP7_75t_L``
+       on a trunk net, whose smaller clock pin keeps the registers below
+       within the insertion limit (specification, Macro clocks). The
+       project's clock-pin slew check holds the macro clock pins to 60 ps at
+       TT, and a macro clock arrival check holds each pin within 10 ps of
+       release 1.2 at SS and FF. The clock report is read again for every
+       register under each changed net. Open: grid bank 5 (+29.6 ps) and
+       the high register file's write clock (+10.0 ps) miss the 10 ps bound.
+     - run eco2-1, macro pin arrivals with trial gates and enable slacks with
+       the gate's lead; runs eco2-3 and eco2-4, gate sizes on the routed
+       ECO layout; the clock report, clock-pin slew and macro clock arrival
+       checks of the ECO layout and the sign-off's slew and capacitance
+       items in signoff-15
    * - P-02
      - The fallback for a late enable, decoding the access from a register
        one cycle earlier, adds ``core_clk`` registers, for example one for
@@ -422,12 +424,13 @@ the views, and the plan was fixed.
        slack on release 1.2's layout less the gate's lead, and its
        registers would be scan flops stitched by location. Every enable
        meets its gate's setup at SS with OCV, the tightest being the
-       register files' read enable at +31.1 ps, so eco2 adds no register
-       and changes no chain (specification, Macro clocks, Enable timing).
+       register files' read enable (+31.1 ps with the trial ICGx5, a few
+       picoseconds with ICGx8DC on the routed layout), so eco2 adds no
+       register and changes no chain (specification, Macro clocks, Enable
+       timing).
      - run eco2-1, enable slack at every gate; the floorplan and scan check
        and the shift simulation of all 16 chains on the ECO netlist, and
-       the ECO's own bounds set before its first run, in signoff-15 and
-       release-4
+       the ECO's own bounds set before its first run, in signoff-15
 
 The same review found sound the clock power of 2.975 mW a pin and 44.6 mW
 for the 15 pins, and release 1.2's 83.5 mW of macro power as 36.9 mW of the

@@ -722,23 +722,32 @@ In the RTL every gate is the wrapper's ``ICGx1_ASAP7_75t_R``, which cannot
 drive a macro clock pin of 25 fF (design review P-01). In release 1.2 each
 macro clock pin is driven alone by a leaf buffer of the ``core_clk`` tree. The
 ECO puts a sized LVT gate in place of that leaf. The gate takes the leaf's
-input net and drives the macro pin alone, and its size follows the leaf that
-it replaces, so that the pin arrives within 10 ps of its release 1.2 arrival
-at SS and at FF.
+input net and place and drives the macro pin alone, and the leaf goes. Its
+enable is the net on its own macro's ``ce_in``, ``ren_in`` or ``wen_in``,
+which the RTL drives from the same signal. The size keeps the pin's arrival
+within 10 ps of release 1.2 at SS and FF, where the tree above allows it.
 
 .. list-table::
    :header-rows: 1
 
-   * - leaf in release 1.2
-     - gate in release 1.3
+   * - gate in release 1.3
+     - where
      - macro pins
-   * - ``BUFx6f_ASAP7_75t_L``
-     - ``ICGx5_ASAP7_75t_L``
-     - 13: grid banks 0, 2 to 4 and 6 to 8, both egress macros, the four
+   * - ``ICGx8DC_ASAP7_75t_L``
+     - every leaf on a net of the tree's lower levels
+     - 14: grid banks 0 to 4 and 6 to 8, both egress macros, the four
        register file clocks
-   * - ``BUFx12f_ASAP7_75t_L``
-     - ``ICGx8DC_ASAP7_75t_L``
-     - 2: grid banks 1 and 5
+   * - ``ICGx5_ASAP7_75t_L``
+     - a leaf on a trunk net that feeds more than 1,000 register clock pins
+     - 1: grid bank 5
+
+ICGx8DC matches the delay of the buffers that it replaces, but its clock pin
+is 5.7 fF against 1.2 fF for a BUFx6f and 2.3 fF for a BUFx12f. On the trunk
+that feeds bank 5's leaf it delayed the latest ``core_clk`` registers, those
+of the section list, past the insertion limit (run eco2-4). ICGx5 has a clock
+pin of 2.1 fF, so the trunk is loaded no more than before, but it is about
+20 ps slower than the BUFx12f. Bank 5's pin therefore arrives later than the
+10 ps bound, which stays open (see Enable timing).
 
 The macro clock pins are held to the clock-pin slew of 60 ps at the typical
 corner (see Floorplan) by the project's own clock-pin slew check, because the
@@ -1025,21 +1034,52 @@ parasitics, so these figures are estimates before routing.
      - 330.3 / 192.8
      - +455.2
 
-With the sized gates every macro pin arrives within 10 ps of release 1.2,
-from -5.2 to +8.1 ps at SS and from -5.7 to +2.9 ps at FF. An ICGx5 in place
-of the BUFx12f leaves of banks 1 and 5 arrives 14.6 and 17.1 ps late at SS,
-so those two take an ICGx8DC. Where the lead was read, it is 57.4 to 58.9 ps
-for an ICGx5 and 36.4 and 37.3 ps for the two ICGx8DC at SS. The ENA hold
-slack at FF is +112 ps or more at every gate.
+These readings came before routing. On the routed ECO layout ICGx5 came 12 to
+22 ps late at SS, because its clock-to-output delay on the macro pin is about
+11 ps longer than a BUFx6f's and its output wire adds 3 to 5 ps (run eco2-3).
+ICGx8DC was then taken at every leaf, and at bank 5 ICGx5 for the reason
+given above. The ECO layout's own checks read, on the final parasitics:
 
-Every enable path meets its gate's setup at SS with OCV. The tightest is the
-register files' read enable, +31.1 ps for the low half and +32.9 ps for the
-high half, against +74.8 and +75.6 ps at the macro pins in release 1.2. No
-enable is therefore decoded from a register one cycle earlier, and eco2 adds
-no register and changes no scan chain (design review P-02). An ICGx8DC at
-the register file read clocks was read at -1 ps in the same session. Its
-setup at SS is about 37 ps longer than an ICGx5's, more than it gains in
-lead, which is one reason the size follows the leaf and not the load.
+.. list-table:: Macro clock pins, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - macro pin
+     - gate
+     - arrival SS, 1.2 / 1.3 (ps)
+     - arrival FF, 1.2 / 1.3 (ps)
+   * - egress 0, 1 ``clk``
+     - ICGx8DC
+     - 312.6 / 310.6, 315.1 / 311.0
+     - 183.3 / 183.5, 188.5 / 186.9
+   * - grid banks 0 to 4, 6 to 8 ``clk``
+     - ICGx8DC
+     - shifts of -3.6 to +6.8
+     - shifts of -0.9 to +4.2
+   * - grid bank 5 ``clk``
+     - ICGx5
+     - 183.6 / 213.2 (+29.6)
+     - 108.3 / 124.3 (+16.0)
+   * - register file high ``rclk``, ``wclk``
+     - ICGx8DC
+     - 317.6 / 327.3 (+9.7), 317.1 / 327.1 (+10.0)
+     - +6.7, +7.1
+   * - register file low ``rclk``, ``wclk``
+     - ICGx8DC
+     - +1.4, +1.8
+     - +1.8, +2.3
+
+Two pins miss the 10 ps bound. Bank 5 is the trade against the ``core_clk``
+insertion limit, and it stays the earliest macro clock by about 95 ps. The
+high register file's two gates load their parent net, which a BUFx4f drives,
+with 9.2 fF more than the two leaves did, and its write clock comes 10.0 ps
+late. Both stand on the pending list.
+
+Every enable path meets its gate's setup at SS with OCV, so no enable is
+decoded from a register one cycle earlier, and eco2 adds no register and
+changes no scan chain (design review P-02). The register files' read enable
+is the tightest. With ICGx8DC it keeps a few picoseconds at the gate, against
++74.8 and +75.6 ps at the macro pins in release 1.2; the sign-off's figures
+of release 1.3 are in the run records.
 
 Floorplan
 ---------
