@@ -183,15 +183,13 @@ proc net_driver {net} {
 # Each macro clock pin has a leaf buffer of its own. The gate takes the buffer's input net and place, drives the
 # pin alone, and the buffer goes. ICGx8DC keeps the pins' arrival within 10 ps of the buffers' at SS and FF,
 # where ICGx5 came 12 to 22 ps late at SS (run eco2-3). Its clock pin of 5.7 fF, against 1.2 to 2.3 fF for the
-# buffers, delays the rest of the parent net's tree, and on a trunk net that held the latest core_clk registers
-# it took their insertion to 352.2 ps (run eco2-4). A gate whose parent net feeds more than 1,000 register clock
-# pins through other buffers therefore takes ICGx5, whose clock pin of 2.1 fF loads the net no more than the
-# buffer did.
+# buffers, and the new route of the parent net delay the rest of the parent's tree. On the trunk net above grid
+# bank 5's leaf that took the latest core_clk registers to 352.2 ps (run eco2-4), so where the parent net feeds
+# more than 1,000 register clock pins the leaf stays, with the trunk's load and wires, and drives the gate alone.
 set gate_for_leaf {
   BUFx6f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
-set trunk_gate ICGx5_ASAP7_75t_L
 set trunk_sinks 1000
 proc clock_sinks {net} {
   set sinks {}
@@ -239,9 +237,7 @@ foreach hook $macro_hooks {
   }
   set parent_net [[$leaf findITerm A] getNet]
   set gate_master [dict get $gate_for_leaf $leaf_master]
-  if {[llength [clock_sinks $parent_net]] > $trunk_sinks} {
-    set gate_master $trunk_gate
-  }
+  set on_trunk [expr {[llength [clock_sinks $parent_net]] > $trunk_sinks}]
   $gate swapMaster [[ord::get_db] findMaster $gate_master]
   set enable_net [[$macro findITerm [dict get $enable_of_clock $pin]] getNet]
   if {$enable_net eq "NULL"} {
@@ -249,15 +245,22 @@ foreach hook $macro_hooks {
   }
   [$gate findITerm ENA] connect $enable_net
   dict set touched_nets [$enable_net getName] 1
-  [$gate findITerm CLK] connect $parent_net
   $gated_net setSigType CLOCK
   $iterm disconnect
   $iterm connect $gated_net
-  dict set touched_nets [$parent_net getName] 1
   dict set touched_nets [$gated_net getName] 1
-
-  lassign [$leaf getLocation] leaf_x leaf_y
-  $gate setLocation $leaf_x $leaf_y
+  if {$on_trunk} {
+    # the leaf stays on the trunk, which keeps its load and its wires, and drives the gate alone
+    [$gate findITerm CLK] connect $leaf_net
+    dict set touched_nets [$leaf_net getName] 1
+    set box [$iterm getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    [$gate findITerm CLK] connect $parent_net
+    dict set touched_nets [$parent_net getName] 1
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $gate setLocation $leaf_x $leaf_y
+  }
   $gate setPlacementStatus PLACED
   dict set gate_of_pin [$macro getName]/$pin [list [$gate getName] [[$gate getMaster] getName] [$leaf getName] $leaf_master]
 
