@@ -462,16 +462,22 @@ estimate_parasitics -global_routing
 report_macro_pins eco2_global
 report_corners eco2_global
 
-# repair of the new cells' nets only, with every cell of release 1.2 held
+# repair on global route wires with every cell of release 1.2 held: slew and setup only
+# The register files' read enables meet their gates only after setup repair buffers their paths, which the
+# repair on extracted wires no longer does in the crowded east band (-48.8 ps left there). Hold is repaired on
+# extracted wires alone: on global route wires, with eco1's margin of 12 ps, it put 121 buffers on paths of
+# release 1.2 that the ECO does not touch, whose hold at FF had 8 ps on those estimates (run eco2-6).
 foreach inst $frozen_cells {
   $inst setDoNotTouch 1
 }
 repair_design -case_ports
-repair_timing -setup -hold -hold_margin 12
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_macro_pins eco2_repaired
 write_db $out/$design.global.odb
 
 # detailed route, then repair rounds on extracted wires as in the routed design's own repair
