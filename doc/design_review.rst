@@ -398,16 +398,16 @@ the views, and the plan was fixed.
        sign-off's clock-pin slew item counts register pins only.
      - serious
      - Each macro pin's leaf buffer is replaced by a sized LVT gate on the
-       leaf's input net: ``ICGx8DC_ASAP7_75t_L``, and ``ICGx5_ASAP7_75t_L``
-       on a trunk net, whose smaller clock pin keeps the registers below
+       leaf's input net, ``ICGx8DC_ASAP7_75t_L``. On a trunk net the leaf
+       stays and drives the gate alone, which keeps the registers below
        within the insertion limit (specification, Macro clocks). The
        project's clock-pin slew check holds the macro clock pins to 60 ps at
        TT, and a macro clock arrival check holds each pin within 10 ps of
        release 1.2 at SS and FF. The clock report is read again for every
-       register under each changed net. Open: grid bank 5 (+29.6 ps) and
-       the high register file's write clock (+10.0 ps) miss the 10 ps bound.
+       register under each changed net. Open: grid bank 5's pin (+28.0 ps
+       at SS) misses the 10 ps bound.
      - run eco2-1, macro pin arrivals with trial gates and enable slacks with
-       the gate's lead; runs eco2-3 and eco2-4, gate sizes on the routed
+       the gate's lead; runs eco2-3 to eco2-5, gate sizes on the routed
        ECO layout; the clock report, clock-pin slew and macro clock arrival
        checks of the ECO layout and the sign-off's slew and capacitance
        items in signoff-15

@@ -721,33 +721,22 @@ In scan shift ``test_en`` is 1, every gate is open, and every macro sees
 In the RTL every gate is the wrapper's ``ICGx1_ASAP7_75t_R``, which cannot
 drive a macro clock pin of 25 fF (design review P-01). In release 1.2 each
 macro clock pin is driven alone by a leaf buffer of the ``core_clk`` tree. The
-ECO puts a sized LVT gate in place of that leaf. The gate takes the leaf's
-input net and place and drives the macro pin alone, and the leaf goes. Its
-enable is the net on its own macro's ``ce_in``, ``ren_in`` or ``wen_in``,
-which the RTL drives from the same signal. The size keeps the pin's arrival
-within 10 ps of release 1.2 at SS and FF, where the tree above allows it.
+ECO puts an ``ICGx8DC_ASAP7_75t_L`` in place of that leaf. The gate takes the
+leaf's input net and place and drives the macro pin alone, and the leaf goes.
+Its enable is the net on its own macro's ``ce_in``, ``ren_in`` or ``wen_in``,
+which the RTL drives from the same signal. ICGx8DC has about the delay of the
+BUFx6f and BUFx12f leaves on the macro pin, so the pins keep their arrival
+within 10 ps of release 1.2 at SS and FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - gate in release 1.3
-     - where
-     - macro pins
-   * - ``ICGx8DC_ASAP7_75t_L``
-     - every leaf on a net of the tree's lower levels
-     - 14: grid banks 0 to 4 and 6 to 8, both egress macros, the four
-       register file clocks
-   * - ``ICGx5_ASAP7_75t_L``
-     - a leaf on a trunk net that feeds more than 1,000 register clock pins
-     - 1: grid bank 5
-
-ICGx8DC matches the delay of the buffers that it replaces, but its clock pin
-is 5.7 fF against 1.2 fF for a BUFx6f and 2.3 fF for a BUFx12f. On the trunk
-that feeds bank 5's leaf it delayed the latest ``core_clk`` registers, those
-of the section list, past the insertion limit (run eco2-4). ICGx5 has a clock
-pin of 2.1 fF, so the trunk is loaded no more than before, but it is about
-20 ps slower than the BUFx12f. Bank 5's pin therefore arrives later than the
-10 ps bound, which stays open (see Enable timing).
+Its clock pin is 5.7 fF, against 1.2 fF for a BUFx6f and 2.3 fF for a
+BUFx12f, and the parent net is routed anew. Grid bank 5's leaf hangs on a
+trunk net that also feeds the section list, whose registers are the latest
+of ``core_clk``, and a gate in the leaf's place took them past the insertion
+limit (run eco2-4). Where the parent net feeds more than 1,000 register clock
+pins, which is bank 5 alone, the leaf therefore stays on the trunk with its
+load and wires and drives the gate alone. Bank 5's pin then arrives 28 ps
+later than in release 1.2, over the 10 ps bound, which stays open (see Enable
+timing).
 
 The macro clock pins are held to the clock-pin slew of 60 ps at the typical
 corner (see Floorplan) by the project's own clock-pin slew check, because the
@@ -1037,49 +1026,43 @@ parasitics, so these figures are estimates before routing.
 These readings came before routing. On the routed ECO layout ICGx5 came 12 to
 22 ps late at SS, because its clock-to-output delay on the macro pin is about
 11 ps longer than a BUFx6f's and its output wire adds 3 to 5 ps (run eco2-3).
-ICGx8DC was then taken at every leaf, and at bank 5 ICGx5 for the reason
-given above. The ECO layout's own checks read, on the final parasitics:
+ICGx8DC was then taken at every leaf, with bank 5's leaf kept for the reason
+given above (runs eco2-4 and eco2-5). The ECO layout's own checks read, on the
+final parasitics:
 
 .. list-table:: Macro clock pins, release 1.2 and release 1.3
    :header-rows: 1
 
    * - macro pin
-     - gate
      - arrival SS, 1.2 / 1.3 (ps)
      - arrival FF, 1.2 / 1.3 (ps)
    * - egress 0, 1 ``clk``
-     - ICGx8DC
-     - 312.6 / 310.6, 315.1 / 311.0
-     - 183.3 / 183.5, 188.5 / 186.9
+     - shifts of -3.4, -5.5
+     - shifts of -0.6, -2.4
    * - grid banks 0 to 4, 6 to 8 ``clk``
-     - ICGx8DC
      - shifts of -3.6 to +6.8
      - shifts of -0.9 to +4.2
    * - grid bank 5 ``clk``
-     - ICGx5
-     - 183.6 / 213.2 (+29.6)
-     - 108.3 / 124.3 (+16.0)
+     - 183.6 / 211.6 (+28.0)
+     - 108.3 / 124.6 (+16.3)
    * - register file high ``rclk``, ``wclk``
-     - ICGx8DC
-     - 317.6 / 327.3 (+9.7), 317.1 / 327.1 (+10.0)
-     - +6.7, +7.1
+     - +8.2, +8.6
+     - +5.8, +6.3
    * - register file low ``rclk``, ``wclk``
-     - ICGx8DC
-     - +1.4, +1.8
-     - +1.8, +2.3
+     - -0.1, +0.4
+     - +1.0, +1.5
 
-Two pins miss the 10 ps bound. Bank 5 is the trade against the ``core_clk``
-insertion limit, and it stays the earliest macro clock by about 95 ps. The
-high register file's two gates load their parent net, which a BUFx4f drives,
-with 9.2 fF more than the two leaves did, and its write clock comes 10.0 ps
-late. Both stand on the pending list.
+Bank 5 is the one pin over the 10 ps bound. It is the trade against the
+``core_clk`` insertion limit, and it stays the earliest macro clock by about
+96 ps, so its read paths keep more room than those of the other banks. It
+stands on the pending list.
 
 Every enable path meets its gate's setup at SS with OCV, so no enable is
 decoded from a register one cycle earlier, and eco2 adds no register and
-changes no scan chain (design review P-02). The register files' read enable
-is the tightest. With ICGx8DC it keeps a few picoseconds at the gate, against
-+74.8 and +75.6 ps at the macro pins in release 1.2; the sign-off's figures
-of release 1.3 are in the run records.
+changes no scan chain (design review P-02). The register files' read enables
+are the tightest. With ICGx8DC they meet the gate only after the ECO's setup
+repair has buffered their paths (run eco2-6); the sign-off's figures of
+release 1.3 are in the run records and the README.
 
 Floorplan
 ---------
