@@ -48,3 +48,16 @@ repair rounds use.
 
 Figures of the router's own extraction in the ECO session. The sign-off's
 figures of this layout are those of run signoff-15.
+
+Where the gates stand
+--------------------
+
+.. image:: eco2-gates.png
+
+The 15 gates of the final layout, marked by ``scripts/gate_places_picture.py``
+from the routed DEF and the shapes that ``scripts/picture.tcl`` writes, then
+drawn by ``scripts/picture.py``. Each stands at its macro's clock pin: beside
+the grid banks at the mouths of the channels between the column pairs, at the
+egress macros and at the two register files in the east band, whose read and
+write gates stand side by side. Bank 5's gate stands at its pin, and the leaf
+that stays on the trunk beside it.
