@@ -470,8 +470,10 @@ report_corners eco2_global
 foreach inst $frozen_cells {
   $inst setDoNotTouch 1
 }
+# The read enables lost 6 ps from global route wires to routed ones, and each repair round on extracted wires
+# routes again and moves neighbouring nets, so setup is repaired here with 15 ps in hand.
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -40,7 +40,7 @@ repair rounds use.
      - 1
      - -48.8 ps
      - -48.8 ps
-   * - this run
+   * - repair of slew and setup on global route wires
      - 3
      - 31
      - +2.6 ps (low), +6.2 ps (high)
@@ -48,6 +48,36 @@ repair rounds use.
 
 Figures of the router's own extraction in the ECO session. The sign-off's
 figures of this layout are those of run signoff-15.
+
+The first build of this run repaired setup on global route wires without a
+margin. Routing then cost the read enables 6 ps, and the repair rounds on
+extracted wires, each of which routes again, added 6 buffers and left 469 nets
+routed anew, against the ECO's bound of 400. With 15 ps in hand on global
+route wires no round on extracted wires is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - cells added
+     - nets routed again (sign-off)
+     - read enable setup at the gate after routing, SS
+   * - setup repair without margin, rounds on extracted wires
+     - 55
+     - 469
+     - +2.6 ps (low), +6.2 ps (high)
+   * - setup repair with 15 ps in hand
+     - 58
+     - 433
+     - +0.9 ps (low), +6.7 ps (high)
+
+Of the 433 nets, 58 are new, 14 went with the leaves and 361 changed their
+wires; 180 of those lie around the section queue control, where the repair
+buffered the read enables' paths. The bound of 400 was set from the nets that
+the patch touches and eco1's ratio of neighbours, without that repair, and it
+stays missed; it stands on the pending list. The enables' figures are those
+of the router's extraction in the ECO session; the sign-off's are in run
+signoff-15.
 
 Where the gates stand
 --------------------
