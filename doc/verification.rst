@@ -140,8 +140,11 @@ coverage is 99.7% of lines and 98.9% of branches, and the mutant check caught
 30 of 30 and 20 of 20. The draw put one mutant into the new gating (egress
 macro 1's gated clock held at 1), which fails. The bench cannot see a gate
 whose enable is held at 1: such a macro is clocked in every cycle as in
-release 1.2, and its unknown output in idle cycles is never captured, so that
-mutant would survive. Only the sign-off's power figure shows it. A gate
+release 1.2, and its unknown output in idle cycles is never captured. With
+every gate's enable held at 1, all twelve runs passed in the four-state
+simulator (a probe by hand, not one of the checks), so such a mutant survives.
+Only the sign-off's power figure shows it, and the bench is held for this
+release, so it stays a known weakness. A gate
 whose enable is held at 0 stops its macro and fails every run. The twelve
 runs also pass in the four-state simulator on the twice-patched RTL
 (``make eco2_bench_four_state``), which ``make signoff`` and CI run, and
