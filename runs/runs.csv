@@ -33,3 +33,9 @@ release-2,ce1c76a,release,7.2,0,9.4,0,0,48108,59180,clean checkout; signoff --re
 eco1-1,f771966,eco,-246.3,,,0,,,,ECO builds e1 to e9; stage report; patch from value and structure with one substitution
 signoff-14,d1df1c3,signoff,7.1,0,9.7,0,0,51357,59180,clean checkout; SIGNOFF PASS for release 1.1 (28) and release 1.2 (29); make signoff exits 0; read-back within 1 ps
 release-3,d1df1c3,release,7.1,0,9.7,0,0,51357,59180,clean checkout; signoff --release of release 1.2: SIGNOFF PASS 30; every mutant caught
+eco2-1,f4a9af6,eco,,,,,,,,enable paths and macro clock pins of release 1.2 with trial gates; read enable +31 ps at an ICGx5; no fallback register
+eco2-2,c0b09a3,eco,,,,0,0,,,patch names: eco1_ prefix taken by release 1.2's cells; enables from the macros' own pins
+eco2-3,c0b09a3,eco,2.0,,7.9,0,0,,,ICGx5 macro pins 12 to 22 ps late at SS; ICGx8DC at every leaf
+eco2-4,f7aca77,eco,,,,0,0,,,ICGx8DC on bank 5's trunk: core_clk insertion 352.2 ps; ICGx5 there: 349.7 ps and bank 5 +29.6 ps
+eco2-5,ef278f6,eco,,,,0,0,,,leaf kept on the trunk: insertion 346.8 ps; bank 5 +28.0 ps the one pin over 10 ps
+eco2-6,5beaa27,eco,0.9,0,7.9,0,0,51401,,repair: 121 hold buffers dropped; setup with 15 ps in hand; 58 cells added; 433 nets rerouted against 400
