@@ -97,8 +97,10 @@ eco2_check_floorplan: eco2
 	BUILD=$(ECO2_BUILD)/layout_check $(call pnr_cmd,scripts/check_floorplan.tcl,$(ECO2_BUILD)/layout_check/check_floorplan.log)
 
 # the ECO's sign-off, then its hand-off timed alone against it
-eco2_signoff: eco2_checks
+# It depends on the layout, not on the own checks, so that it runs, and is judged, when one of those fails.
+eco2_signoff: eco2
 	status=0; \
+	$(ECO2_MAKE) handoff || status=1; \
 	signoff run $(ECO2_TOML) $(SIGNOFF_ARGS) --out $(ECO2_BUILD)/signoff || status=1; \
 	$(ECO2_MAKE) handoff_readback SIGNOFF_RUN=$(ECO2_BUILD)/signoff || status=1; \
 	exit $$status
