@@ -39,3 +39,5 @@ eco2-3,c0b09a3,eco,2.0,,7.9,0,0,,,ICGx5 macro pins 12 to 22 ps late at SS; ICGx8
 eco2-4,f7aca77,eco,,,,0,0,,,ICGx8DC on bank 5's trunk: core_clk insertion 352.2 ps; ICGx5 there: 349.7 ps and bank 5 +29.6 ps
 eco2-5,ef278f6,eco,,,,0,0,,,leaf kept on the trunk: insertion 346.8 ps; bank 5 +28.0 ps the one pin over 10 ps
 eco2-6,5beaa27,eco,0.9,0,7.9,0,0,51401,,repair: 121 hold buffers dropped; setup with 15 ps in hand; 58 cells added; 433 nets rerouted against 400
+signoff-15,a845584,signoff,7.2,0,9.0,0,0,51401,59180,clean checkout; SIGNOFF PASS 1.1 (28) and 1.2 (29); eco2 checks fail at bank 5's clock arrival; eco2 sign-off OPEN at 86ef647 (goals nets_rerouted 433 of 400); 55.0 mW
+release-4,86ef647,release,7.2,0,9.0,0,0,51401,59180,clean checkout; signoff --release of release 1.3: SIGNOFF FAIL on the open goal nets_rerouted; 29 passed
