@@ -2,7 +2,7 @@ Run release-4: release bars of release 1.3
 ==========================================
 
 ``signoff run signoff/fhc_slice_eco2.toml --release`` on the clean checkout of
-run signoff-15 at commit 86ef647 (15 minutes):
+run signoff-15 at commit 86ef647 (16 minutes):
 
 ::
 
