@@ -82,8 +82,8 @@ Clocks
 from the quad. ``scan_clk`` drives every register in scan shift. The block's
 clock insertion delays are in the timing models, and a chip-level tree that
 balances the blocks must use them, not ideal figures. From the pin to the
-registers, in the views' sessions of release 1.2's layout in run signoff-14
-(no OCV):
+registers, in the views' sessions of release 1.3's layout in run signoff-15
+(no OCV), which are release 1.2's figures too:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-14 (release 1.2) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
+signoff-15 (release 1.3, as in release 1.2) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
 SS and 130.6 ps of setup and 135.6 ps of hold at FF. The arrival spread of
 the lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
 them, was at most 69.8 ps at SS and 31.8 ps at FF, against 300 ps.
@@ -189,14 +189,15 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (180 on VDD and 189 on VSS). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-14 release 1.2 took 96.4 mW (release
-1.1 95.8 mW), of which 83.5 mW in the macros, and its static drop was 0.78% on
-VDD (5.5 mV) and 1.00% on VSS (7.0 mV), both at the section queue's register
-files in the east band.
+bench at 1105.92 MHz. In run signoff-15 release 1.3 took 55.0 mW (release
+1.2 96.4 mW), of which 42.3 mW in the macros, since each macro clock pin is
+gated by its port's access, and its static drop was 0.44% on VDD (3.1 mV)
+and 0.50% on VSS (3.5 mV), in the east band beside the egress macros. Release
+1.2 dropped 0.78% and 1.00% at the section queue's register files.
 
 The specification's limit of 2.5% per rail covers the drop from the chip's
-supply to the cells, and the drops of the levels add. The block uses 0.78%
-of it on VDD and 1.00% on VSS, so the chip's grid from its supply to the
-bumps over the block may drop at most 1.72% on VDD and 1.50% on VSS. The
+supply to the cells, and the drops of the levels add. The block uses 0.44%
+of it on VDD and 0.50% on VSS, so the chip's grid from its supply to the
+bumps over the block may drop at most 2.06% on VDD and 2.00% on VSS. The
 macro power of the analysis is an estimate,
 because the macros have only a typical Liberty view.
