@@ -802,7 +802,8 @@ ICGx5 2.5 fJ a cycle while open and 0.4 fJ while closed, and an ICGx8DC
 5.3 fJ and 0.7 fJ. Counted as open in every cycle, the 15 gates take 0.05 mW.
 The leaf buffers that they replace took about as much, and the gated nets
 switch less, which the derivation leaves out. Release 1.3 is therefore
-expected at 96.4 - 41.06 + 0.05 = 55.4 mW in the workload run.
+expected at 96.4 - 41.06 + 0.05 = 55.4 mW in the workload run. The sign-off
+of release 1.3 measured 55.0 mW (run signoff-15), with the same duties.
 
 The ECO's own goal on power_mw is at most 58 mW, set before its first run.
 It is the 55.4 mW of the derivation with 2.6 mW of room for the gates, any
