@@ -39,14 +39,17 @@ $(ECO2_SYNTH_NET): $(STAMPS)/eco2_synth.sum
 	$(call synth_cmd,$(DESIGN),$(@D),$(SDC_FUNC),$(ECO2_RTL)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
 
-ECO2_PATCH = $(ECO2_BUILD)/patch/$(DESIGN).tcl
-ECO2_DB    = $(ECO2_BUILD)/eco/$(DESIGN).odb
-ECO2_START = $(ECO1_BUILD)/final/$(DESIGN).odb
+ECO2_PATCH  = $(ECO2_BUILD)/patch/$(DESIGN).tcl
+ECO2_ROUTED = $(ECO2_BUILD)/route/$(DESIGN).odb
+ECO2_DB     = $(ECO2_BUILD)/eco/$(DESIGN).odb
+ECO2_START  = $(ECO1_BUILD)/final/$(DESIGN).odb
+ECO2_START_SPEF = $(ECO1_BUILD)/extract/$(DESIGN).spef
 
-.PHONY: eco2_patch eco2_layout eco2 eco2_checks eco2_check_floorplan eco2_signoff
+.PHONY: eco2_patch eco2_route eco2_layout eco2 eco2_checks eco2_check_floorplan eco2_signoff
 
 $(eval $(call content_stamp,eco2_patch,flow/eco_cones.py flow/eco2.mk,$(ECO1_SYNTH_NET) $(ECO2_SYNTH_NET) $(ECO1_BUILD)/final/$(DESIGN).v))
-$(eval $(call content_stamp,eco2_layout,$(BACKEND_SETUP) flow/eco2.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/scan_chains.tcl,$(ECO2_PATCH) $(ECO2_START)))
+$(eval $(call content_stamp,eco2_route,$(BACKEND_SETUP) flow/eco2.tcl tools/timing.tcl $(SDC_FUNC),$(ECO2_PATCH) $(ECO2_START) $(ECO2_START_SPEF)))
+$(eval $(call content_stamp,eco2_layout,$(BACKEND_SETUP) flow/eco2_repair.tcl flow/handoff_extract.tcl tools/timing.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO2_ROUTED)))
 
 # the patch: changed cones of the eco2 synthesis against the eco1 one, for release 1.2's routed layout
 # The patch generator names new cells and nets with the prefix eco1_, which release 1.2's layout already uses,
@@ -60,15 +63,50 @@ $(ECO2_PATCH): $(STAMPS)/eco2_patch.sum
 	@if grep -q 'old {eco1_' $(@D)/cones.tcl; then echo "the patch names a cell of eco1 that its new names would shadow"; exit 1; fi
 	sed 's/{eco1_/{eco2_/g' $(@D)/cones.tcl > $@
 
-# the ECO on release 1.2's routed database, then hold repair in scan shift as after the frozen repair rounds
+# the parasitics of release 1.2's layout by the sign-off's extractor, for the arrivals before the change
+$(ECO2_START_SPEF): $(ECO2_START)
+	$(ECO1_MAKE) extract
+
+# the gates and bank 5's branch on release 1.2's routed database, routed without repair
+eco2_route: $(ECO2_ROUTED)
+$(ECO2_ROUTED): $(STAMPS)/eco2_route.sum
+	@mkdir -p $(@D)
+	ECO_START=$(ECO2_START) ECO_START_SPEF=$(ECO2_START_SPEF) ECO_PATCH=$(ECO2_PATCH) BUILD=$(ECO2_BUILD) CORNERS=ss \
+	  $(call pnr_cmd,flow/eco2.tcl,$(@D)/eco2.log) > /dev/null || (tail -20 $(@D)/eco2.log; exit 1)
+	@grep -E '^eco2: [0-9]|^eco2_global' $(@D)/eco2.log
+
+# repair on the sign-off extractor's parasitics, one mode and corner a session: setup in the functional mode at
+# SS, twice, since the routing of the first round's buffers can take back part of its margin, then hold at FF in
+# both modes and at SS in shift, each followed by a new extraction where it added cells; then every mode and
+# corner is read again on the final parasitics
+ECO2_EXTRACT = $(OPENROAD) -log $(ECO2_BUILD)/eco/extract.log flow/handoff_extract.tcl > /dev/null || \
+  (tail -20 $(ECO2_BUILD)/eco/extract.log; exit 1)
+ECO2_SPEF    = $(ECO2_BUILD)/eco/$(DESIGN).spef
 eco2_layout: $(ECO2_DB)
 $(ECO2_DB): $(STAMPS)/eco2_layout.sum
-	@mkdir -p $(@D)
-	ECO_START=$(ECO2_START) ECO_PATCH=$(ECO2_PATCH) BUILD=$(ECO2_BUILD) \
-	  $(call pnr_cmd,flow/eco2.tcl,$(@D)/eco2.log) > /dev/null || (tail -20 $(@D)/eco2.log; exit 1)
-	@grep -E '^eco2: [0-9]|^eco2_after' $(@D)/eco2.log
-	for corner in ff ss; do \
-	  STAGE=eco CORNERS=$$corner BUILD=$(ECO2_BUILD) $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
+	@mkdir -p $(@D) && rm -f $(@D)/repair_*.txt $(@D)/repair_*.log $(@D)/timing_*.log
+	EXTRACT_DEF=$(ECO2_BUILD)/route/$(DESIGN).def EXTRACT_SPEF=$(ECO2_SPEF) $(ECO2_EXTRACT)
+	input=$(ECO2_ROUTED); \
+	for step in func:ss:setup func:ss:setup func:ff:hold shift:ff:hold shift:ss:hold; do \
+	  IFS=: read mode corner repair <<< $$step; \
+	  log=$(@D)/repair_$${mode}_$${corner}_$$repair.log; \
+	  test ! -e $$log || log=$(@D)/repair_$${mode}_$${corner}_$${repair}_2.log; \
+	  MODE=$$mode CORNERS=$$corner REPAIR=$$repair PHASE=before SPEF=$(ECO2_SPEF) ECO_IN=$$input ECO_OUT=$@ \
+	    ARRIVAL_BEFORE=$(ECO2_BUILD)/route/arrival_before.txt BUILD=$(ECO2_BUILD) \
+	    $(call pnr_cmd,flow/eco2_repair.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
+	  grep -E 'cells added by' $$log; \
+	  input=$@; \
+	  if ! grep -qE ' 0 cells added by' $$log; then \
+	    EXTRACT_DEF=$(@D)/$(DESIGN).def EXTRACT_SPEF=$(ECO2_SPEF) $(ECO2_EXTRACT); \
+	  fi; \
+	done
+	for step in func:ss func:ff shift:ss shift:ff; do \
+	  IFS=: read mode corner <<< $$step; \
+	  log=$(@D)/timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNERS=$$corner REPAIR=none PHASE=after SPEF=$(ECO2_SPEF) ECO_IN=$@ ECO_OUT=$@ \
+	    ARRIVAL_BEFORE=$(ECO2_BUILD)/route/arrival_before.txt BUILD=$(ECO2_BUILD) \
+	    $(call pnr_cmd,flow/eco2_repair.tcl,$$log) > /dev/null || { tail -20 $$log; exit 1; }; \
+	  grep -hE 'eco2_timing after [a-z]+ [a-z]+ (design|enable .*read_gate|into .*g_bank.5)' $$log; \
 	done
 
 # fill, checks, GDS and views of the ECO layout by the frozen scripts, in the ECO's build folder

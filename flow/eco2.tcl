@@ -3,12 +3,13 @@ source [file join [file dirname [info script]] backend.tcl]
 # release 1.2's routed layout and the patch derived from the eco1 and eco2 syntheses
 set start $::env(ECO_START)
 set patch $::env(ECO_PATCH)
-set out $build/eco
+set out $build/route
 file mkdir $out
 read_db $start
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
+source $::env(TIMING_SETTINGS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,7 +25,8 @@ foreach inst [$block getInsts] {
 puts "eco2: $fill_removed fill cells removed"
 global_route -start_incremental
 
-# clock arrival at every macro clock pin and register before the change, on extracted wires, latest corner
+# clock arrival at every macro clock pin and register before the change, on the parasitics of the open
+# extractor that the sign-off also uses, at the slow corner
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,7 +44,7 @@ proc macro_clock_pins {} {
 proc sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-extract_parasitics -for_timing
+read_spef $::env(ECO_START_SPEF)
 set before {}
 foreach iterm [macro_clock_pins] {
   set pin [sta_pin $iterm]
@@ -216,6 +218,14 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Grid bank 5's leaf hangs on the trunk, and without delay its pin arrives at 212.7 ps at SS, 134 ps before
+# the latest register (346.8 ps). Two buffers take it to about 273 ps at SS and 155 ps at FF on placement
+# estimates (run eco2-7): the skew over every sink is then about 73 ps against 80, and the hold into bank 5 at
+# FF, +45.4 ps in release 1.3, about +15 ps against the design's minimum of +9.0 ps. The buffers' ratio of FF to
+# SS delay is 0.48.
+set branch_delay {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set branch_cells {}
+
 set enable_of_clock {clk ce_in rclk ren_in wclk wen_in}
 set removed_cells {}
 set gate_of_pin {}
@@ -250,11 +260,32 @@ foreach hook $macro_hooks {
   $iterm connect $gated_net
   dict set touched_nets [$gated_net getName] 1
   if {$on_trunk} {
-    # the leaf stays on the trunk, which keeps its load and its wires, and drives the gate alone
-    [$gate findITerm CLK] connect $leaf_net
+    # The leaf stays on the trunk, which keeps its load and its wires, and drives the gate alone, through the
+    # branch delay that brings the pin into the skew of every sink. The buffers stand between the leaf and the
+    # gate, beside the macro's clock pin.
     dict set touched_nets [$leaf_net getName] 1
     set box [$iterm getBBox]
-    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setLocation $gate_x $gate_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set branch_net $leaf_net
+    set steps [expr {[llength $branch_delay] + 1}]
+    foreach master $branch_delay {
+      set index [llength $branch_cells]
+      set buffer [new_instance eco2_branch_delay_$index $master]
+      eco_net eco2_branch_clock_$index
+      set next_net [$block findNet eco2_branch_clock_$index]
+      $next_net setSigType CLOCK
+      [$buffer findITerm A] connect $branch_net
+      [$buffer findITerm Y] connect $next_net
+      set share [expr {($index + 1.0) / $steps}]
+      $buffer setLocation [expr {int($leaf_x + $share * ($gate_x - $leaf_x))}] [expr {int($leaf_y + $share * ($gate_y - $leaf_y))}]
+      $buffer setPlacementStatus PLACED
+      lappend branch_cells $buffer
+      set branch_net $next_net
+    }
+    [$gate findITerm CLK] connect $branch_net
   } else {
     [$gate findITerm CLK] connect $parent_net
     dict set touched_nets [$parent_net getName] 1
@@ -332,7 +363,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed {}
-foreach inst [concat $frozen_cells $new_gates] {
+foreach inst [concat $frozen_cells $new_gates $branch_cells] {
   dict set placed $inst 1
 }
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -460,33 +491,12 @@ proc report_macro_pins {label} {
 }
 estimate_parasitics -global_routing
 report_macro_pins eco2_global
-report_corners eco2_global
 
-# repair on global route wires with every cell of release 1.2 held: slew and setup only
-# The register files' read enables meet their gates only after setup repair buffers their paths, which the
-# repair on extracted wires no longer does in the crowded east band (-48.8 ps left there). Hold is repaired on
-# extracted wires alone: on global route wires, with eco1's margin of 12 ps, it put 121 buffers on paths of
-# release 1.2 that the ECO does not touch, whose hold at FF had 8 ps on those estimates (run eco2-6).
-foreach inst $frozen_cells {
-  $inst setDoNotTouch 1
-}
-# The read enables lost 6 ps from global route wires to routed ones, and each repair round on extracted wires
-# routes again and moves neighbouring nets, so setup is repaired here with 15 ps in hand.
-repair_design -case_ports
-repair_timing -setup -setup_margin 15
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_macro_pins eco2_repaired
-write_db $out/$design.global.odb
-
-# detailed route, then repair rounds on extracted wires as in the routed design's own repair
+# detailed route of the changed nets, without repair
+# Repair follows on the parasitics of the sign-off's extractor in sessions of one corner each, because on this
+# router's own extraction the ECO read the register files' read enables 30 ps worse than the sign-off (run
+# eco2-7), and repair on that figure placed 31 buffers that the sign-off did not call for.
 detailed_route -output_drc $out/drc_route.rpt -droute_end_iter 64 -verbose 1
-extract_parasitics -for_timing
-report_corners eco2_routed
-repair_routed_timing -rounds 3 -hold_margin 5 -design_args {-case_ports}
 detailed_route -check_only -output_drc $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
 
@@ -495,31 +505,21 @@ dict for {inst held} $held_status {
   $inst setDoNotTouch $dont_touch
   $inst setPlacementStatus $status
 }
-extract_parasitics -for_timing
-report_corners eco2_after
-report_clock_trees eco2_after
-report_macro_pins eco2_after
 
-# registers under the changed clock nets
-# A gate's clock pin loads its parent net differently from the buffer that it replaced, so every register
-# clock pin under those nets is read again.
-set moved {}
-dict for {pin gate} $gate_of_pin {
-  set parent [[[$block findInst [lindex $gate 0]] findITerm CLK] getNet]
-  foreach iterm [clock_sinks $parent] {
-    set sta [sta_pin $iterm]
-    set name [get_full_name $sta]
-    if {[dict exists $register_before $name]} {
-      dict set moved $name [expr {[get_property $sta arrival_max_rise] - [dict get $register_before $name]}]
-    }
-  }
+# arrivals before the change and the cells of release 1.2, for the repair and its reports
+set arrival_file [open $out/arrival_before.txt w]
+dict for {name arrival} $before {
+  puts $arrival_file "macro $name $arrival"
 }
-set shifts [dict values $moved]
-if {[llength $shifts]} {
-  puts [format "eco2_after %d registers under the changed clock nets move %+.1f to %+.1f ps" [llength $shifts] \
-    [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+dict for {name arrival} $register_before {
+  puts $arrival_file "register $name $arrival"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+close $arrival_file
+set frozen_file [open $out/frozen_cells.txt w]
+foreach inst $frozen_cells {
+  puts $frozen_file [$inst getName]
+}
+close $frozen_file
 report_design_area
 
 write_db $out/$design.odb

@@ -10,7 +10,10 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/final/$design.def
+# another layout than the final one, such as an ECO's routed stage, comes in by env EXTRACT_DEF and EXTRACT_SPEF
+set def [expr {[info exists ::env(EXTRACT_DEF)] ? $::env(EXTRACT_DEF) : "$build/final/$design.def"}]
+set spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "$build/extract/$design.spef"}]
+read_def $def
 
 # cut resistance
 # The technology LEF gives the vias no resistance, so each cut layer takes the kit's value per cut from the
@@ -26,7 +29,7 @@ close $settings
 
 # parasitics, one set for every corner
 # The kit has one set of extraction rules, so the three corners share the file.
-file mkdir $build/extract
+file mkdir [file dirname $spef]
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/extract/$design.spef
+write_spef $spef
