@@ -17,29 +17,62 @@ proc edge_time {clock edge} {
 }
 
 # The cfg_clk divider is the source of the cfg_clk tree and stands on a branch of its own off the core_clk
-# root by design, so it is left out of the core_clk registers, as the sign-off's offset entry does.
-set offset_registers {u_clock_reset.cfg_divider*}
+# root by design, so it is left out of every core_clk figure, as the sign-off's offset entry does.
+set divider_pattern u_clock_reset.cfg_divider*
 
+# FROZEN_RELEASE names the release of a frozen layout. There a figure over every sink that breaks its limit is
+# printed as a miss of that release and not judged, while the registers alone are judged as before.
+set frozen_release ""
+if {[info exists ::env(FROZEN_RELEASE)]} {
+  set frozen_release $::env(FROZEN_RELEASE)
+}
+set misses 0
+proc miss {item text} {
+  say "MISS $item: $text, frozen layout of release $::frozen_release"
+  incr ::misses
+}
+
+set macro_cells [get_cells * -filter "is_memory == 1 || is_macro == 1"]
+set macro_names [lmap cell $macro_cells {get_full_name $cell}]
+
+# register clock pins of each clock, the divider apart
+set excluded {}
 proc arrivals {clock} {
-  global offset_registers
   set result {}
   foreach edge {rise fall} {
     set start [edge_time $clock $edge]
     foreach pin [all_registers -${edge}_clock [get_clocks $clock] -clock_pins] {
-      set name [get_full_name $pin]
-      set cell [get_cells -of_objects $pin]
-      if {[llength [lmap pattern $offset_registers {expr {[string match $pattern [get_full_name $cell]] ? 1 : [continue]}}]]} {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell in $::macro_names} {
         continue
       }
-      # macros' clock pins are reported apart: like the sign-off, skew counts registers
-      if {[string match fake* [get_property $cell ref_name]]} {
-        dict set ::macro_arrivals($clock) $name [expr {[get_property $pin arrival_max_$edge] - $start}]
+      set arrival [expr {[get_property $pin arrival_max_$edge] - $start}]
+      if {[string match $::divider_pattern $cell]} {
+        dict set ::excluded [get_full_name $pin] [list $clock $arrival]
         continue
       }
-      dict set result $name [expr {[get_property $pin arrival_max_$edge] - $start}]
+      dict set result [get_full_name $pin] $arrival
     }
   }
   return $result
+}
+
+# macro clock pins by query
+# The write clock of a register file launches nothing, so the timer does not count it among the register clock
+# pins, and the pins are taken from the macros themselves. Every macro of the kit works on the rising edge.
+set macro_arrivals {}
+foreach cell $macro_cells {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      fail "macro clock pins" "[get_full_name $pin] carries [llength $clocks] clocks, not one"
+      continue
+    }
+    dict set macro_arrivals [get_full_name $clocks] [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+}
+if {[dict size $macro_arrivals] == 0} {
+  fail "macro clock pins" "no macro clock pin found"
 }
 
 proc summary {values} {
@@ -48,6 +81,13 @@ proc summary {values} {
   set high [tcl::mathfunc::max {*}$list]
   set mean [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
   return [list $low $high $mean [llength $list]]
+}
+
+proc group_line {clock group values} {
+  lassign [summary $values] low high mean count
+  set ordered [lsort -real -stride 2 -index 1 $values]
+  format "%-8s %-16s %5d  latency %7.1f to %7.1f ps  skew %6.1f ps  earliest %s  latest %s" $clock $group $count \
+    $low $high [expr {$high - $low}] [lindex $ordered 0] [lindex $ordered end-1]
 }
 
 proc subset {values names} {
@@ -89,29 +129,6 @@ proc output_registers {ports} {
   lsort -unique $result
 }
 
-# insertion and skew
-set clock_data {}
-foreach clock {core_clk cfg_clk fwd_clk} {
-  set values [arrivals $clock]
-  if {[dict size $values] == 0} {
-    fail "$clock registers" "no register clock pin found"
-    continue
-  }
-  dict set clock_data $clock $values
-  lassign [summary $values] low high mean count
-  if {$tree_built} {
-    say [format "%-8s %5d registers  latency %7.1f to %7.1f ps  skew %6.1f ps" $clock $count $low $high [expr {$high - $low}]]
-    set ordered [lsort -real -stride 2 -index 1 $values]
-    say "         earliest [lindex $ordered 0], latest [lindex $ordered end-1]"
-    if {[info exists ::macro_arrivals($clock)]} {
-      lassign [summary $::macro_arrivals($clock)] macro_low macro_high macro_mean macro_count
-      say [format "%-8s %5d macro clock pins  latency %7.1f to %7.1f ps" $clock $macro_count $macro_low $macro_high]
-    }
-  } else {
-    say [format "%-8s %5d registers  latency not measured, ideal clock" $clock $count]
-  }
-}
-
 proc limit_check {item value limit unit} {
   if {!$::tree_built} {
     fail $item "clocks are ideal, the clock tree is not built"
@@ -122,22 +139,93 @@ proc limit_check {item value limit unit} {
   }
 }
 
-if {[dict exists $clock_data core_clk]} {
-  lassign [summary [dict get $clock_data core_clk]] low high
-  limit_check "core_clk insertion" $high $core_insertion_limit ps
-  limit_check "core_clk skew" [expr {$high - $low}] $core_skew_limit ps
-}
-if {[dict exists $clock_data cfg_clk]} {
-  lassign [summary [dict get $clock_data cfg_clk]] low high
-  limit_check "cfg_clk insertion" $high $cfg_insertion_limit ps
-  if {[dict exists $clock_data core_clk]} {
-    lassign [summary [dict merge [dict get $clock_data core_clk] [dict get $clock_data cfg_clk]]] low high
-    limit_check "cfg_clk against core_clk" [expr {$high - $low}] $cfg_core_limit ps
+# a figure over every sink, a miss rather than a failure on a frozen layout
+proc sink_check {item value limit unit} {
+  if {$::tree_built && $value > $limit && $::frozen_release ne ""} {
+    miss $item [format "%.1f %s over the limit of %.1f" $value $unit $limit]
+  } else {
+    limit_check $item $value $limit $unit
   }
 }
-if {[dict exists $clock_data fwd_clk]} {
-  lassign [summary [dict get $clock_data fwd_clk]] low high
-  limit_check "fwd_clk insertion" $high $fwd_insertion_limit ps
+
+# registers and macro pins of each clock
+set clock_data {}
+set sink_data {}
+foreach clock {core_clk cfg_clk fwd_clk} {
+  set values [arrivals $clock]
+  if {[dict size $values] == 0} {
+    fail "$clock registers" "no register clock pin found"
+    continue
+  }
+  dict set clock_data $clock $values
+  set macros {}
+  if {[dict exists $macro_arrivals $clock]} {
+    set macros [dict get $macro_arrivals $clock]
+  }
+  dict set sink_data $clock [dict merge $values $macros]
+}
+
+# the divider, named as excluded
+if {[dict size $excluded] == 0} {
+  fail "cfg_clk divider" "no register clock pin matches $divider_pattern"
+}
+set reason "the cfg_clk divider, source of the cfg_clk tree on its own early branch (offset entry of the sign-off)"
+dict for {name entry} $excluded {
+  lassign $entry clock arrival
+  if {$tree_built} {
+    say [format "%-8s excluded %s  latency %.1f ps  %s" $clock $name $arrival $reason]
+  } else {
+    say "$clock excluded $name  $reason"
+  }
+}
+foreach clock [dict keys $macro_arrivals] {
+  if {![dict exists $sink_data $clock]} {
+    fail "macro clock pins" "[dict size [dict get $macro_arrivals $clock]] pins on $clock, which has no register here"
+  }
+}
+
+# insertion and skew
+dict for {clock values} $clock_data {
+  set sinks [dict get $sink_data $clock]
+  set macros [dict remove $sinks {*}[dict keys $values]]
+  if {!$tree_built} {
+    say [format "%-8s %5d registers, %d macro clock pins, latency not measured, ideal clock" $clock \
+      [dict size $values] [dict size $macros]]
+    continue
+  }
+  if {[dict size $macros] == 0} {
+    say [group_line $clock "registers" $values]
+    continue
+  }
+  say [group_line $clock "every sink" $sinks]
+  say [group_line $clock "registers" $values]
+  say [group_line $clock "macro clock pins" $macros]
+}
+
+# limits over every sink, and over the registers alone where a clock has macro pins
+set limits [dict create core_clk [list $core_insertion_limit $core_skew_limit] cfg_clk [list $cfg_insertion_limit {}] \
+  fwd_clk [list $fwd_insertion_limit {}]]
+dict for {clock sinks} $sink_data {
+  lassign [dict get $limits $clock] insertion_limit skew_limit
+  set registers [dict get $clock_data $clock]
+  lassign [summary $sinks] low high
+  sink_check "$clock insertion" $high $insertion_limit ps
+  if {$skew_limit ne ""} {
+    sink_check "$clock skew" [expr {$high - $low}] $skew_limit ps
+  }
+  if {[dict size $sinks] == [dict size $registers]} {
+    continue
+  }
+  lassign [summary $registers] low high
+  limit_check "$clock register insertion" $high $insertion_limit ps
+  if {$skew_limit ne ""} {
+    limit_check "$clock register skew" [expr {$high - $low}] $skew_limit ps
+  }
+}
+# the two clocks' registers against each other
+if {[dict exists $clock_data cfg_clk] && [dict exists $clock_data core_clk]} {
+  lassign [summary [dict merge [dict get $clock_data core_clk] [dict get $clock_data cfg_clk]]] low high
+  limit_check "cfg_clk against core_clk" [expr {$high - $low}] $cfg_core_limit ps
 }
 
 # capture registers of each lane
@@ -221,4 +309,7 @@ if {$core_area <= 0 || $cells == 0} {
   }
 }
 
+if {$misses > 0} {
+  say "frozen layout of release $frozen_release: $misses [expr {$misses == 1 ? "miss" : "misses"}] over every sink"
+}
 finish
