@@ -1,7 +1,9 @@
 # project measurements that sign-off does not make
 # The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist, and its
 # parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss, tt or ff. Without parasitics the
-# wires are estimated from the placement.
+# wires are estimated from the placement. FROZEN_RELEASE names the release of a frozen layout, on which the clock
+# report lists a clock figure over every sink that breaks its limit as a miss, while the registers alone still
+# judge.
 MEASURE_STAGE   ?= place
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).def
 MEASURE_NETLIST ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).v
@@ -10,14 +12,15 @@ MEASURE_DIR      = $(BUILD)/measure
 MEASURE_CORNERS  = ss ff
 SLEW_CORNERS     = ss tt ff
 SCAN_SEED       ?= 1
+FROZEN_RELEASE   =
 
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
         gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
-        clock_slew_macro_catches
+        clock_slew_macro_catches clock_report_macro_catches
 
 measure: scan_sim clock_report gray_spread lane_margin clock_slew
-measure_catches: scan_sim_catches clock_report_catches gray_spread_catches lane_margin_catches clock_slew_catches \
-                 clock_slew_macro_catches
+measure_catches: scan_sim_catches clock_report_catches clock_report_macro_catches gray_spread_catches \
+                 lane_margin_catches clock_slew_catches clock_slew_macro_catches
 
 # scan shift and load-capture-unload through every chain
 # The kit's models exist for RVT only, so the simulated copy of the netlist names every cell by its RVT twin,
@@ -57,7 +60,7 @@ measure_timing_cmd = mkdir -p $(4) && status=0 && \
   for mode in $(2); do for corner in $(or $(5),$(MEASURE_CORNERS)); do \
     name=$(basename $(notdir $(1)))_$${mode}_$${corner}; rm -f $(4)/$$name.txt; \
     MODE=$$mode CORNER=$$corner DEF=$(MEASURE_DEF) SPEF=$(subst CORNER,$$corner,$(MEASURE_SPEF)) \
-      MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt \
+      MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt FROZEN_RELEASE=$(FROZEN_RELEASE) \
       $(PNR) -log $(4)/$$name.log $(1) > /dev/null 2>&1 || status=1; \
     if test -s $(4)/$$name.txt; then echo "== $$name"; cat $(4)/$$name.txt; \
     else echo "FAIL $$name: no report, see $(4)/$$name.log"; status=1; fi; \
@@ -76,6 +79,11 @@ clock_report:
 
 clock_report_catches:
 	@$(call measure_catches_cmd,scripts/clock_report.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*(over the limit|SLVT))
+
+# a grid macro clock pin 200 ps late, judged as on the release layout whatever FROZEN_RELEASE says
+clock_report_macro_catches: override FROZEN_RELEASE =
+clock_report_macro_catches:
+	@$(call measure_catches_cmd,scripts/clock_report.tcl,func,tests/cases/clock_macro_late.tcl,^FAIL core_clk (insertion|skew): .*over the limit)
 
 gray_spread:
 	@$(call measure_timing_cmd,scripts/gray_spread.tcl,func,,$(MEASURE_DIR))
