@@ -74,7 +74,7 @@ eco1_checks: eco1
 	status=0; \
 	$(ECO1_MAKE) xcheck XCHECK_FILES="$(ECO1_XCHECK_FILES)" || status=1; \
 	$(ECO1_MAKE) xcheck_netlist XCHECK_NETLIST=$(ECO1_BUILD)/final/$(DESIGN).v || status=1; \
-	$(ECO1_MAKE) -k measure MEASURE_STAGE=final || status=1; \
+	$(ECO1_MAKE) -k measure MEASURE_STAGE=final FROZEN_RELEASE=1.2 || status=1; \
 	$(ECO1_MAKE) handoff || status=1; \
 	$(MAKE) eco1_check_floorplan || status=1; \
 	exit $$status
