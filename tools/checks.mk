@@ -65,3 +65,32 @@ bench_four_state:
 	    && echo "bench_four_state $$run: BENCH PASS" \
 	    || { echo "bench_four_state $$run: FAIL, see $(BENCH4_DIR)/$$run.log"; grep -m3 -E 'ERROR|FAIL|rror' $(BENCH4_DIR)/$$run.log; status=1; }; \
 	done; exit $$status
+
+# one run of the bench, the workload unless ACTIVITY_TEST names another, with the macro clock activity monitor as
+# a second top, on the design and bench that ACTIVITY_FILES lists; ACTIVITY_VIEW=netlist for a layout netlist
+# with the kit's cell models
+# A run passes only with BENCH PASS and ACTIVITY PASS in its log and exit status 0.
+ACTIVITY_VIEW    ?= rtl
+ACTIVITY_DIR     ?= $(BUILD)/macro_activity
+ACTIVITY_TIMEOUT ?= 900
+ACTIVITY_TEST    ?= workload
+ACTIVITY_SIM      = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+                    $(if $(filter netlist,$(ACTIVITY_VIEW)),-nospecify +define+ACTIVITY_NETLIST)
+
+.PHONY: macro_activity
+macro_activity:
+	@test -n "$(ACTIVITY_FILES)" || { echo "macro_activity: no ACTIVITY_FILES"; exit 1; }
+	@mkdir -p $(ACTIVITY_DIR) && rm -f $(ACTIVITY_DIR)/activity.log
+	@printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/files.f
+	@status=0; \
+	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_SIM) +incdir+$(abspath tests/activity) -f $(ACTIVITY_DIR)/files.f \
+	  --top fhc_slice_tb --top macro_activity +test=$(ACTIVITY_TEST) > $(ACTIVITY_DIR)/activity.log 2>&1 || status=1; \
+	grep -E '^(BENCH|ERROR [0-9])' $(ACTIVITY_DIR)/activity.log; \
+	if grep -q '^activity:' $(ACTIVITY_DIR)/activity.log; then \
+	  sed -n -E '/^activity:/,/ACTIVITY (PASS|FAIL)/p' $(ACTIVITY_DIR)/activity.log; \
+	else \
+	  tail -20 $(ACTIVITY_DIR)/activity.log; status=1; \
+	fi; \
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/activity.log || status=1; \
+	grep -q '^ACTIVITY PASS' $(ACTIVITY_DIR)/activity.log || status=1; \
+	exit $$status
