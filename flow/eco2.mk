@@ -172,3 +172,66 @@ eco2_macro_arrival_catches: eco2
 	  echo "macro_clock_arrival passed a macro pin behind the unsized gate"; exit 1; fi
 	@grep -E '^FAIL' $(ECO2_ARRIVAL)/catches.out | head -4
 	@echo "macro_clock_arrival rejected the unsized gate"
+
+# every macro clock pin's edges against its access cycles in the bench's workload run, on the twice-patched RTL
+# and on the eco2 layout netlist
+# The bench comes first in each list, because the kit's cell models set a time precision of 10 ps that would
+# carry over to the bench and round its clock edges.
+ECO2_ACTIVITY         = $(ECO2_BUILD)/macro_activity
+ECO2_ACTIVITY_BENCH   = $(abspath $(ECO2_SRC)/tb/fhc_model.sv $(ECO2_SRC)/tb/fhc_slice_tb.sv tests/activity/macro_activity.sv)
+ECO2_ACTIVITY_NETLIST ?= $(ECO2_BUILD)/final/$(DESIGN).v
+ECO2_ACTIVITY_CELLS   = $(STDCELL_MODELS) $(MACRO_MODELS)
+
+.PHONY: eco2_macro_activity eco2_macro_activity_rtl eco2_macro_activity_netlist eco2_macro_activity_catches \
+        eco2_macro_activity_netlist_catches
+
+eco2_macro_activity:
+	status=0; \
+	$(MAKE) eco2_macro_activity_rtl || status=1; \
+	$(MAKE) eco2_macro_activity_netlist || status=1; \
+	exit $$status
+
+eco2_macro_activity_rtl: eco2_src
+	@$(MAKE) -s macro_activity ACTIVITY_DIR=$(ECO2_ACTIVITY)/rtl \
+	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(abspath $(ECO2_RTL) $(wildcard tb/models/*.v))"
+
+# the kit's models exist for RVT only, so the simulated copy names every cell by its RVT twin
+eco2_macro_activity_netlist: eco2_src
+	@test -s $(ECO2_ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ECO2_ACTIVITY_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO2_ACTIVITY)/netlist
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(ECO2_ACTIVITY_NETLIST) > $(ECO2_ACTIVITY)/netlist/netlist.v
+	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY)/netlist \
+	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY)/netlist/netlist.v)"
+
+# the check must fail on grid bank 5's clock gate held open, which the bench passes, and flag that pin alone
+ECO2_ACTIVITY_FAULT = $(ECO2_ACTIVITY)/fault
+eco2_macro_activity_catches: eco2_src
+	@rm -rf $(ECO2_ACTIVITY_FAULT) && mkdir -p $(ECO2_ACTIVITY_FAULT)
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_ACTIVITY_FAULT)/
+	@patch -s -p1 -d $(ECO2_ACTIVITY_FAULT) --no-backup-if-mismatch < tests/faults/macro_gate_held_open.patch
+	@if $(MAKE) -s macro_activity ACTIVITY_DIR=$(ECO2_ACTIVITY_FAULT)/run \
+	    ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(abspath $(addprefix $(ECO2_ACTIVITY_FAULT)/,$(RTL)) $(wildcard tb/models/*.v))" \
+	    > $(ECO2_ACTIVITY_FAULT)/catches.log 2>&1; then \
+	  echo "macro_activity passed bank 5's clock gate held open"; exit 1; fi
+	@grep -E '^BENCH|MISMATCH|ACTIVITY' $(ECO2_ACTIVITY_FAULT)/catches.log
+	@test "$$(grep -c MISMATCH $(ECO2_ACTIVITY_FAULT)/catches.log)" -eq 1
+	@grep -q '^u_grid_memory\.g_bank\[5\]\.u_sram\.u_macro/clk .*MISMATCH' $(ECO2_ACTIVITY_FAULT)/catches.log
+	@echo "macro_activity rejected bank 5's open clock gate"
+
+# the same on the layout netlist, with the write clock gate of the high record macro tied open
+ECO2_ACTIVITY_NETLIST_FAULT = $(ECO2_ACTIVITY)/netlist_fault
+eco2_macro_activity_netlist_catches: eco2_src
+	@test -s $(ECO2_ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ECO2_ACTIVITY_NETLIST)"; exit 1; }
+	@rm -rf $(ECO2_ACTIVITY_NETLIST_FAULT) && mkdir -p $(ECO2_ACTIVITY_NETLIST_FAULT)
+	@sed -E -f tests/cases/macro_gate_held_open.sed $(ECO2_ACTIVITY_NETLIST) | \
+	  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' > $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v
+	@if ! grep -q "ENA(1'b1)" $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v; then \
+	  echo "tests/cases/macro_gate_held_open.sed changed nothing"; exit 1; fi
+	@if $(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY_NETLIST_FAULT)/run \
+	    ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v)" \
+	    > $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log 2>&1; then \
+	  echo "macro_activity passed a netlist with an open clock gate"; exit 1; fi
+	@grep -E '^BENCH|MISMATCH|ACTIVITY' $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log
+	@test "$$(grep -c MISMATCH $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log)" -eq 1
+	@grep -q '^u_section_queue\.u_record_high\.u_macro/wclk .*MISMATCH' $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log
+	@echo "macro_activity rejected the netlist's open clock gate"
