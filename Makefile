@@ -134,8 +134,8 @@ bench_four_state_catches:
 
 # the whole sign-off: release 1.1's layout to GDS with its repair stage, the views, the project's own checks on
 # the routed layout with the hand-off tables; then the functional ECO eco1 on that layout with the same checks
-# (release 1.2), and the power recovery ECO eco2 on the eco1 layout with the same checks and the bench's runs in
-# the four-state simulator (release 1.3); the sign-off command on all three, and each hand-off timed alone
+# (release 1.2), and the power recovery ECO eco2 on the eco1 layout with the same checks, the bench's runs in
+# the four-state simulator and the macro clock activity runs (release 1.3.1); the sign-off command on all three, and each hand-off timed alone
 # against its figures. Every part runs, and any failure fails the target. The committed views are release 1.3's,
 # so the runs of releases 1.1 and 1.2 compare them with the eco2 hand-off. A build folder other than build/ is
 # passed to release 1.1's sign-off by its variables, and SIGNOFF_ARGS=--record renews the runs' tables.
@@ -144,12 +144,13 @@ SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$
 signoff: final views
 	status=0; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
-	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
+	$(MAKE) -k measure MEASURE_STAGE=final FROZEN_RELEASE=1.1 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \
 	$(MAKE) eco1_checks || status=1; \
 	$(MAKE) eco2_checks || status=1; \
 	$(MAKE) eco2_bench_four_state || status=1; \
+	$(MAKE) eco2_macro_activity || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
 	$(MAKE) eco1_signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) -D handoff=eco2/handoff" || status=1; \

@@ -185,23 +185,26 @@ ECO2_ACTIVITY_CELLS   = $(STDCELL_MODELS) $(MACRO_MODELS)
 .PHONY: eco2_macro_activity eco2_macro_activity_rtl eco2_macro_activity_netlist eco2_macro_activity_catches \
         eco2_macro_activity_netlist_catches
 
+# The workload leaves grid bank 8 idle, and the backpressure run writes and reads it.
 eco2_macro_activity:
 	status=0; \
-	$(MAKE) eco2_macro_activity_rtl || status=1; \
-	$(MAKE) eco2_macro_activity_netlist || status=1; \
+	for run in workload backpressure; do \
+	  $(MAKE) eco2_macro_activity_rtl ACTIVITY_TEST=$$run || status=1; \
+	  $(MAKE) eco2_macro_activity_netlist ACTIVITY_TEST=$$run || status=1; \
+	done; \
 	exit $$status
 
 eco2_macro_activity_rtl: eco2_src
-	@$(MAKE) -s macro_activity ACTIVITY_DIR=$(ECO2_ACTIVITY)/rtl \
+	@$(MAKE) -s macro_activity ACTIVITY_DIR=$(ECO2_ACTIVITY)/rtl_$(ACTIVITY_TEST) \
 	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(abspath $(ECO2_RTL) $(wildcard tb/models/*.v))"
 
 # the kit's models exist for RVT only, so the simulated copy names every cell by its RVT twin
 eco2_macro_activity_netlist: eco2_src
 	@test -s $(ECO2_ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ECO2_ACTIVITY_NETLIST)"; exit 1; }
-	@mkdir -p $(ECO2_ACTIVITY)/netlist
-	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(ECO2_ACTIVITY_NETLIST) > $(ECO2_ACTIVITY)/netlist/netlist.v
-	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY)/netlist \
-	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY)/netlist/netlist.v)"
+	@mkdir -p $(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST)
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(ECO2_ACTIVITY_NETLIST) > $(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v
+	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST) \
+	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v)"
 
 # the check must fail on grid bank 5's clock gate held open, which the bench passes, and flag that pin alone
 ECO2_ACTIVITY_FAULT = $(ECO2_ACTIVITY)/fault
