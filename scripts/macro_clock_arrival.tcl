@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] measure_setup.tcl]
 
 set most_shift 10.0
 
+# Grid bank 5's leaf hangs on a trunk net, so in release 1.2 its pin arrived about 130 ps ahead of the other
+# macro pins. The ECO moves it into the skew of every sink by design, and the clock report and its path slacks
+# judge it; here its shift is printed only.
+set moved_by_design {u_grid_memory.g_bank[5].u_sram.u_macro/clk}
+
 if {!$tree_built} {
   fail "macro clock arrival" "clocks are ideal, the clock tree is not built"
   finish
@@ -55,6 +60,10 @@ foreach pin $pins {
     }
     set shift [expr {$arrival - [dict get $reference $name]}]
     append line [format " was %.1f ps shift %+.1f ps" [dict get $reference $name] $shift]
+    if {$name in $moved_by_design} {
+      say "$line, moved by design"
+      continue
+    }
     if {abs($shift) > abs($worst_shift)} {
       set worst_shift $shift
     }
@@ -69,7 +78,8 @@ if {[dict size $reference] && [dict size $reference] != [llength $pins]} {
 }
 if {$failures == 0} {
   if {[dict size $reference]} {
-    pass "macro clock arrival" [format "%d pins, largest shift %+.1f ps within %.0f ps" [llength $pins] $worst_shift $most_shift]
+    pass "macro clock arrival" [format "%d pins, largest shift %+.1f ps within %.0f ps, %d moved by design" \
+      [expr {[llength $pins] - [llength $moved_by_design]}] $worst_shift $most_shift [llength $moved_by_design]]
   } else {
     pass "macro clock arrival" "[llength $pins] pins"
   }
