@@ -79,10 +79,15 @@ if {$repair eq "none"} {
 # also pads every end that meets hold by less than it allows for coupling, which put 328 buffers on paths of
 # release 1.2 at FF that this parasitics reading passes by 6.8 ps or more (run eco2-7).
 set margin 5.0
+# Repair legalizes its own buffers as it goes and moved five neighbours by a site or two (run eco2-7), so
+# every placed cell is held firm from here on.
 set held {}
 foreach inst [$block getInsts] {
   dict set held $inst [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
   $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
 }
 global_route -start_incremental
 if {$repair eq "setup"} {
@@ -114,11 +119,6 @@ foreach inst $added {
 close $added_file
 
 if {[llength $added]} {
-  dict for {inst status} $held {
-    if {[lindex $status 0] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-    }
-  }
   detailed_placement
   check_placement -verbose
   set changed {}
