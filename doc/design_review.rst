@@ -13,7 +13,8 @@ the size rule found RZ-01 to RZ-05, and the resized layout R-10 and R-11, and th
 The release 1.0 layout and the bench's configuration reset with held pending
 entries found R-13 and R-14. Release 1.2 fixes R-12 and R-14 with the
 functional ECO eco1, whose own review follows the table. The power recovery
-ECO eco2 of release 1.3 has its own review after that.
+ECO eco2 of release 1.3 has its own review after that, and the revision of
+eco2 that closes release 1.3 (release 1.3.1) has the last one.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +405,9 @@ the views, and the plan was fixed.
        project's clock-pin slew check holds the macro clock pins to 60 ps at
        TT, and a macro clock arrival check holds each pin within 10 ps of
        release 1.2 at SS and FF. The clock report is read again for every
-       register under each changed net. Open: grid bank 5's pin (+28.0 ps
-       at SS) misses the 10 ps bound.
+       register under each changed net. Grid bank 5's pin missed the 10 ps
+       bound in release 1.3 (+28.0 ps at SS); release 1.3.1 moves it by
+       design (P-03).
      - run eco2-1, macro pin arrivals with trial gates and enable slacks with
        the gate's lead; runs eco2-3 to eco2-5, gate sizes on the routed
        ECO layout; the clock report, clock-pin slew and macro clock arrival
@@ -441,3 +443,126 @@ behaviour at every port, same-bank write priority, back-to-back reads, a
 register file read and write in one cycle, enables at 0 after every reset,
 ``test_en`` in shift, the gates' enable hold at FF and hold out of the
 macros at FF.
+
+Closing review
+--------------
+
+Release 1.3 landed with two items open: grid bank 5's clock arrival against
+the 10 ps bound and 433 rerouted nets against the ECO's bound of 400. Its run
+records gave P-03 and P-04. The plan for closing release 1.3 was then
+reviewed in the same way against the requirements, the whole plan and the
+landed design, each finding was checked against the landed files, and the
+plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-03
+     - The clock report leaves the macro clock pins out of the ``core_clk``
+       skew. Bank 5's leaf hangs on a trunk net, so its pin arrives at
+       183.6 ps at SS in release 1.2 and 211.6 ps in release 1.3, against
+       307.7 to 325.9 ps at the other macros and 282.8 to 346.8 ps at the
+       registers. Over every sink the skew is 134.6, 163.2 and 135.2 ps in
+       releases 1.1, 1.2 and 1.3, against 80 ps. Staying within the 10 ps
+       bound of 183.6 ps leaves at least 153 ps.
+     - serious
+     - Macro clock pins count in insertion and skew on the release layout
+       (specification, Insertion and skew). Bank 5's branch from its leaf to
+       its gate gets two buffers; the 10 ps bound holds for the other 14
+       pins, and bank 5 is judged by the skew and its path slacks. The
+       clock report lists the skew over every sink as a miss on the frozen
+       layouts of releases 1.1 and 1.2.
+     - clock report of the revised eco2 layout (69.2 ps at SS), seen
+       failing on release 1.3's layout (135.2 ps), and on the layouts of
+       releases 1.1 and 1.2, in runs eco2-7 and signoff-16; the macro clock
+       arrival check for the other 14 pins
+   * - P-04
+     - The ECO session and the sign-off disagree on the register files'
+       read enables by about 30 ps (+0.9 and +6.7 ps against +30.8 and
+       +35.1 ps at SS). Repair followed the lower figure with 31 setup
+       buffers, and 180 of the 433 rerouted nets lie on those paths.
+     - serious
+     - The ECO routes without repair, extracts the routed layout with the
+       sign-off's extractor and repairs on those parasitics in sessions of
+       one corner each, timing the inputs of a gate one by one as the
+       sign-off does. It then reads within 1 ps of the sign-off on every
+       class at SS and FF, and 10 buffers meet the read enables.
+     - correlation table by path class and corner in run eco2-7; the ECO's
+       goals item in signoff-16
+   * - P-05
+     - A first draft derived the ECO's bounds again after release 1.3 had
+       missed one of them. Release 1.3 used 58 of 60 added cells, and the
+       delay at bank 5 takes about three more small buffers, so the fix
+       alone would pass the bound on added cells.
+     - serious
+     - The bounds stay as set before release 1.3's first run (cells added
+       60, removed 15, moved 0, nets rerouted 400, power 58 mW). The room
+       comes from the repair that the correlated timing no longer calls
+       for.
+     - the eco2 sign-off's goals item in signoff-16; the README's ECO
+       bounds row
+   * - P-06
+     - A first draft put bank 5 inside the register span (282.8 ps at SS).
+       With the branch's ratio of 0.58 from SS to FF, hold into bank 5 at
+       FF would fall from +45.4 to about +4 to +10 ps, below the design's
+       least hold of +9.0 ps, and bank 5's inputs have never had hold
+       repair. The skew limit needs only 266.8 ps.
+     - serious
+     - The pin is placed from a reading of every bank 5 input pin's hold at
+       FF in both modes on release 1.2's layout (least +61.6 ps) and from
+       the measured ratio of the chosen buffers (0.48), where skew and hold
+       keep about equal room. It lands at 277.6 ps at SS, with +13.2 ps of
+       hold into bank 5 at FF and no hold repair.
+     - the hold reading before the build and hold into bank 5 at FF in both
+       modes after it, run eco2-7; the sign-off's hold items in signoff-16
+   * - P-07
+     - The rule of every sink would count the ``cfg_clk`` divider, a
+       ``core_clk`` register early on its own branch, and give about 280 ps
+       of skew. The clock report's figure holds only because it drops the
+       divider.
+     - minor
+     - Every register and macro clock pin counts except the divider, with
+       the reason of the sign-off configuration's offset entry, and the
+       report prints the divider as excluded with its arrival (69.0 ps at
+       SS).
+     - the clock report's header lines on every layout, signoff-16
+   * - P-08
+     - Common path pessimism removal cannot give the 30 ps, since 10% of a
+       shared clock path of about 270 ps is at most 27 ps and only for a
+       launching register under the gate's own parent net. The sessions
+       also differ in sequential Liberty (the sign-off's copy drops the
+       gates' CLK to GCLK condition), in gated clock checks and in
+       extraction.
+     - minor
+     - The ECO reading was repeated on the sign-off's libraries and
+       parasitics first. The libraries move nothing, both timers give the
+       same pessimism removal, and the gap is the router's extraction
+       (19 ps) and its timing of gate inputs that carry one signal as
+       switching together (11 ps).
+     - the same correlation table, with the cause, in run eco2-7
+   * - P-09
+     - Feeding bank 5's gate from a leaf-level net leaves the trunk's
+       BUFx12f driving nothing, or removes it and changes the trunk's pins,
+       which in run eco2-5 lengthened the trunk from 90.9 to 101.8 um and
+       took insertion to 349.7 ps. The gate's 5.7 fF pin also delays every
+       register on the net it joins.
+     - minor
+     - That option is dropped. Delay goes only into the branch from the
+       leaf to the gate.
+     - clock report of the revised layout, insertion 346.8 ps, and the
+       trunk net's wire (90.9 um, the same four pins), run eco2-7
+
+The same review found sound the skew figures over every sink, the FF skew
+after the move (bank 5 at about 160 ps and the registers within about 40 ps
+of each other), insertion unchanged while the leaf stays, the read paths out
+of bank 5, setup into bank 5 and the enable's setup and hold at its gate,
+that nothing else depends on bank 5's early clock, bank 5's clock-pin slew,
+the IR drop, and a macro clock activity check that counts the two clocks of
+each register file apart, leaves scan shift out, and counts only from the
+release of reset.

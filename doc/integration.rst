@@ -106,10 +106,14 @@ registers, in the views' sessions of release 1.3's layout in run signoff-15
      - 103.2 to 114.6 ps
 
 With the specification's 5% OCV, the project's clock report gives at SS
-282.8 to 346.8 ps on ``core_clk``, 329.2 to 333.3 ps on ``cfg_clk`` and 193.7 to
-214.7 ps on ``fwd_clk``, against the specification's 350, 420 and 350 ps. The
-latest ``core_clk`` registers are the ECO's section list, behind its own clock
-gates; release 1.1 had 282.2 to 310.6 ps.
+277.6 to 346.8 ps on ``core_clk`` over every register and macro clock pin
+(282.8 to 346.8 ps on the registers alone, 277.6 to 325.8 ps on the 15 macro
+clock pins), 329.2 to 333.3 ps on ``cfg_clk`` and 193.7 to 214.7 ps on
+``fwd_clk``, against the specification's 350, 420 and 350 ps. The latest
+``core_clk`` registers are the ECO's section list, behind its own clock gates;
+release 1.1 had 282.2 to 310.6 ps. The earliest ``core_clk`` sink is grid bank
+5's clock pin, which releases 1.1 to 1.3 clocked about 100 ps ahead of every
+other sink (specification, Insertion and skew).
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle

@@ -91,6 +91,62 @@ difference between that branch and the ``core_clk`` port registers' mean
 arrival, from which the port budget counts, and missed by 5.1 ps at SS (run
 signoff-9). The register at the pin removes that path.
 
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Every register clock pin and every macro clock pin of a clock counts in its
+insertion delay and skew, since the macros are ``core_clk`` sinks with setup
+and hold checks of their own. The one exception is the ``cfg_clk`` divider
+(``u_clock_reset.cfg_divider``). It stands on its own early branch as the
+source of the ``cfg_clk`` tree (see above), which is also the reason of the
+sign-off configuration's offset entry, and the clock report prints it as
+excluded with its arrival (69.0 ps at SS, 39.6 ps at FF). The limits are
+those of the requirements: ``core_clk`` insertion 350 ps and skew 80 ps,
+``cfg_clk`` insertion 420 ps, ``fwd_clk`` insertion 350 ps.
+
+Up to release 1.3 the clock report, like the sign-off's clock figure, counted
+register clock pins only. Grid bank 5's leaf hangs on a trunk net (see Macro
+clocks), so its pin was about 100 ps earlier than every other sink, and the
+skew over every sink was missed in each of those releases:
+
+.. list-table:: ``core_clk`` over every sink, clock report on the final layouts (ps)
+   :header-rows: 1
+
+   * - release
+     - every sink, SS
+     - registers alone, SS
+     - every sink, FF
+     - registers alone, FF
+     - earliest sink
+   * - 1.1
+     - 182.1 to 316.7, skew 134.6
+     - 282.2 to 310.6, skew 28.5
+     - 107.5 to 189.1, skew 81.6
+     - skew 27.4
+     - grid bank 5
+   * - 1.2
+     - 183.6 to 346.8, skew 163.2
+     - 282.8 to 346.8, skew 64.0
+     - 108.3 to 201.1, skew 92.7
+     - skew 39.6
+     - grid bank 5
+   * - 1.3
+     - 211.6 to 346.8, skew 135.2
+     - 282.8 to 346.8, skew 64.0
+     - 124.6 to 201.1, skew 76.5
+     - skew 39.6
+     - grid bank 5
+   * - 1.3.1
+     - 277.6 to 346.8, skew 69.2
+     - 282.8 to 346.8, skew 64.0
+     - 157.0 to 201.1, skew 44.1
+     - skew 39.6
+     - grid bank 5
+
+Releases 1.1 and 1.2 are frozen, so their figures stand as misses of those
+releases. Release 1.3.1 moves bank 5's pin into the skew by design (see Macro
+clocks).
+
 Modes
 -----
 
@@ -730,13 +786,26 @@ within 10 ps of release 1.2 at SS and FF.
 
 Its clock pin is 5.7 fF, against 1.2 fF for a BUFx6f and 2.3 fF for a
 BUFx12f, and the parent net is routed anew. Grid bank 5's leaf hangs on a
-trunk net that also feeds the section list, whose registers are the latest
-of ``core_clk``, and a gate in the leaf's place took them past the insertion
-limit (run eco2-4). Where the parent net feeds more than 1,000 register clock
-pins, which is bank 5 alone, the leaf therefore stays on the trunk with its
-load and wires and drives the gate alone. Bank 5's pin then arrives 28 ps
-later than in release 1.2, over the 10 ps bound, which stays open (see Enable
-timing).
+trunk net (``clknet_3_2__f_core_clk_root``) that also feeds the section list,
+whose registers are the latest of ``core_clk``, and a gate in the leaf's place
+took them past the insertion limit (run eco2-4). Where the parent net feeds
+more than 1,000 register clock pins, which is bank 5 alone, the leaf therefore
+stays on the trunk with its load and wires and drives the gate alone.
+
+The frozen tree left bank 5's pin about 130 ps ahead of the other macro pins
+(183.6 ps at SS in release 1.2), so that pin alone is moved by design, into the
+skew of every sink. Two buffers, a BUFx2 (LVT) and a BUFx2 (RVT), stand on the
+branch from the leaf to the gate, next to the leaf at bank 5's clock pin, and
+nothing else changes on the trunk. The skew limit needs the pin at 266.8 ps or
+later at SS (346.8 less 80), and every picosecond of the move costs hold into
+bank 5 at FF by the branch's ratio of FF to SS delay, 0.48 for the buffer
+pair. From the hold of every bank 5 input pin read on release 1.2's layout
+(least +61.6 ps at FF in both modes, +45.4 ps in release 1.3), the pin is put
+where the skew and that hold keep about equal room (run eco2-7). It arrives
+at 277.6 ps at SS and 157.0 ps at FF, so the skew over every sink is 69.2 ps
+at SS and the hold into bank 5 at FF is +13.2 ps in both modes, above the
+design's least hold. The 10 ps bound holds for the other 14 pins. Bank 5 is
+judged by the skew and by its path slacks.
 
 The macro clock pins are held to the clock-pin slew of 60 ps at the typical
 corner (see Floorplan) by the project's own clock-pin slew check, because the
@@ -1053,17 +1122,23 @@ final parasitics:
      - -0.1, +0.4
      - +1.0, +1.5
 
-Bank 5 is the one pin over the 10 ps bound. It is the trade against the
-``core_clk`` insertion limit, and it stays the earliest macro clock by about
-96 ps, so its read paths keep more room than those of the other banks. It
-stands on the pending list.
+In release 1.3 bank 5 was the one pin over the 10 ps bound. Release 1.3.1
+moves it by design to 277.6 ps at SS and 157.0 ps at FF (see Macro clocks),
+and the other 14 pins keep their release 1.3 figures within 0.2 ps.
 
 Every enable path meets its gate's setup at SS with OCV, so no enable is
 decoded from a register one cycle earlier, and eco2 adds no register and
 changes no scan chain (design review P-02). The register files' read enables
-are the tightest. With ICGx8DC they meet the gate only after the ECO's setup
-repair has buffered their paths (run eco2-6); the sign-off's figures of
-release 1.3 are in the run records and the README.
+are the tightest. With ICGx8DC they meet the gate only after setup repair has
+buffered their paths. Release 1.3 repaired on the router's own timing, which
+read them 30 ps worse than the sign-off (19 ps from its extraction, 11 ps
+from timing the inputs of a gate that carry one signal as switching
+together), and placed 31 buffers. Release 1.3.1 repairs on the parasitics of
+the sign-off's extractor, with the inputs timed one by one, in sessions of one
+corner each, where the ECO session reads within 1 ps of the sign-off (run
+eco2-7). On that timing the routed gates left the read enables at -25.8 and
+-23.6 ps, and 12 buffers take them to +10.9 and +13.1 ps at the sign-off,
+against a repair margin of 5 ps.
 
 Floorplan
 ---------

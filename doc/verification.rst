@@ -142,9 +142,22 @@ macro 1's gated clock held at 1), which fails. The bench cannot see a gate
 whose enable is held at 1: such a macro is clocked in every cycle as in
 release 1.2, and its unknown output in idle cycles is never captured. With
 every gate's enable held at 1, all twelve runs passed in the four-state
-simulator (a probe by hand, not one of the checks), so such a mutant survives.
-Only the sign-off's power figure shows it, and the bench is held for this
-release, so it stays a known weakness. A gate
+simulator (a probe by hand, not one of the checks), so such a mutant survives
+the bench, which is held for this release. Release 1.3.1 adds the macro
+clock activity check, outside the bench, which counts every macro clock pin's
+rising edges in the functional mode from the release of ``core_rst_n`` against
+the cycles in which the macro samples its access enable, the read and write
+clocks of each register file apart. The two counts must be equal for every
+pin. It runs the bench's workload and backpressure runs with the monitor as a
+second top module (``tests/activity/``), on the twice-patched RTL and on the
+eco2 layout netlist (``make eco2_macro_activity``), and it rejects bank 5's
+gate held open in the RTL and the high register file's write gate tied open
+in the netlist (``eco2_macro_activity_catches``,
+``eco2_macro_activity_netlist_catches``). The workload leaves grid bank 8
+idle (0 edges, 0 accesses), so only the backpressure run shows that bank's
+gate opening (272 edges in 272 access cycles). The netlist runs are zero
+delay, so they prove the gates' logic and connection, not glitches or enable
+timing, which the timing checks cover. A gate
 whose enable is held at 0 stops its macro and fails every run. The twelve
 runs also pass in the four-state simulator on the twice-patched RTL
 (``make eco2_bench_four_state``), which ``make signoff`` and CI run, and
@@ -174,8 +187,12 @@ Project checks
        and an unload of independent values across every edge change
      - ``scan_sim``
      - every bit in its place
-   * - clock insertion and skew of each clock, capture skew of each lane,
-       ``cfg_clk`` against ``core_clk``, utilization, SLVT share, at SS and FF
+   * - clock insertion and skew of each clock over every register and macro
+       clock pin (the ``cfg_clk`` divider excluded and named), the registers
+       alone beside, capture skew of each lane, ``cfg_clk`` against
+       ``core_clk``, utilization, SLVT share, at SS and FF; on the frozen
+       layouts of releases 1.1 and 1.2 the figure over every sink is printed
+       as a miss
      - ``clock_report``
      - 350/80 ps, 420 ps, 350/80 ps, 80 ps, 32%
    * - arrival spread of each lane FIFO's Gray buses at SS and FF
@@ -195,9 +212,13 @@ Project checks
      - ``check_floorplan``
      - the floorplan of the specification
    * - arrival of every macro clock pin of the eco2 layout against release
-       1.2's at SS and FF
+       1.2's at SS and FF, grid bank 5's moved by design and printed only
      - ``eco2_macro_arrival``
      - 10 ps
+   * - rising edges at every macro clock pin against its access cycles, in
+       the workload and backpressure runs, RTL and eco2 netlist
+     - ``eco2_macro_activity``
+     - equal counts at every pin
    * - the bench's twelve runs in the four-state simulator
      - ``bench_four_state``, ``eco2_bench_four_state``
      - BENCH PASS in every run
