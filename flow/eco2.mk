@@ -64,8 +64,12 @@ $(ECO2_PATCH): $(STAMPS)/eco2_patch.sum
 	sed 's/{eco1_/{eco2_/g' $(@D)/cones.tcl > $@
 
 # the parasitics of release 1.2's layout by the sign-off's extractor, for the arrivals before the change
+# The eco1 build folder's own extract rule makes them; this rule calls it from other builds, and inside the
+# eco1 build it would take that rule's place and call itself.
+ifneq ($(BUILD),$(ECO1_BUILD))
 $(ECO2_START_SPEF): $(ECO2_START)
 	$(ECO1_MAKE) extract
+endif
 
 # the gates and bank 5's branch on release 1.2's routed database, routed without repair
 eco2_route: $(ECO2_ROUTED)
