@@ -82,7 +82,7 @@ Clocks
 from the quad. ``scan_clk`` drives every register in scan shift. The block's
 clock insertion delays are in the timing models, and a chip-level tree that
 balances the blocks must use them, not ideal figures. From the pin to the
-registers, in the views' sessions of release 1.3's layout in run signoff-15
+registers, in the views' sessions of release 1.3.1's layout in run signoff-16
 (no OCV), which are release 1.2's figures too:
 
 .. list-table::
@@ -112,7 +112,7 @@ clock pins), 329.2 to 333.3 ps on ``cfg_clk`` and 193.7 to 214.7 ps on
 ``fwd_clk``, against the specification's 350, 420 and 350 ps. The latest
 ``core_clk`` registers are the ECO's section list, behind its own clock gates;
 release 1.1 had 282.2 to 310.6 ps. The earliest ``core_clk`` sink is grid bank
-5's clock pin, which releases 1.1 to 1.3 clocked about 100 ps ahead of every
+5's clock pin, which releases 1.1 to 1.3 clocked 70 to 100 ps ahead of every
 other sink (specification, Insertion and skew).
 
 ``cfg_phase`` must come from the chip clock controller that divides
@@ -163,7 +163,7 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-15 (release 1.3, as in release 1.2) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
+signoff-16 (release 1.3.1, as in releases 1.2 and 1.3) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
 SS and 130.6 ps of setup and 135.6 ps of hold at FF. The arrival spread of
 the lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
 them, was at most 69.8 ps at SS and 31.8 ps at FF, against 300 ps.
@@ -193,8 +193,8 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (180 on VDD and 189 on VSS). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-15 release 1.3 took 55.0 mW (release
-1.2 96.4 mW), of which 42.3 mW in the macros, since each macro clock pin is
+bench at 1105.92 MHz. In run signoff-16 release 1.3.1 took 55.0 mW, as
+release 1.3 did (release 1.2 96.4 mW), of which 42.3 mW in the macros, since each macro clock pin is
 gated by its port's access, and its static drop was 0.44% on VDD (3.1 mV)
 and 0.50% on VSS (3.5 mV), in the east band beside the egress macros. Release
 1.2 dropped 0.78% and 1.00% at the section queue's register files.

@@ -2,7 +2,7 @@ Quandary-FHC slice interface
 ============================
 
 This document describes what is seen at the ports and registers of
-``fhc_slice`` in release 1.3, which behaves at every port as release 1.2
+``fhc_slice`` in release 1.3.1, which behaves at every port as release 1.2
 does. The behaviour behind them is in the
 Quandary-FHC slice specification.
 

@@ -106,7 +106,7 @@ those of the requirements: ``core_clk`` insertion 350 ps and skew 80 ps,
 
 Up to release 1.3 the clock report, like the sign-off's clock figure, counted
 register clock pins only. Grid bank 5's leaf hangs on a trunk net (see Macro
-clocks), so its pin was about 100 ps earlier than every other sink, and the
+clocks), so its pin was 70 to 100 ps earlier than every other sink, and the
 skew over every sink was missed in each of those releases:
 
 .. list-table:: ``core_clk`` over every sink, clock report on the final layouts (ps)

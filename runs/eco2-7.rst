@@ -146,6 +146,31 @@ The revised ECO therefore routes without repair, extracts the routed layout with
 as the hand-off and the sign-off do, and repairs in sessions of one corner each on those parasitics with the
 gate inputs timed one by one (a setting kept with the tools). The margin is 5 ps for setup and for hold.
 
+Clock report with the macro pins
+--------------------------------
+
+The clock report now counts the 15 macro clock pins in ``core_clk``'s
+insertion and skew and names the ``cfg_clk`` divider as excluded. Run on
+release 1.3's final layout at SS it fails, as it must:
+
+::
+
+   core_clk excluded u_clock_reset.cfg_divider$_DFF_P_/CLK  latency 69.0 ps  the cfg_clk divider, source of the cfg_clk tree on its own early branch (offset entry of the sign-off)
+   core_clk every sink        7429  latency   211.6 to   346.8 ps  skew  135.2 ps  earliest u_grid_memory.g_bank[5].u_sram.u_macro/clk  latest u_section_queue.g_list[5].arrival[8]$_DFF_P_/CLK
+   core_clk registers         7414  latency   282.8 to   346.8 ps  skew   64.0 ps
+   core_clk macro clock pins    15  latency   211.6 to   325.9 ps  skew  114.3 ps
+   FAIL core_clk skew: 135.2 ps over the limit of 80.0
+   RESULT FAIL 1
+
+On the frozen layouts it prints the same figure as a miss of that release and
+passes: 134.6 ps at SS and 81.6 ps at FF on release 1.1, and 163.2 ps and
+92.7 ps on release 1.2 (``MISS core_clk skew: 163.2 ps over the limit of
+80.0, frozen layout of release 1.2``). Release 1.3's FF figure is 76.5 ps. The
+report earlier found only 13 macro pins, since the timer does not list the
+register files' ``wclk`` pins among register clock pins; it now finds all 15
+on the macros themselves. The divider arrives at 69.0 ps at SS, so counting
+it would give 277.8 ps of skew on releases 1.2 and 1.3.
+
 Hold into grid bank 5 before the move
 -------------------------------------
 

@@ -33,16 +33,16 @@ fhc_slice_eco1,wire_length_um,918734
 fhc_slice_eco2,bench_prb_per_kcycle,166
 fhc_slice_eco2,bench_sections_per_symbol,2184
 fhc_slice_eco2,bench_td_samples_per_kcycle,888
-fhc_slice_eco2,cell_area_um2,8813.67
+fhc_slice_eco2,cell_area_um2,8810.43
 fhc_slice_eco2,core_area_um2,59180.5
 fhc_slice_eco2,die_area_um2,61314
 fhc_slice_eco2,excepted_endpoints,576
 fhc_slice_eco2,exceptions,14
-fhc_slice_eco2,hold_slack_ns,0.009049
+fhc_slice_eco2,hold_slack_ns,0.006836
 fhc_slice_eco2,max_delays_ns,1.12423
 fhc_slice_eco2,period_ns,0.904224
-fhc_slice_eco2,power_mw,55.0097
-fhc_slice_eco2,setup_slack_ns,0.007154
+fhc_slice_eco2,power_mw,55.0099
+fhc_slice_eco2,setup_slack_ns,0.007148
 fhc_slice_eco2,synth_cells,37428
 fhc_slice_eco2,timed_endpoints,58416
-fhc_slice_eco2,wire_length_um,919121
+fhc_slice_eco2,wire_length_um,918994

@@ -1,0 +1,133 @@
+Run signoff-16: release 1.3.1 from a clean checkout
+===================================================
+
+A clean checkout of commit 00b5831, with ``build/`` empty: ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` (62 minutes, exit status 0). It rebuilt
+release 1.1's routed layout, ran eco1 on it and the revised eco2 on the eco1
+layout, ran every own check on the three layouts, the bench's twelve runs in
+the four-state simulator and the macro clock activity runs on the
+twice-patched RTL and the eco2 netlist, and the sign-off command on all three
+configurations.
+
+::
+
+   SIGNOFF PASS fhc_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   READBACK PASS: every slack within 1 ps of the sign-off's
+   SIGNOFF PASS fhc_slice_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+   READBACK PASS: every slack within 1 ps of the sign-off's
+   SIGNOFF PASS fhc_slice_eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
+   READBACK PASS: every slack within 1 ps of the sign-off's
+
+The eco2 layout came out as in the working build (run eco2-7): 11 and 1
+setup buffers in the two repair rounds, no hold buffer, and the same slacks
+to 0.1 ps. The first attempt at this run, from commit 8340b11, was stopped
+after twelve minutes: inside the eco1 build, the rule that fetches release
+1.2's parasitics for eco2 took the place of the extract rule and called
+itself. Commit 00b5831 keeps that rule out of the eco1 build.
+
+Own checks
+----------
+
+Every own check passed on the three layouts: the shift simulation of all 16
+chains, the four-state checks of the RTL and of each layout netlist, the
+bench's twelve runs in four states, clock-pin slew with the macro pins at SS,
+TT and FF in both modes, the Gray-bus spread, the lane margins, the floorplan
+and scan check, the macro clock arrival check of the other 14 pins, and the
+macro clock activity check. The clock report counts the macro clock pins and
+judges the skew over every sink on the release layout; on the frozen layouts
+it prints that figure as a miss:
+
+::
+
+   MISS core_clk skew: 134.6 ps over the limit of 80.0, frozen layout of release 1.1
+   MISS core_clk skew: 81.6 ps over the limit of 80.0, frozen layout of release 1.1
+   MISS core_clk skew: 163.2 ps over the limit of 80.0, frozen layout of release 1.2
+   MISS core_clk skew: 92.7 ps over the limit of 80.0, frozen layout of release 1.2
+   core_clk every sink        7429  latency   277.6 to   346.8 ps  skew   69.2 ps  earliest u_grid_memory.g_bank[5].u_sram.u_macro/clk  latest u_section_queue.g_list[5].arrival[8]$_DFF_P_/CLK
+   core_clk registers         7414  latency   282.8 to   346.8 ps  skew   64.0 ps
+   core_clk macro clock pins    15  latency   277.6 to   325.8 ps  skew   48.1 ps
+   PASS core_clk skew: 69.2 ps within 80.0
+   pin u_grid_memory.g_bank[5].u_sram.u_macro/clk arrival 277.6 ps slew 38.8 ps was 183.6 ps shift +94.0 ps, moved by design
+   PASS macro clock arrival: 14 pins, largest shift +8.6 ps within 10 ps, 1 moved by design
+   ACTIVITY PASS: 15 macro clock pins, every edge in an access cycle and none elsewhere
+
+The clock report reads the router's own extraction. On the sign-off's
+parasitics the same sinks span 278.4 to 344.8 ps at SS (66.4 ps) and 157.5
+to 200.2 ps at FF (42.7 ps), so the own figure errs 2 to 3 ps on the side of
+more skew.
+
+Before and after
+----------------
+
+.. list-table:: Sign-off figures of the eco2 layout, release 1.3 (signoff-15) and release 1.3.1 (this run)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.3.1
+   * - verdict
+     - SIGNOFF OPEN, goal nets_rerouted
+     - SIGNOFF PASS
+   * - setup func SS / FF
+     - +7.2 / +114.2 ps
+     - +7.1 / +114.2 ps
+   * - hold func SS / FF
+     - +36.8 / +9.0 ps
+     - +32.4 / +6.8 ps
+   * - shift setup SS, hold SS / FF
+     - +161.5, +9.7 / +9.0 ps
+     - +161.7, +9.7 / +6.8 ps
+   * - register files' read enables at their gates, setup SS
+     - +30.8, +35.1 ps
+     - +10.9, +13.1 ps
+   * - grid bank 5's clock pin, SS / FF
+     - 212.7 / 125.2 ps
+     - 278.4 / 157.5 ps
+   * - hold into bank 5 at FF, func and shift
+     - +45.4 ps
+     - +13.2 ps
+   * - setup out of bank 5 at SS; hold out of it at FF
+     - +293.4; +181.3 ps
+     - +227.8; +207.6 ps
+   * - bank 5's enable at its gate, setup SS / hold FF
+     - +104.9 / +199.5 ps
+     - +145.2 / +171.8 ps
+   * - ``core_clk`` skew over every sink, own check SS / FF
+     - 135.2 / 76.5 ps
+     - 69.2 / 44.1 ps
+   * - ``core_clk`` insertion; trunk net's wire
+     - 346.8 ps; 90.9 um
+     - 346.8 ps; 90.9 um, the same four pins
+   * - cells added, removed, moved, resized
+     - 58, 14, 0, 0
+     - 29, 14, 0, 0
+   * - nets rerouted
+     - 433 (bound 400)
+     - 218
+   * - power, workload run
+     - 55.01 mW
+     - 55.01 mW
+   * - static drop VDD / VSS
+     - 0.44% / 0.50%
+     - 0.44% / 0.50%
+   * - clock-pin slew at TT, sign-off
+     - 50.2 ps
+     - 50.2 ps
+   * - placed cells; utilization
+     - 51,401; 61.0%
+     - 51,372; 61.0%
+   * - equivalence; coverage; mutants
+     - 6 of 6; 99.7%, 98.9%; 30 of 30, 20 of 20
+     - the same
+
+The least setup at SS is the lane FIFO Gray bus into its synchronizer
+(``g_lane[1].u_lane.u_fifo.write_gray[3]``), as in release 1.2. The least
+hold at FF, in both modes, is the scan input of
+``u_section_queue.slot_previous[99]`` (run eco2-7). Power by class in the
+workload run (``scripts/power_classes.py``): grid macros 0.65 mW, egress
+macros 2.24, register files 0.83, clock tree 4.07 (the 15 gates and bank 5's
+two buffers included), registers 5.95, logic 2.67, leakage 1.69, and the
+specification's macro figures 36.90.
+
+Not run here: the release bars, which run release-5 covers, and CI, which
+runs from a fresh clone.
