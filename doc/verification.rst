@@ -157,7 +157,12 @@ in the netlist (``eco2_macro_activity_catches``,
 idle (0 edges, 0 accesses), so only the backpressure run shows that bank's
 gate opening (272 edges in 272 access cycles). The netlist runs are zero
 delay, so they prove the gates' logic and connection, not glitches or enable
-timing, which the timing checks cover. A gate
+timing, which the timing checks cover. The monitor's list of the 15 pins is
+kept by hand in two include files, one for the RTL's names and one for the
+netlist's; a renamed pin fails at elaboration, but a macro added later would
+be left out until the lists name it. It counts from the release of the
+``core_rst_n`` pin, not of the synchronized reset, and the workload has a
+single release. A gate
 whose enable is held at 0 stops its macro and fails every run. The twelve
 runs also pass in the four-state simulator on the twice-patched RTL
 (``make eco2_bench_four_state``), which ``make signoff`` and CI run, and
@@ -226,3 +231,11 @@ Project checks
 Each check fails when its input or a section of its report is missing, and
 each has a bad input under ``tests/`` that it was seen to reject (targets
 ending in ``_catches``).
+
+The timing checks of the project read the router's own extraction of the
+final layout. On release 1.3.1's layout the clock report's skew over every
+sink is 69.2 ps at SS, and the sign-off's parasitics give 66.4 ps for the
+same sinks (run signoff-16), so the figure errs on the side of more skew. The
+comparison of ``cfg_clk`` against ``core_clk`` counts register clock pins
+only. The open timer finds no path between ``cfg_clk`` and a macro pin on
+release 1.3.1's layout, but the report itself does not check that.

@@ -120,6 +120,57 @@ Before and after
      - 6 of 6; 99.7%, 98.9%; 30 of 30, 20 of 20
      - the same
 
+Every path into and out of grid bank 5, worst over its 258 timed inputs and
+its outputs, and its enable at the gate, on this run's sign-off layout and
+parasitics read by the open timer with the sign-off's libraries (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - func SS, 1.3 / 1.3.1
+     - func FF, 1.3 / 1.3.1
+     - shift SS, 1.3 / 1.3.1
+     - shift FF, 1.3 / 1.3.1
+   * - clock pin arrival
+     - 212.7 / 278.4
+     - 125.2 / 157.5
+     - 427.7 / 493.3
+     - 259.1 / 291.3
+   * - setup into bank 5
+     - +176.1 / +228.7
+     - +339.2 / +365.5
+     - +4233.8 / +4286.5
+     - +4397.0 / +4423.3
+   * - hold into bank 5
+     - +143.8 / +78.3
+     - +45.4 / +13.2
+     - +143.8 / +78.3
+     - +45.4 / +13.2
+   * - setup out of bank 5
+     - +293.4 / +227.8
+     - +444.3 / +412.1
+     - +4351.2 / +4285.6
+     - +4502.1 / +4469.9
+   * - hold out of bank 5
+     - +174.1 / +226.3
+     - +181.3 / +207.6
+     - +174.1 / +226.3
+     - +181.3 / +207.6
+   * - enable at the gate, setup
+     - +104.9 / +145.2
+     - +504.2 / +526.2
+     - +4162.7 / +4203.0
+     - +4562.0 / +4584.0
+   * - enable at the gate, hold
+     - +401.1 / +340.3
+     - +199.5 / +171.8
+     - +401.1 / +340.3
+     - +199.5 / +171.8
+
+In shift the macro takes ``scan_clk`` through the same tree, so its hold
+figures equal the functional ones. No hold repair was made at bank 5.
+
 The least setup at SS is the lane FIFO Gray bus into its synchronizer
 (``g_lane[1].u_lane.u_fifo.write_gray[3]``), as in release 1.2. The least
 hold at FF, in both modes, is the scan input of
