@@ -210,20 +210,22 @@ eco2_macro_activity_netlist: eco2_src
 	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST) \
 	  ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v)"
 
+# DIR VIEW FILES PIN: the activity run must fail, with PIN the one pin whose edges differ from its accesses
+activity_catch_cmd = if $(MAKE) -s macro_activity ACTIVITY_VIEW=$(2) ACTIVITY_DIR=$(1)/run ACTIVITY_FILES="$(3)" \
+    > $(1)/catches.log 2>&1; then \
+  echo "macro_activity passed an open clock gate at $(4)"; exit 1; fi; \
+  grep -E '^BENCH|MISMATCH|ACTIVITY' $(1)/catches.log; \
+  test "$$(grep -c MISMATCH $(1)/catches.log)" -eq 1 && grep -F '$(4) ' $(1)/catches.log | grep -q MISMATCH && \
+  echo "macro_activity rejected the open clock gate at $(4)"
+
 # the check must fail on grid bank 5's clock gate held open, which the bench passes, and flag that pin alone
 ECO2_ACTIVITY_FAULT = $(ECO2_ACTIVITY)/fault
 eco2_macro_activity_catches: eco2_src
 	@rm -rf $(ECO2_ACTIVITY_FAULT) && mkdir -p $(ECO2_ACTIVITY_FAULT)
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_ACTIVITY_FAULT)/
 	@patch -s -p1 -d $(ECO2_ACTIVITY_FAULT) --no-backup-if-mismatch < tests/faults/macro_gate_held_open.patch
-	@if $(MAKE) -s macro_activity ACTIVITY_DIR=$(ECO2_ACTIVITY_FAULT)/run \
-	    ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(abspath $(addprefix $(ECO2_ACTIVITY_FAULT)/,$(RTL)) $(wildcard tb/models/*.v))" \
-	    > $(ECO2_ACTIVITY_FAULT)/catches.log 2>&1; then \
-	  echo "macro_activity passed bank 5's clock gate held open"; exit 1; fi
-	@grep -E '^BENCH|MISMATCH|ACTIVITY' $(ECO2_ACTIVITY_FAULT)/catches.log
-	@test "$$(grep -c MISMATCH $(ECO2_ACTIVITY_FAULT)/catches.log)" -eq 1
-	@grep -q '^u_grid_memory\.g_bank\[5\]\.u_sram\.u_macro/clk .*MISMATCH' $(ECO2_ACTIVITY_FAULT)/catches.log
-	@echo "macro_activity rejected bank 5's open clock gate"
+	@$(call activity_catch_cmd,$(ECO2_ACTIVITY_FAULT),rtl,$(ECO2_ACTIVITY_BENCH) \
+	  $(abspath $(addprefix $(ECO2_ACTIVITY_FAULT)/,$(RTL)) $(wildcard tb/models/*.v)),u_grid_memory.g_bank[5].u_sram.u_macro/clk)
 
 # the same on the layout netlist, with the write clock gate of the high record macro tied open
 ECO2_ACTIVITY_NETLIST_FAULT = $(ECO2_ACTIVITY)/netlist_fault
@@ -234,11 +236,5 @@ eco2_macro_activity_netlist_catches: eco2_src
 	  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' > $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v
 	@if ! grep -q "ENA(1'b1)" $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v; then \
 	  echo "tests/cases/macro_gate_held_open.sed changed nothing"; exit 1; fi
-	@if $(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ECO2_ACTIVITY_NETLIST_FAULT)/run \
-	    ACTIVITY_FILES="$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) $(abspath $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v)" \
-	    > $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log 2>&1; then \
-	  echo "macro_activity passed a netlist with an open clock gate"; exit 1; fi
-	@grep -E '^BENCH|MISMATCH|ACTIVITY' $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log
-	@test "$$(grep -c MISMATCH $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log)" -eq 1
-	@grep -q '^u_section_queue\.u_record_high\.u_macro/wclk .*MISMATCH' $(ECO2_ACTIVITY_NETLIST_FAULT)/catches.log
-	@echo "macro_activity rejected the netlist's open clock gate"
+	@$(call activity_catch_cmd,$(ECO2_ACTIVITY_NETLIST_FAULT),netlist,$(ECO2_ACTIVITY_BENCH) $(ECO2_ACTIVITY_CELLS) \
+	  $(abspath $(ECO2_ACTIVITY_NETLIST_FAULT)/netlist.v),u_section_queue.u_record_high.u_macro/wclk)
