@@ -35,13 +35,18 @@ TT and FF in both modes, the Gray-bus spread, the lane margins, the floorplan
 and scan check, the macro clock arrival check of the other 14 pins, and the
 macro clock activity check. The clock report counts the macro clock pins and
 judges the skew over every sink on the release layout; on the frozen layouts
-it prints that figure as a miss:
+it prints that figure as a miss. The earliest sink of each frozen layout is
+grid bank 5's clock pin, and the corner is added in brackets:
 
 ::
 
+   core_clk every sink        6908  latency   182.1 to   316.7 ps  skew  134.6 ps  (release 1.1, SS)
    MISS core_clk skew: 134.6 ps over the limit of 80.0, frozen layout of release 1.1
+   core_clk every sink        6908  latency   107.5 to   189.1 ps  skew   81.6 ps  (release 1.1, FF)
    MISS core_clk skew: 81.6 ps over the limit of 80.0, frozen layout of release 1.1
+   core_clk every sink        7429  latency   183.6 to   346.8 ps  skew  163.2 ps  (release 1.2, SS)
    MISS core_clk skew: 163.2 ps over the limit of 80.0, frozen layout of release 1.2
+   core_clk every sink        7429  latency   108.3 to   201.1 ps  skew   92.7 ps  (release 1.2, FF)
    MISS core_clk skew: 92.7 ps over the limit of 80.0, frozen layout of release 1.2
    core_clk every sink        7429  latency   277.6 to   346.8 ps  skew   69.2 ps  earliest u_grid_memory.g_bank[5].u_sram.u_macro/clk  latest u_section_queue.g_list[5].arrival[8]$_DFF_P_/CLK
    core_clk registers         7414  latency   282.8 to   346.8 ps  skew   64.0 ps
@@ -55,6 +60,59 @@ The clock report reads the router's own extraction. On the sign-off's
 parasitics the same sinks span 278.4 to 344.8 ps at SS (66.4 ps) and 157.5
 to 200.2 ps at FF (42.7 ps), so the own figure errs 2 to 3 ps on the side of
 more skew.
+
+The other figures of the own checks on the eco2 layout, from the reports in
+``build/eco2/measure``, ``build/eco2/macro_arrival`` and
+``build/eco2/measure/scan``, with the sign-off's electrical item and the
+bench's workload log (``build/eco2/signoff``):
+
+::
+
+   clock_report_func_ss.txt
+   cfg_clk  registers          316  latency   329.2 to   333.3 ps  skew    4.2 ps
+   fwd_clk  registers         5112  latency   193.7 to   214.7 ps  skew   20.9 ps
+   PASS cfg_clk against core_clk: 64.0 ps within 80.0
+   PASS lane 2 capture skew: 7.5 ps within 80.0
+   PASS lane 3 capture skew: 15.0 ps within 80.0
+   PASS core_clk port registers: 16.3 ps from the mean within 30.0
+   utilization 61.0% of the core, 51372 standard cells, 0 SLVT
+   clock_report_func_ff.txt
+   core_clk every sink        7429  latency   157.0 to   201.1 ps  skew   44.1 ps
+   core_clk registers         7414  latency   161.5 to   201.1 ps  skew   39.6 ps
+   cfg_clk  registers          316  latency   195.3 to   200.3 ps  skew    5.0 ps
+   PASS cfg_clk against core_clk: 39.6 ps within 80.0
+   clock_slew_func_tt.txt (the same in shift)
+   worst register clock pin   52.0 ps  u_section_queue.g_list[5].arrival[11]$_DFF_P_/CLK
+   worst gate     clock pin   67.3 ps  u_section_queue.g_list[6].u_list_gate.u_icg_clone_4/CLK
+   worst macro    clock pin   27.7 ps  u_grid_memory.g_bank[5].u_sram.u_macro/clk
+   PASS clock-pin slew: worst 52.0 ps within 60.0 ps
+   gray_spread_func_ss.txt, gray_spread_func_ff.txt
+   PASS lane 1 write_gray spread: 69.8 ps within 300.0
+   PASS lane 1 write_gray spread: 31.8 ps within 300.0
+   lane_margin_func_ss.txt, lane_margin_func_ff.txt
+   worst setup margin 65.2 ps, worst hold margin 103.0 ps
+   worst setup margin 130.6 ps, worst hold margin 135.6 ps
+   macro_arrival/after_ss.txt, after_ff.txt (14 pins, least and largest shift)
+   pin u_egress_fifo.g_macro[1].u_sram.u_macro/clk arrival 309.7 ps slew 37.2 ps was 315.1 ps shift -5.4 ps
+   PASS macro clock arrival: 14 pins, largest shift +8.6 ps within 10 ps, 1 moved by design
+   pin u_egress_fifo.g_macro[1].u_sram.u_macro/clk arrival 186.1 ps slew 20.7 ps was 188.5 ps shift -2.4 ps
+   PASS macro clock arrival: 14 pins, largest shift +6.3 ps within 10 ps, 1 moved by design
+   measure/scan/chains.log
+   RESULT PASS 16 chains, longest 843
+   electrical, slew/func/SS
+   0 pins over; worst rebuffer6/A 0.2691 ns (at most 0.32)
+   bench, run.test=workload.log (carriers 0 and 7)
+   td carrier 0: 1 lock episodes, first sample of each basic frame from pin to fft_td_* in 35913 to 35914 ps
+   td carrier 7: 1 lock episodes, first sample of each basic frame from pin to fft_td_* in 38987 to 38988 ps
+
+The ``cfg_clk`` check takes the span of the two clocks' registers together,
+so it also counts the ``core_clk`` register skew (64.0 ps at SS), and the
+figure is never below the largest distance of a ``cfg_clk`` register from a
+``core_clk`` register (50.5 ps at SS). The gate clock pin of 67.3 ps belongs to
+a copy of an eco1 clock gate, which the check holds to the library's limit
+only. The chains hold 842 or 843 ``fwd_clk``, 314 ``cfg_clk`` and 822 to 825
+``core_clk`` registers. In the workload run every carrier's latency from
+the pin to ``fft_td_*`` moves by at most 1 ps over the run.
 
 Before and after
 ----------------
