@@ -39,7 +39,7 @@ eco2-3,c0b09a3,eco,2.0,,7.9,0,0,,,ICGx5 macro pins 12 to 22 ps late at SS; ICGx8
 eco2-4,f7aca77,eco,,,,0,0,,,ICGx8DC on bank 5's trunk: core_clk insertion 352.2 ps; ICGx5 there: 349.7 ps and bank 5 +29.6 ps
 eco2-5,ef278f6,eco,,,,0,0,,,leaf kept on the trunk: insertion 346.8 ps; bank 5 +28.0 ps the one pin over 10 ps
 eco2-6,5beaa27,eco,0.9,0,7.9,0,0,51401,,repair: 121 hold buffers dropped; setup with 15 ps in hand; 58 cells added; 433 nets rerouted against 400
-signoff-15,a845584,signoff,7.2,0,9.0,0,0,51401,59180,clean checkout; SIGNOFF PASS 1.1 (28) and 1.2 (29); eco2 checks fail at bank 5's clock arrival; eco2 sign-off OPEN at 86ef647 (goals nets_rerouted 433 of 400); 55.0 mW
+signoff-15,19e15e8,signoff,7.2,0,9.0,0,0,51401,59180,clean checkout; SIGNOFF PASS 1.1 (28) and 1.2 (29); eco2 checks fail at bank 5's clock arrival; eco2 sign-off OPEN at 86ef647 (goals nets_rerouted 433 of 400); 55.0 mW
 release-4,86ef647,release,7.2,0,9.0,0,0,51401,59180,clean checkout; signoff --release of release 1.3: SIGNOFF FAIL on the open goal nets_rerouted; 29 passed
 eco2-7,f1c0a62,eco,7.1,0,6.8,0,0,51372,59180,correlation: router's extraction 19 ps and joint gate inputs 11 ps of the 30 ps gap; bank 5 branch delay to 277.6 ps; repair on the sign-off's parasitics; 12 setup buffers; first build moved 5 cells (repair held firm in the second, 89853a5)
 signoff-16,00b5831,signoff,7.1,0,6.8,0,0,51372,59180,clean checkout; SIGNOFF PASS 1.1 (28) 1.2 (29) 1.3.1 (29); every own check passes; core_clk skew over every sink 69.2 ps; 29 cells added 218 nets rerouted; 55.0 mW

@@ -93,3 +93,51 @@ The sign-off's rtl item passed with a note: 6 of 39,964 compare points,
 the low bits of the tracker's miss count, rest on 20,000 random cycles
 rather than a proof. Not run: test pattern generation for the chains, which
 the project does not do.
+
+Own checks' figures
+-------------------
+
+The rest of release 1.1's figures come from its own reports and from the
+sign-off's ``report.json`` (items given as check/item and text, figures as
+written there). Paths are inside the build folder.
+
+::
+
+   build/measure/clock_report_func_ss.txt:
+     core_clk    13 macro clock pins  latency   182.1 to   316.7 ps
+     PASS fwd_clk insertion: 214.7 ps within 350.0
+     PASS lane 2 capture skew: 7.5 ps within 80.0
+     PASS lane 3 capture skew: 15.0 ps within 80.0
+     PASS core_clk port registers: 11.6 ps from the mean within 30.0
+     utilization 60.2% of the core, 48108 standard cells, 0 SLVT
+   build/measure/clock_report_func_ff.txt:
+     PASS core_clk port registers: 11.8 ps from the mean within 30.0
+   build/measure/lane_margin_func_ff.txt:
+     worst setup margin 130.6 ps, worst hold margin 135.6 ps
+   build/signoff/report.json:
+     clocks/slew/func/TT: 39.235 ps (at most 60), u_grid_memory.read_data[191]$_DFF_P_/CLK; 0 of 12322 pins over
+     electrical/slew/func/SS: 0 pins over; worst rebuffer6/A 0.263 ns (at most 0.32)
+     coverage/lines: 99.713 % (at least 90), 1388 of 1392 covered
+     coverage/branches: 98.861 % (at least 90), 521 of 527 covered
+     mutants/all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+     mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     antenna: the kit has no antenna rules
+     "die_width_um": 276.264,
+     "die_height_um": 221.94,
+     "core_width_um": 271.944,
+     "core_height_um": 217.62,
+     "power_mw": 95.81538020310981,
+     "macro_power_mw": 83.4719089843333,
+
+The other two lanes' capture skews are 10.1 and 8.5 ps. Of the port register
+groups of every clock at SS and FF, ``core_clk`` at FF is the worst, 11.8 ps.
+The 13 macro clock pins span 182.1 to 316.7 ps, so the skew over every
+``core_clk`` sink is 134.6 ps, and the earliest pin is 100.1 ps before the
+earliest register (282.2 ps). The report does not name the pins. The
+sign-off's twelve bench run items each read BENCH PASS. The antenna item is
+not applicable, because the kit has no antenna rules.
+
+The sign-off's macro power is the 13 macros' Liberty power, 46.57 mW by
+``power/instances.tsv`` with their leakage of 1.68 mW, plus the
+specification's 36.90 mW. Nearly all of the design's 1.69 mW of leakage is
+the macros'.

@@ -62,3 +62,54 @@ The later ``core_clk`` registers are those of the section list, behind the
 ECO's own clock gates, which hang on leaves of the tree that feed release
 1.1's gates. Not run here: the four-state simulation of the bench runs,
 which was run by hand for release 1.1 only.
+
+Own checks' figures
+-------------------
+
+Release 1.2's own reports and the sign-off's ``report.json`` (items given as
+check/item and text, figures as written there) give the rest of its figures.
+Paths are inside the build folder. Release 1.1's own reports in
+``build/measure`` are identical to those of run signoff-13.
+
+::
+
+   build/eco1/measure/clock_report_func_ss.txt:
+     PASS cfg_clk against core_clk: 64.0 ps within 80.0
+     PASS fwd_clk insertion: 214.7 ps within 350.0
+     PASS lane 2 capture skew: 7.5 ps within 80.0
+     PASS lane 3 capture skew: 15.0 ps within 80.0
+     utilization 61.0% of the core, 51357 standard cells, 0 SLVT
+   build/eco1/measure/clock_report_func_ff.txt:
+     PASS cfg_clk against core_clk: 39.6 ps within 80.0
+   build/eco1/measure/gray_spread_func_ss.txt and gray_spread_func_ff.txt:
+     PASS lane 1 write_gray spread: 69.8 ps within 300.0
+     PASS lane 1 write_gray spread: 31.8 ps within 300.0
+   build/eco1/measure/lane_margin_func_ss.txt and lane_margin_func_ff.txt:
+     worst setup margin 65.2 ps, worst hold margin 103.0 ps
+     worst setup margin 130.6 ps, worst hold margin 135.6 ps
+   build/eco1/signoff/report.json:
+     electrical/slew/func/SS: 0 pins over; worst rebuffer6/A 0.2691 ns (at most 0.32)
+     coverage/lines: 99.739 % (at least 90), 1527 of 1531 covered
+     coverage/branches: 98.947 % (at least 90), 564 of 570 covered
+     mutants/all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+     mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     goals/cells_added: 3381 (at most 3600)
+     goals/cells_removed: 132 (at most 200)
+     goals/cells_moved: 0 (at most 0)
+     goals/nets_rerouted: 6267 (at most 7000)
+     "power_mw": 96.37121817868326,
+     "macro_power_mw": 83.47297581434252,
+   build/eco1/signoff/bench/run.test=registers,arrival_order.log:
+     stated rate: 2184 sections released in the symbol, the last 32915 cycles after its start
+
+The clock report's ``cfg_clk`` balance is the spread of the ``core_clk`` and
+``cfg_clk`` registers taken together. In release 1.2 the ``cfg_clk``
+registers lie inside the ``core_clk`` range at both corners, so the balance
+equals the ``core_clk`` register skew, 64.0 ps at SS and 39.6 ps at FF. The
+other two lanes' capture skews are 10.1 and 8.5 ps. The sign-off's twelve
+bench run items each read BENCH PASS. In the stated-rate case every one of
+the symbol's 2,184 sections left within it, the last 32,915 cycles after its
+start in a symbol of 39,456 cycles, and the case fails if fewer are released.
+
+The sign-off's macro power, 83.47 of 96.37 mW, is the 13 macros' Liberty
+power with their leakage of 1.68 mW, plus the specification's 36.90 mW.
