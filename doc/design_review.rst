@@ -251,7 +251,8 @@ eco2 that closes release 1.3 (release 1.3.1) has the last one.
        from two syntheses that differ only in ``PENDING_ENTRIES`` (24 and 48),
        scaled by the routed-to-synthesized ratio of run signoff-8; the value,
        29, was chosen once and confirmed by one layout (49,242 cells).
-     - run record size-1; the README's placed-cells row
+     - run record size-1; the placed-cells row of release 1.1 in the
+       release notes
    * - RZ-02
      - The bench kept its own ``PENDING_ENTRIES = 24``, so the queue-full
        part of the C-plane error run expected 24 expiries at any other size.

@@ -1380,7 +1380,8 @@ need 36,203 synthesized cells, five entries above 24, so the value is 29.
 The synthesis at 29 entries has 35,391 cells, fewer than at 24, because the
 synthesized count moves by several hundred cells from run to run, which is
 why the value is taken from the slope between 24 and 48 and not from single
-runs. The routed count at 29 entries is given in the README.
+runs. The routed count at 29 entries is given in the release notes
+(Release 1.1).
 
 The order fix of the section queue costs 1,666 synthesized cells at 24
 entries (33,791 before it), about eleven entries' worth, so the value lies

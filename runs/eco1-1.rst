@@ -133,7 +133,7 @@ copies, 3,565 nets routed again. The sign-off's equivalence check passes (6 of
 6 items). The project's checks pass: ``core_clk`` 282.8 to 346.8 ps at SS
 (skew 64.0 ps), ``cfg_clk`` 329.2 to 333.3 ps, the nine ``core_clk`` chains
 822 to 825 registers. The whole sign-off of this layout is the clean-checkout
-run that follows (see the README).
+run that follows (run signoff-14).
 
 Where the ECO's cells went
 --------------------------

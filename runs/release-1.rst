@@ -25,4 +25,4 @@ checkout it passes (run signoff-11).
 
 The release bars do not judge the project's own checks. Of those, the plan's
 balance of ``cfg_clk`` against ``core_clk`` stays open (105.0 ps at SS against
-80 ps), as ``signoff/pending`` and the README say.
+80 ps), as ``signoff/pending`` says.

@@ -12,4 +12,4 @@ run signoff-15 at commit 86ef647 (16 minutes):
 The release bars allow nothing open, and the goal ``nets_rerouted`` (433
 against 400) is on the pending list. Every other check passed, the record
 among them. Release 1.3 is therefore not signed off; its open items are
-listed in the README.
+listed in the release notes (Release 1.3).

@@ -42,7 +42,8 @@ Margins under 10 ps on paths that the top level sees:
 * The project's check of the ``cfg_clk`` port registers, 29.6 ps from their
   mean against 30 ps (the sign-off's own limit is 90 ps at this period): one
   AXI4-Lite read data register stands 90 um from the AXI4-Lite pins behind a
-  heavily loaded branch of the ``cfg_clk`` tree. It is listed in the README.
+  heavily loaded branch of the ``cfg_clk`` tree. It is listed in the release
+  notes (Release 1.0).
 
 The mutant survivor of the queue's slot mark (slot 88) is listed in the
 verification plan. Not run: test pattern generation for the chains, which

@@ -1,0 +1,729 @@
+Quandary-FHC slice release notes
+================================
+
+Every release of ``fhc_slice`` is built on the RTL frozen at commit 3c38b6b
+with 29 pending entries and on the outline that it gives at 56% utilization.
+Releases 1.0 and 1.1 are layouts of that RTL. Release 1.2 is the functional
+ECO eco1 on the routed layout of release 1.1, release 1.3 is the power
+recovery ECO eco2 on the routed layout of release 1.2, and release 1.3.1
+revises eco2 on the same layout. ``make signoff`` on a clean checkout
+rebuilds release 1.1's layout and every ECO on it, so one run gives the
+figures of each release that its commit builds. SS is 0.63 V and 100 C with
+5% OCV. Every figure names its commit and run, and the runs are recorded in
+``runs/``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 revises the power recovery ECO eco2 of release 1.3, with no
+RTL change, and closes release 1.3's two open items. The clock report now
+counts the macro clock pins in each clock's insertion and skew, with the
+``cfg_clk`` divider excluded (specification, Insertion and skew). Grid bank
+5's leaf hangs on a trunk net, so its pin arrived 70 to 100 ps before every
+other ``core_clk`` sink in releases 1.1 to 1.3; two buffers on the branch
+from its leaf to its gate now bring it into the skew, while the trunk keeps
+its pins and its 90.9 um of wire. The ECO no longer repairs on the router's
+own timing, which read the register files' read enables 30 ps worse than the
+sign-off: it routes its cells without repair, extracts the routed layout with
+the sign-off's extractor, and repairs on those parasitics one corner at a
+time with the inputs of a gate timed one by one, where it reads within 1 ps
+of the sign-off (run eco2-7). It then needs 12 setup buffers instead of 31,
+and no hold buffer. A check of its own counts every macro clock pin's edges
+against its access cycles in the bench's workload and backpressure runs, on
+the RTL and on the layout netlist, and fails on a gate held open, which the
+bench cannot see.
+
+Release 1.3.1 is signed off. From a clean checkout of commit 00b5831,
+``make signoff`` exited 0 (run signoff-16, 62 minutes on 8 threads), with SIGNOFF
+PASS for releases 1.1 (28 checks), 1.2 (29) and 1.3.1 (29), each hand-off
+read back alone within 1 ps of its sign-off, and every own check passed on
+the three layouts. ``signoff run signoff/fhc_slice_eco2.toml --release`` on the same checkout
+gave SIGNOFF PASS with 30 checks (run release-5). The pending list is empty. The committed
+views, scan table and layout picture are release 1.3.1's. Power by class in
+the workload run (run signoff-16, ``scripts/power_classes.py``) is grid
+macros 0.65 mW, egress macros 2.24, register files 0.83, clock tree 4.07 (the
+15 gates and bank 5's two buffers included), registers 5.95, logic 2.67,
+leakage 1.69, and the specification's macro figures 36.90.
+
+.. list-table:: Release 1.3.1 against release 1.3 (runs signoff-16 and signoff-15; commits 00b5831 and 19e15e8, with release 1.3's eco2 sign-off at 86ef647)
+   :header-rows: 1
+   :widths: 34 14 28 24
+
+   * - target
+     - limit
+     - release 1.3.1
+     - release 1.3
+   * - setup, func, SS / FF
+     - 0 ps
+     - +7.1 / +114.2 ps
+     - +7.2 / +114.2 ps
+   * - hold, func, SS / FF
+     - 0 ps
+     - +32.4 / +6.8 ps
+     - +36.8 / +9.0 ps
+   * - setup and hold, shift
+     - 0 ps
+     - +161.7 ps setup (SS), +9.7 ps hold (SS), +6.8 ps hold (FF)
+     - +161.5, +9.7, +9.0 ps
+   * - ``core_clk`` insertion and skew over every sink, SS
+     - 350 ps, 80 ps
+     - 346.8 ps, 69.2 ps (registers alone 64.0 ps)
+     - 346.8 ps, 135.2 ps: missed (registers alone 64.0 ps)
+   * - ``core_clk`` skew over every sink, FF
+     - 80 ps
+     - 44.1 ps
+     - 76.5 ps
+   * - ``cfg_clk`` insertion, SS; against ``core_clk``, SS / FF
+     - 420 ps; 80 ps
+     - 333.3 ps; 64.0 / 39.6 ps
+     - the same
+   * - ``fwd_clk`` insertion, capture skew in each lane, SS
+     - 350 ps, 80 ps
+     - 214.7 ps, 7.5 to 15.0 ps
+     - the same
+   * - port registers from their mean, every clock and corner
+     - 30 ps
+     - at most 16.3 ps (``core_clk`` at SS)
+     - the same
+   * - clock-pin slew at TT, registers / macro pins
+     - 60 ps
+     - 52.0 / 27.7 ps (project's check); sign-off 50.2 ps
+     - 52.0 / 27.2 ps; 50.2 ps
+   * - macro clock pins against release 1.2, SS and FF
+     - 10 ps
+     - 14 pins within -5.4 to +8.6 ps; bank 5 moved by design to 277.6 ps
+       (SS) and 157.0 ps (FF)
+     - 14 pins the same; bank 5 +28.0 ps (SS): missed
+   * - hold into grid bank 5 at FF, func and shift
+     - the design's least hold, +9.0 ps
+     - +13.2 ps
+     - +45.4 ps
+   * - Gray-bus arrival spread, each lane FIFO
+     - 300 ps
+     - at most 69.8 ps (SS), 31.8 ps (FF)
+     - the same
+   * - capture setup and hold inside the window, every lane
+     - >= 0
+     - worst setup 65.2 ps, hold 103.0 ps (SS); 130.6 ps, 135.6 ps (FF)
+     - the same
+   * - static IR drop per rail
+     - 2.5%
+     - 0.44% VDD, 0.50% VSS (estimate)
+     - the same
+   * - slew and capacitance limits
+     - Liberty's
+     - worst 269 ps of 320 ps at SS
+     - the same
+   * - DRC, LVS, routing
+     - clean
+     - pass, 0 router violations
+     - the same
+   * - TD samples, compressed PRBs per 1,000 core cycles; sections a symbol
+     - 888, 166; 2,184
+     - 888, 166; 2,184
+     - the same
+   * - bench runs, coverage, mutants
+     - all, 90%, 85% and 70%
+     - 12 of 12 (release 1.2's bench), also in four states; 99.7%, 98.9%;
+       30 of 30, 20 of 20
+     - the same
+   * - macro clock edges against access cycles, every pin
+     - equal
+     - equal at all 15 pins, workload and backpressure runs, RTL and
+       netlist; an open gate is caught
+     - not checked
+   * - equivalence, ECO netlist against its synthesis
+     - proved
+     - 6 of 6 items
+     - 6 of 6
+   * - hand-off read back alone against the sign-off
+     - 1 ps
+     - within 1 ps, both modes, SS and FF
+     - the same
+   * - scan chains of at most 1,000 registers, by domain
+     - 1,000
+     - 842 or 843 / 314 / 822 to 825, unchanged; shift simulation of all 16
+       passes
+     - the same
+   * - ECO bounds: cells added, removed, moved; nets rerouted
+     - 60, 15, 0; 400
+     - 29, 14, 0; 218
+     - 58, 14, 0; 433: missed
+   * - utilization; SLVT share; placed cells
+     - 56% start; 32%; about 50,000
+     - 61.0%; 0%; 51,372
+     - 61.0%; 0%; 51,401
+   * - power (workload, typical macro views)
+     - 58 mW (ECO goal)
+     - 55.0 mW (estimate)
+     - 55.0 mW
+
+Thin items of release 1.3.1: FF hold is +6.8 ps in both modes, on the scan
+input of ``u_section_queue.slot_previous[99]``, whose clock the gates' larger
+clock pins delay by 5.5 ps, against +9.0 ps in release 1.3, where a hold
+buffer of the repair on the router's extraction sat on that path; the skew
+over every sink keeps 10.8 ps and the hold into bank 5 4.2 ps above +9.0 ps;
+the register files' read enables have +10.9 and +13.1 ps at their gates; the
+workload leaves grid bank 8 idle, so only the backpressure run shows its gate
+at work; and the eco1 clock gate copies of the section list reach 67.3 ps of
+clock-pin slew at TT, held to the library's limit only. The skew over every
+sink is a miss of releases 1.1 (134.6 ps at SS, 81.6 ps at FF), 1.2 (163.2 ps,
+92.7 ps) and 1.3 (135.2 ps), whose layouts stay as they are; the clock report
+prints it as a miss on the frozen layouts.
+
+Release 1.3
+-----------
+
+Release 1.3 is the power recovery ECO eco2 on the routed layout of release
+1.2. Every one of the 15 macro clock pins (nine grid banks, two egress macros,
+and the read and write clocks of the two section queue register files) now
+has a clock gate in its memory wrapper, enabled by that port's access, and
+``test_en`` opens every gate in scan shift. Behaviour at every port is that
+of release 1.2, whose bench passes unchanged. The RTL change is the patch in
+``eco/eco2``, applied after eco1's to a copy; ``make eco2`` derives the layout
+patch from the eco1 and eco2 syntheses and puts an ``ICGx8DC_ASAP7_75t_L`` in
+place of each macro's leaf buffer on release 1.2's routed database (see the
+specification's Macro clocks section and run records eco2-1 to eco2-6). Its
+sign-off configuration is ``signoff/fhc_slice_eco2.toml``.
+
+Release 1.3 is not signed off. From a clean checkout of commit 19e15e8,
+``make signoff`` (run signoff-15, 55 minutes on 8 threads) gave SIGNOFF PASS
+for releases 1.1 and 1.2, and every own check passed on the three layouts
+except one: grid bank 5's clock pin arrives 28.0 ps later than in release 1.2
+at SS (16.3 ps at FF), against the ECO's bound of 10 ps. Its leaf hangs on the
+trunk above the section list, where a gate in the leaf's place took
+``core_clk`` insertion over 350 ps, so the leaf stays there and drives the
+gate. The eco2 sign-off (same checkout, pulled to commit 86ef647, which
+changed only its make rule) gave SIGNOFF OPEN with
+28 checks passed: the ECO routed 433 nets again against its own bound of 400,
+because the register files' read enables meet their gates' setup only through
+repair of their paths. ``--release`` therefore failed on that goal (run
+release-4). Both items stood in ``signoff/pending`` with their causes until
+release 1.3.1 closed them.
+
+.. list-table:: Release 1.3 against release 1.2 (run signoff-15 for both, at commit 19e15e8, and its eco2 sign-off at commit 86ef647)
+   :header-rows: 1
+   :widths: 34 14 28 24
+
+   * - target
+     - limit
+     - release 1.3
+     - release 1.2
+   * - setup, func, SS / FF
+     - 0 ps
+     - +7.2 / +114.2 ps
+     - +7.1 / +114.2 ps
+   * - hold, func, SS / FF
+     - 0 ps
+     - +36.8 / +9.0 ps
+     - +36.8 / +10.0 ps
+   * - setup and hold, shift
+     - 0 ps
+     - +161.5 ps setup (SS), +9.7 ps hold (SS), +9.0 ps hold (FF)
+     - +160.2, +9.7, +10.0 ps
+   * - ``core_clk`` insertion and skew, SS
+     - 350 ps, 80 ps
+     - 346.8 ps, 64.0 ps
+     - the same
+   * - ``core_clk`` skew over every register and macro clock pin, SS
+     - 80 ps
+     - 135.2 ps: missed (clock report of run eco2-7)
+     - 163.2 ps: missed
+   * - ``cfg_clk`` insertion, SS; against ``core_clk``, SS / FF
+     - 420 ps; 80 ps
+     - 333.3 ps; 64.0 / 39.6 ps
+     - the same
+   * - ``fwd_clk`` insertion, capture skew in each lane, SS
+     - 350 ps, 80 ps
+     - 214.7 ps, 7.5 to 15.0 ps
+     - the same
+   * - port registers from their mean, every clock and corner
+     - 30 ps
+     - at most 16.3 ps (``core_clk`` at SS)
+     - 19.8 ps
+   * - clock-pin slew at TT, registers / macro pins
+     - 60 ps
+     - 52.0 / 27.2 ps (project's check); sign-off 50.2 ps
+     - 52.0 / 31.3 ps; 50.2 ps
+   * - macro clock pins against release 1.2, SS and FF
+     - 10 ps
+     - 14 pins within -5.4 to +8.6 ps; bank 5 +28.0 ps (SS), +16.3 ps (FF): open
+     -
+   * - Gray-bus arrival spread, each lane FIFO
+     - 300 ps
+     - at most 69.8 ps (SS), 31.8 ps (FF)
+     - the same
+   * - capture setup and hold inside the window, every lane
+     - >= 0
+     - worst setup 65.2 ps, hold 103.0 ps (SS); 130.6 ps, 135.6 ps (FF)
+     - the same
+   * - static IR drop per rail
+     - 2.5%
+     - 0.44% VDD, 0.50% VSS (estimate)
+     - 0.78%, 1.00%
+   * - slew and capacitance limits
+     - Liberty's
+     - worst 269 ps of 320 ps at SS
+     - the same
+   * - DRC, LVS, routing
+     - clean
+     - pass, 0 router violations
+     - the same
+   * - TD samples, compressed PRBs per 1,000 core cycles; sections a symbol
+     - 888, 166; 2,184
+     - 888, 166; 2,184
+     - the same
+   * - bench runs, coverage, mutants
+     - all, 90%, 85% and 70%
+     - 12 of 12 (release 1.2's bench); 99.7%, 98.9%; 30 of 30, 20 of 20;
+       the 12 runs also in four states
+     - the same, four-state runs not run
+   * - equivalence, ECO netlist against its synthesis
+     - proved
+     - 6 of 6 items
+     - 6 of 6
+   * - hand-off read back alone against the sign-off
+     - 1 ps
+     - within 1 ps, both modes, SS and FF
+     - the same
+   * - scan chains of at most 1,000 registers, by domain
+     - 1,000
+     - 842 or 843 / 314 / 822 to 825, unchanged; shift simulation of all 16
+       passes
+     - the same
+   * - ECO bounds: cells added, removed, moved; nets rerouted
+     - 60, 15, 0; 400
+     - 58, 14, 0; 433: open
+     - 3,381, 132, 0; 6,267 (own bounds)
+   * - utilization; SLVT share; placed cells
+     - 56% start; 32%; about 50,000
+     - 61.0%; 0%; 51,401
+     - 61.0%; 0%; 51,357
+   * - power (workload, typical macro views)
+     - 58 mW (ECO goal)
+     - 55.0 mW (estimate)
+     - 96.4 mW
+
+Power by class in the workload run, release 1.2 then 1.3 (mW, run signoff-15,
+``scripts/power_classes.py``): grid macros 26.97 and 0.65, egress macros 6.02
+and 2.24, register file macros 11.90 and 0.83, clock tree 4.25 and 4.08 (the
+15 gates included), registers 5.96 and 5.95, logic 2.67 and 2.67, leakage
+1.69 and 1.69, and the specification's macro figures 36.90 in both. The
+enables' duty in the workload run is 0.023 at grid banks 0 to 7, 0 at bank 8,
+0.368 at the egress macros, 0.137 at the register files' read clocks and
+0.0016 at their write clocks.
+
+Other open or thin items of release 1.3: FF hold is +9.0 ps, on a scan path
+of the C-plane parser whose wires the ECO's routing moved; the register files'
+read enables have +30.8 and +35.1 ps at their gates on the sign-off's
+parasitics but under 7 ps on the router's own extraction; a macro clock gate
+whose enable is held at 1 is invisible to the bench (see the verification
+notes); and the eco1 clock gate copies of the section list reach 67.3 ps of
+clock-pin slew at TT, which the project's check holds to the library's limit
+only, since the 60 ps limit applies to register and macro clock pins.
+
+Release 1.2
+-----------
+
+Release 1.2 is the functional ECO eco1 on the routed layout of release 1.1.
+It allocates waiting sections to pending entries in arrival order and
+releases complete sections oldest first (design review R-12, E-01 to E-03),
+and a configuration reset is never a symbol start (R-14, E-04). The frozen
+RTL, bench, scripts and stage names of release 1.1 are unchanged; the RTL and
+bench changes are the patches in ``eco/eco1``, and ``make eco1`` derives the
+layout patch from the patched synthesis and applies it to release 1.1's
+routed database (see the specification's RTL freeze section and run record
+eco1-1). The ECO has its own sign-off configuration,
+``signoff/fhc_slice_eco1.toml``, with the same locked limits and a [frozen]
+table against release 1.1's routed layout.
+
+Release 1.2 is signed off. From a clean checkout of commit d1df1c3,
+``make signoff`` exited 0 (run signoff-14, 48 minutes on 8 threads): it
+rebuilt release 1.1's routed layout, ran the ECO on it, ran every one of the
+project's own checks on both layouts, and the sign-off command gave SIGNOFF
+PASS for both configurations (release 1.1 with 28 checks, release 1.2 with
+29), with each hand-off read back alone within 1 ps of its sign-off.
+``signoff run signoff/fhc_slice_eco1.toml --release`` on the same clean
+checkout gave SIGNOFF PASS with 30 checks and the release bars (run
+release-3), and run signoff-15 gave both SIGNOFF PASS again from the clean
+checkout of release 1.3. The committed views are now release 1.3.1's, so the
+configurations of releases 1.1 and 1.2 compare them with the eco2 hand-off;
+each release's own hand-off is built and read back against its sign-off.
+
+The ECO replaced the cones of 58 changed registers and added the section
+list, the sweep state, the pick snapshot and the reset mask: 3,381 cells
+added, 132 removed, none resized and none of release 1.1's cells moved, 6,267
+nets routed again (sign-off figures of run signoff-14, within the ECO's own
+bounds of 3,600, 200, 0 and 7,000). The equivalence check proves the ECO
+netlist against the patched synthesis, and the RTL check against the patched
+RTL. How the patch is found, and the builds that decided the flow, are in
+run record eco1-1.
+
+.. list-table:: Release 1.2, the ECO layout (commit d1df1c3, run signoff-14)
+   :header-rows: 1
+   :widths: 34 14 34 18
+
+   * - target
+     - limit
+     - release 1.2
+     - release 1.1 (signoff-13)
+   * - setup, func, SS / FF
+     - 0 ps
+     - +7.1 / +114.2 ps
+     - +7.2 / +114.2 ps
+   * - hold, func, SS / FF
+     - 0 ps
+     - +36.8 / +10.0 ps
+     - +36.8 / +10.0 ps
+   * - setup and hold, shift
+     - 0 ps
+     - +160.2 ps setup (SS), +9.7 ps hold (SS), +10.0 ps hold (FF)
+     - +168.3, +9.4, +10.0 ps
+   * - ``core_clk`` insertion and skew, SS
+     - 350 ps, 80 ps
+     - 346.8 ps, 64.0 ps
+     - 310.6 ps, 28.5 ps
+   * - ``core_clk`` skew over every register and macro clock pin, SS
+     - 80 ps
+     - 163.2 ps: missed (clock report of signoff-16)
+     - 134.6 ps: missed
+   * - ``cfg_clk`` insertion, SS
+     - 420 ps
+     - 333.3 ps
+     - 332.0 ps
+   * - ``cfg_clk`` registers against ``core_clk`` registers (plan)
+     - 80 ps
+     - 64.0 ps at SS, 39.6 ps at FF
+     - 49.8, 38.3 ps
+   * - ``fwd_clk`` insertion, capture skew in each lane, SS
+     - 350 ps, 80 ps
+     - 214.7 ps, 7.5 to 15.0 ps
+     - the same
+   * - port registers from their mean, every clock and corner
+     - 30 ps
+     - at most 19.8 ps (``core_clk`` at SS); sign-off clocks item passes
+     - 11.8 ps
+   * - clock-pin slew at TT
+     - 60 ps
+     - 50.2 ps, at a register of the section list
+     - 39.2 ps
+   * - Gray-bus arrival spread, each lane FIFO
+     - 300 ps
+     - at most 69.8 ps (SS), 31.8 ps (FF)
+     - the same
+   * - capture setup and hold inside the window, every lane
+     - >= 0
+     - worst setup 65.2 ps, hold 103.0 ps (SS); 130.6 ps, 135.6 ps (FF)
+     - 64.9 ps setup at SS, the rest the same
+   * - static IR drop per rail
+     - 2.5%
+     - 0.78% VDD, 1.00% VSS (estimate)
+     - the same
+   * - slew and capacitance limits
+     - Liberty's
+     - worst 269 ps of 320 ps at SS
+     - 263 ps
+   * - DRC, LVS, routing
+     - clean
+     - pass, 0 router violations
+     - the same
+   * - TD samples, compressed PRBs per 1,000 core cycles
+     - 888, 166
+     - 888, 166
+     - the same
+   * - sections a symbol at the stated rate (one-PRB sections, 8 carriers)
+     - 2,184
+     - 2,184, each sent within its symbol; the allocation list holds K = 10
+     - not measured
+   * - bench runs, coverage, mutants
+     - all, 90%, 85% and 70%
+     - 12 of 12 (patched bench); 99.7% of lines, 98.9% of branches; 30 of
+       30 and 20 of 20
+     - 12 of 12; 99.7%, 98.9%; all
+   * - hand-off read back alone against the sign-off
+     - 1 ps
+     - within 1 ps, both modes, SS and FF
+     - the same
+   * - scan chains of at most 1,000 registers, by domain
+     - 1,000
+     - 842 or 843 / 314 / 822 to 825, shift simulation of all 16 passes
+     - 765 or 766 on ``core_clk``
+   * - utilization; SLVT share
+     - 56% start; 32%
+     - 61.0% routed; 0%
+     - 60.2%; 0%
+   * - placed cells (planned size)
+     - about 50,000
+     - 51,357 placed, 37,494 synthesized
+     - 48,108, 35,304
+   * - power (workload, typical macro views)
+     - none
+     - 96.4 mW, 83.5 mW of it in the macros (estimate)
+     - 95.8 mW
+
+The thin margins of release 1.1 remain, and the ECO adds two: ``core_clk``
+insertion is 346.8 ps against 350 ps, at the section list's registers behind
+their new clock gates, and the clock-pin slew there is 50.2 ps against 60 ps.
+
+The open items that release 1.2 shares with release 1.1 are listed in the
+section on release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ce1c76a, with the records, documents and layout
+picture of its runs in the commits after it. It differs from release 1.0 in
+the layout flow and the bench; the RTL is the same.
+
+* Placement holds the ``cfg_clk`` domain in the south-east corner beside the
+  AXI4-Lite pins, and its tree spreads only there. The plan's balance of
+  ``cfg_clk`` against ``core_clk`` went from 105.0 to 49.8 ps at SS, and the
+  ``cfg_clk`` port registers from 29.6 to 1.6 ps of their mean (design
+  review R-13, run record cts-2). The floorplan check holds the domain to the
+  corner.
+* In scan shift the ``fwd_clk`` registers are aimed at the lanes' own
+  ``core_clk`` registers, so the Gray buses' shift hold buffers cost the two
+  directions about the same part of their bound.
+* The bench checks the arrival-number mark of every queue slot, which the
+  mutant that survived release 1.0 now fails, and holds pending sections,
+  one of ten symbols, through two configuration resets, after an even and
+  an odd number of strobes. The specification now gives the outcome of such
+  a reset as the design has it (design review R-14).
+* In release 1.1 the views in ``views/`` and the figures of the
+  integration notes came from the layout of run signoff-13; they are now
+  release 1.3.1's.
+
+Release 1.1 is signed off. From a clean checkout of commit ce1c76a,
+``make signoff`` exited 0 (run signoff-13): the sign-off command gave SIGNOFF
+PASS, every one of the project's own checks passed, and the hand-off views
+read back alone gave the sign-off's slacks. ``signoff run
+signoff/fhc_slice.toml --release`` gave SIGNOFF PASS with the release bars
+(run release-2). The pending list was empty at that commit.
+
+The RTL is frozen at commit 3c38b6b with 29 pending entries, chosen by the
+plan's size rule (run record size-1), and with the outline that it gives at
+56%: a die of 276.264 x 221.94 um (61,314 um2) and a core of 271.944 x
+217.62 um (see the specification's Size, Floorplan and RTL freeze sections).
+The table gives release 1.1's figures with the commit and run of each.
+
+.. list-table:: Release 1.1 (commit ce1c76a)
+   :header-rows: 1
+   :widths: 34 14 24 16 12
+
+   * - target
+     - limit
+     - measured
+     - commit, run
+     - state
+   * - setup, func, SS / FF
+     - 0 ps
+     - +7.2 / +114.2 ps
+     - ce1c76a, signoff-13
+     - met
+   * - hold, func, SS / FF
+     - 0 ps
+     - +36.8 / +10.0 ps
+     - ce1c76a, signoff-13
+     - met
+   * - setup and hold, shift
+     - 0 ps
+     - +168.3 ps setup (SS), +9.4 ps hold (SS), +10.0 ps hold (FF)
+     - ce1c76a, signoff-13
+     - met
+   * - ``core_clk`` insertion and skew, SS
+     - 350 ps, 80 ps
+     - 310.6 ps, 28.5 ps
+     - ce1c76a, signoff-13
+     - met
+   * - ``core_clk`` skew over every register and macro clock pin, SS
+     - 80 ps
+     - 134.6 ps (grid bank 5 at 182.1 ps)
+     - 00b5831, release 1.1's layout rebuilt; clock report of signoff-16
+     - missed
+   * - ``cfg_clk`` insertion, SS
+     - 420 ps
+     - 332.0 ps
+     - ce1c76a, signoff-13
+     - met
+   * - ``cfg_clk`` registers against ``core_clk`` registers (plan)
+     - 80 ps
+     - 49.8 ps at SS; 38.3 ps at FF
+     - ce1c76a, signoff-13
+     - met
+   * - ``fwd_clk`` insertion, capture skew in each lane, SS
+     - 350 ps, 80 ps
+     - 214.7 ps, 7.5 to 15.0 ps
+     - ce1c76a, signoff-13
+     - met
+   * - port registers from their mean, every clock and corner
+     - 30 ps
+     - at most 11.8 ps (project's check, ``core_clk`` at FF); ``cfg_clk``
+       1.6 ps at SS; sign-off clocks item passes
+     - ce1c76a, signoff-13
+     - met
+   * - clock-pin slew at TT
+     - 60 ps
+     - 39.2 ps
+     - ce1c76a, signoff-13
+     - met
+   * - Gray-bus arrival spread, each lane FIFO
+     - 300 ps
+     - at most 69.8 ps (SS), 31.8 ps (FF)
+     - ce1c76a, signoff-13
+     - met
+   * - capture setup and hold inside the window, every lane
+     - >= 0
+     - worst setup 64.9 ps, hold 103.0 ps (SS); 130.6 ps, 135.6 ps (FF)
+     - ce1c76a, signoff-13
+     - met
+   * - static IR drop per rail
+     - 2.5%
+     - 0.78% VDD, 1.00% VSS (estimate)
+     - ce1c76a, signoff-13
+     - met
+   * - slew and capacitance limits
+     - Liberty's
+     - worst 263 ps of 320 ps at SS
+     - ce1c76a, signoff-13
+     - met
+   * - DRC, LVS, routing
+     - clean
+     - pass, 0 router violations
+     - ce1c76a, signoff-13
+     - met
+   * - TD samples, compressed PRBs per 1,000 core cycles
+     - 888, 166
+     - 888, 166
+     - ce1c76a, signoff-13
+     - met
+   * - bench runs, coverage, mutants
+     - all, 90%, 85% and 70%
+     - 12 of 12; 99.7% of lines, 98.9% of branches; 30 of 30 and 20 of 20
+     - ce1c76a, signoff-13
+     - met
+   * - hand-off read back alone against the sign-off
+     - 1 ps
+     - within 0.001 ps, both modes, SS and FF
+     - ce1c76a, signoff-13
+     - met
+   * - SLVT share of cells
+     - 32%
+     - 0%
+     - ce1c76a, signoff-13
+     - met
+   * - starting utilization
+     - 56%
+     - 56% at the floorplan, 60.2% routed
+     - ce1c76a, signoff-13
+     - met
+   * - scan chains of at most 1,000 registers, by domain
+     - 1,000
+     - 842 or 843 / 314 / 765 or 766, shift simulation passes
+     - ce1c76a, signoff-13
+     - met
+   * - placed cells (planned size)
+     - about 50,000
+     - 48,108 placed, 35,304 synthesized, at 29 pending entries
+     - ce1c76a, signoff-13
+     - 3.8% under plan
+
+Against release 1.0, the figures that changed are these (run record
+signoff-13):
+
+.. list-table:: Release 1.1 against release 1.0 (runs signoff-13 and signoff-12; commits ce1c76a and 54bce24)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - setup, func, SS / FF
+     - +7.2 / +114.2 ps
+     - +6.8 / +112.9 ps
+   * - hold, func, SS / FF
+     - +36.8 / +10.0 ps
+     - +35.8 / +10.2 ps
+   * - setup SS, hold SS and FF, shift
+     - +168.3, +9.4, +10.0 ps
+     - +153.8, not recorded, +7.8 ps
+   * - ``cfg_clk`` against ``core_clk``, SS / FF
+     - 49.8 / 38.3 ps
+     - 105.0 / 66.4 ps: missed at SS
+   * - ``cfg_clk`` port registers from their mean, SS
+     - 1.6 ps
+     - 29.6 ps
+   * - worst lane setup / hold margin, SS
+     - 64.9 / 103.0 ps
+     - 72.0 / 99.7 ps
+   * - Gray-bus spread, SS / FF
+     - 69.8 / 31.8 ps
+     - 59.7 / 25.1 ps
+   * - static drop VDD / VSS
+     - 0.78 / 1.00%
+     - 0.78 / 1.00%
+   * - power
+     - 95.8 mW
+     - 96.3 mW
+   * - placed cells
+     - 48,108
+     - 48,310
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Open items (release 1.1 only):
+
+* Waiting sections are allocated pending entries in queue slot order, so
+  while every entry is in use two of them can leave against C-plane order
+  (design review R-12). Release 1.2 fixes it, and R-14.
+
+Open items of releases 1.1 and 1.2:
+
+* Thin margins, each under 10 ps: the Gray bus of lane 1's write pointer has
+  +7.2 ps (+7.1 ps in release 1.2) of setup against its 220 ps bound at SS,
+  and the read pointer's bus of lane 0 +9.4 ps (+9.7 ps) of hold in shift at
+  SS, because in shift each bus needs hold buffers for the OCV of two clock
+  trees that part at the ``scan_clk`` pin (run record cts-2); hold at FF is
+  +10.0 ps on lane 3's read pointer synchronizer, where shift hold is
+  repaired with a 10 ps aim. Release 1.2's ``core_clk`` insertion is within
+  3.2 ps of its limit.
+* The locked limits misstate one requirement: the sign-off adds
+  power.macro_mw to each macro's Liberty power, so the drop analysis takes
+  7.3 mW for a register file where the requirements give 1.2 mW. The drop
+  passes with it.
+* Known weaknesses of release 1.2's bench are listed in the verification
+  notes: the pick round's phase is not visible at the ports, the E-04 case
+  bounds the sections sent loosely, and the bench's time is near the
+  sign-off's 40 s aim.
+
+The static drop and the power rest on the macros' typical Liberty power, to
+which the sign-off adds the specification's per-macro figure (83.5 of 95.8 mW
+are macro power), so they are estimates, as is every timing figure on a
+macro path. Scan shift is simulated, but no test patterns are generated for
+the chains.
+
+Release 1.2's layout has 51,357 cells, 2.7% over the planned 50,000, with
+the ECO's 3,381 added cells. Release 1.1's routed layout has 48,108 cells,
+3.8% under the planned 50,000. The size
+rule chose 29 pending entries from the slope of two syntheses and the
+routed-to-synthesized ratio of run signoff-8, and the confirming layout had
+49,242 cells; later clock tree, lane input and scan enable changes removed
+about 1,100. By the plan, flow changes after the freeze do not reopen the
+value, and the design is not padded to reach the planned size.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 54bce24, the first layout of the frozen RTL, built from
+a clean checkout by ``make signoff`` (run signoff-12). The sign-off command
+gave SIGNOFF PASS with 28 checks, and with the release bars 29 (run
+release-1), and the hand-off read back within 1 ps of the sign-off. Release
+1.0 is not signed off, because ``make signoff`` failed on one of the
+project's own checks: the plan's balance of ``cfg_clk`` against ``core_clk``
+was 105.0 ps at SS against 80 ps (66.4 ps at FF), after three attempts at
+the divider and the reset synchronizer (run record cts-1). It stood in
+``signoff/pending`` until release 1.1 met it. One mutant survived, of the
+queue's slot mark, and the mutant item passed with it. Its thinnest margins
+were +6.8 ps of setup at SS on the Gray bus of lane 1's read pointer, +7.8 ps
+of hold at FF in scan shift, and the ``cfg_clk`` port registers at 29.6 ps
+from their mean against 30 ps (run record signoff-12). Its figures stand
+against release 1.1's in the section on release 1.1.
