@@ -10,8 +10,10 @@ from the run named beside them; the runs are recorded in ``runs/``.
 Views
 -----
 
-``make handoff`` collects the views of the routed layout in
-``build/handoff/``. Those that are small and text are also committed in
+``make signoff`` collects the views of release 1.3.1's layout in
+``build/eco2/handoff/``, and ``make eco2_signoff`` does so on a layout that
+is already built. ``make handoff`` alone collects those of release 1.1's base
+layout in ``build/handoff/``. The views that are small and text are also committed in
 ``views/``, and the sign-off's rebuilt check holds them equal to the ones
 built from the layout that it judges. The others are built only, since a
 repository keeps no GDS, netlist or parasitics.

@@ -68,11 +68,11 @@ leakage 1.69, and the specification's macro figures 36.90.
    * - ``core_clk`` insertion and skew over every sink, SS
      - 350 ps, 80 ps
      - 346.8 ps, 69.2 ps (registers alone 64.0 ps)
-     - 346.8 ps, 135.2 ps: missed (registers alone 64.0 ps)
+     - 346.8 ps, 135.2 ps: missed (registers alone 64.0 ps; run eco2-7)
    * - ``core_clk`` skew over every sink, FF
      - 80 ps
      - 44.1 ps
-     - 76.5 ps
+     - 76.5 ps (run eco2-7)
    * - ``cfg_clk`` insertion, SS; against ``core_clk``, SS / FF
      - 420 ps; 80 ps
      - 333.3 ps; 64.0 / 39.6 ps
@@ -118,7 +118,7 @@ leakage 1.69, and the specification's macro figures 36.90.
      - clean
      - pass, 0 router violations
      - the same
-   * - TD samples, compressed PRBs per 1,000 core cycles; sections a symbol
+   * - time-domain samples, compressed PRBs per 1,000 core cycles; sections a symbol
      - 888, 166; 2,184
      - 888, 166; 2,184
      - the same
@@ -158,18 +158,24 @@ leakage 1.69, and the specification's macro figures 36.90.
      - 55.0 mW (estimate)
      - 55.0 mW
 
-Thin items of release 1.3.1: FF hold is +6.8 ps in both modes, on the scan
-input of ``u_section_queue.slot_previous[99]``, whose clock the gates' larger
-clock pins delay by 5.5 ps, against +9.0 ps in release 1.3, where a hold
-buffer of the repair on the router's extraction sat on that path; the skew
-over every sink keeps 10.8 ps and the hold into bank 5 4.2 ps above +9.0 ps;
-the register files' read enables have +10.9 and +13.1 ps at their gates; the
-workload leaves grid bank 8 idle, so only the backpressure run shows its gate
-at work; and the eco1 clock gate copies of the section list reach 67.3 ps of
-clock-pin slew at TT, held to the library's limit only. The skew over every
-sink is a miss of releases 1.1 (134.6 ps at SS, 81.6 ps at FF), 1.2 (163.2 ps,
-92.7 ps) and 1.3 (135.2 ps), whose layouts stay as they are; the clock report
-prints it as a miss on the frozen layouts.
+Thin items of release 1.3.1:
+
+* FF hold is +6.8 ps in both modes, on the scan input of
+  ``u_section_queue.slot_previous[99]``. The gates' larger clock pins delay
+  its clock by 5.5 ps. Release 1.3 had +9.0 ps there, because its repair on
+  the router's extraction had put a hold buffer on that path.
+* The skew over every sink keeps 10.8 ps, and the hold into bank 5 keeps
+  4.2 ps above +9.0 ps.
+* The register files' read enables have +10.9 and +13.1 ps at their gates.
+* The workload leaves grid bank 8 idle, so only the backpressure run shows
+  its gate at work.
+* The eco1 clock gate copies of the section list reach 67.3 ps of clock-pin
+  slew at TT, which is held to the library's limit only.
+
+The skew over every sink is a miss of releases 1.1 (134.6 ps at SS, 81.6 ps
+at FF), 1.2 (163.2 ps and 92.7 ps) and 1.3 (135.2 ps). Their layouts stay as
+they are, and the clock report prints the figure as a miss on the frozen
+layouts.
 
 Release 1.3
 -----------
@@ -182,7 +188,8 @@ has a clock gate in its memory wrapper, enabled by that port's access, and
 of release 1.2, whose bench passes unchanged. The RTL change is the patch in
 ``eco/eco2``, applied after eco1's to a copy; ``make eco2`` derives the layout
 patch from the eco1 and eco2 syntheses and puts an ``ICGx8DC_ASAP7_75t_L`` in
-place of each macro's leaf buffer on release 1.2's routed database (see the
+place of the leaf buffer of each macro but grid bank 5, whose leaf stays and
+drives its gate, on release 1.2's routed database (see the
 specification's Macro clocks section and run records eco2-1 to eco2-6). Its
 sign-off configuration is ``signoff/fhc_slice_eco2.toml``.
 
@@ -228,7 +235,7 @@ release 1.3.1 closed them.
    * - ``core_clk`` skew over every register and macro clock pin, SS
      - 80 ps
      - 135.2 ps: missed (clock report of run eco2-7)
-     - 163.2 ps: missed
+     - 163.2 ps: missed (clock report of run signoff-16)
    * - ``cfg_clk`` insertion, SS; against ``core_clk``, SS / FF
      - 420 ps; 80 ps
      - 333.3 ps; 64.0 / 39.6 ps
@@ -240,7 +247,7 @@ release 1.3.1 closed them.
    * - port registers from their mean, every clock and corner
      - 30 ps
      - at most 16.3 ps (``core_clk`` at SS)
-     - 19.8 ps
+     - 19.8 ps (run signoff-14)
    * - clock-pin slew at TT, registers / macro pins
      - 60 ps
      - 52.0 / 27.2 ps (project's check); sign-off 50.2 ps
@@ -269,7 +276,7 @@ release 1.3.1 closed them.
      - clean
      - pass, 0 router violations
      - the same
-   * - TD samples, compressed PRBs per 1,000 core cycles; sections a symbol
+   * - time-domain samples, compressed PRBs per 1,000 core cycles; sections a symbol
      - 888, 166; 2,184
      - 888, 166; 2,184
      - the same
@@ -313,14 +320,17 @@ enables' duty in the workload run is 0.023 at grid banks 0 to 7, 0 at bank 8,
 0.368 at the egress macros, 0.137 at the register files' read clocks and
 0.0016 at their write clocks.
 
-Other open or thin items of release 1.3: FF hold is +9.0 ps, on a scan path
-of the C-plane parser whose wires the ECO's routing moved; the register files'
-read enables have +30.8 and +35.1 ps at their gates on the sign-off's
-parasitics but under 7 ps on the router's own extraction; a macro clock gate
-whose enable is held at 1 is invisible to the bench (see the verification
-notes); and the eco1 clock gate copies of the section list reach 67.3 ps of
-clock-pin slew at TT, which the project's check holds to the library's limit
-only, since the 60 ps limit applies to register and macro clock pins.
+Other open or thin items of release 1.3:
+
+* FF hold is +9.0 ps, on a scan path of the C-plane parser whose wires the
+  ECO's routing moved.
+* The register files' read enables have +30.8 and +35.1 ps at their gates on
+  the sign-off's parasitics, but under 7 ps on the router's own extraction.
+* A macro clock gate whose enable is held at 1 is invisible to the bench (see
+  the verification notes).
+* The eco1 clock gate copies of the section list reach 67.3 ps of clock-pin
+  slew at TT. The project's check holds them to the library's limit only,
+  since the 60 ps limit applies to register and macro clock pins.
 
 Release 1.2
 -----------
@@ -427,13 +437,14 @@ run record eco1-1.
      - clean
      - pass, 0 router violations
      - the same
-   * - TD samples, compressed PRBs per 1,000 core cycles
+   * - time-domain samples, compressed PRBs per 1,000 core cycles
      - 888, 166
      - 888, 166
      - the same
    * - sections a symbol at the stated rate (one-PRB sections, 8 carriers)
      - 2,184
-     - 2,184, each sent within its symbol; the allocation list holds K = 10
+     - 2,184, each sent within its symbol; the allocation list's depth K
+       is 10 (specification, Section queue and allocation)
      - not measured
    * - bench runs, coverage, mutants
      - all, 90%, 85% and 70%
@@ -591,7 +602,7 @@ The table gives release 1.1's figures with the commit and run of each.
      - pass, 0 router violations
      - ce1c76a, signoff-13
      - met
-   * - TD samples, compressed PRBs per 1,000 core cycles
+   * - time-domain samples, compressed PRBs per 1,000 core cycles
      - 888, 166
      - 888, 166
      - ce1c76a, signoff-13
@@ -674,22 +685,22 @@ Open items (release 1.1 only):
 
 * Waiting sections are allocated pending entries in queue slot order, so
   while every entry is in use two of them can leave against C-plane order
-  (design review R-12). Release 1.2 fixes it, and R-14.
+  (design review R-12). Release 1.2 fixes it, and also R-14.
 
 Open items of releases 1.1 and 1.2:
 
-* Thin margins, each under 10 ps: the Gray bus of lane 1's write pointer has
-  +7.2 ps (+7.1 ps in release 1.2) of setup against its 220 ps bound at SS,
-  and the read pointer's bus of lane 0 +9.4 ps (+9.7 ps) of hold in shift at
-  SS, because in shift each bus needs hold buffers for the OCV of two clock
-  trees that part at the ``scan_clk`` pin (run record cts-2); hold at FF is
-  +10.0 ps on lane 3's read pointer synchronizer, where shift hold is
-  repaired with a 10 ps aim. Release 1.2's ``core_clk`` insertion is within
-  3.2 ps of its limit.
-* The locked limits misstate one requirement: the sign-off adds
-  power.macro_mw to each macro's Liberty power, so the drop analysis takes
-  7.3 mW for a register file where the requirements give 1.2 mW. The drop
-  passes with it.
+* The Gray bus of lane 1's write pointer has +7.2 ps (+7.1 ps in release
+  1.2) of setup at SS against its maximum delay of 220 ps. The read pointer's
+  bus of lane 0 has +9.4 ps (+9.7 ps) of hold in shift at SS. In shift each
+  bus needs hold buffers for the OCV of two clock trees that part at the
+  ``scan_clk`` pin (run record cts-2).
+* Hold at FF is +10.0 ps on lane 3's read pointer synchronizer, where shift
+  hold is repaired with a 10 ps aim.
+* Release 1.2's ``core_clk`` insertion is within 3.2 ps of its limit.
+* The sign-off adds the specification's figure of each macro
+  (power.macro_mw) to the macro's Liberty power, so the drop analysis takes
+  7.3 mW for a register file (run record ir-1) where the requirements give
+  1.2 mW. The drop passes with it.
 * Known weaknesses of release 1.2's bench are listed in the verification
   notes: the pick round's phase is not visible at the ports, the E-04 case
   bounds the sections sent loosely, and the bench's time is near the

@@ -14,14 +14,15 @@ This document is the reference for the RTL, the reference model and the
 testbench. The port-level view, including the outcome of requests that meet
 on one resource, is in the Quandary-FHC interface description.
 
-It describes release 1.3. Release 1.2 is release 1.1 with the functional
+It describes release 1.3.1. Release 1.2 is release 1.1 with the functional
 ECO eco1. Release 1.1 allocated waiting sections to pending entries in queue
 slot order, so sections that waited for an entry could leave against C-plane
 order, and its tracker took a configuration reset after an odd number of
 strobes as a symbol start. The ECO fixes both (design review R-12 and
 R-14). Release 1.3 is release 1.2 with the power recovery ECO eco2, which
 clocks each macro port only in the cycles that use it (see Macro clocks).
-What is seen at the ports is that of release 1.2.
+Release 1.3.1 revises eco2 with no RTL change. What is seen at the ports is
+that of release 1.2.
 
 Data flow
 ---------

@@ -128,6 +128,12 @@ written there). Paths are inside the build folder.
      "core_height_um": 217.62,
      "power_mw": 95.81538020310981,
      "macro_power_mw": 83.4719089843333,
+     "bench_td_samples_per_kcycle": 888.0,
+     "bench_prb_per_kcycle": 166.0,
+   build/measure/scan/chains.log:
+     chain  7 core_clk  765 registers,   0 falling-edge first, output parity 1
+     chain  8 core_clk  766 registers,   0 falling-edge first, output parity 0
+     RESULT PASS 16 chains, longest 843
 
 The other two lanes' capture skews are 10.1 and 8.5 ps. Of the port register
 groups of every clock at SS and FF, ``core_clk`` at FF is the worst, 11.8 ps.

@@ -99,6 +99,13 @@ Paths are inside the build folder. Release 1.1's own reports in
      goals/nets_rerouted: 6267 (at most 7000)
      "power_mw": 96.37121817868326,
      "macro_power_mw": 83.47297581434252,
+     "bench_td_samples_per_kcycle": 888.0,
+     "bench_prb_per_kcycle": 166.0,
+     "synth_cells": 37494,
+   build/eco1/measure/scan/chains.log:
+     chain 12 core_clk  822 registers,   0 falling-edge first, output parity 0
+     chain 13 core_clk  825 registers,   0 falling-edge first, output parity 1
+     RESULT PASS 16 chains, longest 843
    build/eco1/signoff/bench/run.test=registers,arrival_order.log:
      stated rate: 2184 sections released in the symbol, the last 32915 cycles after its start
 

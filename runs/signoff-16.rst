@@ -99,8 +99,12 @@ bench's workload log (``build/eco2/signoff``):
    PASS macro clock arrival: 14 pins, largest shift +6.3 ps within 10 ps, 1 moved by design
    measure/scan/chains.log
    RESULT PASS 16 chains, longest 843
-   electrical, slew/func/SS
+   report.json: electrical slew/func/SS, capacitance/func/FF, and figures
    0 pins over; worst rebuffer6/A 0.2691 ns (at most 0.32)
+   0 pins over; worst _59313_/Y 5.35 fF (at most 23.04)
+   "die_width_um": 276.264, "die_height_um": 221.94, "core_width_um": 271.944, "core_height_um": 217.62
+   "router_violations": 0, "wire_length_M8_um": 0.0, "wire_length_M9_um": 0.0
+   "bench_td_samples_per_kcycle": 888.0, "bench_prb_per_kcycle": 166.0, "bench_sections_per_symbol": 2184.0
    bench, run.test=workload.log (carriers 0 and 7)
    td carrier 0: 1 lock episodes, first sample of each basic frame from pin to fft_td_* in 35913 to 35914 ps
    td carrier 7: 1 lock episodes, first sample of each basic frame from pin to fft_td_* in 38987 to 38988 ps
