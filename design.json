@@ -81,7 +81,7 @@
       "+test=backpressure",
       "+test=fwd_stop",
       "+test=relock",
-      "+test=registers",
+      "+test=registers,arrival_order",
       "+test=queue_reuse"
     ],
     "timescale": "1ns/1ps"

@@ -171,12 +171,13 @@ module egress_fifo (
     assign macro_read[m] = read_issue && read_pointer[0] == m;
 
     sram_256x64 u_sram (
-      .clk    (clk),
-      .enable (macro_write[m] || macro_read[m]),
-      .write  (macro_write[m]),
-      .addr   (macro_write[m] ? write_pointer[8:1] : read_pointer[8:1]),
-      .wdata  (egress_write_data),
-      .rdata  (macro_rdata[m])
+      .clk     (clk),
+      .test_en (test_en),
+      .enable  (macro_write[m] || macro_read[m]),
+      .write   (macro_write[m]),
+      .addr    (macro_write[m] ? write_pointer[8:1] : read_pointer[8:1]),
+      .wdata   (egress_write_data),
+      .rdata   (macro_rdata[m])
     );
   end
 

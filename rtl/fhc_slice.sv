@@ -349,6 +349,7 @@ module fhc_slice #(
   section_queue u_section_queue (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sn),
+    .cfg_rst_sn         (cfg_rst_sn),
     .test_en            (test_en),
     .sym_index          (sym_index),
     .slot_available     (slot_available),
@@ -382,6 +383,7 @@ module fhc_slice #(
   ) u_section_tracker (
     .clk               (core_clk_root),
     .rst_n             (core_rst_sn),
+    .cfg_rst_sn        (cfg_rst_sn),
     .test_en           (test_en),
     .sym_index         (sym_index),
     .sym_toggle        (sym_toggle),

@@ -34,12 +34,13 @@ module grid_memory (
     assign bank_addr = write_hit[b] ? write_addr[7:0] : read_addr[7:0];
 
     sram_256x256 u_sram (
-      .clk    (clk),
-      .enable (write_hit[b] | read_hit[b]),
-      .write  (write_hit[b]),
-      .addr   (bank_addr),
-      .wdata  (write_data),
-      .rdata  (bank_data[b])
+      .clk     (clk),
+      .test_en (test_en),
+      .enable  (write_hit[b] | read_hit[b]),
+      .write   (write_hit[b]),
+      .addr    (bank_addr),
+      .wdata   (write_data),
+      .rdata   (bank_data[b])
     );
   end
 

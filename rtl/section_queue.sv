@@ -1,6 +1,7 @@
 module section_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         cfg_rst_sn,
   input  logic         test_en,
   input  logic [16:0]  sym_index,
 
@@ -40,6 +41,8 @@ module section_queue (
 
   localparam logic [17:0] SYMBOLS_PER_RING = 18'd71680;
   localparam logic [16:0] HALF_RING        = 17'd35840;
+
+  localparam int LIST_DEPTH = 10;
 
   logic [1:0]   slot_state [128];
   logic [1:0]   slot_state_next [128];
@@ -84,6 +87,39 @@ module section_queue (
   logic         class_next;
   logic         class_past;
   logic         late_valid;
+  logic         class_listable;
+
+  logic         cfg_reset_seen;
+  logic         discard;
+  logic         sweep_active;
+  logic         sweep_end;
+  logic         sweep_idle;
+  logic         sweep_start;
+  logic [11:0]  sweep_limit;
+  logic         candidate_valid;
+  logic         offer_phase;
+  logic         offer_start;
+  logic         offer_accept;
+
+  logic [LIST_DEPTH-1:0] list_valid;
+  logic [LIST_DEPTH-1:0] list_head;
+  logic [LIST_DEPTH-1:0] list_second;
+  logic [LIST_DEPTH-1:0] list_before;
+  logic [LIST_DEPTH-1:0] take_candidate;
+  logic [LIST_DEPTH-1:0] take_neighbour;
+  logic [LIST_DEPTH-1:0] list_load;
+  logic [6:0]   list_slot       [LIST_DEPTH];
+  logic [11:0]  list_arrival    [LIST_DEPTH];
+  logic [2:0]   list_carrier    [LIST_DEPTH];
+  logic [8:0]   list_last_prb   [LIST_DEPTH];
+  logic [5:0]   list_symbol     [LIST_DEPTH];
+  logic [3:0]   list_num_symbol [LIST_DEPTH];
+  logic [6:0]   second_slot;
+  logic [11:0]  second_arrival;
+  logic [2:0]   second_carrier;
+  logic [8:0]   second_last_prb;
+  logic [5:0]   second_symbol;
+  logic [3:0]   second_num_symbol;
 
   // lowest set bit as {found, index}, by groups of eight
   function automatic logic [7:0] lowest_index(input logic [127:0] bits);
@@ -133,6 +169,7 @@ module section_queue (
   // record macros, low and high halves
   sram_1r1w_128x64 u_record_low (
     .clk        (clk),
+    .test_en    (test_en),
     .read       (macro_read),
     .read_addr  (macro_read_addr),
     .rdata      (macro_rdata_low),
@@ -143,6 +180,7 @@ module section_queue (
 
   sram_1r1w_128x64 u_record_high (
     .clk        (clk),
+    .test_en    (test_en),
     .read       (macro_read),
     .read_addr  (macro_read_addr),
     .rdata      (macro_rdata_high),
@@ -273,12 +311,56 @@ module section_queue (
     window_closed = arrival_ahead == 10'd0 && previous_live;
   end
 
+  // sweep restart
+  // A new symbol index, or the end of a configuration reset, changes which sections are eligible, so the
+  // list and the sweep in progress are dropped. An offer accepted in the same cycle is still allocated.
+  always_ff @(posedge clk) begin
+    cfg_reset_seen <= cfg_rst_sn;
+  end
+
+  assign discard = sym_index != symbol_now || (cfg_rst_sn && !cfg_reset_seen);
+
   // read port, packetizer first
   always_comb begin
     scan_waiting    = slot_state[scan_slot] == SLOT_WAITING;
-    scan_read       = scan_waiting && !section_read;
+    scan_read       = sweep_active && scan_waiting && !section_read;
     macro_read      = section_read || scan_read;
     macro_read_addr = section_read ? section_read_slot : scan_slot;
+  end
+
+  // sweep and offer phases
+  // A sweep starts only once the reads of the last one are classified, so a late slot is freed before it
+  // is visited again.
+  always_comb begin
+    sweep_end    = sweep_active && scan_slot == 7'd127 && !(scan_waiting && section_read);
+    sweep_idle   = !sweep_active && !offer_phase && !read1_scan && !read2_scan && !candidate_valid;
+    offer_accept = alloc_valid && alloc_accept;
+    offer_start  = sweep_idle && list_valid[0];
+    sweep_start  = (sweep_idle && !list_valid[0]) || (offer_accept && !(|list_second));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      offer_phase  <= 1'b0;
+    end else if (discard) begin
+      sweep_active <= 1'b0;
+      offer_phase  <= 1'b0;
+    end else begin
+      if (sweep_start)
+        sweep_active <= 1'b1;
+      else if (sweep_end)
+        sweep_active <= 1'b0;
+      if (offer_start)
+        offer_phase <= 1'b1;
+      else if (sweep_start)
+        offer_phase <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start)
+      sweep_limit <= arrival_base;
   end
 
   always_ff @(posedge clk) begin
@@ -289,11 +371,13 @@ module section_queue (
       read2_scan       <= 1'b0;
       section_read_valid <= 1'b0;
     end else begin
-      if (!(scan_waiting && section_read))
+      if (discard)
+        scan_slot <= '0;
+      else if (sweep_active && !(scan_waiting && section_read))
         scan_slot <= scan_slot + 7'd1;
       read1_packetizer   <= section_read;
-      read1_scan         <= scan_read;
-      read2_scan         <= read1_scan;
+      read1_scan         <= scan_read && !discard;
+      read2_scan         <= read1_scan && !discard;
       section_read_valid <= read1_packetizer;
     end
   end
@@ -324,27 +408,177 @@ module section_queue (
     class_current    = distance == 17'd0;
     class_next       = distance == 17'd1;
     class_past       = distance >= HALF_RING;
+    class_listable   = 1'((section_read_data[125:114] - sweep_limit) >> 11);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_valid <= 1'b0;
-      late_valid  <= 1'b0;
+      late_valid <= 1'b0;
     end else begin
-      alloc_valid <= read2_scan && (class_current || class_next);
-      late_valid  <= read2_scan && class_past;
+      late_valid <= read2_scan && class_past;
     end
   end
 
   assign ev_cp_late = late_valid;
 
   always_ff @(posedge clk) begin
-    alloc_slot       <= read2_slot;
-    alloc_carrier    <= section_read_data[2:0];
-    alloc_num_symbol <= section_read_data[54:51];
-    alloc_last_prb   <= section_read_data[96:88];
-    alloc_symbol     <= start_index[5:0];
-    alloc_arrival    <= section_read_data[125:114];
+    if (!rst_n)
+      candidate_valid <= 1'b0;
+    else if (discard)
+      candidate_valid <= 1'b0;
+    else
+      candidate_valid <= read2_scan && (class_current || class_next) && class_listable;
+  end
+
+  // sorted list of the oldest candidates
+  // The candidate is held in the offer register, which a sweep loads with every classified record.
+  always_comb begin
+    for (int i = 0; i < LIST_DEPTH; i++)
+      list_before[i] = !list_valid[i] || 1'((alloc_arrival - list_arrival[i]) >> 11);
+    take_candidate[0] = candidate_valid && list_before[0];
+    take_neighbour[0] = 1'b0;
+    for (int i = 1; i < LIST_DEPTH; i++) begin
+      take_candidate[i] = candidate_valid && list_before[i] && !list_before[i - 1];
+      take_neighbour[i] = candidate_valid && list_before[i - 1] && list_valid[i - 1];
+    end
+    list_load = take_candidate | take_neighbour;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+    end else if (discard) begin
+      list_valid <= '0;
+    end else begin
+      for (int i = 0; i < LIST_DEPTH; i++) begin
+        if (list_load[i])
+          list_valid[i] <= 1'b1;
+        else if (offer_accept && list_head[i])
+          list_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  generate
+    for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_list
+      logic       list_clock;
+      logic [6:0] slot;
+      logic [11:0] arrival;
+      logic [2:0] carrier;
+      logic [8:0] last_prb;
+      logic [5:0] symbol;
+      logic [3:0] num_symbol;
+
+      clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (list_load[i]),
+        .test_enable (test_en),
+        .gated_clk   (list_clock)
+      );
+
+      if (i == 0) begin : g_first
+        always_ff @(posedge list_clock) begin
+          slot       <= alloc_slot;
+          arrival    <= alloc_arrival;
+          carrier    <= alloc_carrier;
+          last_prb   <= alloc_last_prb;
+          symbol     <= alloc_symbol;
+          num_symbol <= alloc_num_symbol;
+        end
+      end else begin : g_rest
+        always_ff @(posedge list_clock) begin
+          if (take_candidate[i]) begin
+            slot       <= alloc_slot;
+            arrival    <= alloc_arrival;
+            carrier    <= alloc_carrier;
+            last_prb   <= alloc_last_prb;
+            symbol     <= alloc_symbol;
+            num_symbol <= alloc_num_symbol;
+          end else begin
+            slot       <= list_slot[i - 1];
+            arrival    <= list_arrival[i - 1];
+            carrier    <= list_carrier[i - 1];
+            last_prb   <= list_last_prb[i - 1];
+            symbol     <= list_symbol[i - 1];
+            num_symbol <= list_num_symbol[i - 1];
+          end
+        end
+      end
+
+      assign list_slot[i]       = slot;
+      assign list_arrival[i]    = arrival;
+      assign list_carrier[i]    = carrier;
+      assign list_last_prb[i]   = last_prb;
+      assign list_symbol[i]     = symbol;
+      assign list_num_symbol[i] = num_symbol;
+    end
+  endgenerate
+
+  // offers in list order
+  // Accepted entries are cleared rather than shifted, so the listed entries that remain are always
+  // contiguous and the next offer is the one behind the head.
+  always_comb begin
+    list_head[0]   = list_valid[0];
+    list_second[0] = 1'b0;
+    for (int i = 1; i < LIST_DEPTH; i++) begin
+      list_head[i]   = list_valid[i] && !list_valid[i - 1];
+      list_second[i] = list_valid[i] && list_head[i - 1];
+    end
+    second_slot       = '0;
+    second_arrival    = '0;
+    second_carrier    = '0;
+    second_last_prb   = '0;
+    second_symbol     = '0;
+    second_num_symbol = '0;
+    for (int i = 1; i < LIST_DEPTH; i++) begin
+      if (list_second[i]) begin
+        second_slot       = second_slot | list_slot[i];
+        second_arrival    = second_arrival | list_arrival[i];
+        second_carrier    = second_carrier | list_carrier[i];
+        second_last_prb   = second_last_prb | list_last_prb[i];
+        second_symbol     = second_symbol | list_symbol[i];
+        second_num_symbol = second_num_symbol | list_num_symbol[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      alloc_valid <= 1'b0;
+    else if (discard)
+      alloc_valid <= 1'b0;
+    else if (offer_start)
+      alloc_valid <= 1'b1;
+    else if (offer_accept)
+      alloc_valid <= |list_second;
+  end
+
+  // offer register, the candidate during a sweep
+  always_ff @(posedge clk) begin
+    if (offer_phase) begin
+      if (offer_accept) begin
+        alloc_slot       <= second_slot;
+        alloc_carrier    <= second_carrier;
+        alloc_num_symbol <= second_num_symbol;
+        alloc_last_prb   <= second_last_prb;
+        alloc_symbol     <= second_symbol;
+        alloc_arrival    <= second_arrival;
+      end
+    end else if (offer_start) begin
+      alloc_slot       <= list_slot[0];
+      alloc_carrier    <= list_carrier[0];
+      alloc_num_symbol <= list_num_symbol[0];
+      alloc_last_prb   <= list_last_prb[0];
+      alloc_symbol     <= list_symbol[0];
+      alloc_arrival    <= list_arrival[0];
+    end else begin
+      alloc_slot       <= read2_slot;
+      alloc_carrier    <= section_read_data[2:0];
+      alloc_num_symbol <= section_read_data[54:51];
+      alloc_last_prb   <= section_read_data[96:88];
+      alloc_symbol     <= start_index[5:0];
+      alloc_arrival    <= section_read_data[125:114];
+    end
   end
 
 endmodule

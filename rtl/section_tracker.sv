@@ -3,6 +3,7 @@ module section_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cfg_rst_sn,
   input  logic        test_en,
   // only the low six bits are needed to tell the current symbol from the next
   /* verilator lint_off UNUSEDSIGNAL */
@@ -42,6 +43,8 @@ module section_tracker #(
   logic [5:0]  symbol_now;
   logic        toggle_seen;
   logic        toggle_last;
+  logic        cfg_reset_seen;
+  logic        cfg_reset_last;
   logic        symbol_start;
 
   always_ff @(posedge clk) begin
@@ -50,7 +53,14 @@ module section_tracker #(
     toggle_last <= toggle_seen;
   end
 
-  assign symbol_start = toggle_seen ^ toggle_last;
+  always_ff @(posedge clk) begin
+    cfg_reset_seen <= cfg_rst_sn;
+    cfg_reset_last <= cfg_reset_seen;
+  end
+
+  // a toggle change made at edge n reaches symbol_start after edge n + 1, when cfg_reset_last holds the
+  // cfg_rst_sn that edge n sampled, so only the clear made in reset is masked
+  assign symbol_start = (toggle_seen ^ toggle_last) && cfg_reset_last;
 
   // written PRB event, one copy for each eight entries and one for the progress table
   logic        group_event_valid   [GROUPS];
@@ -398,7 +408,22 @@ module section_tracker #(
   logic [11:0] sweep_arrival;
   logic [5:0]  sweep_index;
   logic        pick_valid;
+  logic        pick_dropped;
+  logic [ENTRIES-1:0] taken_last_round;
+  logic [ENTRIES-1:0] taken_this_round;
   logic [5:0]  pick_index;
+  logic [ENTRIES-1:0] pick_snapshot;
+  logic [ENTRIES-1:0] round_members;
+
+  // entries complete at position 0 make up the round, and an entry allocated again leaves it
+  assign round_members = sweep_position == 4'd0 ? entry_active & entry_complete : pick_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_snapshot <= '0;
+    else
+      pick_snapshot <= round_members & ~alloc_take;
+  end
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -407,7 +432,7 @@ module section_tracker #(
       lane_index[j]   = '0;
       for (int p = 0; p < POSITIONS; p++) begin
         if (LANES * p + j < ENTRIES && sweep_position == 4'(p)) begin
-          lane_valid[j]   = entry_active[LANES * p + j] && entry_complete[LANES * p + j];
+          lane_valid[j]   = entry_active[LANES * p + j] && entry_complete[LANES * p + j] && round_members[LANES * p + j];
           lane_arrival[j] = entry_arrival[LANES * p + j];
           lane_index[j]   = 6'(LANES * p + j);
         end
@@ -475,15 +500,29 @@ module section_tracker #(
     round_index_q   <= round_index;
   end
 
+  // entries taken again since the round that gave the pick read them
+  // The merge ends two cycles into the next round, so the pick can name an entry that was released and
+  // allocated to a younger section after its visit; such a pick is dropped.
+  always_ff @(posedge clk) begin
+    if (sweep_position == 4'd0) begin
+      taken_last_round <= taken_this_round | alloc_take;
+      taken_this_round <= '0;
+    end else begin
+      taken_this_round <= taken_this_round | alloc_take;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
       pick_valid <= 1'b0;
     end else if (merge_position == 4'(POSITIONS - 1)) begin
       best_valid <= 1'b0;
-      pick_valid <= sweep_valid;
+      pick_valid <= sweep_valid && !(taken_last_round[sweep_index] || taken_this_round[sweep_index] || alloc_take[sweep_index]);
     end else begin
       best_valid <= sweep_valid;
+      if (pick_dropped)
+        pick_valid <= 1'b0;
     end
   end
 
@@ -527,6 +566,8 @@ module section_tracker #(
       end
     end
     load_offer = (!release_valid || handshake) && pick_valid && pick_current;
+    // a pick whose entry was released or taken again waits for the next round
+    pick_dropped = |(pick_onehot & (alloc_take | entry_handshake));
   end
 
   always_ff @(posedge clk) begin

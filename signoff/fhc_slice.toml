@@ -98,6 +98,12 @@ scheme = "qualified"
 from = ["g_lane[*].u_lane.u_fifo.row[*].word"]
 reason = "FIFO words, read only below the write pointer that came through its synchronizer"
 
+# the arrival-order run must catch the tracker's pick of release 1.1, which released a younger section first when
+# two completed within one round of the pick
+[[fault]]
+patch = "tests/faults/tracker_release_1_1_pick.patch"
+fails = "bench"
+
 [[timing.offset]]
 name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree, so it stands on a short branch of its own off the core_clk root, ahead of the core_clk registers; it takes no port directly, since cfg_phase is registered first"

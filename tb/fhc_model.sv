@@ -242,6 +242,7 @@ package fhc_model;
     int arrival;
     int shift;
     int held;
+    longint eligible_cycle;
   } section_t;
 
   // outcome of one message
@@ -353,6 +354,7 @@ package fhc_model;
       section.arrival = 0;
       section.shift = 0;
       section.held = -1;
+      section.eligible_cycle = -1;
       result.sections.push_back(section);
     end
     return result;
@@ -503,6 +505,8 @@ package fhc_model;
           count_late++;
           continue;
         end
+        if (symbol_class(section.start_index, now) <= 1)
+          section.eligible_cycle = now_cycle;
         live.push_back(section);
         resolved.push_back('0);
         if (symbol_class(section.start_index, now) == 0)
@@ -598,16 +602,19 @@ package fhc_model;
       end
     endfunction
 
+    // symbol now has begun: waiting sections for it and the next one may take pending entries from here on
+    function void symbol_begin(int now);
+      foreach (live[n])
+        if (live[n].eligible_cycle < 0 && symbol_class(live[n].start_index, now) <= 1)
+          live[n].eligible_cycle = now_cycle;
+    endfunction
+
     // The symbol counter restarted from previous at now. An entry keeps its place relative to the strobes, so its
     // symbols map to the new count with a shift, but it holds the low bits of its old target until that target's
     // strobe expires it. The bench writes no PRB of the entry's carrier with those low bits meanwhile, so no event
-    // matches it first. A waiting section is judged against the new index. With as_strobe set the tracker also
-    // takes the restart as a symbol start, which ends symbol previous there and moves every entry one strobe ahead.
-    function void counter_jump(int previous, int now, bit as_strobe = 1'b0);
-      if (as_strobe) begin
-        symbol_end(previous);
-        previous = symbol_wrap(previous + 1);
-      end
+    // matches it first. A waiting section is judged against the new index. The restart itself is never a symbol
+    // start, whatever the number of strobes before it.
+    function void counter_jump(int previous, int now);
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
         int first;
@@ -629,6 +636,19 @@ package fhc_model;
         live.delete(n);
         resolved.delete(n);
       end
+      symbol_begin(now);
+    endfunction
+
+    // a complete section that waited for a pending entry through a configuration reset is freed as late
+    function bit dropped_waiting(int carrier, int section_id, int symbol);
+      foreach (open[r])
+        if (open[r].section.carrier == carrier && open[r].section.section_id == section_id && open[r].symbol == symbol
+            && open[r].delivered == 0) begin
+          open.delete(r);
+          count_late++;
+          return 1'b1;
+        end
+      return 1'b0;
     endfunction
 
     // releases of a carrier and symbol whose packets may be cut short by an overwrite
@@ -718,14 +738,24 @@ package fhc_model;
                          carrier, symbol, section_id, first, count, bytes[6]);
       record = open[match];
 
-      // a release that completed long after an older complete one must not overtake it
+      // A release that completed long after an older complete one must not overtake it. Nor may one that completed
+      // no earlier than an older one, where the older became eligible for a pending entry no later: pending entries
+      // are taken in arrival order, and the oldest of the complete entries leaves first.
       if (record.delivered == 0)
         foreach (open[r])
-          if (r != match && open[r].delivered == 0 && open[r].section.arrival < record.section.arrival
-              && open[r].complete_cycle + ORDER_MARGIN < record.complete_cycle)
-            return $sformatf("release of carrier %0d symbol %0d section %0d sent ahead of the older carrier %0d section %0d, complete %0d cycles earlier",
-                             carrier, symbol, section_id, open[r].section.carrier, open[r].section.section_id,
-                             record.complete_cycle - open[r].complete_cycle);
+          if (r != match && open[r].delivered == 0 && open[r].section.arrival < record.section.arrival) begin
+            if (open[r].complete_cycle + ORDER_MARGIN < record.complete_cycle)
+              return $sformatf("release of carrier %0d symbol %0d section %0d sent ahead of the older carrier %0d section %0d, complete %0d cycles earlier",
+                               carrier, symbol, section_id, open[r].section.carrier, open[r].section.section_id,
+                               record.complete_cycle - open[r].complete_cycle);
+            if (!open[r].may_truncate && open[r].complete_cycle <= record.complete_cycle
+                && open[r].section.eligible_cycle <= record.section.eligible_cycle)
+              return $sformatf("release of carrier %0d symbol %0d section %0d (arrival %0d) sent ahead of the older carrier %0d symbol %0d section %0d (arrival %0d), eligible %0d and complete %0d cycles earlier",
+                               carrier, symbol, section_id, record.section.arrival, open[r].section.carrier, open[r].symbol,
+                               open[r].section.section_id, open[r].section.arrival,
+                               record.section.eligible_cycle - open[r].section.eligible_cycle,
+                               record.complete_cycle - open[r].complete_cycle);
+          end
       expected = build_packet(record.section, record.offset, first, record.packet_count[record.delivered],
                               8'(sequence_id[carrier]), record.prbs);
       foreach (expected[b])
