@@ -140,11 +140,89 @@ foreach domain {lane0 lane1 lane2 lane3 cfg} {
     [expr {100.0 * $area / ([$box getDX] * double([$box getDY]))}]]
 }
 
+# macro clock gates beside their pins
+# The wrapper's ICGx1 gives a 357 ps transition into a macro clock pin of 25 fF at SS, over the library's limit.
+# Each gate whose output drives a macro clock pin becomes ICGx8DC, which kept the pins within 10 ps of their
+# old leaf buffers' arrival at SS and FF where ICGx5 came 12 to 22 ps late, and is fixed in the channel beside
+# the pin, so that the placer brings the enable logic to it and the pin's wire stays a few microns long.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set macro_gates {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate ""
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set gate [$source getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$macro getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    lappend macro_gates [list $gate $macro $iterm]
+  }
+}
+set gap [expr {int($macro_halo * $dbu)}]
+foreach entry $macro_gates {
+  lassign $entry gate macro iterm
+  $gate swapMaster $macro_gate_master
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set width [$macro_gate_master getWidth]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set row ""
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {$pin_y >= [$row_box yMin] && $pin_y < [$row_box yMax] && $x + $width > [$row_box xMin] && $x < [$row_box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row beside [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+  set row_box [$row getBBox]
+  set x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - $width)}]
+  set site_width [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x $row_y
+  # off any tap cell of the row
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $gate && [$other isFixed] && [$other_box yMin] == $row_y &&
+        [$other_box xMin] < $x + $width && $x < [$other_box xMax]} {
+      set x [expr {$x < $pin_x ? [$other_box xMin] - $width : [$other_box xMax]}]
+      $gate setLocation $x $row_y
+    }
+  }
+  $gate setPlacementStatus FIRM
+  puts [format "macro gate %s at %.2f %.2f for %s/%s" [$gate getName] [expr {$x / double($dbu)}] \
+    [expr {$row_y / double($dbu)}] [$macro getName] [[$iterm getMTerm] getName]]
+}
+if {[llength $macro_gates] != 15} {
+  error "[llength $macro_gates] macro clock gates found, 15 expected"
+}
+
 # first global placement, for the scan order
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location, and a buffer tree for scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# the macro gates keep their size, now that the test enable trees reach them
+foreach entry $macro_gates {
+  set_dont_touch [get_cells [[lindex $entry 0] getName]]
+}
 
 # cfg_clk source kept out of repair
 # The divider's output and its inverter carry the cfg_clk source, which the tree stage places beside the cfg_clk
