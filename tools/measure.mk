@@ -1,9 +1,7 @@
 # project measurements that sign-off does not make
 # The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist, and its
 # parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss, tt or ff. Without parasitics the
-# wires are estimated from the placement. FROZEN_RELEASE names the release of a frozen layout, on which the clock
-# report lists a clock figure over every sink that breaks its limit as a miss, while the registers alone still
-# judge.
+# wires are estimated from the placement.
 MEASURE_STAGE   ?= place
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).def
 MEASURE_NETLIST ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).v
@@ -12,7 +10,6 @@ MEASURE_DIR      = $(BUILD)/measure
 MEASURE_CORNERS  = ss ff
 SLEW_CORNERS     = ss tt ff
 SCAN_SEED       ?= 1
-FROZEN_RELEASE   =
 
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
         gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
@@ -60,7 +57,7 @@ measure_timing_cmd = mkdir -p $(4) && status=0 && \
   for mode in $(2); do for corner in $(or $(5),$(MEASURE_CORNERS)); do \
     name=$(basename $(notdir $(1)))_$${mode}_$${corner}; rm -f $(4)/$$name.txt; \
     MODE=$$mode CORNER=$$corner DEF=$(MEASURE_DEF) SPEF=$(subst CORNER,$$corner,$(MEASURE_SPEF)) \
-      MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt FROZEN_RELEASE=$(FROZEN_RELEASE) \
+      MEASURE_EDITS=$(3) REPORT=$(4)/$$name.txt \
       $(PNR) -log $(4)/$$name.log $(1) > /dev/null 2>&1 || status=1; \
     if test -s $(4)/$$name.txt; then echo "== $$name"; cat $(4)/$$name.txt; \
     else echo "FAIL $$name: no report, see $(4)/$$name.log"; status=1; fi; \
@@ -80,8 +77,7 @@ clock_report:
 clock_report_catches:
 	@$(call measure_catches_cmd,scripts/clock_report.tcl,func,tests/cases/clock_tree_unbuilt.tcl,FAIL.*(over the limit|SLVT))
 
-# a grid macro clock pin 200 ps late, judged as on the release layout whatever FROZEN_RELEASE says
-clock_report_macro_catches: override FROZEN_RELEASE =
+# a grid macro clock pin 200 ps late
 clock_report_macro_catches:
 	@$(call measure_catches_cmd,scripts/clock_report.tcl,func,tests/cases/clock_macro_late.tcl,^FAIL core_clk (insertion|skew): .*over the limit)
 
