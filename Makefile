@@ -73,9 +73,9 @@ early: $(PLACED)
 check_floorplan: $(PLACED)
 	$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
 
-# the check must fail on a floorplan that breaks its targets and on a scan split that the chains do not
-# follow, each time with misses that the placed design lacks
-CHECK_BAD_CASES = bad_floorplan bad_scan_split
+# the check must fail on a floorplan that breaks its targets, on a scan split that the chains do not follow and
+# on two pins that exchange places along their edge, each time with misses that the placed design lacks
+CHECK_BAD_CASES = bad_floorplan bad_scan_split pins_swapped
 check_floorplan_catches: $(PLACED)
 	-@$(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/place/check_good.log) > /dev/null
 	@grep '^FAIL' $(BUILD)/place/check_good.log | sort > $(BUILD)/place/check_good.fail || true
@@ -132,29 +132,94 @@ bench_four_state_catches:
 	@grep -m3 -E 'FAIL|ERROR' $(BENCH4_FAULT)/catches.log
 	@echo "bench_four_state rejected the unreset control register"
 
-# the whole sign-off: release 1.1's layout to GDS with its repair stage, the views, the project's own checks on
-# the routed layout with the hand-off tables; then the functional ECO eco1 on that layout with the same checks
-# (release 1.2), and the power recovery ECO eco2 on the eco1 layout with the same checks, the bench's runs in
-# the four-state simulator and the macro clock activity runs (release 1.3.1); the sign-off command on all three, and each hand-off timed alone
-# against its figures. Every part runs, and any failure fails the target. The committed views are release 1.3's,
-# so the runs of releases 1.1 and 1.2 compare them with the eco2 hand-off. A build folder other than build/ is
-# passed to release 1.1's sign-off by its variables, and SIGNOFF_ARGS=--record renews the runs' tables.
+# every macro clock pin's edges against its access cycles in a run of the bench, the workload by default, on the
+# RTL and on the layout netlist
+# The bench comes first in each list, because the kit's cell models set a time precision of 10 ps that would
+# carry over to the bench and round its clock edges. The workload leaves grid bank 8 idle, and the
+# backpressure run writes and reads it.
+ACTIVITY          = $(BUILD)/macro_activity
+ACTIVITY_BENCH    = $(abspath tb/fhc_model.sv tb/fhc_slice_tb.sv tests/activity/macro_activity.sv)
+ACTIVITY_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+ACTIVITY_CELLS    = $(STDCELL_MODELS) $(MACRO_MODELS)
+
+.PHONY: macro_activity_all macro_activity_rtl macro_activity_netlist macro_activity_catches \
+        macro_activity_netlist_catches
+
+macro_activity_all:
+	status=0; \
+	for run in workload backpressure; do \
+	  $(MAKE) macro_activity_rtl ACTIVITY_TEST=$$run || status=1; \
+	  $(MAKE) macro_activity_netlist ACTIVITY_TEST=$$run || status=1; \
+	done; \
+	exit $$status
+
+macro_activity_rtl:
+	@$(MAKE) -s macro_activity ACTIVITY_DIR=$(ACTIVITY)/rtl_$(ACTIVITY_TEST) \
+	  ACTIVITY_FILES="$(ACTIVITY_BENCH) $(abspath $(RTL) $(wildcard tb/models/*.v))"
+
+# the kit's models exist for RVT only, so the simulated copy names every cell by its RVT twin
+macro_activity_netlist:
+	@test -s $(ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ACTIVITY_NETLIST)"; exit 1; }
+	@mkdir -p $(ACTIVITY)/netlist_$(ACTIVITY_TEST)
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(ACTIVITY_NETLIST) > $(ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v
+	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ACTIVITY)/netlist_$(ACTIVITY_TEST) \
+	  ACTIVITY_FILES="$(ACTIVITY_BENCH) $(ACTIVITY_CELLS) $(abspath $(ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v)"
+
+# DIR VIEW FILES PIN: the activity run must fail, with PIN the one pin whose edges differ from its accesses
+activity_catch_cmd = if $(MAKE) -s macro_activity ACTIVITY_VIEW=$(2) ACTIVITY_DIR=$(1)/run ACTIVITY_FILES="$(3)" \
+    > $(1)/catches.log 2>&1; then \
+  echo "macro_activity passed an open clock gate at $(4)"; exit 1; fi; \
+  grep -E '^BENCH|MISMATCH|ACTIVITY' $(1)/catches.log; \
+  test "$$(grep -c MISMATCH $(1)/catches.log)" -eq 1 && grep -F '$(4) ' $(1)/catches.log | grep -q MISMATCH && \
+  echo "macro_activity rejected the open clock gate at $(4)"
+
+# the check must fail on grid bank 5's clock gate held open, which the bench passes, and flag that pin alone
+ACTIVITY_FAULT = $(ACTIVITY)/fault
+macro_activity_catches:
+	@rm -rf $(ACTIVITY_FAULT) && mkdir -p $(ACTIVITY_FAULT)
+	@cp -r rtl $(ACTIVITY_FAULT)/
+	@patch -s -p1 -d $(ACTIVITY_FAULT) --no-backup-if-mismatch < tests/faults/macro_gate_held_open.patch
+	@$(call activity_catch_cmd,$(ACTIVITY_FAULT),rtl,$(ACTIVITY_BENCH) \
+	  $(abspath $(addprefix $(ACTIVITY_FAULT)/,$(RTL)) $(wildcard tb/models/*.v)),u_grid_memory.g_bank[5].u_sram.u_macro/clk)
+
+# the same on the layout netlist, with the write clock gate of the high record macro tied open
+ACTIVITY_NETLIST_FAULT = $(ACTIVITY)/netlist_fault
+macro_activity_netlist_catches:
+	@test -s $(ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ACTIVITY_NETLIST)"; exit 1; }
+	@rm -rf $(ACTIVITY_NETLIST_FAULT) && mkdir -p $(ACTIVITY_NETLIST_FAULT)
+	@sed -E -f tests/cases/macro_gate_held_open.sed $(ACTIVITY_NETLIST) | \
+	  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' > $(ACTIVITY_NETLIST_FAULT)/netlist.v
+	@if ! grep -q "ENA(1'b1)" $(ACTIVITY_NETLIST_FAULT)/netlist.v; then \
+	  echo "tests/cases/macro_gate_held_open.sed changed nothing"; exit 1; fi
+	@$(call activity_catch_cmd,$(ACTIVITY_NETLIST_FAULT),netlist,$(ACTIVITY_BENCH) $(ACTIVITY_CELLS) \
+	  $(abspath $(ACTIVITY_NETLIST_FAULT)/netlist.v),u_section_queue.u_record_high.u_macro/wclk)
+
+# the floorplan and scan check on the layout after its repair stage, before fill, against the outline of the
+# floorplan
+check_floorplan_final: $(ECO_DB)
+	mkdir -p $(BUILD)/layout_check/place
+	ln -sfn $(abspath $(ECO_DB)) $(BUILD)/layout_check/place/$(DESIGN).odb
+	ln -sfn $(abspath $(BUILD))/floorplan $(BUILD)/layout_check/floorplan
+	BUILD=$(BUILD)/layout_check $(call pnr_cmd,scripts/check_floorplan.tcl,$(BUILD)/layout_check/check_floorplan.log)
+
+# the whole sign-off: the layout to GDS with its repair stage, the views, the project's own checks on the routed
+# layout with the hand-off tables, the bench's runs in the four-state simulator and the macro clock activity
+# runs, the sign-off command, and the hand-off timed alone against it. Every part runs, and any failure fails
+# the target. A build folder other than build/ is passed to the sign-off by its variables, and
+# SIGNOFF_ARGS=--record renews the runs' tables.
 SIGNOFF_BUILD = $(patsubst build/%,%,$(filter build/%,$(BUILD)))
-SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth) -D handoff=eco2/handoff
+SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$(SIGNOFF_BUILD)/synth -D handoff=$(SIGNOFF_BUILD)/handoff)
 signoff: final views
 	status=0; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
-	$(MAKE) -k measure MEASURE_STAGE=final FROZEN_RELEASE=1.1 || status=1; \
+	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \
-	$(MAKE) eco1_checks || status=1; \
-	$(MAKE) eco2_checks || status=1; \
-	$(MAKE) eco2_bench_four_state || status=1; \
-	$(MAKE) eco2_macro_activity || status=1; \
+	$(MAKE) bench_four_state || status=1; \
+	$(MAKE) macro_activity_all || status=1; \
+	$(MAKE) check_floorplan_final || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
-	$(MAKE) eco1_signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) -D handoff=eco2/handoff" || status=1; \
-	$(MAKE) eco2_signoff || status=1; \
 	exit $$status
 
 # views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
@@ -219,5 +284,3 @@ ci:
 include tools/checks.mk
 include tools/measure.mk
 include flow/backend.mk
-include flow/eco1.mk
-include flow/eco2.mk

@@ -22,13 +22,11 @@ run_check() {
 }
 
 run_check function make signoff-function
-run_check eco1_function make eco1_function
-run_check eco2_function make eco2_function
-run_check eco2_bench_four_state make eco2_bench_four_state
+run_check bench_four_state make bench_four_state
 run_check bench_four_state_catches make bench_four_state_catches
-run_check eco2_macro_activity make eco2_macro_activity_rtl THREADS=4
-run_check eco2_macro_activity_backpressure make eco2_macro_activity_rtl ACTIVITY_TEST=backpressure THREADS=4
-run_check eco2_macro_activity_catches make eco2_macro_activity_catches THREADS=4
+run_check macro_activity make macro_activity_rtl THREADS=4
+run_check macro_activity_backpressure make macro_activity_rtl ACTIVITY_TEST=backpressure THREADS=4
+run_check macro_activity_catches make macro_activity_catches THREADS=4
 run_check xcheck make xcheck
 run_check xcheck_catches make xcheck_catches
 run_check place make place
