@@ -30,12 +30,14 @@ proc um {value} {
 # targets of the specification and the plan
 set target_utilization 0.56
 set target_aspect 1.25
+set target_margin 2.16
 set target_top_layer M7
 set target_chain_ports 16
 set target_chain_limit 1000
 set grid_orient {MY R0 MY R0 MY}
-set frozen_core {271.944 217.62}
-set frozen_die {276.264 221.94}
+# core and die of the outline frozen with the RTL; until the freeze the outline follows the rule alone
+set frozen_core {}
+set frozen_die {}
 
 # settings
 check [expr {$core_utilization == $target_utilization}] "starting utilization setting $core_utilization"
@@ -57,13 +59,33 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 check [expr {abs($core_width / $core_height - $target_aspect) < 0.01}] \
   [format "core %.2f x %.2f um, long edges north and south" $core_width $core_height]
-check [expr {abs($core_width - [lindex $frozen_core 0]) < 0.001 && abs($core_height - [lindex $frozen_core 1]) < 0.001}] \
-  [format "core %.2f x %.2f um, frozen outline %s" $core_width $core_height $frozen_core]
+
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set rule_area [expr {($synthesized_cell_area + $macro_area) / $target_utilization}]
+set rule_width [expr {ceil(sqrt($rule_area * $target_aspect) / $site_width) * $site_width}]
+set rule_height [expr {ceil($rule_width / $target_aspect / $row_height) * $row_height}]
+check [expr {abs($core_width - $rule_width) < 0.001 && abs($core_height - $rule_height) < 0.001}] \
+  [format "core %.3f x %.3f um, %.3f x %.3f um by the rule from %.1f um2 of synthesized cells" \
+    $core_width $core_height $rule_width $rule_height $synthesized_cell_area]
 set die [$block getDieArea]
 set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
 set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
-check [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
-  [format "die %.2f x %.2f um, frozen outline %s" $die_width $die_height $frozen_die]
+check [expr {abs($die_width - $rule_width - 2 * $target_margin) < 0.001 && abs($die_height - $rule_height - 2 * $target_margin) < 0.001}] \
+  [format "die %.3f x %.3f um, the rule's core with a margin of %.2f um" $die_width $die_height $target_margin]
+if {[llength $frozen_core]} {
+  check [expr {abs($core_width - [lindex $frozen_core 0]) < 0.001 && abs($core_height - [lindex $frozen_core 1]) < 0.001}] \
+    [format "core %.3f x %.3f um, frozen outline %s" $core_width $core_height $frozen_core]
+  check [expr {abs($die_width - [lindex $frozen_die 0]) < 0.001 && abs($die_height - [lindex $frozen_die 1]) < 0.001}] \
+    [format "die %.3f x %.3f um, frozen outline %s" $die_width $die_height $frozen_die]
+}
 
 set macro_area 0.0
 set cell_area 0.0
@@ -256,6 +278,43 @@ set fwd_y [lindex [pin_place fwd_clk] 1]
 check [expr {$fwd_y < [lindex $lane_y 3] && $fwd_y > [lindex $lane_y 4]}] "fwd_clk between lanes 1 and 2"
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 check [expr {abs([lindex [pin_place core_clk] 0] - $middle) < $dbu}] "core_clk at the middle of the north edge"
+
+# pin order of release 1.3.1
+# Every pin keeps its edge and its place along that edge as the committed pin table gives them (north and south
+# west to east, east and west north to south); only the positions follow the outline.
+set order_table views/fhc_slice.pins.csv
+set committed_order {}
+set table [open $order_table]
+foreach line [split [read $table] \n] {
+  if {[regexp {^(north|east|south|west),(\d+),([^,]+),} $line -> edge position name]} {
+    dict lappend committed_order $edge $name
+  }
+}
+close $table
+set placed_order {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [pin_place $name] x y
+  set edge [pin_edge $name]
+  set along [expr {$edge in {north south} ? $x : -$y}]
+  dict lappend placed_order $edge [list $along $name]
+}
+set moved {}
+foreach edge {north east south west} {
+  set names [lmap entry [lsort -integer -index 0 [dict get $placed_order $edge]] {lindex $entry 1}]
+  set expected [dict get $committed_order $edge]
+  if {$names ne $expected} {
+    set index 0
+    while {[lindex $names $index] eq [lindex $expected $index]} {
+      incr index
+    }
+    lappend moved "$edge at place [expr {$index + 1}]: [lindex $names $index], not [lindex $expected $index]"
+  }
+}
+check [expr {[llength $moved] == 0}] "pin order of $order_table on every edge $moved"
 
 # scan chains: follow each from scan_in to scan_out
 # Repair may put buffers or inverter pairs on the links, so the search passes through both.

@@ -1,6 +1,6 @@
 # a floorplan that breaks its targets: a grid macro turned with its pins to the back of its pair, a lane pin
 # moved to the north edge, a configuration register moved out of its corner, and a die 1 um wider than the
-# frozen outline
+# outline
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$inst getOrient] eq "R0"} {
