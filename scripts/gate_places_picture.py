@@ -1,8 +1,8 @@
-"""Shapes of a layout picture that marks the macro clock gates of the power recovery ECO.
+"""Shapes of a layout picture that marks the clock gates of the macro clock pins.
 
 usage: gate_places_picture.py SHAPES DEF OUT_SHAPES
 
-SHAPES is what picture.tcl writes for the layout and DEF its routed DEF. Every other cell is drawn grey, and
+SHAPES is what picture.tcl writes for the layout and DEF the layout's DEF. Every other cell is drawn grey, and
 each gate, found by its instance name, as a square of 5 um around its place.
 """
 import re
@@ -34,7 +34,7 @@ if len(places) != 15:
 
 half = int(2.5 * dbu)
 with open(out_path, "w") as out:
-    out.write("unit\tgate\t#D62728\tmacro clock gates of release 1.3\n")
+    out.write("unit\tgate\t#D62728\tmacro clock gates\n")
     for line in open(shapes_path):
         kind, *fields = line.rstrip("\n").split("\t")
         if kind == "unit":
