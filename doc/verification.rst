@@ -19,7 +19,10 @@ the AXI4-Lite master and the symbol timing would. It compares every sample on
 ``fft_td_*`` with its carrier's stream and its place in the 9-cycle frame,
 and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
 packet, reads every counter at the end of each run, and ends with
-``BENCH PASS`` or ``BENCH FAIL`` and its reason.
+``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model and bench in
+``tb/`` are those of release 1.2, which release 2.0 keeps, and the runs of
+``design.json`` below are the ones that every bench, gate-level, coverage and
+mutant check takes.
 
 Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
 carrier, 10,000 cycles in the back-pressure run), because ``sym_strobe`` sets
@@ -48,14 +51,16 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        for the current symbol and two for the next, of which one has ten
        symbols and three of them sent. TRK_MISS and UP_OVERRUN are read
        after the reset and in each of the eight symbols that follow. After
-       the even count the first section expires at the first strobe and the
-       other two at the second. After the odd count the first expires at the
-       reset and the other two at the first strobe. The ten-symbol section
-       then overruns once in each of its six remaining symbols and sends no
-       packet. After the odd count the indices of those symbols equal the
-       restarted counter's in their low 8 bits, so only the whole-symbol tag
-       check stops them. Both ten-symbol sections leave their queue slots, which 2,000
-       later sections show by passing the arrival-number hold
+       either count the first section expires at the first strobe and the
+       other two at the second, since the reset is never a symbol start
+       (design review R-14). The ten-symbol section then overruns once in
+       each of its six remaining symbols and sends no packet. Both
+       ten-symbol sections leave their queue slots, which 2,000 later
+       sections show by passing the arrival-number hold. A third reset
+       comes while every pending entry is in use and 64 sections wait for
+       one, with the restarted counter equal to their symbol in its low six
+       bits. The waiting sections are freed as late, and those that held
+       entries leave oldest first (design review E-04)
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
        ``core_clk`` cycle of a Gray pointer transfer in both directions
@@ -80,9 +85,17 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
      - lane loss and relock, the lock and loss rules on every lane, an
        overflow on every lane, pending entries of a lost lane's carriers
        expiring while the other carriers flow
-   * - ``registers``
+   * - ``registers,arrival_order``
      - every register, byte strobes, range checks, SLVERR, the symbol
-       counter's carries, a read and a write in one cycle, W1C
+       counter's carries, a read and a write in one cycle, W1C, followed by
+       the arrival-order cases of design review R-12 and E-01 to E-03: 64
+       sections in slots whose order differs from their arrival order,
+       completed by one PRB event and outnumbering the entries (R-12), a
+       message committed at 17 points of a sweep (E-01), two sections
+       completed by one event over 10 offsets and two allocations in
+       consecutive cycles over 10 offsets (E-02), and 2,184 one-PRB sections
+       on all eight carriers in one symbol with the queue full, printed as
+       the figure ``sections_per_symbol`` (E-03)
    * - ``queue_reuse``
      - a section of 14 symbols followed by 181 later sections, with the
        U-plane stalled so that it completes together with sections about
@@ -98,10 +111,10 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
 
 In every run the AXI4-Lite outputs must change only at the chip's own
 ``cfg_clk`` edges, and the first-ready edges are checked at the release of
-the resets at the start. The twelve runs take about 14 s of simulation
-together, of which the hold in every queue slot takes about 4 s. They also
-pass in the four-state simulator, which is run by hand on the bench and not
-in CI.
+the resets at the start. The model checks that no section is released while
+an older one was complete and eligible no later. The twelve runs must also
+end with ``BENCH PASS`` in the four-state simulator (``make
+bench_four_state``).
 
 The hold in every queue slot costs about 1,330 cycles a slot. The section
 for slot k waits for a far symbol behind k - 1 sections for a near one and
@@ -109,71 +122,175 @@ the section of slot k - 1. A load of the symbol counter then turns the near
 ones late, so that they leave at once, and late sections run up to the next
 block of arrival numbers.
 
-Not covered by the bench: saturation of the counters other than CP_LATE,
-which does not fit the runs' time; and the exact cycle of a count that meets a
-clear, which is not visible at the ports. Release 1.1's bench does not cover
-the order of sections that wait for a pending entry while every entry is in
-use (design review R-12).
+The bench does not cover the following:
 
-Release 1.2's bench is the patch in ``eco/eco1``, run by the ECO's sign-off
-configuration. The run ``registers,arrival_order`` adds the arrival-order
-cases: R-12 (64 sections in slots whose order differs from their arrival
-order, completed by one PRB event), E-01 (a message committed at 17 points of
-a sweep), E-02 (two sections completed by one event over 10 offsets, and two
-allocations in consecutive cycles over 10 offsets) and E-03 (2,184 one-PRB
-sections on all eight carriers in one symbol with the queue full, printed as
-the figure sections_per_symbol). ``cfg_reset`` expects release 1.2's expiry
-after an odd strobe count and adds a reset while sections are listed for an
-entry (E-04). The model checks that no section is released while an older
-one was complete and eligible no later. Known weaknesses: the pick round's
-phase is not visible at the ports, so the consecutive-allocation case rests
-on the specification's sweep timing to step its phase; the E-04 case bounds
-the number of sections sent loosely (16 to 48); the stated-rate case is
-capped at the 2,184 sections offered, so its headroom shows only in when the
-symbol's last section left; and the whole bench took 32 to 45 s on this
-machine, around the sign-off's 40 s aim. All 12 runs pass on the patched RTL,
-and the mutant check caught every mutant there.
+* saturation of the counters other than CP_LATE, which does not fit the
+  runs' time
+* the exact cycle of a count that meets a clear, which is not visible at the
+  ports
+* a macro clock gate whose enable is held at 1, because such a macro is
+  clocked in every cycle and its unknown output in idle cycles is never
+  captured (the macro clock activity check below covers it)
 
-Release 1.3 adds no bench change: the bench of release 1.2 is run unchanged
-on the RTL with both patches (``make eco2_function``), where all 12 runs pass,
-coverage is 99.7% of lines and 98.9% of branches, and the mutant check caught
-30 of 30 and 20 of 20. The draw put one mutant into the new gating (egress
-macro 1's gated clock held at 1), which fails. The bench cannot see a gate
-whose enable is held at 1: such a macro is clocked in every cycle as in
-release 1.2, and its unknown output in idle cycles is never captured. With
-every gate's enable held at 1, all twelve runs passed in the four-state
-simulator (a probe by hand, not one of the checks), so such a mutant survives
-the bench, which is held for this release. Release 1.3.1 adds the macro
-clock activity check, outside the bench, which counts every macro clock pin's
-rising edges in the functional mode from the release of ``core_rst_n`` against
-the cycles in which the macro samples its access enable, the read and write
-clocks of each register file apart. The two counts must be equal for every
-pin. It runs the bench's workload and backpressure runs with the monitor as a
-second top module (``tests/activity/``), on the twice-patched RTL and on the
-eco2 layout netlist (``make eco2_macro_activity``), and it rejects bank 5's
-gate held open in the RTL and the high register file's write gate tied open
-in the netlist (``eco2_macro_activity_catches``,
-``eco2_macro_activity_netlist_catches``). The workload leaves grid bank 8
-idle (0 edges, 0 accesses), so only the backpressure run shows that bank's
-gate opening (272 edges in 272 access cycles). The netlist runs are zero
-delay, so they prove the gates' logic and connection, not glitches or enable
-timing, which the timing checks cover. The monitor's list of the 15 pins is
-kept by hand in two include files, one for the RTL's names and one for the
-netlist's; a renamed pin fails at elaboration, but a macro added later would
-be left out until the lists name it. It counts from the release of the
-``core_rst_n`` pin, not of the synchronized reset, and the workload has a
-single release. A gate
-whose enable is held at 0 stops its macro and fails every run. The twelve
-runs also pass in the four-state simulator on the twice-patched RTL
-(``make eco2_bench_four_state``), which ``make signoff`` and CI run, and
-which fails on an unreset control register (``bench_four_state_catches``).
+The arrival-order cases have known weaknesses:
+
+* The pick round's phase is not visible at the ports, so the
+  consecutive-allocation case rests on the specification's sweep timing to
+  step its phase.
+* The reset with every entry in use bounds the number of sections sent
+  loosely (16 to 48).
+* The stated-rate case is capped at the 2,184 sections offered, so its
+  headroom shows only in when the symbol's last section left.
+
+Pick-order fault
+----------------
+
+The sign-off configuration holds a fault,
+``tests/faults/tracker_release_1_1_pick.patch``, that takes the tracker's pick
+back to release 1.1's order: no snapshot of the complete entries at the start
+of a round, and no drop of an entry that was taken again. The sign-off's
+faults check plants it in a copy of the project, and the bench must fail. In
+the four-state simulator the fault fails the arrival-order run with the line
+below, while the workload run still passes.
+
+.. code-block:: text
+
+   release of carrier 0 symbol 20 section 118 (arrival 18) sent ahead of the
+   older carrier 0 symbol 20 section 109 (arrival 9)
+
+Macro clock activity
+--------------------
+
+The macro clock activity check counts every macro clock pin's rising edges
+in the functional mode from the release of ``core_rst_n`` against the cycles
+in which the macro samples its access enable, the read and write clocks of
+each register file apart. The two counts must be equal for every pin. It
+runs the bench's workload and backpressure runs with the monitor as a second
+top module (``tests/activity/``), on ``rtl/`` and on the layout netlist. It
+rejects grid bank 5's gate held open in the RTL and the high register file's
+write gate tied open in the netlist, each time with that pin alone
+mismatched. The netlist runs are zero delay, so they prove the gates' logic
+and connection, not glitches or enable timing, which the timing checks
+cover. The monitor's list of the 15 pins is kept by hand in two include
+files, one for the RTL's names and one for the netlist's. A renamed pin
+fails at elaboration, but a macro added later would be left out until the
+lists name it. The monitor counts from the release of the ``core_rst_n``
+pin, not of the synchronized reset, and the workload has a single release. A
+gate whose enable is held at 0 stops its macro and fails every bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - runs
+   * - ``macro_activity_rtl``
+     - one run on ``rtl/``, the workload unless ``ACTIVITY_TEST`` names
+       another
+   * - ``macro_activity_netlist``
+     - one run on the layout netlist (``build/final/fhc_slice.v``)
+   * - ``macro_activity_all``
+     - workload and backpressure on both
+   * - ``macro_activity_catches``
+     - grid bank 5's gate held open in the RTL must fail
+   * - ``macro_activity_netlist_catches``
+     - the high register file's write gate tied open in the netlist must
+       fail
+
+The macro clock arrival check, which held 14 of release 1.3.1's macro clock
+pins within 10 ps of release 1.2's, was retired with the fold, since the
+layouts of releases 1.1 and 1.2 are no longer built.
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
-logic, and the mutant check catches 30 of 30 and 20 of 20. The mutant that
-stops the slot mark of queue slot 88 from being set when a new block of
-arrival numbers opens fails ``queue_reuse`` only in the hold in every queue
-slot, because the cases with the held section in slots 0, 64 and 127 do not
-reach it.
+logic. The mutant that stops the slot mark of queue slot 88 from being set
+when a new block of arrival numbers opens fails ``queue_reuse`` only in the
+hold in every queue slot, because the cases with the held section in slots
+0, 64 and 127 do not reach it.
+
+Where the checks run
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - CI
+     - ``make signoff``
+   * - sign-off function checks (lock, design, bench, coverage, mutants)
+     - ``signoff-function``
+     - the whole sign-off run, with its faults check
+   * - the bench in the four-state simulator
+     - ``bench_four_state``, ``bench_four_state_catches``
+     - ``bench_four_state``
+   * - macro clock activity
+     - ``macro_activity_rtl`` (workload and backpressure),
+       ``macro_activity_catches``
+     - ``macro_activity_all``
+   * - four-state simulation after reset
+     - ``xcheck``, ``xcheck_catches``, ``xcheck_netlist`` (placed netlist)
+     - ``xcheck``, ``xcheck_netlist`` (final netlist)
+   * - floorplan and scan check
+     - ``check_floorplan``, ``check_floorplan_catches``
+     - ``check_floorplan_final``
+   * - measurements of the final layout
+     - not run
+     - ``measure`` (``scan_sim``, ``clock_report``, ``gray_spread``,
+       ``lane_margin``, ``clock_slew``)
+
+``macro_activity_netlist_catches`` and the catches of the measurements
+(``measure_catches``) need a built layout and run in neither.
+
+Releases 1.1 to 1.3.1
+---------------------
+
+Release 1.1's bench ran ``registers`` without the arrival-order cases and
+did not cover the order of sections that wait for a pending entry while
+every entry is in use (design review R-12). Its twelve runs took about 14 s
+of simulation together, of which the hold in every queue slot took about
+4 s. Its ``cfg_reset`` expected the first section to expire at the reset
+after an odd strobe count.
+
+Release 1.2's bench, the one in ``tb/``, added the arrival-order cases and
+the reset with every entry in use, and took 32 to 45 s on this machine,
+around the sign-off's aim of 40 s. Releases 1.3 and 1.3.1 ran it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - bench runs passing
+     - coverage, lines / branches
+     - mutants caught, all / control
+   * - 1.1
+     - signoff-13
+     - 12 of 12
+     - 99.7% / 98.9%
+     - 30 of 30 / 20 of 20
+   * - 1.2
+     - signoff-14
+     - 12 of 12
+     - 99.7% / 98.9%
+     - 30 of 30 / 20 of 20
+   * - 1.3
+     - signoff-15
+     - 12 of 12
+     - 99.7% / 98.9%
+     - 30 of 30 / 20 of 20
+   * - 1.3.1
+     - signoff-16
+     - 12 of 12
+     - 99.7% / 98.9%
+     - 30 of 30 / 20 of 20
+
+In release 1.3 the draw put one mutant into the new gating (egress macro 1's
+gated clock held at 1), which failed. With every gate's enable held at 1, all
+twelve runs passed in the four-state simulator (a probe by hand, not one of
+the checks), so such a mutant would survive the bench. Release 1.3.1 added
+the macro clock activity check for that reason and ran it on its RTL and on
+the eco2 layout's netlist. Its workload left grid bank 8 idle (0 edges,
+0 accesses), so only the backpressure run showed that bank's gate opening
+(272 edges in 272 access cycles). The twelve runs also passed in the
+four-state simulator on release 1.3.1's RTL.
 
 Project checks
 --------------
@@ -195,9 +312,7 @@ Project checks
    * - clock insertion and skew of each clock over every register and macro
        clock pin (the ``cfg_clk`` divider excluded and named), the registers
        alone beside, capture skew of each lane, ``cfg_clk`` against
-       ``core_clk``, utilization, SLVT share, at SS and FF; on the frozen
-       layouts of releases 1.1 and 1.2 the figure over every sink is printed
-       as a miss
+       ``core_clk``, utilization, SLVT share, at SS and FF
      - ``clock_report``
      - 350/80 ps, 420 ps, 350/80 ps, 80 ps, 32%
    * - arrival spread of each lane FIFO's Gray buses at SS and FF
@@ -213,24 +328,28 @@ Project checks
      - 60 ps at register and macro clock pins at TT, the library's
        max_transition at every pin (clock gate pins included), the
        constraints' clock path limit where they set one
-   * - floorplan and scan targets of the placed design
-     - ``check_floorplan``
-     - the floorplan of the specification
-   * - arrival of every macro clock pin of the eco2 layout against release
-       1.2's at SS and FF, grid bank 5's moved by design and printed only
-     - ``eco2_macro_arrival``
-     - 10 ps
+   * - floorplan and scan targets of the placed design and of the final
+       layout before fill, with the outline computed by the specification's
+       rule from the synthesized cell area until the RTL freeze of release
+       2.0, and every pin's edge and order along the edge against the
+       committed ``views/fhc_slice.pins.csv``
+     - ``check_floorplan``, ``check_floorplan_final``
+     - the floorplan of the specification, release 1.3.1's pin order
    * - rising edges at every macro clock pin against its access cycles, in
-       the workload and backpressure runs, RTL and eco2 netlist
-     - ``eco2_macro_activity``
+       the workload and backpressure runs, on ``rtl/`` and on the layout
+       netlist
+     - ``macro_activity_all``, ``macro_activity_rtl``,
+       ``macro_activity_netlist``
      - equal counts at every pin
-   * - the bench's twelve runs in the four-state simulator
-     - ``bench_four_state``, ``eco2_bench_four_state``
+   * - the bench's twelve runs in the four-state simulator on ``rtl/``
+     - ``bench_four_state``
      - BENCH PASS in every run
 
 Each check fails when its input or a section of its report is missing, and
 each has a bad input under ``tests/`` that it was seen to reject (targets
-ending in ``_catches``).
+ending in ``_catches``). The floorplan check's cases are a floorplan that
+breaks its targets, a scan split that the chains do not follow and two
+neighbouring north pins exchanged (``tests/cases/pins_swapped.tcl``).
 
 The timing checks of the project read the router's own extraction of the
 final layout. On release 1.3.1's layout the clock report's skew over every
