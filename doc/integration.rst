@@ -10,13 +10,16 @@ from the run named beside them; the runs are recorded in ``runs/``.
 Views
 -----
 
-``make signoff`` collects the views of release 1.3.1's layout in
-``build/eco2/handoff/``, and ``make eco2_signoff`` does so on a layout that
-is already built. ``make handoff`` alone collects those of release 1.1's base
-layout in ``build/handoff/``. The views that are small and text are also committed in
-``views/``, and the sign-off's rebuilt check holds them equal to the ones
-built from the layout that it judges. The others are built only, since a
-repository keeps no GDS, netlist or parasitics.
+At the head, ``make signoff`` builds the one layout from a clean checkout,
+runs the project's checks and the sign-off on it, and collects its views in
+``build/handoff/``. ``make handoff`` builds the same views without the
+checks. Release 1.3.1 is the signed-off release, and its views are rebuilt
+from its own commit (``git checkout 00b5831``, then ``make signoff``), which
+puts them in ``build/eco2/handoff/``. The views that are small and text are
+also committed in ``views/``, and the sign-off's rebuilt check holds them
+equal to the ones built from the layout that it judges. The committed ones
+are release 1.3.1's until release 2.0's layout replaces them. The others are
+built only, since a repository keeps no GDS, netlist or parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +79,30 @@ between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
 ``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
 AXI4-Lite, ``sym_strobe`` and ``cfg_phase`` are in the south-east corner, and
 the resets and scan ports on the south edge below the lane band.
+
+Release 2.0 against release 1.3.1
+---------------------------------
+
+Release 2.0 keeps release 1.3.1's behaviour at every port and is laid out
+afresh, so its abstract differs from release 1.3.1's in the following:
+
+* The outline is derived again at the RTL freeze of release 2.0 by the
+  specification's rule (specification, Floorplan): the frozen netlist's
+  standard-cell area and the 27,103 um2 of macros at 56% utilization, in a
+  1.25:1 rectangle rounded up to whole sites and rows, with the 2.16 um pin
+  margin. The section list of release 1.2's arrival-order allocation adds
+  about 6% to the standard-cell area, so the outline grows, by about 1% of
+  the die in the estimate of design review R2-03.
+* Every pin keeps its edge and its place in the order along that edge that
+  release 1.3.1's pin order gives. The floorplan check holds the layout to
+  the committed ``views/fhc_slice.pins.csv``.
+* The pin positions follow the outline through the same placement queries,
+  so they move with it.
+
+The outline's figures and the new pin positions are given in the release
+notes once the RTL of release 2.0 is frozen. Until release 2.0 is signed
+off, the timing models, clock insertion delays, margins and power given here
+are release 1.3.1's.
 
 Clocks
 ------
