@@ -14,15 +14,19 @@ This document is the reference for the RTL, the reference model and the
 testbench. The port-level view, including the outcome of requests that meet
 on one resource, is in the Quandary-FHC interface description.
 
-It describes release 1.3.1. Release 1.2 is release 1.1 with the functional
-ECO eco1. Release 1.1 allocated waiting sections to pending entries in queue
-slot order, so sections that waited for an entry could leave against C-plane
-order, and its tracker took a configuration reset after an odd number of
-strobes as a symbol start. The ECO fixes both (design review R-12 and
-R-14). Release 1.3 is release 1.2 with the power recovery ECO eco2, which
-clocks each macro port only in the cycles that use it (see Macro clocks).
-Release 1.3.1 revises eco2 with no RTL change. What is seen at the ports is
-that of release 1.2.
+It describes the RTL in ``rtl/``, which is that of release 2.0, in progress,
+and holds the changes of releases 1.2 and 1.3 directly. Release 1.1
+allocated waiting sections to pending entries in queue slot order, so
+sections that waited for an entry could leave against C-plane order, and its
+tracker took a configuration reset after an odd number of strobes as a symbol
+start. Release 1.2 fixed both with the functional ECO eco1 (design review
+R-12 and R-14). Release 1.3 added the power recovery ECO eco2, which clocks
+each macro port only in the cycles that use it (see Macro clocks), and
+release 1.3.1, the signed-off release, revised eco2 with no RTL change.
+Release 2.0 keeps release 1.3.1's behaviour at every port, which is that of
+release 1.2. ``PENDING_ENTRIES`` stays 29 as an exception to the size rule
+(see Size), because the number of sections open at once is part of that
+behaviour (design review R2-04).
 
 Data flow
 ---------
@@ -1468,19 +1472,22 @@ name in its cells, so their totals differ from the flat syntheses above.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 3c38b6b, and the outline of the floorplan
-section with it. The floorplan and scan check in CI and the sign-off's goals
-hold the die and core to the frozen figures. A later change to the RTL needs
-a reason from a sign-off report, the design review or a failing test, and
-the run record that follows it names that reason.
+Release 1.1's RTL was frozen as of commit 3c38b6b, and the outline of the
+Floorplan section with it, which releases 1.1 to 1.3.1 share. A later change
+to the RTL needs a reason from a sign-off report, the design review or a
+failing test, and the run record that follows it names that reason.
 
-Release 1.2 keeps this RTL and the scripts of release 1.1 as they are. Its
-changes to the queue and the tracker are a patch that the build applies to a
-copy, and the ECO places the changed logic on the routed database of release
-1.1. Release 1.3 keeps the RTL, the scripts and the eco1 patches of release
-1.2 in the same way. Its change to the memory wrappers is a second patch,
-applied after eco1's, and its ECO places the macro clock gates on the routed
-database of release 1.2.
+Releases 1.2 to 1.3.1 left this RTL in place and applied their changes to a
+copy in the build, and their ECOs placed the changed logic on the routed
+databases of releases 1.1 and 1.2. For release 2.0,
+``rtl/`` holds release 1.2's changes to the queue and the tracker and
+release 1.3's change to the memory wrappers directly, and the block is laid
+out afresh from it. The RTL of release 2.0 is not frozen yet. Until it is,
+the floorplan check holds the outline to the rule of the Floorplan section
+computed from the synthesized cell area. At the freeze the outline is
+derived again from the frozen netlist, the check takes its figures, and the
+die area stands on the pending list with its new figure until the locked
+limits take the new outline (design review R2-03).
 
 The RTL was first frozen at commit 7e53dc5 with 24 pending entries. Three
 changes followed, each with its reason, before this freeze:
