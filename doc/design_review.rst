@@ -14,7 +14,9 @@ The release 1.0 layout and the bench's configuration reset with held pending
 entries found R-13 and R-14. Release 1.2 fixes R-12 and R-14 with the
 functional ECO eco1, whose own review follows the table. The power recovery
 ECO eco2 of release 1.3 has its own review after that, and the revision of
-eco2 that closes release 1.3 (release 1.3.1) has the last one.
+eco2 that closes release 1.3 (release 1.3.1) has the next one. The re-spin of
+release 2.0, which folds both ECOs into the RTL and lays the block out
+afresh, has the last one (R2-01 to R2-04).
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +300,8 @@ configuration reset that is never a symbol start) was reviewed in the same
 way against the requirements and the frozen design of release 1.1. Each
 finding was checked against the frozen RTL, and the plan was fixed.
 
-.. |order_run| replace:: ``eco_order``
-.. |rate_run| replace:: ``eco_rate``
+.. |order_run| replace:: ``registers,arrival_order``
+.. |rate_run| replace:: ``registers,arrival_order``
 .. |reset_run| replace:: ``cfg_reset``
 
 .. list-table::
@@ -567,3 +569,102 @@ that nothing else depends on bank 5's early clock, bank 5's clock-pin slew,
 the IR drop, and a macro clock activity check that counts the two clocks of
 each register file apart, leaves scan shift out, and counts only from the
 release of reset.
+
+Re-spin review
+--------------
+
+The plan of the re-spin (release 2.0: both ECOs folded into the RTL, a new
+outline at 56%, the macro gates in the base clock tree) was reviewed in the
+same way against the requirements, the whole plan and the landed design, its
+flow and run records included. Each finding was checked against the landed
+files, and the plan was fixed. The re-spin must cover each one with the named
+test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-01
+     - The ECO builds ran the bench with ``registers,arrival_order``, while
+       the root bench runs listed ``registers`` alone. Folding only the RTL
+       and the bench and removing the ECO configurations would drop the
+       arrival-order run, which holds the cases of R-12 and E-01 to E-03,
+       from every bench, gate-level, coverage and mutant check. A tracker
+       back at release 1.1's pick order would then reach SIGNOFF PASS, and
+       nothing would measure the 2,184 sections a symbol.
+     - serious
+     - The fold's first commit sets the bench runs to those of release
+       1.3.1's build, with the arrival-order run, and shows the RTL and the
+       bench equal file for file to that build's copies. The sign-off
+       configuration holds a fault that restores release 1.1's pick order,
+       and the bench must fail on it.
+     - CI's function checks on the folded design (bench, coverage,
+       mutants); the sign-off fault with release 1.1's pick order, seen
+       failing the arrival-order run in the four-state simulator
+   * - R2-02
+     - The tree builder gives a gate that drives one macro pin a branch of
+       its own, which runs well ahead of the registers (run cts-1: a gate's
+       clock at 135 ps, its registers 118 ps later). With ICGx8DC's 36 ps at
+       SS and the wire, such a macro pin lands near 175 ps against registers
+       at 283 to 347 ps, about 170 ps of skew against 80 ps, which is grid
+       bank 5's case (P-03) again at all 15 pins.
+     - serious
+     - The register tree is built with the macro gates' clock pins off it,
+       and each gate then joins the parent net of the register leaf nearest
+       its macro, with delay in its own branch where needed, never a trunk
+       net. The clock tree stage runs the clock report over every sink and
+       stops over the limits.
+     - the clock tree stage's clock report over every ``core_clk`` sink at
+       SS and FF, with its catch case of one gate left on the tree builder's
+       own branch, which must fail; the same report on the final layout
+   * - R2-03
+     - The floorplan derives the outline from every synthesis, while the
+       floorplan check held release 1.1's frozen core (271.944 x 217.62 um)
+       and die. With about 6,380 um2 of cells the core becomes about
+       273.402 x 218.97 um and the die about 62,012 um2, so CI's floorplan
+       check would fail at the fold's landing and again at each RTL change
+       before the freeze. The locked ``die_area_um2`` goal fails every whole
+       run until the new outline is locked.
+     - minor
+     - Until the freeze the check holds the outline to the specification's
+       rule computed from the synthesized netlist. At the freeze its frozen
+       figures are set in the same landing, and ``die_area_um2`` is listed
+       pending with its figure until the lock takes it.
+     - CI's floorplan check and its catch cases at the fold's landing and
+       at the freeze; ``die_area_um2`` on the pending list until the lock
+       takes the new outline
+   * - R2-04
+     - The Size section sets ``PENDING_ENTRIES`` to bring the layout nearest
+       to 50,000 placed cells and lets no other bound override it. At about
+       206 placed cells an entry, 51,400 cells put the nearest value near
+       22, seven entries below the 29 that release 2.0 keeps for its port
+       behaviour. The 51,400 is also release 1.3.1's ECO count, not a fresh
+       layout's.
+     - minor
+     - The specification states that release 2.0 keeps 29 entries, because
+       it keeps release 1.3.1's behaviour at the ports, as an exception to
+       the size rule, and the README's count comes from the 2.0 layout.
+     - the placed-cells row of release 2.0's sign-off run (not yet run)
+
+The clock tree stage's report with its catch case, the RTL freeze and
+release 2.0's sign-off run are still ahead, so R2-02, the freeze's part of
+R2-03 and R2-04 are not covered yet.
+
+The same review found sound the figures quoted from run signoff-16 (3.2 ps
+of insertion and 10.8 ps of skew left, setup +7.1 ps at SS, hold +6.8 ps at
+FF, the read enables at +10.9 and +13.1 ps, 55.0 mW, 51,372 cells), the
+outline's growth of about 1.1%, the bump grid over the new outline, the
+east-band macro stack and the grid columns, nine ``core_clk`` chains of about
+824 registers, the existing fault cases applying to the folded RTL, no
+constraint naming an object of the ECOs alone, the equivalence job's Liberty
+covering the sized gates, and the timing of the configuration reset into
+``core_clk`` logic (about 850 ps of room). It could not show either way
+whether the placed reading of the gate enables, with ideal clocks, is close
+enough to decide the P-02 fallback. About 38 of grid bank 5's inputs may
+need hold repair once its pin moves later, which the base flow's repair
+covers.
