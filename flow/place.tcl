@@ -10,9 +10,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # axil_ pins, so that its tree is compact and its registers are clocked together (its registers spread over
 # 120 um of the east side in run signoff-12, and the last was clocked 43 ps after the first). Only registers
 # keep their unit's name, so a logic cell joins a lane or the corner when every register or joined cell beside
-# it on its signal nets belongs there, and no port or macro is beside it; nets of more than 32 pins (clocks,
-# resets, enables) are passed over. Three rounds take the logic up to three cells from the registers; further
-# rounds reached into logic that the lanes share.
+# it on its signal nets belongs there, and no port or macro is beside it. Wide nets (clocks, resets, enables)
+# are passed over. Three rounds take the logic up to three cells from the registers; further rounds reached
+# into logic that the lanes share.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -43,6 +43,43 @@ if {[dict size $cfg_registers] < 100} {
   error "only [dict size $cfg_registers] cfg_clk registers found behind cfg_clk_root"
 }
 
+# wide signals
+# Synthesis splits a wide signal such as the core reset into inverter copies of a few loads each, and one copy
+# can serve a lane and the section queue at once, which carried the queue's enable logic into lane 3's band.
+# A net therefore counts as wide when the buffer and inverter tree that it belongs to has more than 32 pins.
+set root_of {}
+set tree_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set root $net
+  while {1} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set root $input
+  }
+  dict set root_of $net $root
+  dict incr tree_pins $root [llength [$net getITerms]]
+}
+set wide_nets {}
+dict for {net root} $root_of {
+  if {[dict get $tree_pins $root] > 32} {
+    dict set wide_nets $net 1
+  }
+}
+
 set domain_of {}
 set free {}
 foreach inst [$block getInsts] {
@@ -67,7 +104,7 @@ for {set pass 0} {$pass < 3 && [llength $free]} {incr pass} {
     set domains {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $wide_nets $net]} {
         continue
       }
       if {[llength [$net getBTerms]]} {
