@@ -283,6 +283,35 @@ estimate_parasitics -placement
 # a buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
+# port buffers in the region of their pin
+# The legalizer keeps every cell that is not a member out of a region, so the buffers of the lane, scan and
+# axil_ pins landed 35 to 75 um from their pins. Each port buffer joins the region that holds its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set group ""
+  foreach region [$block getRegions] {
+    set region_box [lindex [$region getBoundaries] 0]
+    if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+      set group [$block findGroup [$region getName]]
+    }
+  }
+  if {$group eq ""} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+}
+
 # test_mode and scan_en are held by case analysis in the functional mode; -case_ports buffers their nets too.
 repair_design -case_ports
 
