@@ -20,18 +20,6 @@ proc edge_time {clock edge} {
 # root by design, so it is left out of every core_clk figure, as the sign-off's offset entry does.
 set divider_pattern u_clock_reset.cfg_divider*
 
-# FROZEN_RELEASE names the release of a frozen layout. There a figure over every sink that breaks its limit is
-# printed as a miss of that release and not judged, while the registers alone are judged as before.
-set frozen_release ""
-if {[info exists ::env(FROZEN_RELEASE)]} {
-  set frozen_release $::env(FROZEN_RELEASE)
-}
-set misses 0
-proc miss {item text} {
-  say "MISS $item: $text, frozen layout of release $::frozen_release"
-  incr ::misses
-}
-
 set macro_cells [get_cells * -filter "is_memory == 1 || is_macro == 1"]
 set macro_names [lmap cell $macro_cells {get_full_name $cell}]
 
@@ -129,22 +117,13 @@ proc output_registers {ports} {
   lsort -unique $result
 }
 
-proc limit_check {item value limit unit} {
+proc limit_check {item value limit unit {where ""}} {
   if {!$::tree_built} {
     fail $item "clocks are ideal, the clock tree is not built"
   } elseif {$value > $limit} {
-    fail $item [format "%.1f %s over the limit of %.1f" $value $unit $limit]
+    fail $item [format "%.1f %s over the limit of %.1f%s" $value $unit $limit $where]
   } else {
     pass $item [format "%.1f %s within %.1f" $value $unit $limit]
-  }
-}
-
-# a figure over every sink, a miss rather than a failure on a frozen layout
-proc sink_check {item value limit unit} {
-  if {$::tree_built && $value > $limit && $::frozen_release ne ""} {
-    miss $item [format "%.1f %s over the limit of %.1f" $value $unit $limit]
-  } else {
-    limit_check $item $value $limit $unit
   }
 }
 
@@ -202,24 +181,47 @@ dict for {clock values} $clock_data {
   say [group_line $clock "macro clock pins" $macros]
 }
 
+# each macro clock pin with its gate's lead
+if {$tree_built} {
+  dict for {clock pins} $macro_arrivals {
+    dict for {name arrival} $pins {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set gate_clock [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+      if {[string match ICG* [get_property $cell ref_name]] && [llength $gate_clock] == 1} {
+        set gate_arrival [get_property $gate_clock arrival_max_rise]
+        say [format "%-8s macro %-48s latency %7.1f ps  gate %s clock %7.1f ps  lead %5.1f ps" $clock $name $arrival \
+          [get_full_name $cell] $gate_arrival [expr {$arrival - $gate_arrival}]]
+      } else {
+        say [format "%-8s macro %-48s latency %7.1f ps  driven by %s (%s)" $clock $name $arrival \
+          [get_full_name $cell] [get_property $cell ref_name]]
+      }
+    }
+  }
+}
+
 # limits over every sink, and over the registers alone where a clock has macro pins
+# A miss names the sinks that set it.
 set limits [dict create core_clk [list $core_insertion_limit $core_skew_limit] cfg_clk [list $cfg_insertion_limit {}] \
   fwd_clk [list $fwd_insertion_limit {}]]
+proc sink_at {values end} {
+  set ordered [lsort -real -stride 2 -index 1 $values]
+  set pin [expr {$end eq "latest" ? [lindex $ordered end-1] : [lindex $ordered 0]}]
+  format "%s at %.1f ps" $pin [dict get $values $pin]
+}
 dict for {clock sinks} $sink_data {
   lassign [dict get $limits $clock] insertion_limit skew_limit
   set registers [dict get $clock_data $clock]
-  lassign [summary $sinks] low high
-  sink_check "$clock insertion" $high $insertion_limit ps
-  if {$skew_limit ne ""} {
-    sink_check "$clock skew" [expr {$high - $low}] $skew_limit ps
-  }
-  if {[dict size $sinks] == [dict size $registers]} {
-    continue
-  }
-  lassign [summary $registers] low high
-  limit_check "$clock register insertion" $high $insertion_limit ps
-  if {$skew_limit ne ""} {
-    limit_check "$clock register skew" [expr {$high - $low}] $skew_limit ps
+  foreach {group values} [list "" $sinks " register" $registers] {
+    if {$group ne "" && [dict size $sinks] == [dict size $registers]} {
+      continue
+    }
+    lassign [summary $values] low high
+    limit_check "$clock$group insertion" $high $insertion_limit ps ", latest [sink_at $values latest]"
+    if {$skew_limit ne ""} {
+      limit_check "$clock$group skew" [expr {$high - $low}] $skew_limit ps \
+        ", earliest [sink_at $values earliest], latest [sink_at $values latest]"
+    }
   }
 }
 # the two clocks' registers against each other
@@ -309,7 +311,4 @@ if {$core_area <= 0 || $cells == 0} {
   }
 }
 
-if {$misses > 0} {
-  say "frozen layout of release $frozen_release: $misses [expr {$misses == 1 ? "miss" : "misses"}] over every sink"
-}
 finish
