@@ -251,29 +251,42 @@ foreach cell $source_cells {
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 
-# macro clock pins off the tree
-# The tree builder gives macros a tree of their own that runs well ahead of the registers, so their clock pins
-# leave the net here and join the register tree at the nearest leaf once it stands.
-set macro_clocks {}
+# macro clock gates off the tree
+# The tree builder gives each clock gate a branch of its own, and in run cts-1 such a branch delivered a gate's
+# clock at 135 ps with its registers 118 ps later. The gates that drive macro clock pins therefore leave the net
+# here, and each joins the register tree once that stands.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      set peers {}
-      foreach other [[$iterm getNet] getITerms] {
-        set master [[$other getInst] getMaster]
-        if {![$master isBlock] && [$master isSequential] && [[$other getMTerm] getSigType] eq "CLOCK"} {
-          lappend peers $other
-        }
-      }
-      lappend macro_clocks [list $iterm $peers]
-      $iterm disconnect
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate ""
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set gate [$source getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    dict set macro_gates [$gate getName] [list $gate $iterm [$gate_clock getNet]]
+    # placement holds the gate, which would refuse the change
+    $gate setDoNotTouch 0
+    $gate_clock disconnect
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock gates taken off the tree: [dict size $macro_gates]"
+
+# CTS_EDITS names a file of changes made here, used to show that the stage rejects a bad tree
+if {[info exists ::env(CTS_EDITS)] && $::env(CTS_EDITS) ne ""} {
+  puts "edits: $::env(CTS_EDITS)"
+  source $::env(CTS_EDITS)
+}
 
 # clock trees
 # LVT buffers keep the insertion delay of the core tree under its limit at the slow corner. Leaves of up to 40
@@ -291,6 +304,85 @@ set_cts_config -skip_nets {core_clk fwd_clk scan_clk}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $clock_skew_limit -max_slew 45 -sink_clustering_size 40 -apply_ndr half -clone_clock_gates
 
+# macro clock gates onto the register tree
+# A net's height counts the buffer and gate stages below it down to the clock pins. A leaf buffer drives
+# register clock pins and no further stage, and its input net is its parent. A net of height 2 or more is a
+# trunk: it feeds at least one stage with a tree of its own, and a gate there is clocked a level or more ahead
+# of its peers (grid bank 5 in releases 1.1 to 1.3, about 130 ps ahead of the other macros). Each gate joins
+# the parent net of the leaf nearest its macro pin whose parent is not a trunk. The walk follows buffers from
+# the root only, so no net behind a gate is taken.
+proc stage_output {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} [$master getName]]} {
+    return ""
+  }
+  if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+    return ""
+  }
+  set output [[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+  expr {[$output getNet] eq "NULL" ? "" : [$output getNet]}
+}
+proc net_height {net} {
+  if {[dict exists $::net_heights $net]} {
+    return [dict get $::net_heights $net]
+  }
+  set height 0
+  foreach iterm [$net getITerms] {
+    set output [stage_output $iterm]
+    if {$output ne ""} {
+      set height [expr {max($height, [net_height $output] + 1)}]
+    }
+  }
+  dict set ::net_heights $net $height
+  return $height
+}
+set net_heights {}
+set leaves {}
+set nets [list [$block findNet core_clk_root]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend nets $output
+    set registers 0
+    foreach load [$output getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && [$master isSequential]
+          && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [net_height $output] == 0 && [net_height $net] == 1} {
+      lappend leaves $inst
+    }
+  }
+}
+puts "register leaves below nets of height 1: [llength $leaves]"
+
+dict for {name entry} $macro_gates {
+  lassign $entry gate macro_pin
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  set parent_net [[$best findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent_net
+  puts [format "macro gate %s joins %s, parent of leaf %s at %.1f um" $name [$parent_net getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
 # divider on its own branch from the root
 set divider_clock_buffer BUFx12f_ASAP7_75t_L
 $divider_clock connect [$block findNet core_clk_root]
@@ -305,40 +397,6 @@ for {set step [expr {$divider_steps - 1}]} {$step >= 0} {incr step -1} {
     -buffer_name divider_clock -net_name divider_clock]
   set load [get_pins [get_full_name $buffer]/A]
 }
-
-# macro clock pins onto the register tree
-# Each pin gets a buffer of its own beside it, a sibling of the nearest leaf buffer of its registers, so that the
-# macro is clocked at the registers' time and their leaf keeps its load.
-set macro_index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm peers
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach peer $peers {
-    foreach driver [[$peer getNet] getITerms] {
-      if {[$driver isOutputSignal] || [[$driver getMTerm] getIoType] eq "OUTPUT"} {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [$driver getInst]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set parent_net [[$best findITerm A] getNet]
-  $iterm connect $parent_net
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pin \
-    -location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index
-  incr macro_index
-}
-detailed_placement
 
 # port budgets on the built tree
 set ::clock_tree_built 1
@@ -386,6 +444,76 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_trees cts_sized
 
+# macro gate branches padded
+# A macro pin that arrives well ahead of the mean of the registers at SS gets buffers in its gate's own branch,
+# beside the gate, so that no shared net is loaded. The cfg_clk divider is left out of the mean. One BUFx2 (LVT)
+# into a gate's clock pin adds about 25 ps at SS.
+proc arrival_at {pin clock {corner ss}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc register_mean {corner} {
+  set times {}
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] $corner] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock] && $inst ne $::divider} {
+      lappend times $time
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_delay_step 25.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set mean [register_mean ss]
+  set padded 0
+  dict for {name entry} $macro_gates {
+    lassign $entry gate macro_pin
+    set pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+    set count [expr {round(($mean - [arrival_at $pin core_clk]) / $macro_delay_step)}]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $name/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay]
+      lappend source_cells [$block findInst [get_full_name $buffer]]
+      incr padded
+    }
+  }
+  if {!$padded} {
+    break
+  }
+  puts "macro gate branches padded: $padded buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach corner {ss ff} {
+  puts [format "registers %s: mean %.1f ps" $corner [register_mean $corner]]
+  dict for {name entry} $macro_gates {
+    lassign $entry gate macro_pin
+    set at_gate [arrival_at [get_pins $name/CLK] core_clk $corner]
+    set at_macro [arrival_at [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] core_clk $corner]
+    puts [format "macro pin %s %s/%s at %.1f ps, gate clock at %.1f ps, lead %.1f ps" $corner \
+      [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] $at_macro $at_gate [expr {$at_macro - $at_gate}]]
+  }
+}
+dict for {name entry} $macro_gates {
+  [lindex $entry 0] setDoNotTouch 1
+}
+
+# CTS_STOP=tree ends the stage here, without the scan_clk branches and repair
+set cts_dir [expr {[info exists ::env(CTS_DIR)] && $::env(CTS_DIR) ne "" ? $::env(CTS_DIR) : "$build/cts"}]
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
+  file mkdir $cts_dir
+  write_db $cts_dir/$design.odb
+  write_def $cts_dir/$design.def
+  write_verilog $cts_dir/$design.v
+  exit
+}
+
 # scan_clk branches balanced for the shift mode
 # In shift, scan_clk reaches each domain's tree through its clock mux, and the muxes stand beside their own pins,
 # far apart. Paths between the domains (the lane FIFO crossings, cfg_clk and core_clk) are timed in shift as
@@ -423,13 +551,6 @@ proc chain {loads cell name from_x from_y to_x to_y step} {
     lappend ::source_cells [[ord::get_db_block] findInst [get_full_name $buffer]]
     set loads [get_pins [get_full_name $buffer]/A]
   }
-}
-proc arrival_at {pin clock} {
-  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
-    error "no arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
 }
 
 set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
@@ -530,7 +651,7 @@ report_corners cts_repaired
 report_clock_trees cts_repaired
 report_design_area
 
-file mkdir $build/cts
-write_db $build/cts/$design.odb
-write_def $build/cts/$design.def
-write_verilog $build/cts/$design.v
+file mkdir $cts_dir
+write_db $cts_dir/$design.odb
+write_def $cts_dir/$design.def
+write_verilog $cts_dir/$design.v
