@@ -12,7 +12,7 @@ HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS)
 TIMING_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: cts route eco final views extract timing_libs handoff_sdc
+.PHONY: cts cts_catches route eco final views extract timing_libs handoff_sdc
 
 $(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
@@ -22,7 +22,23 @@ $(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(
 $(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
 $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl),$(EXTRACT_SPEF) $(TIMING_LIBS)))
 
-# clock trees, setup and hold repair at both corners, then hold repair in scan shift
+# clock report of a clock tree database in DIR, at SS and FF on wires estimated from the placement
+# Every sink of core_clk counts, macro clock pins included. The command fails over the limits of core_clk
+# insertion and skew, or where a corner gives no report.
+cts_clock_report = status=0; \
+  for corner in ss ff; do \
+    MODE=func CORNER=$$corner DEF=$(1)/$(DESIGN).def SPEF= REPORT=$(1)/clock_report_$$corner.txt \
+      $(call pnr_cmd,scripts/clock_report.tcl,$(1)/clock_report_$$corner.log) > /dev/null 2>&1; \
+    if ! grep -q '^RESULT' $(1)/clock_report_$$corner.txt 2>/dev/null; then \
+      echo "FAIL clock report $$corner: no report, see $(1)/clock_report_$$corner.log"; status=1; continue; fi; \
+    grep -E '^(core_clk +(every sink|registers|macro)|cfg_clk +registers|fwd_clk +registers|FAIL)' \
+      $(1)/clock_report_$$corner.txt | sed "s/^/$$corner /"; \
+    if grep -qE '^FAIL core_clk (register )?(insertion|skew):' $(1)/clock_report_$$corner.txt; then status=1; fi; \
+  done; \
+  exit $$status
+
+# clock trees, setup and hold repair at both corners, then hold repair in scan shift, then the clock report
+# A database over the core_clk limits is removed, so that routing cannot start from it.
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts.sum
 	@mkdir -p $(@D)
@@ -31,6 +47,24 @@ $(CTS_DB): $(STAMPS)/cts.sum
 	  STAGE=cts CORNERS=$$corner $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
 	done
 	@grep -E '^cts_repaired (core|cfg|fwd)_clk' $(@D)/cts.log
+	@( $(call cts_clock_report,$(@D)) ) || { rm -f $@; echo "cts: core_clk over its limits, $@ removed"; exit 1; }
+
+# The clock tree stage with one macro clock gate left on the tree builder's own branch must fail the clock
+# report on that gate's macro pin. It runs from the same placed database into a folder of its own and stops
+# after the tree.
+CTS_CATCH = $(BUILD)/cts_catches
+cts_catches: $(PLACED)
+	@rm -rf $(CTS_CATCH) && mkdir -p $(CTS_CATCH)
+	@CTS_DIR=$(CTS_CATCH) CTS_STOP=tree CTS_EDITS=tests/cases/cts_macro_gate_on_tree.tcl \
+	  $(call pnr_cmd,flow/cts.tcl,$(CTS_CATCH)/cts.log) > /dev/null || (tail -20 $(CTS_CATCH)/cts.log; exit 1)
+	@pin=$$(sed -n "s/^edits: macro pin \(.*\) left on the builder's branch$$/\1/p" $(CTS_CATCH)/cts.log); \
+	test -n "$$pin" || { echo "the case names no macro pin, see $(CTS_CATCH)/cts.log"; exit 1; }; \
+	if ( $(call cts_clock_report,$(CTS_CATCH)) ) > $(CTS_CATCH)/clock_report.out 2>&1; then \
+	  cat $(CTS_CATCH)/clock_report.out; echo "the clock report passed $$pin on the tree builder's branch"; exit 1; fi; \
+	grep -E '^(ss|ff) FAIL' $(CTS_CATCH)/clock_report.out; \
+	if ! grep -E '^(ss|ff) FAIL core_clk (insertion|skew):' $(CTS_CATCH)/clock_report.out | grep -qF "$$pin"; then \
+	  echo "the clock report failed, but on no figure set by $$pin"; exit 1; fi; \
+	echo "the clock report rejected $$pin on the tree builder's branch"
 
 # global route, repair on its wires, detailed route
 route: $(ROUTED_DB)
