@@ -14,7 +14,7 @@ OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: cts cts_catches route eco final views extract timing_libs handoff_sdc
 
-$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
+$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
 $(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB)))
@@ -27,6 +27,7 @@ $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_S
 # insertion and skew, or where a corner gives no report.
 cts_clock_report = status=0; \
   for corner in ss ff; do \
+    rm -f $(1)/clock_report_$$corner.txt; \
     MODE=func CORNER=$$corner DEF=$(1)/$(DESIGN).def SPEF= REPORT=$(1)/clock_report_$$corner.txt \
       $(call pnr_cmd,scripts/clock_report.tcl,$(1)/clock_report_$$corner.log) > /dev/null 2>&1; \
     if ! grep -q '^RESULT' $(1)/clock_report_$$corner.txt 2>/dev/null; then \
@@ -47,7 +48,7 @@ $(CTS_DB): $(STAMPS)/cts.sum
 	  STAGE=cts CORNERS=$$corner $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
 	done
 	@grep -E '^cts_repaired (core|cfg|fwd)_clk' $(@D)/cts.log
-	@( $(call cts_clock_report,$(@D)) ) || { rm -f $@; echo "cts: core_clk over its limits, $@ removed"; exit 1; }
+	@( $(call cts_clock_report,$(@D)) ) || { rm -f $@; echo "cts: clock report failed, $@ removed"; exit 1; }
 
 # The clock tree stage with one macro clock gate left on the tree builder's own branch must fail the clock
 # report on that gate's macro pin. It runs from the same placed database into a folder of its own and stops
