@@ -445,9 +445,10 @@ estimate_parasitics -placement
 report_clock_trees cts_sized
 
 # macro gate branches padded
-# A macro pin that arrives well ahead of the mean of the registers at SS gets buffers in its gate's own branch,
-# beside the gate, so that no shared net is loaded. The cfg_clk divider is left out of the mean. One BUFx2 (LVT)
-# into a gate's clock pin adds about 25 ps at SS.
+# A macro pin more than half a delay buffer ahead of the registers' mean at SS gets that delay in its gate's own
+# branch, as buffers beside the gate, so that no shared net is loaded. The mean is the aim, not the earliest
+# register, so that the pin keeps its place among the registers as routing widens their spread. One BUFx2 (LVT)
+# into a gate's clock pin adds about 25 ps at SS. The cfg_clk divider is left out of the mean.
 proc arrival_at {pin clock {corner ss}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
