@@ -377,6 +377,9 @@ dict for {name entry} $macro_gates {
       set best $leaf
     }
   }
+  if {$best eq ""} {
+    error "no register leaf below a net of height 1 for $name"
+  }
   set parent_net [[$best findITerm A] getNet]
   [$gate findITerm CLK] connect $parent_net
   puts [format "macro gate %s joins %s, parent of leaf %s at %.1f um" $name [$parent_net getName] [$best getName] \
