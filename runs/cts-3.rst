@@ -70,6 +70,12 @@ every clock wire as M5 of default width, where the upper half of the levels is
 routed with double width and spacing on M6 and M7, and it reads the tree 32 ps
 later at the top than the global routes do.
 
+Two trials on the tree stopped there. A skew limit of 54 ps, which the
+builder's own message named as leaving room, gave the same tree. The
+functional gates held where placement put them, so that the builder could not
+move the prefetch gate, gave 393.4 to 457.8 ps: the builder needs to move the
+gates that it copies.
+
 Not run: routing, the final layout's report and the sign-off. The cts stage
 removes its database when the report fails, so routing cannot start from this
 placement.
