@@ -12,7 +12,7 @@ HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS)
 TIMING_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: cts cts_catches route eco final views extract timing_libs handoff_sdc
+.PHONY: cts cts_catches cts_trunk_catches route eco final views extract timing_libs handoff_sdc
 
 $(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
@@ -22,13 +22,13 @@ $(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(
 $(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
 $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl),$(EXTRACT_SPEF) $(TIMING_LIBS)))
 
-# clock report of a clock tree database in DIR, at SS and FF on wires estimated from the placement
+# clock report of a clock tree database in DIR, at SS and FF on the wires of a global route
 # Every sink of core_clk counts, macro clock pins included. The command fails over the limits of core_clk
 # insertion and skew, or where a corner gives no report.
 cts_clock_report = status=0; \
   for corner in ss ff; do \
     rm -f $(1)/clock_report_$$corner.txt; \
-    MODE=func CORNER=$$corner DEF=$(1)/$(DESIGN).def SPEF= REPORT=$(1)/clock_report_$$corner.txt \
+    MODE=func CORNER=$$corner DEF=$(1)/$(DESIGN).def SPEF= WIRES=global_route REPORT=$(1)/clock_report_$$corner.txt \
       $(call pnr_cmd,scripts/clock_report.tcl,$(1)/clock_report_$$corner.log) > /dev/null 2>&1; \
     if ! grep -q '^RESULT' $(1)/clock_report_$$corner.txt 2>/dev/null; then \
       echo "FAIL clock report $$corner: no report, see $(1)/clock_report_$$corner.log"; status=1; continue; fi; \
@@ -52,7 +52,8 @@ $(CTS_DB): $(STAMPS)/cts.sum
 
 # The clock tree stage with one macro clock gate left on the tree builder's own branch must fail the clock
 # report on that gate's macro pin. It runs from the same placed database into a folder of its own and stops
-# after the tree.
+# after the tree. The tree builder balances that branch against the registers (grid bank 4's pin at 326.6 ps
+# at SS among registers at 304.4 to 337.3 ps, run cts-4), so the report passes it and this target fails.
 CTS_CATCH = $(BUILD)/cts_catches
 cts_catches: $(PLACED)
 	@rm -rf $(CTS_CATCH) && mkdir -p $(CTS_CATCH)
@@ -66,6 +67,20 @@ cts_catches: $(PLACED)
 	if ! grep -E '^(ss|ff) FAIL core_clk (insertion|skew):' $(CTS_CATCH)/clock_report.out | grep -qF "$$pin"; then \
 	  echo "the clock report failed, but on no figure set by $$pin"; exit 1; fi; \
 	echo "the clock report rejected $$pin on the tree builder's branch"
+
+# The report on the clock tree database must fail on grid bank 4's gate moved from its leaf's parent net to a
+# trunk net, and name that gate's macro pin.
+CTS_TRUNK_CATCH = $(BUILD)/cts_trunk_catches
+cts_trunk_catches: $(CTS_DB)
+	@rm -rf $(CTS_TRUNK_CATCH) && mkdir -p $(CTS_TRUNK_CATCH)
+	@ln -s $(abspath $(BUILD))/cts/$(DESIGN).def $(CTS_TRUNK_CATCH)/$(DESIGN).def
+	@if ( export MEASURE_EDITS=tests/cases/cts_macro_gate_on_trunk.tcl; $(call cts_clock_report,$(CTS_TRUNK_CATCH)) ) \
+	    > $(CTS_TRUNK_CATCH)/clock_report.out 2>&1; then \
+	  echo "the clock report passed a macro gate on a trunk net"; exit 1; fi
+	@grep -E '^(ss|ff) FAIL' $(CTS_TRUNK_CATCH)/clock_report.out
+	@grep -E '^(ss|ff) FAIL core_clk skew:' $(CTS_TRUNK_CATCH)/clock_report.out | \
+	  grep -qF 'u_grid_memory.g_bank[4].u_sram.u_macro/clk'
+	@echo "the clock report rejected grid bank 4's gate on a trunk net"
 
 # global route, repair on its wires, detailed route
 route: $(ROUTED_DB)

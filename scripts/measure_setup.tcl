@@ -95,7 +95,8 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 
-say "corner $corner, mode $mode, [file tail $def_file][expr {$spef_file eq "" ? ", wires estimated from placement" : ", [file tail $spef_file]"}]"
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route" ? "a global route" : "placement"}]
+say "corner $corner, mode $mode, [file tail $def_file][expr {$spef_file eq "" ? ", wires estimated from $wires" : ", [file tail $spef_file]"}]"
 
 read_sdc $sdc_file
 
@@ -106,10 +107,22 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_clk]
 }
 
+# Without parasitics the wires are estimated as the layout stages estimate them, from the extraction rules,
+# either from the placement or, with env(WIRES) global_route, from a global route of the loaded layout. On
+# the clock tree database the placement estimate read the core_clk registers about 40 ps earlier than the
+# global route did.
 if {$spef_file ne ""} {
   read_spef $spef_file
 } else {
-  estimate_parasitics -placement
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  if {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
+    source flow/settings.tcl
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    global_route
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # MEASURE_EDITS names a file of changes to the loaded design, used to show that a script rejects a bad one
