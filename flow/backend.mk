@@ -12,7 +12,7 @@ HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS)
 TIMING_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: cts cts_catches cts_trunk_catches route eco final views extract timing_libs handoff_sdc
+.PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract timing_libs handoff_sdc
 
 $(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
@@ -81,6 +81,19 @@ cts_trunk_catches: $(CTS_DB)
 	@grep -E '^(ss|ff) FAIL core_clk skew:' $(CTS_TRUNK_CATCH)/clock_report.out | \
 	  grep -qF 'u_grid_memory.g_bank[4].u_sram.u_macro/clk'
 	@echo "the clock report rejected grid bank 4's gate on a trunk net"
+
+# each macro gate's enable at the gate's clock pin, every path into and out of each macro and the worst path
+# of each clock, in the functional mode on the clock tree database with a global route's wires, setup at SS
+# and hold at FF; a negative slack at a gate or a macro fails
+cts_macro_paths: $(CTS_DB)
+	@status=0; \
+	for corner in ss ff; do \
+	  MODE=func CORNER=$$corner DEF=$(BUILD)/cts/$(DESIGN).def SPEF= WIRES=global_route \
+	    REPORT=$(BUILD)/cts/macro_paths_$$corner.txt \
+	    $(call pnr_cmd,scripts/macro_paths.tcl,$(BUILD)/cts/macro_paths_$$corner.log) > /dev/null 2>&1 || status=1; \
+	  if test -s $(BUILD)/cts/macro_paths_$$corner.txt; then cat $(BUILD)/cts/macro_paths_$$corner.txt; \
+	  else echo "FAIL macro paths $$corner: no report"; status=1; fi; \
+	done; exit $$status
 
 # global route, repair on its wires, detailed route
 route: $(ROUTED_DB)

@@ -44,4 +44,4 @@ release-4,86ef647,release,7.2,0,9.0,0,0,51401,59180,clean checkout; signoff --re
 eco2-7,f1c0a62,eco,7.1,0,6.8,0,0,51372,59180,correlation: router's extraction 19 ps and joint gate inputs 11 ps of the 30 ps gap; bank 5 branch delay to 277.6 ps; repair on the sign-off's parasitics; 12 setup buffers; first build moved 5 cells (repair held firm in the second, 89853a5)
 signoff-16,00b5831,signoff,7.1,0,6.8,0,0,51372,59180,clean checkout; SIGNOFF PASS 1.1 (28) 1.2 (29) 1.3.1 (29); every own check passes; core_clk skew over every sink 69.2 ps; 29 cells added 218 nets rerouted; 55.0 mW
 release-5,00b5831,release,7.1,0,6.8,0,0,51372,59180,clean checkout; signoff --release of release 1.3.1: SIGNOFF PASS, 30 passed
-cts-3,42a1725,cts,-6.5,-6.5,10.2,,,50613,59758,macro gates joined to the register tree; clock report on estimated wires fails core_clk insertion 359.7 ps at SS (skew 46.6); global routes read 327.8 ps; catch case passes the report, record
+cts-3,234d141,cts,-6.5,-6.5,10.2,,,50613,59758,macro gates joined to the register tree; clock report on estimated wires fails core_clk insertion 359.7 ps at SS (skew 46.6); global routes read 327.8 ps; catch case passes the report, record
