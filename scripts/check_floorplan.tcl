@@ -35,9 +35,9 @@ set target_top_layer M7
 set target_chain_ports 16
 set target_chain_limit 1000
 set grid_orient {MY R0 MY R0 MY}
-# core and die of the outline frozen with the RTL; until the freeze the outline follows the rule alone
-set frozen_core {}
-set frozen_die {}
+# core and die of the outline frozen with the RTL of release 2.0
+set frozen_core {273.24 218.70}
+set frozen_die {277.56 223.02}
 
 # settings
 check [expr {$core_utilization == $target_utilization}] "starting utilization setting $core_utilization"

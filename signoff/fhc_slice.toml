@@ -108,8 +108,13 @@ fails = "bench"
 name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree, so it stands on a short branch of its own off the core_clk root, ahead of the core_clk registers; it takes no port directly, since cfg_phase is registered first"
 
-# core of the outline frozen with the RTL (271.944 x 217.62 um); the limits hold the die
+# core of the outline frozen with the RTL of release 2.0 (273.24 x 218.70 um); the limits hold the die
 [[goal]]
 figure = "core_area_um2"
-min = 59180
-max = 59181
+min = 59757
+max = 59758
+
+# the workload run's power, release 1.3.1's bound (55.0 mW measured there)
+[[goal]]
+figure = "power_mw"
+max = 58
