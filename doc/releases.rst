@@ -1,16 +1,80 @@
 Quandary-FHC slice release notes
 ================================
 
-Every release of ``fhc_slice`` is built on the RTL frozen at commit 3c38b6b
-with 29 pending entries and on the outline that it gives at 56% utilization.
-Releases 1.0 and 1.1 are layouts of that RTL. Release 1.2 is the functional
-ECO eco1 on the routed layout of release 1.1, release 1.3 is the power
-recovery ECO eco2 on the routed layout of release 1.2, and release 1.3.1
-revises eco2 on the same layout. ``make signoff`` on a clean checkout
-rebuilds release 1.1's layout and every ECO on it, so one run gives the
-figures of each release that its commit builds. SS is 0.63 V and 100 C with
-5% OCV. Every figure names its commit and run, and the runs are recorded in
-``runs/``.
+Releases 1.0 to 1.3.1 of ``fhc_slice`` are built on the RTL frozen at commit
+3c38b6b with 29 pending entries and on the outline that it gives at 56%
+utilization. Releases 1.0 and 1.1 are layouts of that RTL. Release 1.2 is the
+functional ECO eco1 on the routed layout of release 1.1, release 1.3 is the
+power recovery ECO eco2 on the routed layout of release 1.2, and release 1.3.1
+revises eco2 on the same layout. Each is rebuilt from its own commit, where
+``make signoff`` on a clean checkout builds release 1.1's layout and every
+ECO on it. Release 2.0 holds both ECOs in its RTL and is laid out afresh. SS is
+0.63 V and 100 C with 5% OCV. Every figure names its commit and run, and the
+runs are recorded in ``runs/``.
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 keeps the function of release 1.3.1 at every port and lays it
+out afresh. ``rtl/`` is release 1.1's frozen RTL with the patches of eco1 and
+eco2 applied in that order, and ``tb/`` is release 1.1's bench with eco1's
+patch, as the ECO builds applied them. Both equal the copies that release
+1.3.1's build made, file for file, and the bench runs include the
+arrival-order run that held the cases of eco1 (run fold-1). A sign-off fault
+that restores release 1.1's pick order in the tracker must fail the bench,
+and does. The eco1 and eco2 patches, sign-off configurations, make rules and
+scripts are gone from the head, with the macro clock arrival check against
+release 1.2. The base flow keeps its own repair stage on the routed layout.
+Synthesis gives the netlist of release 1.3.1's twice-patched synthesis,
+37,441 cells, against 35,317 in release 1.1.
+
+Placement finds the clock gate of every macro clock pin by query, sizes it
+to ICGx8DC and fixes it beside its pin. The lanes' placement regions had
+carried some of the section queue's enable logic into lane 3's band through
+a reset copy that both share, which left ``core_clk`` 139.3 ps short at
+placement. With wide buffer trees passed over and every port buffer in its
+pin's region, placement meets every clock in both modes, ``core_clk`` at
++38.3 ps (run place-3). The clock tree is built with the macro gates off it,
+and each gate then joins the parent net of the register leaf nearest its
+macro. On a global route of the tree every ``core_clk`` sink, the 15 macro
+clock pins included, lies between 304.4 and 339.5 ps at SS (skew 35.1 ps)
+and between 175.5 and 206.1 ps at FF (skew 30.6 ps), and the tree stage stops
+over the limits (run cts-4). The least macro gate enable slack is +93.7 ps at
+SS, so design review P-02's fallback is not needed and the RTL is frozen as
+folded. The outline by the specification's rule is a die of 277.56 x
+223.02 um, 1.0% larger than release 1.3.1's, with every pin on its edge in
+release 1.3.1's order (run freeze-1).
+
+.. list-table:: Release 2.0 so far against release 1.3.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1 (signoff-16)
+     - release 2.0 (run)
+   * - die
+     - 276.264 x 221.94 um
+     - 277.56 x 223.02 um (freeze-1)
+   * - cells
+     - 51,372 routed
+     - 43,216 placed, 51,196 with the tree (place-3, cts-4)
+   * - ``core_clk`` over every sink, SS
+     - 277.6 to 346.8 ps, skew 69.2 ps, extracted
+     - 304.4 to 339.5 ps, skew 35.1 ps, global route (cts-4)
+   * - ``core_clk`` over every sink, FF
+     - skew 44.1 ps, extracted
+     - 175.5 to 206.1 ps, skew 30.6 ps, global route (cts-4)
+   * - grid bank 5's clock pin, SS
+     - 277.6 ps, delayed on its own branch
+     - 321.4 ps, on a leaf's parent net (cts-4)
+   * - register files' read enables at their gates, SS
+     - +10.9, +13.1 ps, extracted
+     - +171.7, +168.5 ps, global route (cts-4)
+
+Open in release 2.0: the lock's ``die_area_um2`` goal, which stands pending
+with the new figure, the catch case of a gate left on the tree builder's own
+branch, which that builder balances, and routing. A trial route left 289
+detailed routing violations over grid banks 2 and 8. Routing, extraction,
+the own checks on the routed layout, the views and the sign-off follow.
 
 Release 1.3.1
 -------------
@@ -39,7 +103,8 @@ PASS for releases 1.1 (28 checks), 1.2 (29) and 1.3.1 (29), each hand-off
 read back alone within 1 ps of its sign-off, and every own check passed on
 the three layouts. ``signoff run signoff/fhc_slice_eco2.toml --release`` on the same checkout
 gave SIGNOFF PASS with 30 checks (run release-5). The pending list is empty. The committed
-views, scan table and layout picture are release 1.3.1's. Power by class in
+views, scan table and layout picture are release 1.3.1's. The release is rebuilt from its commit:
+``git checkout 00b5831`` and ``make signoff``, which builds its views in ``build/eco2/handoff/``. Power by class in
 the workload run (run signoff-16, ``scripts/power_classes.py``) is grid
 macros 0.65 mW, egress macros 2.24, register files 0.83, clock tree 4.07 (the
 15 gates and bank 5's two buffers included), registers 5.95, logic 2.67,
