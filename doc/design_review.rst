@@ -651,9 +651,16 @@ test or run.
        the size rule, and the README's count comes from the 2.0 layout.
      - the placed-cells row of release 2.0's sign-off run (not yet run)
 
-The clock tree stage's report with its catch case, the RTL freeze and
-release 2.0's sign-off run are still ahead, so R2-02, the freeze's part of
-R2-03 and R2-04 are not covered yet.
+Run cts-4 covers R2-02 on the clock tree database: every ``core_clk`` sink
+lies between 304.4 and 339.5 ps at SS on a global route, the macro pins among
+the registers. Its catch case is not caught, because the tree builder
+balances a gate's own branch with the registers (grid bank 4's pin at
+326.6 ps among registers at 304.4 to 337.3 ps), so the failing case of the
+finding did not occur on this builder and ``make cts_catches`` stays as a
+listed miss. A gate moved to a trunk net fails the same report with 128.6 ps
+of skew (``make cts_trunk_catches``). Run freeze-1 covers the freeze's part
+of R2-03, and the same report on the final layout and R2-04's placed-cells
+row wait for release 2.0's routing and sign-off.
 
 The same review found sound the figures quoted from run signoff-16 (3.2 ps
 of insertion and 10.8 ps of skew left, setup +7.1 ps at SS, hold +6.8 ps at
