@@ -60,14 +60,16 @@ Synthesis of the folded RTL gives the netlist that release 1.3.1's build
 synthesized from its twice-patched copy for the ECO's equivalence: 37,441
 cells, 12,843 registers, 33,037.1 um2 and a worst slack of -161.0 ps, in both.
 Release 1.1's synthesis, the last one of a frozen RTL, had 35,317 cells. By
-unit (the second synthesis that keeps unit names):
+unit (the second synthesis that keeps unit names), the folded RTL gives the
+same table as the twice-patched copy of release 1.3.1's build, synthesized by
+the same script for this record, and differs from release 1.1 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - release 1.1 cells
-     - release 2.0 cells
+     - release 2.0 and 1.3.1 cells
      - registers, 1.1 / 2.0
    * - four lanes
      - 11,150
