@@ -80,10 +80,11 @@ ACTIVITY_SIM      = poppy sim --threads $(THREADS) --build-threads $(THREADS) --
 .PHONY: macro_activity
 macro_activity:
 	@test -n "$(ACTIVITY_FILES)" || { echo "macro_activity: no ACTIVITY_FILES"; exit 1; }
+	@test -s $(ACTIVITY_DIR)/pins.svh || { echo "macro_activity: no pins.svh in $(ACTIVITY_DIR)"; exit 1; }
 	@mkdir -p $(ACTIVITY_DIR) && rm -f $(ACTIVITY_DIR)/activity.log
 	@printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/files.f
 	@status=0; \
-	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_SIM) +incdir+$(abspath tests/activity) -f $(ACTIVITY_DIR)/files.f \
+	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_SIM) +incdir+$(abspath $(ACTIVITY_DIR)) -f $(ACTIVITY_DIR)/files.f \
 	  --top fhc_slice_tb --top macro_activity +test=$(ACTIVITY_TEST) > $(ACTIVITY_DIR)/activity.log 2>&1 || status=1; \
 	grep -E '^(BENCH|ERROR [0-9])' $(ACTIVITY_DIR)/activity.log; \
 	if grep -q '^activity:' $(ACTIVITY_DIR)/activity.log; then \
