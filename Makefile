@@ -142,7 +142,7 @@ ACTIVITY_BENCH    = $(abspath tb/fhc_model.sv tb/fhc_slice_tb.sv tests/activity/
 ACTIVITY_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 ACTIVITY_CELLS    = $(STDCELL_MODELS) $(MACRO_MODELS)
 
-.PHONY: macro_activity_all macro_activity_rtl macro_activity_netlist macro_activity_catches \
+.PHONY: macro_activity_all macro_activity_rtl macro_activity_netlist macro_activity_catches activity_pins_catches \
         macro_activity_netlist_catches
 
 macro_activity_all:
@@ -153,17 +153,39 @@ macro_activity_all:
 	done; \
 	exit $$status
 
-macro_activity_rtl:
+# the RTL elaborated flat, as the equivalence job's reference, for the macro instances of the activity check
+ACTIVITY_RTL_REFERENCE = $(ACTIVITY)/rtl_reference.v
+$(ACTIVITY_RTL_REFERENCE): $(RTL)
+	@mkdir -p $(@D)
+	$(call ref_cmd,$(DESIGN),$@,$(RTL)) > $(@D)/rtl_reference.log 2>&1 || (tail -20 $(@D)/rtl_reference.log; exit 1)
+
+# NETLIST VIEW DIR: the pin list of the activity run in DIR, from the netlist's macro instances
+activity_pins_cmd = mkdir -p $(3) && python3 scripts/activity_pins.py $(1) $(ACTIVITY_RTL_REFERENCE) $(2) $(3)/pins.svh
+
+macro_activity_rtl: $(ACTIVITY_RTL_REFERENCE) $(SYNTH_NET)
+	@$(call activity_pins_cmd,$(SYNTH_NET),rtl,$(ACTIVITY)/rtl_$(ACTIVITY_TEST))
 	@$(MAKE) -s macro_activity ACTIVITY_DIR=$(ACTIVITY)/rtl_$(ACTIVITY_TEST) \
 	  ACTIVITY_FILES="$(ACTIVITY_BENCH) $(abspath $(RTL) $(wildcard tb/models/*.v))"
 
 # the kit's models exist for RVT only, so the simulated copy names every cell by its RVT twin
-macro_activity_netlist:
+macro_activity_netlist: $(ACTIVITY_RTL_REFERENCE)
 	@test -s $(ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ACTIVITY_NETLIST)"; exit 1; }
-	@mkdir -p $(ACTIVITY)/netlist_$(ACTIVITY_TEST)
+	@$(call activity_pins_cmd,$(ACTIVITY_NETLIST),netlist,$(ACTIVITY)/netlist_$(ACTIVITY_TEST))
 	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(ACTIVITY_NETLIST) > $(ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v
 	@$(MAKE) -s macro_activity ACTIVITY_VIEW=netlist ACTIVITY_DIR=$(ACTIVITY)/netlist_$(ACTIVITY_TEST) \
 	  ACTIVITY_FILES="$(ACTIVITY_BENCH) $(ACTIVITY_CELLS) $(abspath $(ACTIVITY)/netlist_$(ACTIVITY_TEST)/netlist.v)"
+
+# the pin list must refuse a netlist whose macro instances differ from the RTL's
+activity_pins_catches: $(ACTIVITY_RTL_REFERENCE) $(SYNTH_NET)
+	@mkdir -p $(ACTIVITY)/pins_catches
+	@sed -E -f tests/cases/macro_instance_renamed.sed $(SYNTH_NET) > $(ACTIVITY)/pins_catches/netlist.v
+	@if cmp -s $(SYNTH_NET) $(ACTIVITY)/pins_catches/netlist.v; then \
+	  echo "tests/cases/macro_instance_renamed.sed changed nothing"; exit 1; fi
+	@if python3 scripts/activity_pins.py $(ACTIVITY)/pins_catches/netlist.v $(ACTIVITY_RTL_REFERENCE) rtl \
+	    $(ACTIVITY)/pins_catches/pins.svh > $(ACTIVITY)/pins_catches/out.txt 2>&1; then \
+	  echo "activity_pins.py passed a netlist with a renamed macro instance"; exit 1; fi
+	@grep -E '^FAIL' $(ACTIVITY)/pins_catches/out.txt
+	@echo "activity_pins.py refused the renamed macro instance"
 
 # DIR VIEW FILES PIN: the activity run must fail, with PIN the one pin whose edges differ from its accesses
 activity_catch_cmd = if $(MAKE) -s macro_activity ACTIVITY_VIEW=$(2) ACTIVITY_DIR=$(1)/run ACTIVITY_FILES="$(3)" \
@@ -175,8 +197,9 @@ activity_catch_cmd = if $(MAKE) -s macro_activity ACTIVITY_VIEW=$(2) ACTIVITY_DI
 
 # the check must fail on grid bank 5's clock gate held open, which the bench passes, and flag that pin alone
 ACTIVITY_FAULT = $(ACTIVITY)/fault
-macro_activity_catches:
+macro_activity_catches: $(ACTIVITY_RTL_REFERENCE) $(SYNTH_NET)
 	@rm -rf $(ACTIVITY_FAULT) && mkdir -p $(ACTIVITY_FAULT)
+	@$(call activity_pins_cmd,$(SYNTH_NET),rtl,$(ACTIVITY_FAULT)/run)
 	@cp -r rtl $(ACTIVITY_FAULT)/
 	@patch -s -p1 -d $(ACTIVITY_FAULT) --no-backup-if-mismatch < tests/faults/macro_gate_held_open.patch
 	@$(call activity_catch_cmd,$(ACTIVITY_FAULT),rtl,$(ACTIVITY_BENCH) \
@@ -184,9 +207,10 @@ macro_activity_catches:
 
 # the same on the layout netlist, with the write clock gate of the high record macro tied open
 ACTIVITY_NETLIST_FAULT = $(ACTIVITY)/netlist_fault
-macro_activity_netlist_catches:
+macro_activity_netlist_catches: $(ACTIVITY_RTL_REFERENCE)
 	@test -s $(ACTIVITY_NETLIST) || { echo "FAIL no layout netlist $(ACTIVITY_NETLIST)"; exit 1; }
 	@rm -rf $(ACTIVITY_NETLIST_FAULT) && mkdir -p $(ACTIVITY_NETLIST_FAULT)
+	@$(call activity_pins_cmd,$(ACTIVITY_NETLIST),netlist,$(ACTIVITY_NETLIST_FAULT)/run)
 	@sed -E -f tests/cases/macro_gate_held_open.sed $(ACTIVITY_NETLIST) | \
 	  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' > $(ACTIVITY_NETLIST_FAULT)/netlist.v
 	@if ! grep -q "ENA(1'b1)" $(ACTIVITY_NETLIST_FAULT)/netlist.v; then \

@@ -27,6 +27,7 @@ run_check bench_four_state_catches make bench_four_state_catches
 run_check macro_activity make macro_activity_rtl THREADS=4
 run_check macro_activity_backpressure make macro_activity_rtl ACTIVITY_TEST=backpressure THREADS=4
 run_check macro_activity_catches make macro_activity_catches THREADS=4
+run_check activity_pins_catches make activity_pins_catches
 run_check xcheck make xcheck
 run_check xcheck_catches make xcheck_catches
 run_check place make place

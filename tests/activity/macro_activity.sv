@@ -1,34 +1,7 @@
 module macro_activity;
 
-  localparam int PINS = 15;
-
-  localparam string PIN_NAME[PINS] = '{
-    "u_grid_memory.g_bank[0].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[1].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[2].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[3].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[4].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[5].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[6].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[7].u_sram.u_macro/clk",
-    "u_grid_memory.g_bank[8].u_sram.u_macro/clk",
-    "u_egress_fifo.g_macro[0].u_sram.u_macro/clk",
-    "u_egress_fifo.g_macro[1].u_sram.u_macro/clk",
-    "u_section_queue.u_record_low.u_macro/rclk",
-    "u_section_queue.u_record_low.u_macro/wclk",
-    "u_section_queue.u_record_high.u_macro/rclk",
-    "u_section_queue.u_record_high.u_macro/wclk"
-  };
-
-  // clock pin and access enable of each macro port, in the order of PIN_NAME
-  wire [PINS-1:0] pin_clk;
-  wire [PINS-1:0] access;
-
-`ifdef ACTIVITY_NETLIST
-  `include "pins_netlist.svh"
-`else
-  `include "pins_rtl.svh"
-`endif
+  // the pins, their names and their access enables, generated from the netlist's macro instances
+  `include "pins.svh"
 
   wire core_clk = fhc_slice_tb.dut.core_clk;
 
