@@ -171,10 +171,12 @@ rejects grid bank 5's gate held open in the RTL and the high register file's
 write gate tied open in the netlist, each time with that pin alone
 mismatched. The netlist runs are zero delay, so they prove the gates' logic
 and connection, not glitches or enable timing, which the timing checks
-cover. The monitor's list of the 15 pins is kept by hand in two include
-files, one for the RTL's names and one for the netlist's. A renamed pin
-fails at elaboration, but a macro added later would be left out until the
-lists name it. The monitor counts from the release of the ``core_rst_n``
+cover. The monitor's list of the 15 pins is generated for each run from the
+macro instances of the netlist that the run reads (the synthesized netlist
+for the RTL runs), with each kit macro's clock pins and access enables, and
+the instances must equal those of the RTL's flat reference. A macro added or
+renamed in one and not the other fails before the simulation starts
+(``make activity_pins_catches``, in CI). Release 1.3.1 kept the list by hand. The monitor counts from the release of the ``core_rst_n``
 pin, not of the synchronized reset, and the workload has a single release. A
 gate whose enable is held at 0 stops its macro and fails every bench run.
 
