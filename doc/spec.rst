@@ -105,14 +105,62 @@ and hold checks of their own. The one exception is the ``cfg_clk`` divider
 (``u_clock_reset.cfg_divider``). It stands on its own early branch as the
 source of the ``cfg_clk`` tree (see above), which is also the reason of the
 sign-off configuration's offset entry, and the clock report prints it as
-excluded with its arrival (69.0 ps at SS, 39.6 ps at FF). The limits are
-those of the requirements: ``core_clk`` insertion 350 ps and skew 80 ps,
-``cfg_clk`` insertion 420 ps, ``fwd_clk`` insertion 350 ps.
+excluded with its arrival (69.0 ps at SS and 39.6 ps at FF on release 1.3.1's
+layout). The limits are those of the requirements: ``core_clk`` insertion
+350 ps and skew 80 ps, ``cfg_clk`` insertion 420 ps, ``fwd_clk`` insertion
+350 ps.
+
+The clock tree stage runs the clock report on its own database at SS and FF.
+It fails when ``core_clk`` is over 350 ps of insertion or 80 ps of skew, and
+its database is then removed, so routing cannot start from that tree. The
+report reads the wires of a global route of the tree with the kit's
+extraction rules, because no estimate from the placement stands for the
+routed tree. On release 2.0's tree the placement estimate read the
+``core_clk`` sinks at 332.8 to 377.7 ps with the layers' own resistance and
+capacitance, and at 258.6 to 298.1 ps with the extraction rules, about 40 ps
+earlier than the global route (run cts-4). Release 1.1's latest register
+moved from 289.7 ps at this stage to 310.6 ps once routed.
+
+.. list-table:: Clock report on release 2.0's clock tree database, global route (run cts-4)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk``, every sink
+     - 7,429
+     - 304.4 to 339.5, skew 35.1
+     - 175.5 to 206.1, skew 30.6
+   * - ``core_clk``, registers
+     - 7,414
+     - 304.4 to 337.3, skew 32.9
+     - 175.5 to 204.7, skew 29.1
+   * - ``core_clk``, macro clock pins
+     - 15
+     - 310.9 to 339.5, skew 28.6
+     - 184.9 to 206.1, skew 21.2
+   * - ``cfg_clk``, registers
+     - 316
+     - 326.6 to 330.6, skew 4.1
+     -
+   * - ``fwd_clk``, registers
+     - 5,112
+     - 192.0 to 206.5, skew 14.4
+     -
+
+The tree meets the limits with every sink counted, and also the aims of
+340 ps and 70 ps, which leave 10 ps of room for the variation that the chip's
+flat timing adds. Release 1.3.1 left only 3.2 ps of insertion and 10.8 ps of
+skew. The macro pins lie among the registers, and grid bank 2's pin is the
+latest sink, 2.2 ps after the latest register at SS. These figures come
+before routing, and the same report is read again on the final layout.
 
 Up to release 1.3 the clock report, like the sign-off's clock figure, counted
-register clock pins only. Grid bank 5's leaf hangs on a trunk net (see Macro
-clocks), so its pin was 70 to 100 ps earlier than every other sink, and the
-skew over every sink was missed in each of those releases:
+register clock pins only. In releases 1.1 to 1.3.1 grid bank 5's leaf hung on
+a trunk net (see Macro clocks), so in releases 1.1 to 1.3 its pin was 70 to
+100 ps earlier than every other sink, and the skew over every sink was missed
+in each of those three releases:
 
 .. list-table:: ``core_clk`` over every sink, clock report on the final layouts (ps)
    :header-rows: 1
@@ -149,8 +197,10 @@ skew over every sink was missed in each of those releases:
      - grid bank 5
 
 Releases 1.1 and 1.2 are frozen, so their figures stand as misses of those
-releases. Release 1.3.1 moves bank 5's pin into the skew by design (see Macro
-clocks).
+releases. Release 1.3.1 moved bank 5's pin into the skew by design, on a
+delayed branch of its own (see Macro clocks). In release 2.0 bank 5's gate
+joins the register tree like the other macro gates, and its pin arrives at
+321.4 ps at SS.
 
 Modes
 -----
@@ -780,44 +830,140 @@ In scan shift ``test_en`` is 1, every gate is open, and every macro sees
 ``scan_clk`` as in release 1.2. The gates hold no scanned state.
 
 In the RTL every gate is the wrapper's ``ICGx1_ASAP7_75t_R``, which cannot
-drive a macro clock pin of 25 fF (design review P-01). In release 1.2 each
-macro clock pin is driven alone by a leaf buffer of the ``core_clk`` tree. The
-ECO puts an ``ICGx8DC_ASAP7_75t_L`` in place of that leaf. The gate takes the
-leaf's input net and place and drives the macro pin alone, and the leaf goes.
-Its enable is the net on its own macro's ``ce_in``, ``ren_in`` or ``wen_in``,
-which the RTL drives from the same signal. ICGx8DC has about the delay of the
-BUFx6f and BUFx12f leaves on the macro pin, so the pins keep their arrival
-within 10 ps of release 1.2 at SS and FF.
+drive a macro clock pin of 25 fF (design review P-01). Placement finds each
+clock gate whose output drives a macro clock pin (``clk``, ``rclk`` or
+``wclk``) by query, and stops when a pin is driven by anything else or when it
+finds other than 15 gates. Before global placement each gate is sized to
+``ICGx8DC_ASAP7_75t_L`` and fixed beside its pin, in the row at the pin's
+height on the side of the macro nearer the pin, just outside the halo. The
+placer then brings the enable logic to the gate, and the wire to the macro pin
+stays a few microns long. The gates are kept from repair. ICGx8DC was chosen
+on release 1.3's layout, where ICGx5 came 12 to 22 ps late (see Enable
+timing).
 
-Its clock pin is 5.7 fF, against 1.2 fF for a BUFx6f and 2.3 fF for a
-BUFx12f, and the parent net is routed anew. Grid bank 5's leaf hangs on a
-trunk net (``clknet_3_2__f_core_clk_root``) that also feeds the section list,
-whose registers are the latest of ``core_clk``, and a gate in the leaf's place
-took them past the insertion limit (run eco2-4). Where the parent net feeds
-more than 1,000 register clock pins, which is bank 5 alone, the leaf therefore
-stays on the trunk with its load and wires and drives the gate alone.
+The tree builder gives a clock gate a branch of its own, and in run cts-1 such
+a branch delivered a gate's clock at 135 ps with its registers 118 ps later
+(design review R2-02). The clock tree stage therefore takes the 15 gates'
+clock pins off the ``core_clk`` net and builds the register tree without
+them. Each gate then joins the parent net of the register leaf nearest its
+macro pin. A leaf is a buffer that drives register clock pins and no further
+stage. A net's height counts the buffer and gate stages below it, and a gate
+joins only a parent net of height one. A net of height two or more is a
+trunk net, which feeds a stage with a tree of its own and is clocked a level
+or more ahead of the leaves, so no gate joins one. The stage stops with the
+gate's name when no such leaf is found.
 
-The frozen tree left bank 5's pin about 130 ps ahead of the other macro pins
-(183.6 ps at SS in release 1.2), so that pin alone is moved by design, into the
-skew of every sink. Two buffers, a BUFx2 (LVT) and a BUFx2 (RVT), stand on the
-branch from the leaf to the gate, next to the leaf at bank 5's clock pin, and
-nothing else changes on the trunk. The skew limit needs the pin at 266.8 ps or
-later at SS (346.8 less 80), and every picosecond of the move costs hold into
-bank 5 at FF by the branch's ratio of FF to SS delay, 0.48 for the buffer
-pair. From the hold of every bank 5 input pin read on release 1.2's layout
-(least +61.6 ps at FF in both modes, +45.4 ps in release 1.3), the pin is put
-where the skew and that hold keep about equal room (run eco2-7). It arrives
-at 277.6 ps at SS and 157.0 ps at FF, so the skew over every sink is 69.2 ps
-at SS and the hold into bank 5 at FF is +13.2 ps in both modes, above the
-design's least hold. The 10 ps bound holds for the other 14 pins. Bank 5 is
-judged by the skew and by its path slacks.
+A macro pin that leads the registers' mean arrival at SS by more than half a
+delay buffer gets that delay in its gate's own branch, as BUFx2 (LVT)
+buffers of about 25 ps each beside the gate, so that no shared net is
+loaded. The aim is the mean and not the earliest register, so that the pin
+keeps its place among the registers as routing widens their spread. The
+``cfg_clk`` divider is left out of the mean. On the tree of run cts-4 no pin
+led the mean, and no branch was padded.
+
+.. list-table:: Macro clock pins on release 2.0's clock tree database, global route (run cts-4)
+   :header-rows: 1
+
+   * - macro pin
+     - arrival, SS (ps)
+     - gate's lead, SS (ps)
+     - arrival, FF (ps)
+     - gate's lead, FF (ps)
+   * - egress macro 0 ``clk``
+     - 310.9
+     - 41.4
+     - 184.9
+     - 21.7
+   * - egress macro 1 ``clk``
+     - 316.5
+     - 39.0
+     - 189.4
+     - 20.2
+   * - grid bank 0 ``clk``
+     - 339.1
+     - 42.3
+     - 205.8
+     - 22.5
+   * - grid bank 1 ``clk``
+     - 331.6
+     - 40.2
+     - 201.8
+     - 21.2
+   * - grid bank 2 ``clk``
+     - 339.5
+     - 42.4
+     - 206.1
+     - 22.6
+   * - grid bank 3 ``clk``
+     - 336.2
+     - 41.2
+     - 202.7
+     - 21.7
+   * - grid bank 4 ``clk``
+     - 323.8
+     - 40.9
+     - 191.7
+     - 21.4
+   * - grid bank 5 ``clk``
+     - 321.4
+     - 40.0
+     - 187.2
+     - 20.5
+   * - grid bank 6 ``clk``
+     - 321.5
+     - 39.8
+     - 191.2
+     - 20.4
+   * - grid bank 7 ``clk``
+     - 321.2
+     - 37.4
+     - 191.1
+     - 19.6
+   * - grid bank 8 ``clk``
+     - 323.3
+     - 41.0
+     - 191.4
+     - 21.4
+   * - record high ``rclk`` / ``wclk``
+     - 329.7 / 329.9
+     - 38.8 / 39.1
+     - 196.0 / 196.1
+     - 20.2 / 20.4
+   * - record low ``rclk`` / ``wclk``
+     - 326.2 / 326.0
+     - 40.1 / 39.8
+     - 194.0 / 194.0
+     - 20.7 / 20.6
+
+The clock report over every sink judges the tree (see Insertion and skew). A
+gate moved from its leaf's parent net to a trunk net fails it with 128.6 ps
+of skew at SS (run cts-4). A gate left on the tree builder's own branch is
+not caught, because the builder puts a BUFx12f between the gate and its pin
+and balances that branch with the registers (grid bank 4's pin at 326.6 ps at
+SS).
 
 The macro clock pins are held to the clock-pin slew of 60 ps at the typical
 corner (see Floorplan) by the project's own clock-pin slew check, because the
-sign-off's clock item counts register clock pins only. A gate's clock pin
-loads the parent net differently from the buffer it replaces, and release
-1.2's ``core_clk`` insertion is within 3.2 ps of its limit, so the clock report
-is read again for every register under each changed net.
+sign-off's clock item counts register clock pins only.
+
+Releases 1.3 and 1.3.1 placed the gates by the ECO eco2 on release 1.2's
+routed layout, where each macro clock pin had been driven alone by a leaf
+buffer (BUFx6f or BUFx12f). Each ICGx8DC took the leaf's place and input net,
+and the leaf went. The gate has about the delay of those leaves, and every pin
+but bank 5's stayed within 10 ps of its release 1.2 arrival at SS and FF (see
+Enable timing). Grid bank 5's leaf hung on a trunk net
+(``clknet_3_2__f_core_clk_root``) that also fed the section list, whose
+registers were the latest of ``core_clk``, and a gate in the leaf's place took
+them past the insertion limit (run eco2-4). That leaf therefore stayed on the
+trunk and drove the gate alone, about 130 ps ahead of the other macro pins
+(183.6 ps at SS in release 1.2). Release 1.3.1 moved that pin into the skew of
+every sink with a BUFx2 (LVT) and a BUFx2 (RVT) on the branch from the leaf to
+the gate, to 277.6 ps at SS and 157.0 ps at FF, where the skew over every sink
+(69.2 ps at SS) and the hold into bank 5 at FF (+13.2 ps in both modes) kept
+about equal room (run eco2-7). Release 1.2's ``core_clk`` insertion was within
+3.2 ps of the limit, so the clock report was read again for every register
+under each net that the ECO changed. Release 2.0 builds the gates into the
+base tree, and bank 5's delayed branch is gone.
 
 Power
 ~~~~~
