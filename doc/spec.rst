@@ -1090,7 +1090,62 @@ is negative at every corner (-12.9 ps for ICGx5 and -13.9 ps for ICGx8DC at
 FF). At SS an ICGx5 costs an enable path 55.3 + 54.2 - 50 = 59.5 ps and an
 ICGx8DC 36.2 + 91.6 - 50 = 77.8 ps.
 
-.. list-table:: Enable path budget at SS
+In release 2.0 every gate is an ICGx8DC beside its pin (see Macro clocks).
+The gates' enables and every path into and out of a macro are read on the
+clock tree database with the wires of a global route, in the functional mode,
+setup at SS and hold at FF (run cts-4). The gates lead their macro pins by
+37.4 to 42.4 ps at SS. Every item meets:
+
+.. list-table:: Release 2.0, clock tree database, functional mode (run cts-4)
+   :header-rows: 1
+
+   * - item
+     - setup slack, SS (ps)
+     - hold slack, FF (ps)
+   * - enables of the grid banks' gates
+     - +93.7 (bank 0) to +257.6 (bank 2)
+     - +118.0 to +152.9
+   * - read enables of the register files' gates
+     - +171.7, +168.5
+     - +132.0, +131.1
+   * - write enables of the register files' gates
+     - +471.7, +469.5
+     - +124.4, +124.5
+   * - enables of the egress macros' gates
+     - +229.6, +239.8
+     - +105.4, +131.7
+   * - into the grid banks
+     - +118.7 (bank 6 address) to +266.8
+     - +17.5 to +31.5
+   * - out of the grid banks
+     - +95.7 (bank 5 to the read register) to +172.5
+     - +211.3 to +223.1
+   * - into the register files
+     - +166.1, +168.3
+     - +15.6, +18.2
+   * - out of the register files
+     - +484.2, +547.0
+     - +175.5, +180.0
+   * - into the egress macros
+     - +251.4, +316.6
+     - +18.6, +21.4
+   * - out of the egress macros
+     - +481.6, +502.4
+     - +186.3, +192.9
+
+The least enable slack is +93.7 ps at SS, at grid bank 0's gate. The
+register files' read enables, which release 1.3.1 met by +10.9 and +13.1 ps,
+have +171.7 and +168.5 ps here, with the enable logic placed toward the gates
+(run place-3). No enable needs design review P-02's fallback, so no access is
+decoded from a register one cycle earlier, and the RTL stays as folded (see
+RTL freeze). The macros have only a typical Liberty view, which the
+constraints derate by 10%, so the paths into and out of the macros are
+estimates. These figures come before routing.
+
+Releases 1.3 and 1.3.1 placed the gates on release 1.2's routed layout, and
+their enable paths were budgeted and read as follows.
+
+.. list-table:: Enable path budget at SS, release 1.3
    :header-rows: 1
 
    * - macro pins
@@ -1277,10 +1332,10 @@ In release 1.3 bank 5 was the one pin over the 10 ps bound. Release 1.3.1
 moves it by design to 277.6 ps at SS and 157.0 ps at FF (see Macro clocks),
 and the other 14 pins keep their release 1.3 figures within 0.2 ps.
 
-Every enable path meets its gate's setup at SS with OCV, so no enable is
-decoded from a register one cycle earlier, and eco2 adds no register and
-changes no scan chain (design review P-02). The register files' read enables
-are the tightest. With ICGx8DC they meet the gate only after setup repair has
+In releases 1.3 and 1.3.1 every enable path meets its gate's setup at SS
+with OCV, so no enable is decoded from a register one cycle earlier, and eco2
+adds no register and changes no scan chain (design review P-02). The register
+files' read enables are the tightest. With ICGx8DC they meet the gate only after setup repair has
 buffered their paths. Release 1.3 repaired on the router's own timing, which
 read them 30 ps worse than the sign-off (19 ps from its extraction, 11 ps
 from timing the inputs of a gate that carry one signal as switching
