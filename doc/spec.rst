@@ -1354,26 +1354,36 @@ starting utilization of 56%, in a rectangle of 1.25:1 with its long edges
 north and south, rounded up to whole sites and rows. A margin of 2.16 um on
 every side carries the pins.
 
-The outline is frozen with the RTL. The frozen netlist has 6,020 um2 of
-standard cells, and the macros take 27,103 um2, so the core needs
-(6,020 + 27,103) / 0.56 = 59,149 um2. A 1.25:1 rectangle of that area is
-271.91 x 217.53 um. Rounded up to whole sites of 0.054 um (5,036) and rows of
-0.27 um (806), the core is 271.944 x 217.62 um, and with the margin the die is
-276.264 x 221.94 um.
+The outline is frozen with the RTL. Release 2.0's frozen netlist has
+6,343.9 um2 of standard cells, 5.5% more than release 1.1's, mostly for the
+section list, and the macros take 27,103.3 um2, so the core needs
+(6,343.9 + 27,103.3) / 0.56 = 59,727 um2. A 1.25:1 rectangle of that area is
+273.24 x 218.59 um. Rounded up to whole sites of 0.054 um (5,060) and rows of
+0.27 um (810), the core is 273.24 x 218.70 um, and with the margin the die is
+277.56 x 223.02 um (run freeze-1). Release 1.x's outline, which releases 1.1
+to 1.3.1 share, came by the same rule from release 1.1's frozen netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - release 1.x
+     - release 2.0
    * - standard-cell area at synthesis
-     - 6,020 um2
+     - 6,015.3 um2
+     - 6,343.9 um2
    * - macro area
-     - 27,103 um2 (9 x 2,793, 2 x 702, 2 x 281)
+     - 27,103.3 um2 (9 x 2,793, 2 x 702, 2 x 281)
+     - 27,103.3 um2
    * - core
-     - 271.944 x 217.62 um, 59,180 um2
+     - 271.944 x 217.62 um, 59,180.5 um2
+     - 273.24 x 218.70 um, 59,757.6 um2
    * - die
-     - 276.264 x 221.94 um, 61,314 um2
+     - 276.264 x 221.94 um, 61,314.0 um2
+     - 277.56 x 223.02 um, 61,901.4 um2
+
+The die of release 2.0 is 1.0% larger. The floorplan check holds the placed
+design to the frozen core and die as well as to the rule.
 
 The nine grid macros stand against the south edge in two rows of five
 columns, starting 35 um east of the core edge, beyond the lane band. Columns
@@ -1382,24 +1392,54 @@ back, and every pin edge faces a 12 um channel or the east band. Bank 8 stands
 alone in column 3, and the free slot above it holds the read register and the
 last levels of the bank mux. The two egress macros and the two register files
 stand flush with the east edge above a 40 um corner for the configuration
-registers, with their pins facing west. Every macro keeps a 2 um halo.
-Placement holds the ``cfg_clk`` domain in that corner, beside the ``axil_``
-pins: every register behind the ``cfg_clk`` mux, including the port
-registers and the ``cfg_clk`` reset synchronizer, and the logic between
-them. Left free, placement spread these registers over 120 um of the east
-side, and the tree that reached them clocked the last one 43 ps after the
-first.
+registers, with their pins facing west. Every macro keeps a 2 um halo. The
+clock gate of each macro clock pin is fixed beside that pin, just outside the
+halo (see Macro clocks). Each grid bank's gate stands at the top of its pin
+edge, and the gates of the section queue and egress macros
+stand west of their macros in the east band (run place-3).
+
+Placement holds the ``cfg_clk`` domain in the corner below the east band,
+beside the ``axil_`` pins: every register behind the ``cfg_clk`` mux,
+including the port registers and the ``cfg_clk`` reset synchronizer, and the
+logic between them. Left free, placement spread these registers over 120 um
+of the east side, and the tree that reached them clocked the last one 43 ps
+after the first.
+
+The section list's registers and gates have no region of their own and stand
+between the tracker and the section queue control beside the parser, as the
+data flow places them. In run place-3 the list's registers are at about
+(167, 180) um, the tracker at (135, 150) um and the queue's slot states at
+(243, 156) um.
 
 The lane band is the west 35 um of the core, divided into four regions, one
 for each lane beside its pins, each holding the lane's registers and the
 logic between them. The capture registers stand within 6 um of their pins.
+Only registers keep their unit's name, so a logic cell joins a lane's region
+or the ``cfg_clk`` corner when every register or joined cell beside it on its
+signal nets belongs there and no port or macro is beside it. Three rounds take
+the logic up to three cells from the registers. Nets of wide signals, such as
+clocks, resets and enables, are passed over, and a net counts as wide when
+the whole buffer and inverter tree that it belongs to has more than 32 pins.
+Synthesis splits the core reset into inverter copies of about eight loads.
+When nets were judged one by one, a copy that served both lane 3 and the
+section queue carried four of the queue's enable gates into lane 3's region,
+where the legalizer pinned them at the region's edge and ``core_clk`` missed
+by 139.3 ps (run place-3). The legalizer also keeps every cell that is not a
+member out of a region, so each port buffer joins the region that holds its
+pin. Before this, the buffers of the lane, scan and ``axil_`` pins landed 35
+to 75 um from their pins (run place-3). The clock tree stage removes the regions, so that its
+clock, hold and repair buffers can stand beside their loads.
+
 Pins are on M4 on the west and east edges and on M5 on the north and south
 edges: the lanes north to south in the quad's order with ``fwd_clk`` between
 lanes 1 and 2, ``core_clk`` at the middle of the north edge with the
 time-domain outputs west of it and the frequency-domain inputs east of it,
 the C-plane and U-plane streams on the east edge, resets and scan below the
 lane band, and AXI4-Lite in the south-east corner, led by ``cfg_phase``,
-which runs from there to the ``cfg_clk`` divider.
+which runs from there to the ``cfg_clk`` divider. Every pin keeps its edge
+and its place along that edge in release 1.3.1's pin order, and its position
+follows the outline through the same queries. The floorplan check compares
+the order pin by pin.
 
 The power grid has M1 rails with M2 follow pins, M5 and M6 straps at a pitch
 of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at
@@ -1412,10 +1452,10 @@ files, which draw the most current for their size, M7 straps at 2.16 um too. Sig
 The clock muxes stand beside their clock pins. ``core_clk`` enters at the
 middle of the north edge, and its tree feeds every ``core_clk`` register and
 the macros' clock pins, which hang on the register tree rather than on a
-tree of their own. In release 1.3 each macro clock pin is driven by its
-clock gate, which stands in place of the pin's leaf buffer (see Macro
-clocks). The ``cfg_clk`` divider and mux stand on their own branch
-from the ``core_clk`` root, a fifth of the way towards the middle of the
+tree of their own. Each macro clock pin is driven by its own clock gate
+beside the pin, on the parent net of a register leaf (see Macro clocks). The
+``cfg_clk`` divider and mux stand on their own branch from the ``core_clk``
+root, a fifth of the way towards the middle of the
 ``cfg_clk`` registers, and the ``cfg_clk`` tree runs from there to the
 corner and spreads only inside it, so the ``cfg_clk`` registers are clocked
 within a few picoseconds of each other and close to the ``core_clk``
