@@ -1713,25 +1713,32 @@ name in its cells, so their totals differ from the flat syntheses above.
 RTL freeze
 ----------
 
-Release 1.1's RTL was frozen as of commit 3c38b6b, and the outline of the
-Floorplan section with it, which releases 1.1 to 1.3.1 share. A later change
-to the RTL needs a reason from a sign-off report, the design review or a
-failing test, and the run record that follows it names that reason.
+The RTL of release 2.0 is frozen as folded at commit fb5c34b (run fold-1),
+with no change after it (run freeze-1). The one change foreseen before the
+freeze was design review P-02's fallback, which decodes a macro access from a
+register one cycle earlier where a gate's enable cannot meet the gate's
+setup. The reading of the enables called for none, since the least slack
+on the clock tree database is +93.7 ps at SS (see Enable timing).
+``PENDING_ENTRIES`` stays 29 (design review R2-04). At the freeze the outline
+of the Floorplan section was derived again from the frozen netlist, and the
+floorplan check took its core and die. The die area stands on the pending
+list with its new figure until the locked limits take the new outline
+(design review R2-03). A later change to the RTL needs a reason from a
+sign-off report, the design review or a failing test, and the run record
+that follows it names that reason.
 
-Releases 1.2 to 1.3.1 left this RTL in place and applied their changes to a
-copy in the build, and their ECOs placed the changed logic on the routed
-databases of releases 1.1 and 1.2. For release 2.0,
-``rtl/`` holds release 1.2's changes to the queue and the tracker and
-release 1.3's change to the memory wrappers directly, and the block is laid
-out afresh from it. The RTL of release 2.0 is not frozen yet. Until it is,
-the floorplan check holds the outline to the rule of the Floorplan section
-computed from the synthesized cell area. At the freeze the outline is
-derived again from the frozen netlist, the check takes its figures, and the
-die area stands on the pending list with its new figure until the locked
-limits take the new outline (design review R2-03).
+Release 1.1's RTL was frozen as of commit 3c38b6b, and release 1.x's outline
+with it, which releases 1.1 to 1.3.1 share. Releases 1.2 to 1.3.1 left this
+RTL in place and applied their changes to a copy in the build, and their ECOs
+placed the changed logic on the routed databases of releases 1.1 and 1.2. For
+release 2.0, ``rtl/`` holds release 1.2's changes to the queue and the
+tracker and release 1.3's change to the memory wrappers directly, equal file
+for file to the copy that release 1.3.1's build made (run fold-1), and the
+block is laid out afresh from it.
 
-The RTL was first frozen at commit 7e53dc5 with 24 pending entries. Three
-changes followed, each with its reason, before this freeze:
+Release 1.1's RTL was first frozen at commit 7e53dc5 with 24 pending entries.
+Three changes followed, each with its reason, before its freeze at commit
+3c38b6b:
 
 .. list-table::
    :header-rows: 1
