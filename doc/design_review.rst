@@ -652,8 +652,8 @@ test or run.
      - the placed-cells row of release 2.0's sign-off run (not yet run)
 
 Run cts-4 covers R2-02 on the clock tree database: every ``core_clk`` sink
-lies between 304.4 and 339.5 ps at SS on a global route, the macro pins among
-the registers. Its catch case is not caught, because the tree builder
+lies between 304.4 and 339.5 ps at SS on a global route, the macro pins at
+most 2.2 ps outside the registers' span. Its catch case is not caught, because the tree builder
 balances a gate's own branch with the registers (grid bank 4's pin at
 326.6 ps among registers at 304.4 to 337.3 ps), so the failing case of the
 finding did not occur on this builder and ``make cts_catches`` stays as a

@@ -36,7 +36,9 @@ wires with the extraction rules, which takes 15 s a corner (commit 82d33f3).
    ff core_clk macro clock pins    15  latency   184.9 to   206.1 ps  skew   21.2 ps
 
 The tree meets the limits of 350 ps and 80 ps with every sink counted, and
-the aims of 340 ps and 70 ps, on a global route. The ``cfg_clk`` divider is
+the aims of 340 ps and 70 ps, on a global route. The macro pins lie among the
+registers except grid bank 2's, which arrives 2.2 ps after the latest
+register at SS (1.4 ps at FF) and sets the insertion over every sink. The ``cfg_clk`` divider is
 excluded, with the sign-off's offset entry as its reason.
 
 .. list-table:: Macro clock pins, arrival and the gate's lead on the pin (ps)

@@ -47,5 +47,5 @@ release-5,00b5831,release,7.1,0,6.8,0,0,51372,59180,clean checkout; signoff --re
 cts-3,234d141,cts,-6.5,-6.5,10.2,,,50613,59758,macro gates joined to the register tree; clock report on estimated wires fails core_clk insertion 359.7 ps at SS (skew 46.6); global routes read 327.8 ps; catch case passes the report, record
 fold-1,fb5c34b,synthesis,-161.0,,,,,37441,33037,both ECOs folded into rtl/ and tb/; equal file for file to release 1.3.1's build copies; function checks pass (bench 17/17 coverage mutants); release 1.1 pick order fault caught; synthesis equal to release 1.3.1's twice-patched synthesis
 place-3,d008869,placement,38.3,0,9.1,,,43216,59758,core_clk in func at SS; was -139.3 (267 failing) with queue enable logic pinned at lane 3's region edge; wide buffer trees passed over and port buffers in their pin's region; 15 macro gates ICGx8DC fixed beside their pins
-cts-4,82d33f3,cts,-219.7,,9.3,,,51196,59758,clock report on a global route: core_clk every sink 304.4 to 339.5 ps skew 35.1 (SS) and 175.5 to 206.1 ps skew 30.6 (FF); every macro pin inside the register span; least macro gate enable +93.7 ps; WNS from up_tready behind eight shift hold buffers; builder-branch catch not caught; trunk catch caught
+cts-4,82d33f3,cts,-219.7,,9.3,,,51196,59758,clock report on a global route: core_clk every sink 304.4 to 339.5 ps skew 35.1 (SS) and 175.5 to 206.1 ps skew 30.6 (FF); macro pins 310.9 to 339.5 ps at SS with grid bank 2's 2.2 ps after the latest register; least macro gate enable +93.7 ps; WNS from up_tready behind eight shift hold buffers; builder-branch catch not caught; trunk catch caught
 freeze-1,82d33f3,route,45.7,0,10.7,,289,52070,59758,RTL freeze with no change after the fold; outline 277.56 x 223.02 um die by the rule; trial route: 289 detailed route violations left over grid banks 2 and 8
