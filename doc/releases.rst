@@ -73,7 +73,8 @@ release 1.3.1's order (run freeze-1).
 Open in release 2.0: the lock's ``die_area_um2`` goal, which stands pending
 with the new figure, the catch case of a gate left on the tree builder's own
 branch, which that builder balances, and routing. A trial route left 289
-detailed routing violations over grid banks 2 and 8. Routing, extraction,
+detailed routing violations at the pin edges of grid banks 2 and 8, which a
+second call of the detailed router cleared outside the flow. Routing, extraction,
 the own checks on the routed layout, the views and the sign-off follow.
 
 Release 1.3.1

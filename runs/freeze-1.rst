@@ -63,8 +63,13 @@ once with the base flow's routing stage, to see what the next step meets
 from -202.2 ps to +45.7 ps at SS after detailed routing, and hold at FF to
 +10.7 ps. Detailed routing left 289 violations after four rounds, 123 of them
 M6 shorts, 183 over grid banks 2 and 8, where release 1.1's layout routed
-clean with a similar tightest area (132% of capacity against 131%). Routing
-and closure are not part of this run, and the violations stay open for them.
+clean with a similar tightest area (132% of capacity against 131%). They
+stand at the pin edges of banks 2 and 8 (x = 82 to 86 um and 149 to 151 um)
+below y = 20 um. The router stopped after four rounds because it judged that
+violations at pins do not move. A second ``detailed_route`` call on the
+routed database, from a scratch script outside the flow, went on for seven
+more rounds and reached 0 violations in 2 minutes 9 s at 4 threads. Routing
+and closure are not part of this run, and the flow is unchanged.
 
 Not run: routing to a clean result, extraction, the fast corner on
 extracted wires, and the sign-off.
