@@ -86,23 +86,35 @@ Release 2.0 against release 1.3.1
 Release 2.0 keeps release 1.3.1's behaviour at every port and is laid out
 afresh, so its abstract differs from release 1.3.1's in the following:
 
-* The outline is derived again at the RTL freeze of release 2.0 by the
-  specification's rule (specification, Floorplan): the frozen netlist's
-  standard-cell area and the 27,103 um2 of macros at 56% utilization, in a
-  1.25:1 rectangle rounded up to whole sites and rows, with the 2.16 um pin
-  margin. The section list of release 1.2's arrival-order allocation adds
-  about 6% to the standard-cell area, so the outline grows, by about 1% of
-  the die in the estimate of design review R2-03.
+* The outline is derived again from the frozen netlist of release 2.0 by the
+  specification's rule (specification, Floorplan): the standard-cell area and
+  the 27,103 um2 of macros at 56% utilization, in a 1.25:1 rectangle rounded
+  up to whole sites and rows, with the 2.16 um pin margin.
 * Every pin keeps its edge and its place in the order along that edge that
   release 1.3.1's pin order gives. The floorplan check holds the layout to
   the committed ``views/fhc_slice.pins.csv``.
 * The pin positions follow the outline through the same placement queries,
   so they move with it.
 
-The outline's figures and the new pin positions are given in the release
-notes once the RTL of release 2.0 is frozen. Until release 2.0 is signed
-off, the timing models, clock insertion delays, margins and power given here
-are release 1.3.1's.
+.. list-table:: Outline (run freeze-1)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+     - release 2.0
+   * - die
+     - 276.264 x 221.94 um
+     - 277.56 x 223.02 um
+   * - core
+     - 271.944 x 217.62 um
+     - 273.24 x 218.70 um
+   * - die area
+     - 61,314.0 um2
+     - 61,901.4 um2
+
+The die grows by 1.0%. The new pin positions come with release 2.0's views.
+Until release 2.0 is signed off, the timing models, clock insertion delays,
+margins and power given here are release 1.3.1's.
 
 Clocks
 ------
