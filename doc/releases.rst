@@ -74,8 +74,11 @@ Open in release 2.0: the lock's ``die_area_um2`` goal, which stands pending
 with the new figure, the catch case of a gate left on the tree builder's own
 branch, which that builder balances, and routing. A trial route left 289
 detailed routing violations at the pin edges of grid banks 2 and 8, which a
-second call of the detailed router cleared outside the flow. Routing, extraction,
-the own checks on the routed layout, the views and the sign-off follow.
+second call of the detailed router cleared outside the flow. A whole ``make signoff`` of the head before its routing step
+(run signoff-17) routed clean and passed every own check, and failed the
+sign-off on one setup endpoint at -0.88 ps, on the views, which are still
+release 1.3.1's, on the locked die area and on the run table. Routing and
+closure, the views and the release's sign-off follow.
 
 Release 1.3.1
 -------------

@@ -49,3 +49,4 @@ fold-1,fb5c34b,synthesis,-161.0,,,,,37441,33037,both ECOs folded into rtl/ and t
 place-3,d008869,placement,38.3,0,9.1,,,43216,59758,core_clk in func at SS; was -139.3 (267 failing) with queue enable logic pinned at lane 3's region edge; wide buffer trees passed over and port buffers in their pin's region; 15 macro gates ICGx8DC fixed beside their pins
 cts-4,82d33f3,cts,-219.7,,9.3,,,51196,59758,clock report on a global route: core_clk every sink 304.4 to 339.5 ps skew 35.1 (SS) and 175.5 to 206.1 ps skew 30.6 (FF); macro pins 310.9 to 339.5 ps at SS with grid bank 2's 2.2 ps after the latest register; least macro gate enable +93.7 ps; WNS from up_tready behind eight shift hold buffers; builder-branch catch not caught; trunk catch caught
 freeze-1,82d33f3,route,45.7,0,10.7,,289,52070,59758,RTL freeze with no change after the fold; outline 277.56 x 223.02 um die by the rule; trial route: 289 detailed route violations left over grid banks 2 and 8
+signoff-17,c902f74,signoff,-0.9,-0.9,8.7,0,0,52532,59758,fresh clone before release 2.0's routing step; SIGNOFF FAIL on slack (up_tready to up_tlast -0.88 ps), rebuilt (views of release 1.3.1), goals (locked die area; pending row without its item) and record; every own check passes; core_clk every sink 300.0 to 335.0 ps skew 35.0 (SS); 55.4 mW; 31 minutes
