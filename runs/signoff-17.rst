@@ -22,7 +22,9 @@ The four failures:
 * goals: the locked ``die_area_um2`` holds release 1.x's outline (61,901 um2
   against at most 61,315). The pending row named the goal without its item,
   so the sign-off found nothing failing under it and asked for its removal.
-  The row now names ``die_area_um2/max``.
+  The row now names ``die_area_um2/max`` (commit d7e353e), and a run of the
+  bench, size, placement, power and goals checks on the same build then gave
+  ``OPEN goals 6 of 7 items passed``, with the die area open under the row.
 * record: ``runs/signoff.csv`` holds release 1.3.1's figures (power 95.8 mW
   where this run measures 55.4 mW, synthesis 35,304 cells against 37,428, cell
   area and timed endpoints), and the sections a symbol are not in it.
