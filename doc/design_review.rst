@@ -637,7 +637,7 @@ test or run.
        pending with its figure until the lock takes it.
      - CI's floorplan check and its catch cases at the fold's landing and
        at the freeze; ``die_area_um2`` on the pending list until the lock
-       takes the new outline
+       took the new outline, now the locked goal
    * - R2-04
      - The Size section sets ``PENDING_ENTRIES`` to bring the layout nearest
        to 50,000 placed cells and lets no other bound override it. At about

@@ -70,8 +70,9 @@ release 1.3.1's order (run freeze-1).
      - +10.9, +13.1 ps, extracted
      - +171.7, +168.5 ps, global route (cts-4)
 
-Open in release 2.0: the lock's ``die_area_um2`` goal, which stands pending
-with the new figure, the catch case of a gate left on the tree builder's own
+The lock now holds release 2.0's outline as the ``die_area_um2`` goal
+(61,901 to 61,902 um2), and the pending row that held it open is closed.
+Open in release 2.0: the catch case of a gate left on the tree builder's own
 branch, which that builder balances, and routing. A trial route left 289
 detailed routing violations at the pin edges of grid banks 2 and 8, which a
 second call of the detailed router cleared outside the flow. A whole ``make signoff`` of the head before its routing step

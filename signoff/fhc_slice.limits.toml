@@ -105,8 +105,8 @@ min = 888
 figure = "bench_prb_per_kcycle"
 min = 166
 
-# outline at 56% starting utilization, frozen with the RTL: 276.264 x 221.94 um die
+# outline at 56% starting utilization, frozen with the release 2.0 RTL: 277.56 x 223.02 um die
 [[goal]]
 figure = "die_area_um2"
-min = 61314
-max = 61315
+min = 61901
+max = 61902
