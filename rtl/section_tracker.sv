@@ -533,6 +533,18 @@ module section_tracker #(
       pick_index <= sweep_index;
   end
 
+  // the check waits for the first reset, because the pipeline registers of the sweep have none
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // The pick reads the taken flags at the sweep index when the merge ends, and the equivalence job takes a read
+  // past the last entry as any value, so the index must name an entry then.
+  sweep_in_range : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) merge_position == 4'(POSITIONS - 1) |-> sweep_index < 6'(ENTRIES));
+
   // offer to the packetizer
   // The pick can be a sweep old, so it is checked against the entry as it is now.
   logic [ENTRIES-1:0] pick_onehot;

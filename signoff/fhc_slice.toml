@@ -104,6 +104,12 @@ reason = "FIFO words, read only below the write pointer that came through its sy
 patch = "tests/faults/tracker_release_1_1_pick.patch"
 fails = "bench"
 
+# the tracker's assertion must stop every run once the sweep index passes the last entry at the end of a merge,
+# which the equivalence job's setting for unknowns relies on
+[[fault]]
+patch = "tests/faults/tracker_sweep_past_last.patch"
+fails = "bench"
+
 [[timing.offset]]
 name = ["u_clock_reset.cfg_divider*"]
 reason = "the cfg_clk divider is the source of the cfg_clk tree, so it stands on a short branch of its own off the core_clk root, ahead of the core_clk registers; it takes no port directly, since cfg_phase is registered first"
