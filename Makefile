@@ -236,6 +236,7 @@ SIGNOFF_VARS  = $(if $(SIGNOFF_BUILD),-D stage=$(SIGNOFF_BUILD)/final -D synth=$
 signoff: final views
 	status=0; \
 	$(MAKE) xcheck xcheck_netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) extract || status=1; \
 	$(MAKE) -k measure MEASURE_STAGE=final || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) power_sources || status=1; \

@@ -14,9 +14,9 @@ OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract timing_libs handoff_sdc
 
-$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/shift_repair.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
-$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC),$(CTS_DB)))
-$(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl flow/shift_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
+$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
+$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB)))
+$(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB)))
 $(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB)))
 $(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
@@ -38,15 +38,12 @@ cts_clock_report = status=0; \
   done; \
   exit $$status
 
-# clock trees, setup and hold repair at both corners, then hold repair in scan shift, then the clock report
+# clock trees, setup and hold repair at both corners in both modes, then the clock report
 # A database over the core_clk limits is removed, so that routing cannot start from it.
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts.sum
 	@mkdir -p $(@D)
 	$(call pnr_cmd,flow/cts.tcl,$(@D)/cts.log) > /dev/null || (tail -20 $(@D)/cts.log; exit 1)
-	for corner in ff ss; do \
-	  STAGE=cts CORNERS=$$corner $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
-	done
 	@grep -E '^cts_repaired (core|cfg|fwd)_clk' $(@D)/cts.log
 	@( $(call cts_clock_report,$(@D)) ) || { rm -f $@; echo "cts: clock report failed, $@ removed"; exit 1; }
 
@@ -102,14 +99,11 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	$(call pnr_cmd,flow/route.tcl,$(@D)/route.log) > /dev/null || (tail -20 $(@D)/route.log; exit 1)
 	@grep -E 'GRT-9011|DRT-9910|^detailed_route (core|cfg|fwd)_clk' $(@D)/route.log || true
 
-# repair rounds on extracted wires of the routed design, functional then scan shift
+# repair rounds on extracted wires of the routed design, both modes together
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(@D)
 	$(call pnr_cmd,flow/eco.tcl,$(@D)/eco.log) > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
-	for corner in ff ss; do \
-	  STAGE=eco CORNERS=$$corner $(call pnr_cmd,flow/shift_repair.tcl,$(@D)/shift_repair_$$corner.log) > /dev/null || exit 1; \
-	done
 
 # fill, checks, layout, netlist, parasitics, and the GDS with the kit's cells
 final: $(FINAL_GDS)

@@ -23,6 +23,7 @@ foreach macro $macro_masters {
 # libraries by corner
 # The macros have a typical view only, read at every corner; the constraints derate it by 10%.
 set lib_dir $platform/lib/NLDM
+set corner_libs {}
 foreach corner $corners {
   set kit [dict get $corner_files $corner]
   foreach vt {RVT LVT} {
@@ -30,12 +31,17 @@ foreach corner $corners {
                         OA_${vt}_${kit}_nldm_211120.lib.gz SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
                         SEQ_${vt}_${kit}_nldm_220123.lib] {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
+      dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_$group
     }
   }
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
+    dict lappend corner_libs $corner $lib_dir/$macro.lib
   }
 }
+
+# The constraints that a script reads time the functional mode; add_shift_mode puts scan shift beside it.
+set_mode func
 
 # cells kept out of repair
 # The Q-output flip-flops have no scan twin, and the smallest sizes crowd the pins.
@@ -49,13 +55,40 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # worst slack by path group at each corner
 proc report_corners {label} {
-  foreach corner $::corners {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
     foreach side {max min} {
-      puts "$label $corner $side"
-      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+      puts "$label $scene $side"
+      report_checks -path_delay $side -scenes $scene -format slack_only -digits 1
     }
   }
   report_tns -digits 1
+}
+
+# scan shift beside the functional mode, a scene for each corner (shift_ss, shift_ff)
+# Repair then sees the slack of both modes at once: a hold buffer for shift cannot take setup that a functional
+# path needs, nor the reverse. Repaired in sessions of their own, shift hold buffers on up_tready took its
+# functional setup to -0.88 ps (run signoff-17). Commands go back to the functional mode at the end.
+proc add_shift_mode {stage} {
+  set_mode shift
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
+  }
+  read_sdc -mode shift constraints/$::design.shift.sdc
+  set_mode shift
+  set_propagated_clock [all_clocks]
+
+  # The AXI4-Lite and strobe inputs meet registers on the cfg_clk branch, the latest in shift, and after routing
+  # sign-off read their hold 14 ps below the router's repair (-3.9 ps against +10.1 ps at FF). Their functional
+  # budget leaves over 800 ps, so they are repaired as if they started 30 ps sooner, 45 ps after routing.
+  set cfg_in [get_ports -filter "direction == input" {axil_* sym_strobe}]
+  set cfg_advance [expr {$stage eq "eco" ? -45 : -30}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min $cfg_advance -add_delay $cfg_in
+
+  foreach clock {scan_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    puts "shift $clock: ports referred to [get_full_name $reference]"
+  }
+  set_mode func
 }
 
 # registers on port paths, by their clock pins

@@ -7,13 +7,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 file mkdir $build/eco
 
-# timing on the routed wires
+# timing on the routed wires, both modes
+add_shift_mode eco
 extract_parasitics -for_timing
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair rounds on extracted wires
-# Each round repairs setup at the slow corner, hold at both and the slew and load limits, routes the touched nets
+# Each round repairs setup at the slow corner, hold at both in both modes and the slew and load limits, routes the touched nets
 # again and extracts; a round that loses is undone. The hold margin covers the difference between this
 # extraction and sign-off's at the fast corner.
 set hold_margin 5
