@@ -1,11 +1,12 @@
 # project measurements that sign-off does not make
-# The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist, and its
-# parasitics where the stage wrote them; CORNER in MEASURE_SPEF stands for ss, tt or ff. Without parasitics the
-# wires are estimated from the placement.
+# The inputs are make variables. MEASURE_STAGE=route or final takes that stage's DEF and netlist. The final
+# layout is timed on the parasitics of the sign-off's extractor (make extract: the open extractor with the kit's
+# cut resistance, one file for every corner), the route stage on its own where it wrote them; CORNER in
+# MEASURE_SPEF stands for ss, tt or ff. Without parasitics the wires are estimated from the placement.
 MEASURE_STAGE   ?= place
 MEASURE_DEF     ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).def
 MEASURE_NETLIST ?= $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).v
-MEASURE_SPEF    ?= $(if $(wildcard $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).ss.spef),$(BUILD)/$(MEASURE_STAGE)/$(DESIGN).CORNER.spef)
+MEASURE_SPEF    ?= $(if $(filter final,$(MEASURE_STAGE)),$(EXTRACT_SPEF),$(if $(wildcard $(BUILD)/$(MEASURE_STAGE)/$(DESIGN).ss.spef),$(BUILD)/$(MEASURE_STAGE)/$(DESIGN).CORNER.spef))
 MEASURE_DIR      = $(BUILD)/measure
 MEASURE_CORNERS  = ss ff
 SLEW_CORNERS     = ss tt ff
