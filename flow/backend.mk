@@ -14,8 +14,8 @@ OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract timing_libs handoff_sdc
 
-$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
-$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB)))
+$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/hold.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
+$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl flow/hold.tcl flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB)))
 $(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB)))
 $(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB)))
@@ -38,13 +38,16 @@ cts_clock_report = status=0; \
   done; \
   exit $$status
 
-# clock trees, setup and hold repair at both corners in both modes, then the clock report
+# clock trees and setup repair, hold repair at the slow corner and then at both, each in both modes, then the
+# clock report
 # A database over the core_clk limits is removed, so that routing cannot start from it.
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts.sum
 	@mkdir -p $(@D)
 	$(call pnr_cmd,flow/cts.tcl,$(@D)/cts.log) > /dev/null || (tail -20 $(@D)/cts.log; exit 1)
-	@grep -E '^cts_repaired (core|cfg|fwd)_clk' $(@D)/cts.log
+	STAGE=cts CORNERS=ss $(call pnr_cmd,flow/hold.tcl,$(@D)/hold_ss.log) > /dev/null || (tail -20 $(@D)/hold_ss.log; exit 1)
+	STAGE=cts CORNERS="ss ff" $(call pnr_cmd,flow/hold.tcl,$(@D)/hold_ss_ff.log) > /dev/null || (tail -20 $(@D)/hold_ss_ff.log; exit 1)
+	@grep -E '^cts_repaired (core|cfg|fwd)_clk' $(@D)/hold_ss_ff.log
 	@( $(call cts_clock_report,$(@D)) ) || { rm -f $@; echo "cts: clock report failed, $@ removed"; exit 1; }
 
 # The clock tree stage with one macro clock gate left on the tree builder's own branch must fail the clock
@@ -92,18 +95,23 @@ cts_macro_paths: $(CTS_DB)
 	  else echo "FAIL macro paths $$corner: no report"; status=1; fi; \
 	done; exit $$status
 
-# global route, repair on its wires, detailed route
+# global route and setup repair on its wires, hold repair at the slow corner and then at both, each in both
+# modes, then detailed route
 route: $(ROUTED_DB)
 $(ROUTED_DB): $(STAMPS)/route.sum
 	@mkdir -p $(@D)
 	$(call pnr_cmd,flow/route.tcl,$(@D)/route.log) > /dev/null || (tail -20 $(@D)/route.log; exit 1)
-	@grep -E 'GRT-9011|DRT-9910|^detailed_route (core|cfg|fwd)_clk' $(@D)/route.log || true
+	STAGE=route CORNERS=ss $(call pnr_cmd,flow/hold.tcl,$(@D)/hold_ss.log) > /dev/null || (tail -20 $(@D)/hold_ss.log; exit 1)
+	STAGE=route CORNERS="ss ff" $(call pnr_cmd,flow/hold.tcl,$(@D)/hold_ss_ff.log) > /dev/null || (tail -20 $(@D)/hold_ss_ff.log; exit 1)
+	$(call pnr_cmd,flow/detail_route.tcl,$(@D)/detail_route.log) > /dev/null || (tail -20 $(@D)/detail_route.log; exit 1)
+	@grep -E 'GRT-9011|DRT-9910|^detailed_route (core|cfg|fwd)_clk' $(@D)/detail_route.log || true
 
-# repair rounds on extracted wires of the routed design, both modes together
+# repair rounds on extracted wires of the routed design in both modes, at the slow corner and then at both
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(@D)
-	$(call pnr_cmd,flow/eco.tcl,$(@D)/eco.log) > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
+	CORNERS=ss $(call pnr_cmd,flow/eco.tcl,$(@D)/eco_ss.log) > /dev/null || (tail -20 $(@D)/eco_ss.log; exit 1)
+	CORNERS="ss ff" ECO_INPUT=eco $(call pnr_cmd,flow/eco.tcl,$(@D)/eco.log) > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
 
 # fill, checks, layout, netlist, parasitics, and the GDS with the kit's cells
 final: $(FINAL_GDS)

@@ -641,25 +641,15 @@ for {set pass 0} {$pass < 5} {incr pass} {
 
 set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
 
-# setup and hold repair at both corners, in both modes
-# Hold is repaired with some margin, since the extracted wires of the route shift the early paths of the fast
-# corner by a few picoseconds.
+# setup repair at both corners, in both modes; hold follows in sessions of its own (flow/hold.tcl)
 add_shift_mode cts
-set hold_margin 12
 repair_design -case_ports
-repair_timing -setup -hold -hold_margin $hold_margin
-# The first hold pass stops at the worst end that it cannot mend without taking setup slack that the other mode
-# needs, a lane FIFO Gray bus that shift wants longer and the functional bound shorter, and leaves the ends
-# behind it. With its buffers placed, a second pass takes those (run cts-5).
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
 split_test_enables 16
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_corners cts_repaired
-report_clock_trees cts_repaired
+report_corners cts_setup
 report_design_area
 
 file mkdir $cts_dir

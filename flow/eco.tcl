@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-read_db $build/route/$design.odb
+# The slow corner is repaired alone first, as in flow/hold.tcl, and both corners then start from its database
+# (env ECO_INPUT eco).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+read_db $build/$eco_input/$design.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]

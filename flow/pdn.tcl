@@ -10,7 +10,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Only M6 carries horizontal signals over the grid macros, whose read data pins lie within 41 um of the south
+# edge on five pin edges. With M6 straps at 5.4 um the bottom ends of the two pin channels asked for 134% of what
+# detailed routing can fill and the router stopped with 350 violations; at 10.8 um they ask for 128% and it routes
+# clean (runs route-4 and route-7).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 # The mesh carries the macros' current from bumps 40 um apart, and no signal uses M8 or M9, so its straps stand
 # at 5.4 um; at 21.6 um the east band dropped 21 mV before the register files' own share.
