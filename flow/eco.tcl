@@ -16,6 +16,77 @@ extract_parasitics -for_timing
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# lane inputs' rising-edge branches trimmed
+# Each stage repairs hold on its own estimate and none takes a buffer back, so the lane inputs' rising-edge
+# branches came out of routing with about 60 ps of hold in hand in scan shift at FF, where the window's setup at
+# SS kept 40 ps (run signoff-19: lane1_data[10], +63.7 ps of hold, 40.3 ps of setup; release 1.3.1 kept 65.2 ps of
+# setup). With both corners loaded, hold buffers come off a branch, from its register back, while every mode and
+# corner keeps 15 ps of hold without them; the repair rounds below give back any that the extraction then lacks.
+proc hold_chain {pin} {
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![string match hold* [get_full_name $driver]] || ![string match BUF* [get_property $driver ref_name]]} {
+      break
+    }
+    lappend chain [get_full_name $driver]
+    set net [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+  }
+  return $chain
+}
+set trim_keep 15.0
+set trimmed {}
+if {[llength $corners] > 1} {
+  foreach pin [get_pins -hierarchical *u_capture.rise_*/D] {
+    set chain [hold_chain $pin]
+    if {![llength $chain]} {
+      continue
+    }
+    set count [llength $chain]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      set path [lindex [find_timing_paths -path_delay min -to $pin -scenes $scene] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set arrival {}
+      foreach point [get_property $path points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set room [expr {[get_property $path slack] - $trim_keep}]
+      set fits 0
+      foreach buffer $chain {
+        set delay [expr {[dict get $arrival $buffer/Y] - [dict get $arrival $buffer/A]}]
+        if {$room - $delay < 0} {
+          break
+        }
+        set room [expr {$room - $delay}]
+        incr fits
+      }
+      set count [expr {min($count, $fits)}]
+    }
+    if {$count > 0} {
+      dict set trimmed [get_full_name $pin] [lrange $chain 0 [expr {$count - 1}]]
+    }
+  }
+}
+set trim_buffers [concat {*}[dict values $trimmed]]
+puts "lane branches trimmed: [dict size $trimmed], hold buffers taken off: [llength $trim_buffers]"
+if {[llength $trim_buffers]} {
+  global_route -start_incremental
+  remove_buffers {*}$trim_buffers
+  foreach pin [dict keys $trimmed] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco/drc_trim.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -for_timing
+  report_corners eco_trimmed
+}
+
 # repair rounds on extracted wires
 # Each round repairs setup at the slow corner, hold at both in both modes and the slew and load limits, routes the touched nets
 # again and extracts; a round that loses is undone. The hold margin covers the difference between this
