@@ -93,6 +93,52 @@ if {[llength $trim_buffers]} {
 # extraction and sign-off's at the fast corner.
 set hold_margin 5
 repair_routed_timing -rounds 3 -hold_margin $hold_margin -design_args {-case_ports}
+
+# lane FIFO Gray buses balanced between the modes
+# A Gray bus needs hold delay in scan shift and must stay within its 220 ps bound in the functional mode, and the
+# repair leaves the write pointers' buses at the bound with their shift hold 10 ps past its margin (run
+# signoff-19: +1.2 ps of setup at SS against +15.8 ps of hold at FF). Hold buffers on a bus bit take their LVT
+# twin, one at a time from the register back, while its setup at SS is under 10 ps and every mode and corner
+# keeps 8 ps of hold. The twin has the same layout, so no wire changes.
+proc slack_at {pin side scene} {
+  set path [lindex [find_timing_paths -path_delay $side -to $pin -scenes $scene] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+set balanced 0
+if {[llength $corners] > 1} {
+  set setup_aim 10.0
+  set hold_keep 8.0
+  set hold_scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach pin [get_pins -hierarchical *u_fifo.u_*_sync.meta*/D] {
+    if {![regexp {u_(write|read)_sync} [get_full_name $pin]]} {
+      continue
+    }
+    foreach buffer [hold_chain $pin] {
+      if {[slack_at $pin max ss] >= $setup_aim} {
+        break
+      }
+      set inst [[ord::get_db_block] findInst $buffer]
+      set master [[$inst getMaster] getName]
+      set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+      if {![string match *_R $master] || $twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      set held 1
+      foreach scene $hold_scenes {
+        if {[slack_at $pin min $scene] < $hold_keep} {
+          set held 0
+        }
+      }
+      if {$held} {
+        incr balanced
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+}
+puts "Gray bus hold buffers on LVT: $balanced"
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 check_antennas -report_file $build/eco/antenna.rpt
 
