@@ -50,3 +50,15 @@ place-3,d008869,placement,38.3,0,9.1,,,43216,59758,core_clk in func at SS; was -
 cts-4,82d33f3,cts,-219.7,,9.3,,,51196,59758,clock report on a global route: core_clk every sink 304.4 to 339.5 ps skew 35.1 (SS) and 175.5 to 206.1 ps skew 30.6 (FF); macro pins 310.9 to 339.5 ps at SS with grid bank 2's 2.2 ps after the latest register; least macro gate enable +93.7 ps; WNS from up_tready behind eight shift hold buffers; builder-branch catch not caught; trunk catch caught
 freeze-1,82d33f3,route,45.7,0,10.7,,289,52070,59758,RTL freeze with no change after the fold; outline 277.56 x 223.02 um die by the rule; trial route: 289 detailed route violations left over grid banks 2 and 8
 signoff-17,c902f74,signoff,-0.9,-0.9,8.7,0,0,52532,59758,fresh clone before release 2.0's routing step; SIGNOFF FAIL on slack (up_tready to up_tlast -0.88 ps), rebuilt (views of release 1.3.1), goals (locked die area; pending row without its item) and record; every own check passes; core_clk every sink 300.0 to 335.0 ps skew 35.0 (SS); 55.4 mW; 31 minutes
+equiv-1,ac74345,synthesis,,,,,,37441,33037,tracker sweep index assertion in every bench run; the fault that visits lanes 29 to 31 fails 12 of 12 runs on it and passes 17 of 17 without it; without the unknowns key the netlist job's one differing point is u_section_tracker.pick_valid; with that read guarded in RTL and netlist the job proves equivalence without the key (39 s)
+cts-5,43ef571,cts,1.1,,-25.6,,,,36137,both modes in one repair session; first hold pass stops at a lane FIFO Gray bus and leaves 212 ends; shift hold -25.6 ps at FF
+cts-6,43ef571,cts,0.5,,3.5,,,,36170,second hold pass on the placed buffers; shift hold +3.5 ps at FF; 5779 + 558 hold buffers; lane rising-edge branches take eight buffers where four mend
+route-4,43ef571,route,29.6,,9.2,0,350,,,both modes in the global route repair; one detailed routing call ends after four rounds with 350 violations at the bottom ends of grid banks 2 and 8's pin channels (134% at 82.1 2.3 um; 15.5% of the die over 100%)
+route-5,43ef571,route,,,,0,363,,,the one call with a time limit still ends after four rounds with 363 violations
+route-6,43ef571,route,32.0,0,5.6,0,0,,,a second detailed routing call goes on to 0 violations in 62 s
+signoff-18,d4a2b58,signoff,2.2,0,2.4,0,0,54064,59758,whole make signoff of the one-session repair; SIGNOFF FAIL on electrical (slew 333 ps at hold23745/A before grid bank 3's wd_in[85]) rebuilt and record; slack passes (func SS +2.2 ps on lane 3's write Gray bus; shift FF hold +2.4 ps); up_tready paths +59.2 ps; 8311 hold buffers; 55.6 mW; IR 0.46%; 27 minutes
+route-7,d4a2b58,route,,,,0,0,,,scratch build with M6 straps at 10.8 um: global route 128% at 82.1 5.7 um and 11.3% of the die over 100%; first detailed routing call ends at 0 in 38 s; sign-off grid and IR pass at 0.60% VDD and 0.57% VSS
+cts-7,2eb5804,cts,4.3,,-4.4,,,,,hold at the slow corner alone first (814 buffers) then both corners (3448 + 69); lane1_data[8]'s rising-edge branch four buffers; fwd_clk setup +113.0 ps at SS after the tree stage
+signoff-19,2eb5804,signoff,1.2,0,4.0,0,0,52199,59758,whole make signoff of the hold sessions by corner and the M6 straps at 10.8 um; one detailed routing call clean; SIGNOFF FAIL only on rebuilt and record; 6086 hold buffers; lane setup 40.3 ps at SS (lane1_data[10]); func SS +1.2 ps on a write Gray bus; 55.2 mW; IR 0.61%; 27 minutes
+trim-1,db728ba,eco,5.2,0,5.1,0,0,,,routed stage takes 132 hold buffers off 68 lane rising-edge branches (fwd_clk setup +39.9 to +99.0 ps at SS) and puts 21 Gray bus hold buffers on LVT (worst bound +1.0 to +5.2 ps at SS); router's extraction
+extract-1,d4a2b58,signoff,,,,,,,,own clock checks on the sign-off extractor's parasitics: on signoff-18's layout core_clk skew over every sink 33.7 ps against 32.0 ps on the router's at SS; register clock-pin slew 40.8 ps against 36.9 ps (sign-off 40.75 ps); four catch cases still fail
