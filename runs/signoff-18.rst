@@ -24,7 +24,7 @@ repair the limits after hold (run cts-7). The views and the run table were
 release 1.3.1's and release 2.0's earlier figures.
 
 Every own check passed, on the parasitics of the sign-off's extractor for
-the first time (run extract-1): ``core_clk`` 300.0 ps to 335.0 ps over every
-sink at SS (skew 33.7 ps), register clock-pin slew 40.8 ps at TT. The hand-off
+the first time (run extract-1): ``core_clk`` insertion 335.0 ps and
+skew 33.7 ps over every sink at SS, register clock-pin slew 40.8 ps at TT. The hand-off
 read back within 1 ps. Hold buffers: 8,311. Placed cells: 54,064. Power
 55.6 mW, static drop 0.46% VDD and 0.50% VSS.
