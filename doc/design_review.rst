@@ -16,7 +16,8 @@ functional ECO eco1, whose own review follows the table. The power recovery
 ECO eco2 of release 1.3 has its own review after that, and the revision of
 eco2 that closes release 1.3 (release 1.3.1) has the next one. The re-spin of
 release 2.0, which folds both ECOs into the RTL and lays the block out
-afresh, has the last one (R2-01 to R2-04).
+afresh, has the last one (R2-01 to R2-04), with the findings of its routing
+and closure (R2-05 to R2-08).
 
 .. list-table::
    :header-rows: 1
@@ -649,18 +650,71 @@ test or run.
      - The specification states that release 2.0 keeps 29 entries, because
        it keeps release 1.3.1's behaviour at the ports, as an exception to
        the size rule, and the README's count comes from the 2.0 layout.
-     - the placed-cells row of release 2.0's sign-off run (not yet run)
+     - the placed-cells row of release 2.0's sign-off run (signoff-20)
+   * - R2-05
+     - The scan shift hold repair ran in sessions of its own, with no view of
+       the functional mode. It started every input 30 ps early and put eight
+       buffers on ``up_tready``'s port net, ahead of the long functional
+       path to ``up_tlast``, which then missed setup by 0.88 ps at SS while
+       the sign-off read its shift hold at +44.9 ps, where 10 was asked for
+       (run signoff-17). The session's reference register stood 1.4 ps from
+       the sign-off's, so the 30 ps had no cause.
+     - serious
+     - Every repair session loads both modes, with a scene for each corner,
+       so that hold repair refuses a buffer that takes the other mode's
+       setup. The 30 ps advance is dropped.
+     - runs cts-6 and signoff-18 (the port's paths at +59.2 ps); the slack
+       check of run signoff-20
+   * - R2-06
+     - With both corners loaded, the hold repair counts each buffer at the
+       fast corner's delay. The lane inputs and the lane FIFO crossings miss
+       hold in scan shift at SS, by the OCV of two ``scan_clk`` branches, so
+       they took about twice the delay they lacked (a lane input's
+       rising-edge branch eight buffers where four mend), and the stages
+       that followed added their own. The capture window kept 40 ps of setup
+       at SS against release 1.3.1's 65.2 ps, and the write Gray buses
+       +1.2 ps against their bound.
+     - serious
+     - Hold is repaired at the slow corner alone first, then at both. The
+       routed stage takes hold buffers back off the lane inputs'
+       rising-edge branches while every mode and corner keeps 15 ps, and
+       gives a Gray bus bit's hold buffers their LVT twins while its setup
+       is under 10 ps and its hold keeps 8 ps.
+     - runs cts-7, trim-1 and signoff-20 (lane table and Gray bus setup)
+   * - R2-07
+     - Only M6 crosses the grid macros horizontally, and the power grid
+       took 12% of it. The read data of five pin edges lies within 43 um of
+       the south edge, so the bottom ends of the pin channels facing banks
+       2 and 8 asked for 134% of what detailed routing can fill, and the
+       router's call ended with 350 violations.
+     - serious
+     - M6 straps at 10.8 um; the drop stays at 0.60% against 2.5%.
+     - runs route-7 and signoff-20 (one routing call, 0 violations; grid and
+       drop)
+   * - R2-08
+     - The equivalence job takes an unknown of the RTL as any value, which
+       is sound only if the tracker's sweep index, read at 6 bits into 29
+       entries, never passes entry 28 where the pick reads it. Nothing held
+       that, and a fault that broke it would pass every check.
+     - minor
+     - An assertion in the tracker holds the index in range whenever a
+       merge ends, in every bench run, and a sign-off fault that breaks it
+       must fail the bench. A copy with the read guarded is proved without
+       the key, which shows the key hides nothing else.
+     - run equiv-1; the sign-off's fault check
 
 Run cts-4 covers R2-02 on the clock tree database: every ``core_clk`` sink
 lies between 304.4 and 339.5 ps at SS on a global route, the macro pins at
-most 2.2 ps outside the registers' span. Its catch case is not caught, because the tree builder
-balances a gate's own branch with the registers (grid bank 4's pin at
-326.6 ps among registers at 304.4 to 337.3 ps), so the failing case of the
-finding did not occur on this builder and ``make cts_catches`` stays as a
-listed miss. A gate moved to a trunk net fails the same report with 128.6 ps
-of skew (``make cts_trunk_catches``). Run freeze-1 covers the freeze's part
-of R2-03, and the same report on the final layout and R2-04's placed-cells
-row wait for release 2.0's routing and sign-off.
+most 2.2 ps outside the registers' span. Its catch case is not caught,
+because the tree builder balances a gate's own branch with the registers
+(grid bank 4's pin at 326.6 ps among registers at 304.4 to 337.3 ps), so the
+failing case of the finding did not occur on this builder and ``make
+cts_catches`` stays as a listed miss. A gate moved to a trunk net fails the
+same report with 128.6 ps of skew (``make cts_trunk_catches``). On the final
+layout the same report over every sink reads the figures of run signoff-20.
+Run freeze-1 covers the freeze's part of R2-03, and the lock now holds the
+outline. R2-05 to R2-08 were found while routing and closing release 2.0,
+each with its failing case in the run records named.
 
 The same review found sound the figures quoted from run signoff-16 (3.2 ps
 of insertion and 10.8 ps of skew left, setup +7.1 ps at SS, hold +6.8 ps at

@@ -212,6 +212,13 @@ bypasses the divider. Every clock gate takes ``test_mode | scan_en`` on its
 test enable, and the asynchronous resets of the reset synchronizers and of the
 lane FIFO write side are held inactive while ``test_mode`` is 1.
 
+The layout's repair sessions time both modes at once, so that hold delay for
+scan shift never takes setup that the functional mode needs (design review
+R2-05). In shift the registers of the three domains hang on separate
+``scan_clk`` branches that part at the pin, so the lane inputs and the lane
+FIFO crossings need the most hold delay at the slow corner, and hold is
+repaired at the slow corner before the fast one (design review R2-06).
+
 Resets
 ------
 
@@ -1441,9 +1448,14 @@ and its place along that edge in release 1.3.1's pin order, and its position
 follows the outline through the same queries. The floorplan check compares
 the order pin by pin.
 
-The power grid has M1 rails with M2 follow pins, M5 and M6 straps at a pitch
-of 5.4 um, sparse M7 straps at 10.8 um that join M6 to an M8 and M9 mesh at
-5.4 um, and the macros' M4 supply pins joined by the M5 straps. The chip's
+The power grid has M1 rails with M2 follow pins, M5 straps at a pitch of
+5.4 um, M6 straps at 10.8 um, sparse M7 straps at 10.8 um that join M6 to an
+M8 and M9 mesh at 5.4 um, and the macros' M4 supply pins joined by the M5
+straps. Only M6 carries horizontal signals over the grid macros, whose read
+data pins lie within 41 um of the south edge on five pin edges, so its straps
+stand twice as far apart as M5's: at 5.4 um the bottom ends of the pin
+channels facing banks 2 and 8 asked for 134% of what detailed routing can
+fill (run route-7). The chip's
 bumps stand on a 40 um grid over the block, VDD and VSS alternating, and each
 feeds the M9 straps under its 16 um pad. The register files and egress macros
 of the east band have M5 straps at 1.08 um of their own, and the register
@@ -1721,11 +1733,16 @@ setup. The reading of the enables called for none, since the least slack
 on the clock tree database is +93.7 ps at SS (see Enable timing).
 ``PENDING_ENTRIES`` stays 29 (design review R2-04). At the freeze the outline
 of the Floorplan section was derived again from the frozen netlist, and the
-floorplan check took its core and die. The die area stands on the pending
-list with its new figure until the locked limits take the new outline
-(design review R2-03). A later change to the RTL needs a reason from a
+floorplan check took its core and die. The locked limits now hold that
+outline (design review R2-03). A later change to the RTL needs a reason from a
 sign-off report, the design review or a failing test, and the run record
-that follows it names that reason.
+that follows it names that reason. One followed, with no change to the
+logic: the tracker's assertion ``sweep_in_range`` (commit ac74345), which
+holds that the sweep index names one of the 29 entries whenever a merge ends.
+The equivalence job takes an unknown of the RTL as any value, and the pick's
+read of the taken flags at an index past the last entry is such an unknown,
+so the job is sound only while that index stays in range (design review
+R2-08, run equiv-1). Synthesis gives the same 37,441 cells.
 
 Release 1.1's RTL was frozen as of commit 3c38b6b, and release 1.x's outline
 with it, which releases 1.1 to 1.3.1 share. Releases 1.2 to 1.3.1 left this
