@@ -16,12 +16,15 @@ extract_parasitics -for_timing
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# lane inputs' rising-edge branches trimmed
+# hold buffers taken back where setup is short
 # Each stage repairs hold on its own estimate and none takes a buffer back, so the lane inputs' rising-edge
 # branches came out of routing with about 60 ps of hold in hand in scan shift at FF, where the window's setup at
 # SS kept 40 ps (run signoff-19: lane1_data[10], +63.7 ps of hold, 40.3 ps of setup; release 1.3.1 kept 65.2 ps of
-# setup). With both corners loaded, hold buffers come off a branch, from its register back, while every mode and
-# corner keeps 15 ps of hold without them; the repair rounds below give back any that the extraction then lacks.
+# setup), and the paths from up_tready kept 48 ps of shift hold at FF with 5.3 ps of setup at SS (run
+# signoff-20). With both corners loaded, the hold buffers that serve one register alone come off its data pin,
+# from the register back, while every mode and corner keeps 15 ps of hold without them: at each lane input's
+# rising-edge register, and at every register whose functional setup at SS is under 30 ps. The repair rounds
+# below give back any hold that the extraction then lacks.
 proc hold_chain {pin} {
   set chain {}
   set net [get_nets -of_objects $pin]
@@ -37,8 +40,17 @@ proc hold_chain {pin} {
 }
 set trim_keep 15.0
 set trimmed {}
+set trim_setup 30.0
 if {[llength $corners] > 1} {
-  foreach pin [get_pins -hierarchical *u_capture.rise_*/D] {
+  set trim_pins [get_pins -hierarchical *u_capture.rise_*/D]
+  foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $trim_setup -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port] == 0} {
+      lappend trim_pins $endpoint
+    }
+  }
+  foreach pin [lsort -unique $trim_pins] {
     set chain [hold_chain $pin]
     if {![llength $chain]} {
       continue
@@ -71,7 +83,7 @@ if {[llength $corners] > 1} {
   }
 }
 set trim_buffers [concat {*}[dict values $trimmed]]
-puts "lane branches trimmed: [dict size $trimmed], hold buffers taken off: [llength $trim_buffers]"
+puts "hold chains trimmed: [dict size $trimmed], hold buffers taken off: [llength $trim_buffers]"
 if {[llength $trim_buffers]} {
   global_route -start_incremental
   remove_buffers {*}$trim_buffers
