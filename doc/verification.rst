@@ -158,6 +158,22 @@ below, while the workload run still passes.
    release of carrier 0 symbol 20 section 118 (arrival 18) sent ahead of the
    older carrier 0 symbol 20 section 109 (arrival 9)
 
+Sweep index fault
+-----------------
+
+The equivalence job takes an unknown of the RTL as any value. The tracker's
+pick reads the entries' taken flags at the sweep index, and an index past
+entry 28 would read an unknown, so the tracker's assertion ``sweep_in_range``
+holds the index below 29 at the end of every merge, in every bench run. The
+second fault of the sign-off configuration,
+``tests/faults/tracker_sweep_past_last.patch``, lets the sweep's last
+position visit the lanes past the last entry with their valid bit low, which
+changes no output. It fails all twelve runs on the assertion, 31 us in, and
+the same fault with the assertion taken out passes all of them (run
+equiv-1). With the read guarded in a copy of the RTL and of its synthesis,
+the job proves the two equal without the setting, so no other unknown of the
+RTL reaches an output or a macro pin.
+
 Macro clock activity
 --------------------
 
