@@ -13,13 +13,13 @@ Views
 At the head, ``make signoff`` builds the one layout from a clean checkout,
 runs the project's checks and the sign-off on it, and collects its views in
 ``build/handoff/``. ``make handoff`` builds the same views without the
-checks. Release 1.3.1 is the signed-off release, and its views are rebuilt
-from its own commit (``git checkout 00b5831``, then ``make signoff``), which
-puts them in ``build/eco2/handoff/``. The views that are small and text are
-also committed in ``views/``, and the sign-off's rebuilt check holds them
-equal to the ones built from the layout that it judges. The committed ones
-are release 1.3.1's until release 2.0's layout replaces them. The others are
-built only, since a repository keeps no GDS, netlist or parasitics.
+checks. The views that are small and text are also committed in ``views/``,
+and the sign-off's rebuilt check holds them equal to the ones built from the
+layout that it judges. The committed ones are release 2.0's (run
+signoff-22). Release 1.3.1's views are rebuilt from its own commit (``git
+checkout 00b5831``, then ``make signoff``), which puts them in
+``build/eco2/handoff/``. The others are built only, since a repository keeps
+no GDS, netlist or parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -112,49 +112,80 @@ afresh, so its abstract differs from release 1.3.1's in the following:
      - 61,314.0 um2
      - 61,901.4 um2
 
-The die grows by 1.0%. The new pin positions come with release 2.0's views.
-Until release 2.0 is signed off, the timing models, clock insertion delays,
-margins and power given here are release 1.3.1's.
+The die grows by 1.0%. Every one of the 472 signal pins keeps its edge,
+layer and order, and its position moves with the outline: by up to 1.30 um
+along the north and south edges and 1.10 um along the east and west edges,
+and the north pins 1.08 um up and the east pins 1.30 um out with their
+edges. A top
+level that places release 1.3.1's abstract must take the new LEF and pin
+order.
+
+The timing models of release 2.0 come from its own layout, so every arc
+changes. The clock insertion delays, from the pin to the registers, in the
+views' sessions of each corner (no OCV, run signoff-22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 1.3.1 (signoff-16)
+     - release 2.0
+   * - ``core_clk``
+     - SS
+     - 256.8 to 315.2 ps
+     - 253.7 to 302.3 ps
+   * - ``core_clk``
+     - TT
+     - 187.5 to 230.7 ps
+     - 188.9 to 229.0 ps
+   * - ``core_clk``
+     - FF
+     - 148.1 to 184.2 ps
+     - 151.8 to 187.6 ps
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - SS
+     - 300.5 to 304.1 ps
+     - 296.2 to 300.6 ps
+   * - ``cfg_clk``
+     - TT
+     - 223.5 to 227.3 ps
+     - 219.7 to 224.0 ps
+   * - ``cfg_clk``
+     - FF
+     - 180.1 to 184.5 ps
+     - 176.5 to 180.9 ps
+   * - ``fwd_clk``
+     - SS
+     - 172.5 to 192.4 ps
+     - 173.0 to 186.2 ps
+   * - ``fwd_clk``
+     - TT
+     - 127.9 to 142.3 ps
+     - 127.4 to 140.8 ps
+   * - ``fwd_clk``
+     - FF
+     - 103.2 to 114.6 ps
+     - 102.1 to 116.2 ps
+
+A chip tree balanced to release 1.3.1's ``core_clk`` latency is about 4 ps
+early for release 2.0 at SS and within 4 ps at TT and FF. The macro clock
+pins now hang on the register tree, within the registers' span, where
+release 1.3.1 clocked grid bank 5's pin on a branch of its own.
 
 Clocks
 ------
 
 ``core_clk`` comes from the chip PLL. ``fwd_clk`` comes with the lane data
 from the quad. ``scan_clk`` drives every register in scan shift. The block's
-clock insertion delays are in the timing models, and a chip-level tree that
-balances the blocks must use them, not ideal figures. From the pin to the
-registers, in the views' sessions of release 1.3.1's layout in run signoff-16
-(no OCV), which are release 1.2's figures too:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``
-     - 256.8 to 315.2 ps
-     - 187.5 to 230.7 ps
-     - 148.1 to 184.2 ps
-   * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 300.5 to 304.1 ps
-     - 223.5 to 227.3 ps
-     - 180.1 to 184.5 ps
-   * - ``fwd_clk``
-     - 172.5 to 192.4 ps
-     - 127.9 to 142.3 ps
-     - 103.2 to 114.6 ps
+clock insertion delays are in the timing models (table above), and a
+chip-level tree that balances the blocks must use them, not ideal figures.
 
 With the specification's 5% OCV, the project's clock report gives at SS
-277.6 to 346.8 ps on ``core_clk`` over every register and macro clock pin
-(282.8 to 346.8 ps on the registers alone, 277.6 to 325.8 ps on the 15 macro
-clock pins), 329.2 to 333.3 ps on ``cfg_clk`` and 193.7 to 214.7 ps on
-``fwd_clk``, against the specification's 350, 420 and 350 ps. The latest
-``core_clk`` registers are the ECO's section list, behind its own clock gates;
-release 1.1 had 282.2 to 310.6 ps. The earliest ``core_clk`` sink is grid bank
-5's clock pin, which releases 1.1 to 1.3 clocked 70 to 100 ps ahead of every
-other sink (specification, Insertion and skew).
+276.9 to 333.7 ps on ``core_clk`` over every register and macro clock pin, 329.3 to 334.4 ps on
+``cfg_clk`` and 192.4 to 206.9 ps on ``fwd_clk``, against the specification's 350, 420
+and 350 ps (run signoff-22). Release 1.3.1 had 277.6 to 346.8 ps, 329.2 to
+333.3 ps and 193.7 to 214.7 ps.
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
@@ -204,10 +235,11 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-16 (release 1.3.1, as in releases 1.2 and 1.3) the worst margins were 65.2 ps of setup and 103.0 ps of hold at
-SS and 130.6 ps of setup and 135.6 ps of hold at FF. The arrival spread of
-the lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
-them, was at most 69.8 ps at SS and 31.8 ps at FF, against 300 ps.
+signoff-22 (release 2.0) the worst margins were 99.4 ps of setup and
+115.8 ps of hold at SS and 153.2 ps of setup and 138.5 ps of hold at FF;
+release 1.3.1 had 65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the
+lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
+them, was at most 70.9 ps at SS and 30.0 ps at FF, against 300 ps.
 
 Scan
 ----
@@ -231,18 +263,17 @@ Power
 The supply pins are the M9 straps of VDD and VSS. The static drop analysis
 feeds them at the chip's bump sites, a 40 um grid of 16 um pads with VDD and
 VSS alternating, given as feed points in ``signoff/power_sources.toml``
-(180 on VDD and 189 on VSS). Each macro draws its Liberty power with the
+(189 on each rail, release 2.0). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-16 release 1.3.1 took 55.0 mW, as
-release 1.3 did (release 1.2 96.4 mW), of which 42.3 mW in the macros, since each macro clock pin is
-gated by its port's access, and its static drop was 0.44% on VDD (3.1 mV)
-and 0.50% on VSS (3.5 mV), in the east band beside the egress macros. Release
-1.2 dropped 0.78% and 1.00% at the section queue's register files.
+bench at 1105.92 MHz. In run signoff-22 release 2.0 took 55.1 mW, of which
+42.3 mW in the macros, and its static drop was 0.61% on VDD (4.24 mV), at a clock leaf above grid bank 8, and 0.55% on VSS (3.86 mV), in the east band. The M6 straps
+stand at 10.8 um in release 2.0 (5.4 um in release 1.3.1), which leaves room
+for the grid's horizontal wires and raises the drop from release 1.3.1's
+0.44% on VDD and 0.50% on VSS (run signoff-16, 55.0 mW).
 
 The specification's limit of 2.5% per rail covers the drop from the chip's
-supply to the cells, and the drops of the levels add. The block uses 0.44%
-of it on VDD and 0.50% on VSS, so the chip's grid from its supply to the
-bumps over the block may drop at most 2.06% on VDD and 2.00% on VSS. The
-macro power of the analysis is an estimate,
-because the macros have only a typical Liberty view.
+supply to the cells, and the drops of the levels add. The block uses
+0.61% on VDD and 0.55% on VSS of it, so the chip's grid from its supply to the bumps over the
+block may drop at most 1.89% on VDD and 1.95% on VSS. The macro power of the analysis is an
+estimate, because the macros have only a typical Liberty view.

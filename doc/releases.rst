@@ -12,74 +12,167 @@ ECO on it. Release 2.0 holds both ECOs in its RTL and is laid out afresh. SS is
 0.63 V and 100 C with 5% OCV. Every figure names its commit and run, and the
 runs are recorded in ``runs/``.
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
 Release 2.0 keeps the function of release 1.3.1 at every port and lays it
-out afresh. ``rtl/`` is release 1.1's frozen RTL with the patches of eco1 and
-eco2 applied in that order, and ``tb/`` is release 1.1's bench with eco1's
-patch, as the ECO builds applied them. Both equal the copies that release
-1.3.1's build made, file for file, and the bench runs include the
-arrival-order run that held the cases of eco1 (run fold-1). A sign-off fault
-that restores release 1.1's pick order in the tracker must fail the bench,
-and does. The eco1 and eco2 patches, sign-off configurations, make rules and
-scripts are gone from the head, with the macro clock arrival check against
-release 1.2. The base flow keeps its own repair stage on the routed layout.
-Synthesis gives the netlist of release 1.3.1's twice-patched synthesis,
-37,441 cells, against 35,317 in release 1.1.
+out afresh, from RTL that holds both ECOs of releases 1.2 and 1.3, with what
+they taught built into the base flow. From a clean checkout of commit 9ea1c5a,
+``make signoff`` gave SIGNOFF PASS with every own check passing (run
+signoff-22), and the pending list is empty.
 
-Placement finds the clock gate of every macro clock pin by query, sizes it
-to ICGx8DC and fixes it beside its pin. The lanes' placement regions had
-carried some of the section queue's enable logic into lane 3's band through
-a reset copy that both share, which left ``core_clk`` 139.3 ps short at
-placement. With wide buffer trees passed over and every port buffer in its
-pin's region, placement meets every clock in both modes, ``core_clk`` at
-+38.3 ps (run place-3). The clock tree is built with the macro gates off it,
-and each gate then joins the parent net of the register leaf nearest its
-macro. On a global route of the tree every ``core_clk`` sink, the 15 macro
-clock pins included, lies between 304.4 and 339.5 ps at SS (skew 35.1 ps)
-and between 175.5 and 206.1 ps at FF (skew 30.6 ps), and the tree stage stops
-over the limits (run cts-4). The least macro gate enable slack is +93.7 ps at
-SS, so design review P-02's fallback is not needed and the RTL is frozen as
-folded. The outline by the specification's rule is a die of 277.56 x
-223.02 um, 1.0% larger than release 1.3.1's, with every pin on its edge in
-release 1.3.1's order (run freeze-1).
+RTL and bench. ``rtl/`` is release 1.1's frozen RTL with the patches of eco1
+and eco2 applied in that order, and ``tb/`` release 1.1's bench with eco1's
+patch, as the ECO builds applied them. Both equal, file for file, the copies
+that release 1.3.1's build made, and the bench keeps the arrival-order run
+(run fold-1). Synthesis gives the netlist of release 1.3.1's twice-patched
+synthesis, 37,441 cells. The one RTL change after the freeze is the
+tracker's assertion that the sweep index names one of the 29 entries
+whenever a merge ends, which the equivalence job's setting for unknowns
+relies on (run equiv-1). A sign-off fault that restores release 1.1's pick
+order fails the bench, and one that lets the sweep visit lanes 29 to 31 fails
+all twelve runs on the assertion.
 
-.. list-table:: Release 2.0 so far against release 1.3.1
+Floorplan and clocks. The outline by the specification's rule is a die of
+277.56 x 223.02 um, 1.0% larger than release 1.3.1's, with every pin on its
+edge in release 1.3.1's order (run freeze-1). The clock gate of each macro
+clock pin is found by query, sized to ICGx8DC and fixed beside its pin, and
+joins the register tree on the parent net of the nearest register leaf, so
+every macro pin lies inside the registers' span (run cts-4). The M6 supply
+straps stand at 10.8 um, which lets one detailed routing call end clean
+(run route-7).
+
+Repair. Every repair session holds both modes, so no hold buffer for scan
+shift takes setup that the functional mode needs (run cts-6). Hold is
+repaired at the slow corner alone before both corners, because the repair
+counts a buffer at the fast corner's delay and the shift misses lie at the
+slow one (run cts-7). The routed stage takes back the hold buffers that serve
+one register alone where its setup is short or where it is a lane input's
+rising-edge register, and puts the Gray buses' hold buffers on LVT where
+their bound is short (run trim-1).
+
+Checks. The clock report, the clock-pin slew check, the lane margins and the
+Gray-bus spread of the final layout read the parasitics of the sign-off's
+extractor, where they read the router's (run extract-1). The clock tree stage
+runs the clock report over every ``core_clk`` sink and stops over the limits
+(run cts-4). The activity check's pin list is generated from the netlist's
+macro instances and checked against the RTL's. The floorplan check holds the
+frozen outline and release 1.3.1's pin order. The equivalence job takes an
+unknown of the RTL as any value, with the evidence of run equiv-1. The ECO
+configurations, their frozen tables and the macro clock arrival check against
+release 1.2 are gone with the ECOs.
+
+.. list-table:: Release 2.0 against release 1.3.1 (runs signoff-22 at commit 9ea1c5a and signoff-16 at commit 00b5831)
    :header-rows: 1
+   :widths: 34 14 28 24
 
-   * - figure
-     - release 1.3.1 (signoff-16)
-     - release 2.0 (run)
-   * - die
-     - 276.264 x 221.94 um
-     - 277.56 x 223.02 um (freeze-1)
-   * - cells
-     - 51,372 routed
-     - 43,216 placed, 51,196 with the tree (place-3, cts-4)
-   * - ``core_clk`` over every sink, SS
-     - 277.6 to 346.8 ps, skew 69.2 ps, extracted
-     - 304.4 to 339.5 ps, skew 35.1 ps, global route (cts-4)
-   * - ``core_clk`` over every sink, FF
-     - skew 44.1 ps, extracted
-     - 175.5 to 206.1 ps, skew 30.6 ps, global route (cts-4)
-   * - grid bank 5's clock pin, SS
-     - 277.6 ps, delayed on its own branch
-     - 321.4 ps, on a leaf's parent net (cts-4)
+   * - target
+     - limit
+     - release 2.0
+     - release 1.3.1
+   * - setup, func, SS / FF
+     - 0 ps
+     - +7.3 / +114.0 ps
+     - +7.1 / +114.2 ps
+   * - hold, func, SS / FF
+     - 0 ps
+     - +31.9 / +10.7 ps
+     - +32.4 / +6.8 ps
+   * - setup and hold, shift
+     - 0 ps
+     - +190.1 ps setup (SS), +26.7 ps hold (SS), +4.0 ps hold (FF)
+     - +161.7 ps setup (SS), +9.7 ps hold (SS), +6.8 ps hold (FF)
+   * - ``core_clk`` insertion and skew over every sink, SS
+     - 350 ps, 80 ps
+     - 333.7 ps, 56.8 ps (the macro pins inside the registers' span)
+     - 346.8 ps, 69.2 ps
+   * - ``core_clk`` skew over every sink, FF
+     - 80 ps
+     - 43.4 ps
+     - 44.1 ps
+   * - ``cfg_clk`` insertion, SS; against ``core_clk``, SS / FF
+     - 420 ps; 80 ps
+     - 334.4 ps; 57.5 / 43.4 ps
+     - 333.3 ps; 64.0 / 39.6 ps
+   * - ``fwd_clk`` insertion, capture skew in each lane, SS
+     - 350 ps, 80 ps
+     - 206.9 ps, 4.6 to 7.9 ps
+     - 214.7 ps, 7.5 to 15.0 ps
+   * - capture setup and hold in the window, worst lane input, SS; FF
+     - 0 ps
+     - 99.4, 115.8 ps; 153.2, 138.5 ps
+     - 65.2, 103.0 ps; 130.6, 135.6 ps
+   * - Gray-bus arrival spread, SS / FF
+     - 300 ps
+     - at most 70.9 / 30.0 ps
+     - at most 69.8 / 31.8 ps
+   * - port registers from their mean, every clock and corner
+     - 30 ps
+     - at most 26.4 ps (``core_clk`` at SS)
+     - at most 16.3 ps
+   * - clock-pin slew at TT, registers / macro pins
+     - 60 ps
+     - 33.6 / 23.2 ps (project's check); sign-off 33.7 ps
+     - 52.0 / 27.7 ps; sign-off 50.2 ps
    * - register files' read enables at their gates, SS
-     - +10.9, +13.1 ps, extracted
-     - +171.7, +168.5 ps, global route (cts-4)
+     - 0 ps
+     - +104.4, +104.7 ps
+     - +10.9, +13.1 ps
+   * - hold into grid bank 5 at FF
+     - 0 ps
+     - +20.4 ps
+     - +13.2 ps
+   * - static IR drop, VDD / VSS
+     - 2.5%
+     - 0.61% VDD, 0.55% VSS
+     - 0.44% / 0.50%
+   * - power, workload run
+     - 58 mW (project's goal)
+     - 55.1 mW
+     - 55.0 mW
+   * - cells: synthesis; placed and routed
+     - about 50,000 placed
+     - 37,441; 52,049
+     - 35,317 (release 1.1); 51,372
+   * - utilization, routed
+     - 56% at start
+     - 60.6%
+     - 61.0%
+   * - scan chains, registers per chain
+     - 1,000
+     - 842 or 843 (``fwd_clk``), 314 (``cfg_clk``), 823 or 824 (``core_clk``)
+     - 842 or 843, 314, 822 to 825
 
-The lock now holds release 2.0's outline as the ``die_area_um2`` goal
-(61,901 to 61,902 um2), and the pending row that held it open is closed.
-Open in release 2.0: the catch case of a gate left on the tree builder's own
-branch, which that builder balances, and routing. A trial route left 289
-detailed routing violations at the pin edges of grid banks 2 and 8, which a
-second call of the detailed router cleared outside the flow. A whole ``make signoff`` of the head before its routing step
-(run signoff-17) routed clean and passed every own check, and failed the
-sign-off on one setup endpoint at -0.88 ps, on the views, which are still
-release 1.3.1's, on the locked die area and on the run table. Routing and
-closure, the views and the release's sign-off follow.
+Figures of the clock report, the lane margins, the Gray-bus spread and the
+clock-pin slew are the project's checks on the parasitics of the sign-off's
+extractor (run extract-1); the timing and drop are the sign-off's. Macro
+paths and power rest on the macros' typical views and are estimates.
+
+Release 1.3.1's thin items, read on release 2.0. The Gray buses: the least
+functional setup at SS is +7.3 ps on the lane FIFO write pointers' buses
+(release 1.3.1: +7.1 ps on lane 1's), and the same bits hold +4.0 ps
+of shift hold at FF. Their bound and their hold in shift leave 11 to 15 ps
+between them in all, which the LVT step shares out. Hold at FF: +4.0 ps in shift on lane 1's write bus bit 3 and +10.7 ps in the
+functional mode at a lane FIFO word's scan input, where release 1.3.1 kept
++6.8 ps in both modes at a section queue scan input.
+The register files' read enables keep over 100 ps, since their gates now
+stand beside the macros on the register tree. ``core_clk`` keeps 16.3 ps of
+insertion and 23.2 ps of skew to the limits.
+
+Not caught, open or not run in release 2.0:
+
+* The catch case of design review R2-02, one macro gate left on the tree
+  builder's own branch, is not caught: the builder balances that branch with
+  the registers, so ``make cts_catches`` fails and stays a listed miss (run
+  cts-4). A gate moved to a trunk net is caught.
+* The ``core_clk`` port registers lie up to 26.4 ps from their mean at SS,
+  against 30 ps; release 1.3.1 kept 16.3 ps.
+* Placed cells are 4.1% over the planned 50,000. ``PENDING_ENTRIES`` stays 29 for
+  release 1.3.1's behaviour at the ports (design review R2-04).
+* No test patterns are generated for the scan chains; the shift simulation
+  flushes and captures through all 16.
+* The workload leaves grid bank 8 idle, so only the backpressure run shows
+  its gate at work.
 
 Release 1.3.1
 -------------

@@ -62,3 +62,7 @@ cts-7,2eb5804,cts,4.3,,-4.4,,,,,hold at the slow corner alone first (814 buffers
 signoff-19,2eb5804,signoff,1.2,0,4.0,0,0,52199,59758,whole make signoff of the hold sessions by corner and the M6 straps at 10.8 um; one detailed routing call clean; SIGNOFF FAIL only on rebuilt and record; 6086 hold buffers; lane setup 40.3 ps at SS (lane1_data[10]); func SS +1.2 ps on a write Gray bus; 55.2 mW; IR 0.61%; 27 minutes
 trim-1,db728ba,eco,5.2,0,5.1,0,0,,,routed stage takes 132 hold buffers off 68 lane rising-edge branches (fwd_clk setup +39.9 to +99.0 ps at SS) and puts 21 Gray bus hold buffers on LVT (worst bound +1.0 to +5.2 ps at SS); router's extraction
 extract-1,d4a2b58,signoff,,,,,,,,own clock checks on the sign-off extractor's parasitics: on signoff-18's layout core_clk skew over every sink 33.7 ps against 32.0 ps on the router's at SS; register clock-pin slew 40.8 ps against 36.9 ps (sign-off 40.75 ps); four catch cases still fail
+signoff-20,30befd9,signoff,5.3,0,4.0,0,0,52067,59758,clean checkout; SIGNOFF FAIL on rebuilt only (doc/scan_chains.rst still release 1.3.1's); func SS +5.3 ps from up_tready with 47.8 ps of shift hold at FF; --record wrote release 2.0's figures; 28 minutes
+signoff-21,17aee10,signoff,5.3,0,4.0,0,0,52067,59758,clean checkout; SIGNOFF PASS 30 of 30 with every own check; the fallback while one-register hold chains were taken back; 28 minutes
+trim-2,1bd2d6e,eco,31.5,0,5.1,0,0,,,routed stage also takes back hold buffers serving one register where its setup at SS is under 30 ps: 150 off 82 chains; core_clk setup at SS +8.3 to +31.5 ps (router's extraction)
+signoff-22,9ea1c5a,signoff,7.3,0,4.0,0,0,52049,59758,clean checkout of release 2.0; SIGNOFF PASS 30 of 30 and every own check; func SS +7.3 ps (Gray bus) and +31.3 ps from up_tready; shift FF hold +4.0 ps; lane capture 99.4 / 115.8 ps at SS; core_clk 333.7 ps skew 56.8 ps at SS; 55.1 mW; drop 0.61%; 28 minutes 32 s
