@@ -19,7 +19,9 @@ Release 2.0 keeps the function of release 1.3.1 at every port and lays it
 out afresh, from RTL that holds both ECOs of releases 1.2 and 1.3, with what
 they taught built into the base flow. From a clean checkout of commit 9ea1c5a,
 ``make signoff`` gave SIGNOFF PASS with every own check passing (run
-signoff-22), and the pending list is empty.
+signoff-22), and the pending list is empty. The release bars gave SIGNOFF
+PASS with 31 checks passed at commit 4ec93b5, which adds that run's table and
+the documents (run release-6).
 
 RTL and bench. ``rtl/`` is release 1.1's frozen RTL with the patches of eco1
 and eco2 applied in that order, and ``tb/`` release 1.1's bench with eco1's

@@ -66,3 +66,4 @@ signoff-20,30befd9,signoff,5.3,0,4.0,0,0,52067,59758,clean checkout; SIGNOFF FAI
 signoff-21,17aee10,signoff,5.3,0,4.0,0,0,52067,59758,clean checkout; SIGNOFF PASS 30 of 30 with every own check; the fallback while one-register hold chains were taken back; 28 minutes
 trim-2,1bd2d6e,eco,31.5,0,5.1,0,0,,,routed stage also takes back hold buffers serving one register where its setup at SS is under 30 ps: 150 off 82 chains; core_clk setup at SS +8.3 to +31.5 ps (router's extraction)
 signoff-22,9ea1c5a,signoff,7.3,0,4.0,0,0,52049,59758,clean checkout of release 2.0; SIGNOFF PASS 30 of 30 and every own check; func SS +7.3 ps (Gray bus) and +31.3 ps from up_tready; shift FF hold +4.0 ps; lane capture 99.4 / 115.8 ps at SS; core_clk 333.7 ps skew 56.8 ps at SS; 55.1 mW; drop 0.61%; 28 minutes 32 s
+release-6,4ec93b5,signoff,7.3,0,4.0,0,0,52049,59758,release bars on the clean checkout of signoff-22 at commit 4ec93b5: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 20 minutes 31 s
