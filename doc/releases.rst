@@ -134,8 +134,8 @@ release 1.2 are gone with the ECOs.
      - 55.0 mW
    * - cells: synthesis; placed and routed
      - about 50,000 placed
-     - 37,441; 52,049
-     - 35,317 (release 1.1); 51,372
+     - 37,441; 43,035 at placement, 52,049 routed
+     - 35,317 (release 1.1); 40,826 at placement (release 1.1), 51,372 routed
    * - utilization, routed
      - 56% at start
      - 60.6%
