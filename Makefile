@@ -16,12 +16,13 @@ RTL        = $(sort $(wildcard rtl/*.sv))
 SDC_FUNC   = constraints/$(DESIGN).func.sdc
 SDC_SHIFT  = constraints/$(DESIGN).shift.sdc
 FLOW_SETUP = flow/settings.tcl flow/setup.tcl constraints/scan_chains.tcl
+TIMING_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 SYNTH_NET  = $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN  = $(BUILD)/floorplan/$(DESIGN).odb
 PLACED     = $(BUILD)/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan place early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
+.PHONY: all synth floorplan place timing_libs early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
         bench_four_state_catches \
         handoff_readback handoff_readback_catches FORCE
 all: place
@@ -36,8 +37,17 @@ $(STAMPS)/$(1).sum: FORCE $(3)
 endef
 
 $(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FUNC) constraints/scan_chains.tcl $(RTL),))
-$(eval $(call content_stamp,floorplan,$(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NET)))
-$(eval $(call content_stamp,place,$(FLOW_SETUP) flow/place.tcl flow/scan_domains.tcl flow/scan_stitch.tcl flow/report_timing.tcl scripts/slack_by_clock.py $(SDC_FUNC) $(SDC_SHIFT),$(FLOORPLAN)))
+$(eval $(call content_stamp,floorplan,$(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NET) $(TIMING_LIBS)))
+$(eval $(call content_stamp,place,$(FLOW_SETUP) flow/place.tcl flow/scan_domains.tcl flow/scan_stitch.tcl flow/report_timing.tcl scripts/slack_by_clock.py $(SDC_FUNC) $(SDC_SHIFT),$(FLOORPLAN) $(TIMING_LIBS)))
+
+# sequential cells for every timing session of the flow, the measurements and the hand-off
+# The clock gates' CLK to GCLK arc holds only when ENA or SE is 1, and the open timer reads that as a state that
+# a gate with its enable tied never enters, so the registers behind it would go unclocked in scan shift. The
+# copies drop the condition, as the sign-off's timing does.
+timing_libs: $(TIMING_LIBS)
+$(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
 
 # synthesis
 synth: $(SYNTH_NET)

@@ -9,16 +9,15 @@ VIEWS         = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corn
 EXTRACT_SPEF  = $(BUILD)/extract/$(DESIGN).spef
 HANDOFF_MODES = func shift
 HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(mode).$(corner).sdc))
-TIMING_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract timing_libs handoff_sdc
+.PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract handoff_sdc
 
-$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/hold.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED)))
-$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl flow/hold.tcl flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB)))
-$(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB)))
-$(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB)))
-$(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB)))
+$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/hold.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED) $(TIMING_LIBS)))
+$(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl flow/hold.tcl flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB) $(TIMING_LIBS)))
+$(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB) $(TIMING_LIBS)))
+$(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB) $(TIMING_LIBS)))
+$(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB) $(TIMING_LIBS)))
 $(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
 $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl),$(EXTRACT_SPEF) $(TIMING_LIBS)))
 
@@ -136,15 +135,6 @@ extract: $(EXTRACT_SPEF)
 $(EXTRACT_SPEF): $(STAMPS)/extract.sum
 	@mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/extract.log flow/handoff_extract.tcl > /dev/null || (tail -20 $(@D)/extract.log; exit 1)
-
-# sequential cells for the hand-off timing
-# The clock gates' CLK to GCLK arc holds only when ENA or SE is 1, and the timer reads that as a state that a
-# gate with its enable tied never enters, so the registers behind it would go unclocked in scan shift. The
-# copies drop the condition, as the sign-off's timing does.
-timing_libs: $(TIMING_LIBS)
-$(BUILD)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
-	@mkdir -p $(@D)
-	sed '/timing_type : combinational/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
 
 # constraints of each mode and corner as resolved on the routed layout, one session each, side by side
 # The open timer picks the same register nearest the mean clock arrival as the sign-off does; the router's

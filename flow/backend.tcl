@@ -22,17 +22,25 @@ foreach macro $macro_masters {
 
 # libraries by corner
 # The macros have a typical view only, read at every corner; the constraints derate it by 10%.
+# The sequential cells come from the copies that make timing_libs writes, which the sign-off and the hand-off
+# read-back also read. In the kit's own files the clock gates' CLK to GCLK arc carries a condition on ENA and
+# SE, and with the test enable held at 1 the open timer leaves the registers behind the gates unclocked in scan
+# shift. The router's timer timed them with either files (run shift-1), but the flow need not rest on that.
+# env SEQ_LIBERTY names another folder of them.
 set lib_dir $platform/lib/NLDM
+set seq_dir [expr {[info exists ::env(SEQ_LIBERTY)] ? $::env(SEQ_LIBERTY) : "$build/liberty"}]
 set corner_libs {}
 foreach corner $corners {
   set kit [dict get $corner_files $corner]
   foreach vt {RVT LVT} {
     foreach group [list AO_${vt}_${kit}_nldm_211120.lib.gz INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
-                        OA_${vt}_${kit}_nldm_211120.lib.gz SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${kit}_nldm_220123.lib] {
+                        OA_${vt}_${kit}_nldm_211120.lib.gz SIMPLE_${vt}_${kit}_nldm_211120.lib.gz] {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
       dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_$group
     }
+    set sequential $seq_dir/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+    read_liberty -corner $corner $sequential
+    dict lappend corner_libs $corner $sequential
   }
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
@@ -67,27 +75,46 @@ proc report_corners {label} {
 # scan shift beside the functional mode, a scene for each corner (shift_ss, shift_ff)
 # Repair then sees the slack of both modes at once: a hold buffer for shift cannot take setup that a functional
 # path needs, nor the reverse. Repaired in sessions of their own, shift hold buffers on up_tready took its
-# functional setup to -0.88 ps (run signoff-17). Commands go back to the functional mode at the end.
-proc add_shift_mode {stage} {
+# functional setup to -0.88 ps (run signoff-17). The scenes are defined before the wires are estimated or
+# extracted, since a scene defined later has none. Commands go back to the functional mode at the end.
+proc add_shift_mode {} {
   set_mode shift
   foreach corner $::corners {
     define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
   }
-  read_sdc -mode shift constraints/$::design.shift.sdc
+  read_shift_constraints
+  set_mode func
+}
+
+# The shift constraints also time the capture cycle, in which every domain captures on the same scan_clk
+# pulse, so their hold on the lane inputs, the crossings and the other inputs is capture hold.
+proc read_shift_constraints {} {
   set_mode shift
+  read_sdc -mode shift constraints/$::design.shift.sdc
   set_propagated_clock [all_clocks]
 
-  # The AXI4-Lite and strobe inputs meet registers on the cfg_clk branch, the latest in shift, and after routing
-  # sign-off read their hold 14 ps below the router's repair (-3.9 ps against +10.1 ps at FF). Their functional
-  # budget leaves over 800 ps, so they are repaired as if they started 30 ps sooner, 45 ps after routing.
+  # The AXI4-Lite and strobe inputs meet registers on the cfg_clk branch, the latest in shift. With the port
+  # reference taken on the wires, the router's extraction still read their hold up to 8.5 ps above the
+  # sign-off's at FF on the routed layout (6.4 ps on average, 2 ps of it from a reference register shared by
+  # both corners), against 1 to 5 ps at the other inputs, and the routed repair keeps 5 ps of margin. They
+  # are repaired as if they started 10 ps sooner (run shift-2).
   set cfg_in [get_ports -filter "direction == input" {axil_* sym_strobe}]
-  set cfg_advance [expr {$stage eq "eco" ? -45 : -30}]
-  set_input_delay {*}[at_mean_arrival scan_clk] -min $cfg_advance -add_delay $cfg_in
+  set scan_ports [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_ports -min -10 -add_delay $cfg_in
+  puts "shift scan_clk: ports referred to [get_full_name [lindex $scan_ports end]]"
+}
 
-  foreach clock {scan_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
-    puts "shift $clock: ports referred to [get_full_name $reference]"
-  }
+# constraints of both modes again, once the wires are estimated or extracted
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they
+# are read. Read before the wires, the flow referred the shift ports to a cfg_clk register whose clock came
+# 12 ps later on the wires than the sign-off's reference at FF, and the core_clk ports to one 7 ps late, so
+# that hold at the ports read better in the flow than at sign-off (run shift-2).
+proc read_constraints_on_wires {} {
+  set_mode func
+  read_sdc constraints/$::design.func.sdc
+  set_propagated_clock [all_clocks]
+  puts "func core_clk: ports referred to [get_full_name [lindex [at_mean_arrival core_clk] end]]"
+  read_shift_constraints
   set_mode func
 }
 

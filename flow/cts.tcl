@@ -48,7 +48,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # lane inputs split at the pin
-# Hold repair in scan shift delays each lane input to its rising-edge capture register. On the net that it shares
+# Hold repair in the scan constraints, which time the capture cycle with every domain on one scan_clk pulse,
+# delays each lane input to its rising-edge capture register. On the net that it shares
 # with the falling-edge capture register, that delay took one input's falling-edge setup margin at SS down to
 # 5 ps (run r14). Each capture register gets a buffer of its own beside the pin, and the nets up to the split are
 # kept from repair, so that each branch gets the hold delay of its own register's modes and corners alone.
@@ -403,9 +404,9 @@ for {set step [expr {$divider_steps - 1}]} {$step >= 0} {incr step -1} {
 
 # port budgets on the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_corners cts_tree
 report_clock_trees cts_tree
 
@@ -520,8 +521,9 @@ if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
 
 # scan_clk branches balanced for the shift mode
 # In shift, scan_clk reaches each domain's tree through its clock mux, and the muxes stand beside their own pins,
-# far apart. Paths between the domains (the lane FIFO crossings, cfg_clk and core_clk) are timed in shift as
-# paths of one clock, so each domain's registers must be clocked at about the same time there. Each mux gets a
+# far apart. Paths between the domains (the lane FIFO crossings, cfg_clk and core_clk) are timed there as
+# paths of one clock, and they are real in the capture cycle, where every domain captures on the same scan_clk
+# pulse, so each domain's registers must be clocked at about the same time. Each mux gets a
 # branch of strong buffers from the scan_clk pin that feeds both of its scan_clk inputs, since the timer passes
 # the clock through both, and the branches that reach their registers early get a chain of small buffers for
 # the difference at the slow corner. In the functional mode these branches carry no clock.
@@ -570,8 +572,8 @@ estimate_parasitics -placement
 
 # In shift the cfg_clk registers keep the lag behind the core_clk registers that they have in the functional
 # mode, so that the paths between them need the same hold margin in both modes. The lane FIFOs' Gray buses run
-# both ways between the fwd_clk registers and the lanes' own core_clk registers, and the hold buffers that shift
-# needs on them count against their 220 ps bound in the functional mode. The domains' scan_clk branches part at
+# both ways between the fwd_clk registers and the lanes' own core_clk registers, and the hold buffers that the
+# capture cycle needs on them count against their 220 ps bound in the functional mode. The domains' scan_clk branches part at
 # the pin, so in shift each bus needs hold buffers for the OCV of two whole trees as well as for the lag between
 # them, and whichever side is clocked later pays the lag. The fwd_clk registers therefore aim 37 ps after the
 # mean of the lanes' core_clk registers, between two aims that each left one bus with under 5 ps at SS once
@@ -642,7 +644,9 @@ for {set pass 0} {$pass < 5} {incr pass} {
 set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
 
 # setup repair at both corners, in both modes; hold follows in sessions of its own (flow/hold.tcl)
-add_shift_mode cts
+add_shift_mode
+estimate_parasitics -placement
+read_constraints_on_wires
 repair_design -case_ports
 repair_timing -setup
 split_test_enables 16

@@ -11,8 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 file mkdir $build/eco
 
 # timing on the routed wires, both modes
-add_shift_mode eco
+add_shift_mode
 extract_parasitics -for_timing
+read_constraints_on_wires
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -107,24 +108,20 @@ set hold_margin 5
 repair_routed_timing -rounds 3 -hold_margin $hold_margin -design_args {-case_ports}
 
 # lane FIFO Gray buses balanced between the modes
-# A Gray bus needs hold delay in scan shift and must stay within its 220 ps bound in the functional mode, and the
-# repair leaves the write pointers' buses at the bound with their shift hold 10 ps past its margin (run
-# signoff-19: +1.2 ps of setup at SS against +15.8 ps of hold at FF). Hold buffers on a bus bit take their LVT
-# twin, one at a time from the register back, while its setup at SS is under 10 ps and every mode and corner
-# keeps 8 ps of hold. The twin has the same layout, so no wire changes.
+# A Gray bus needs hold delay for the scan test's capture cycle, which the shift constraints time, and must stay
+# within its 220 ps bound in the functional mode. The repair leaves the write pointers' buses at the bound with
+# their shift hold 10 ps past its margin (run signoff-19: +1.2 ps of setup at SS against +15.8 ps of hold at
+# FF). Hold buffers on a bus bit take their LVT twin, one at a time from the register back, while its setup at
+# SS is under 10 ps and every mode and corner keeps 8 ps of hold. The twin has the same layout, so no wire
+# changes.
 proc slack_at {pin side scene} {
   set path [lindex [find_timing_paths -path_delay $side -to $pin -scenes $scene] 0]
   expr {$path eq "" ? 1e6 : [get_property $path slack]}
 }
-set balanced 0
-if {[llength $corners] > 1} {
-  set setup_aim 10.0
-  set hold_keep 8.0
+proc hold_chains_to_lvt {pins setup_aim hold_keep} {
+  set swapped 0
   set hold_scenes [lmap scene [sta::scenes] {$scene name}]
-  foreach pin [get_pins -hierarchical *u_fifo.u_*_sync.meta*/D] {
-    if {![regexp {u_(write|read)_sync} [get_full_name $pin]]} {
-      continue
-    }
+  foreach pin $pins {
     foreach buffer [hold_chain $pin] {
       if {[slack_at $pin max ss] >= $setup_aim} {
         break
@@ -143,14 +140,33 @@ if {[llength $corners] > 1} {
         }
       }
       if {$held} {
-        incr balanced
+        incr swapped
       } else {
         $inst swapMaster [[ord::get_db] findMaster $master]
       }
     }
   }
+  return $swapped
+}
+set balanced 0
+set lane_swapped 0
+if {[llength $corners] > 1} {
+  set gray_pins {}
+  foreach pin [get_pins -hierarchical *u_fifo.u_*_sync.meta*/D] {
+    if {[regexp {u_(write|read)_sync} [get_full_name $pin]]} {
+      lappend gray_pins $pin
+    }
+  }
+  set balanced [hold_chains_to_lvt $gray_pins 10.0 8.0]
+
+  # The capture hold of the lane inputs' rising-edge branches at FF binds their delay, and the trim above takes
+  # only whole buffers, so a branch kept 29.6 ps of hold at FF with BUFx4 hold buffers that took its window
+  # setup at SS from 113.2 to 75.8 ps (run shift-2). Their hold buffers take the LVT twin in the same way while
+  # the window setup at SS is under 110 ps and every mode and corner keeps the trim's 15 ps of hold.
+  set lane_swapped [hold_chains_to_lvt [get_pins -hierarchical *u_capture.rise_*/D] 110.0 15.0]
 }
 puts "Gray bus hold buffers on LVT: $balanced"
+puts "lane input hold buffers on LVT: $lane_swapped"
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 check_antennas -report_file $build/eco/antenna.rpt
 

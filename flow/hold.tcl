@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] backend.tcl]
 # Hold repair in both modes at the corners of env CORNERS, on the clock tree database with wires estimated from
 # the placement (env STAGE cts) or on the globally routed one (route). The repair counts each buffer at the fast
 # corner's delay, so an end whose worst hold lies at the slow corner took about twice the delay that it lacked.
-# In scan shift the lane inputs and the lane FIFO crossings miss hold at SS by the OCV of two scan_clk branches:
+# In the scan constraints, which time the capture cycle as well as shift, the lane inputs and the lane FIFO
+# crossings miss hold at SS by the OCV of two scan_clk branches:
 # each lane input's rising-edge branch took eight buffers for a miss of 69 ps at SS and 31 ps at FF, which four
 # mend (run cts-7). The make rules therefore run the slow corner alone first, and then both corners for what the
 # fast corner still misses.
@@ -13,7 +14,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
-add_shift_mode $stage
+add_shift_mode
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 proc estimate {} {
   if {$::stage eq "cts"} {
@@ -24,6 +25,7 @@ proc estimate {} {
   }
 }
 estimate
+read_constraints_on_wires
 set label ${stage}_hold_[join $corners _]
 report_corners ${label}_before
 

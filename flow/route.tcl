@@ -4,13 +4,14 @@ read_db $build/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
+add_shift_mode
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 file mkdir $build/route
 
 # global route
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
-add_shift_mode route
+read_constraints_on_wires
 report_corners global_route
 
 # setup repair on global routes, both modes; hold follows in sessions of its own (flow/hold.tcl)

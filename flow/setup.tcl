@@ -14,13 +14,14 @@ foreach macro $macro_masters {
 }
 
 # slow corner
+# The sequential cells come from the copies that make timing_libs writes, as in every timing session.
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
   foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                      OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                      SEQ_${vt}_SS_nldm_220123.lib] {
+                      OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$group
   }
+  read_liberty $build/liberty/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib

@@ -51,14 +51,16 @@ foreach macro $macro_masters {
 }
 
 # liberty of the corner
+# The sequential cells come from the copies that make timing_libs writes, as the sign-off reads them.
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $platform/lib/NLDM
+set seq_dir [require_env BUILD]/liberty
 foreach vt {RVT LVT SLVT} {
   foreach group [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-                      SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
+                      OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$group
   }
+  read_liberty [require_file $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
 }
 # The macros have only a typical view, which serves every corner; the constraints derate it.
 foreach macro $macro_masters {
