@@ -14,11 +14,13 @@ SCAN_SEED       ?= 1
 
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
         gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
-        clock_slew_macro_catches clock_report_macro_catches
+        clock_slew_macro_catches clock_report_macro_catches shift_endpoints shift_endpoints_catches \
+        scan_enable scan_enable_catches
 
-measure: scan_sim clock_report gray_spread lane_margin clock_slew
+measure: scan_sim clock_report gray_spread lane_margin clock_slew shift_endpoints scan_enable
 measure_catches: scan_sim_catches clock_report_catches clock_report_macro_catches gray_spread_catches \
-                 lane_margin_catches clock_slew_catches clock_slew_macro_catches
+                 lane_margin_catches clock_slew_catches clock_slew_macro_catches shift_endpoints_catches \
+                 scan_enable_catches
 
 # scan shift and load-capture-unload through every chain
 # The kit's models exist for RVT only, so the simulated copy of the netlist names every cell by its RVT twin,
@@ -72,6 +74,10 @@ measure_catches_cmd = dir=$(MEASURE_DIR)/catches/$(basename $(notdir $(3))) && m
   grep -E '$(4)' $$dir/$(notdir $(1)).out | head -12 && \
   echo "$(notdir $(1)) rejected the bad design"
 
+# the timing sessions read the sequential cells that make timing_libs writes
+clock_report clock_report_catches clock_report_macro_catches gray_spread gray_spread_catches lane_margin \
+lane_margin_catches clock_slew clock_slew_catches clock_slew_macro_catches scan_enable scan_enable_catches: $(TIMING_LIBS)
+
 clock_report:
 	@$(call measure_timing_cmd,scripts/clock_report.tcl,func,,$(MEASURE_DIR))
 
@@ -103,3 +109,41 @@ clock_slew_catches:
 # the unsized gate of the memory wrapper alone on a grid macro's clock pin
 clock_slew_macro_catches:
 	@$(call measure_catches_cmd,scripts/clock_slew.tcl,func shift,tests/cases/clock_slew_macro_gate.tcl,^over .* u_grid_memory\.g_bank\[0\]\.u_sram\.u_macro/clk$$,$(SLEW_CORNERS))
+
+scan_enable:
+	@$(call measure_timing_cmd,scripts/scan_enable.tcl,shift,,$(MEASURE_DIR))
+
+# one scan register's scan enable pin off the tree
+scan_enable_catches:
+	@$(call measure_catches_cmd,scripts/scan_enable.tcl,shift,tests/cases/scan_enable_detached.tcl,^FAIL scan enable .*reaches)
+
+# scan shift endpoints of the final layout, the flow's session against the sign-off's libraries, at SS and FF:
+# CORNERS DIR [SEQ_LIBERTY of the sign-off side]
+shift_endpoints_cmd = mkdir -p $(2) && status=0 && \
+  for corner in $(1); do \
+    rm -f $(2)/shift_endpoints_*_$$corner.tsv; \
+    SIDE=flow CORNER=$$corner THREADS=2 SPEF=$(EXTRACT_SPEF) REPORT=$(2)/shift_endpoints_flow_$$corner.tsv \
+      laypnr -threads 2 -no_splash -exit -log $(2)/shift_endpoints_flow_$$corner.log scripts/shift_endpoints.tcl \
+      > /dev/null 2>&1 & \
+    SIDE=signoff CORNER=$$corner THREADS=2 SPEF=$(EXTRACT_SPEF) $(if $(3),SEQ_LIBERTY=$(3)) \
+      REPORT=$(2)/shift_endpoints_signoff_$$corner.tsv \
+      openroad -threads 2 -no_splash -exit -log $(2)/shift_endpoints_signoff_$$corner.log scripts/shift_endpoints.tcl \
+      > /dev/null 2>&1 & \
+  done; wait; \
+  for corner in $(1); do \
+    python3 scripts/shift_endpoints.py $$corner $(2)/shift_endpoints_flow_$$corner.tsv \
+      $(2)/shift_endpoints_signoff_$$corner.tsv > $(2)/shift_endpoints_$$corner.txt 2>&1 || status=1; \
+    cat $(2)/shift_endpoints_$$corner.txt; \
+  done; exit $$status
+
+shift_endpoints: $(TIMING_LIBS) $(EXTRACT_SPEF)
+	@$(call shift_endpoints_cmd,ss ff,$(MEASURE_DIR))
+
+# the sign-off side on the kit's own sequential files, whose clock gates stop the clock in shift, must fail
+shift_endpoints_catches: $(TIMING_LIBS) $(EXTRACT_SPEF)
+	@if ( $(call shift_endpoints_cmd,ff,$(MEASURE_DIR)/catches/shift_endpoints,$(PLATFORM_DIR)/lib/NLDM) ) \
+	    > $(MEASURE_DIR)/catches/shift_endpoints.out 2>&1; then \
+	  echo "shift_endpoints passed the kit's sequential files"; exit 1; fi
+	@grep -E '^FAIL' $(MEASURE_DIR)/catches/shift_endpoints.out | head -12
+	@grep -q '^FAIL shift endpoints ff: hold fwd_clk D' $(MEASURE_DIR)/catches/shift_endpoints.out
+	@echo "shift_endpoints rejected the kit's sequential files"
