@@ -9,7 +9,11 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # mode
 # Scan shift: the clock muxes select scan_clk and the reset synchronizers hold their clears off.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift: every scan flop takes its scan input.
+# Scan shift: every scan flop takes its scan input. The timer keeps the D checks, whose library condition is
+# scan enable low, so these constraints also time the capture cycle, which runs with scan_en at 0 and every
+# domain on the same scan_clk pulse. Hold on the lane FIFO crossings, between core_clk and cfg_clk and from the
+# inputs is therefore capture hold, and setup there is capture setup at the scan_clk period. The transitions of
+# scan_en into and out of capture are not timed here.
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are held low while the muxes select scan_clk, so that their and-or cells pass
 # scan_clk alone.
@@ -30,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# ports, all on scan_clk
+# ports, all on scan_clk, budgets for shift and capture alike
 # The functional clock pins only feed the clock muxes, and test_mode and scan_en are held.
 source /opt/signoff/sdc.tcl
 set scan_ports [at_mean_arrival scan_clk]
