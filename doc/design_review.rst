@@ -16,8 +16,9 @@ functional ECO eco1, whose own review follows the table. The power recovery
 ECO eco2 of release 1.3 has its own review after that, and the revision of
 eco2 that closes release 1.3 (release 1.3.1) has the next one. The re-spin of
 release 2.0, which folds both ECOs into the RTL and lays the block out
-afresh, has the last one (R2-01 to R2-04), with the findings of its routing
-and closure (R2-05 to R2-08).
+afresh, has the next one (R2-01 to R2-04), with the findings of its routing
+and closure (R2-05 to R2-08). A proposed change to the test-mode constraints
+has the last one (T-01 to T-05), which release 2.0.1 covers.
 
 .. list-table::
    :header-rows: 1
@@ -729,3 +730,101 @@ whether the placed reading of the gate enables, with ideal clocks, is close
 enough to decide the P-02 fallback. About 38 of grid bank 5's inputs may
 need hold repair once its pin moves later, which the base flow's repair
 covers.
+
+Test-mode timing review
+-----------------------
+
+A change was proposed that would declare the scan registers' D pins false in
+the shift constraints and their SI pins false in the functional
+constraints, because the timer applies the library's D checks whatever their
+scan enable condition. It was reviewed against the requirements, the whole
+plan and the landed release 2.0, its constraints, flow and run records
+included, and each finding was checked against the landed files. T-01 and
+T-03 show that the paths are used in test, so the change is not adopted, and
+release 2.0.1 carries what follows for the documents and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T-01
+     - One ``test_mode`` switches all three clock muxes to ``scan_clk``, no
+       domain has a clock enable of its own, and the shift simulation's
+       capture test pulses all 16 chains at once, so the lane FIFO crossings
+       are captured in test. In run cts-2 ``read_gray[3]`` reached
+       ``u_read_sync.meta[3]/D`` at 68.0 ps while the read registers were
+       clocked 128 ps ahead of the synchronizer at SS, and only 133 ps of
+       hold buffers met that hold. With D false in shift and hold false
+       between the clocks in the functional mode, no mode would check it.
+       The same holds between ``core_clk`` and ``cfg_clk``.
+     - serious
+     - Not adopted. The shift constraints keep every D path timed, and the
+       specification, the integration notes and the constraints state that
+       they time the capture cycle as well as the shift cycle, with every
+       domain capturing on the same ``scan_clk`` pulse.
+     - the sign-off's shift hold items at SS and FF on each layout (runs
+       signoff-22 and signoff-23); the shift simulation's capture test
+   * - T-02
+     - The flow's repair sessions read the kit's own sequential Liberty, in
+       which the clock gates' CLK to GCLK arc carries an enable condition,
+       so the registers behind the gates would be unclocked in the flow's
+       shift timing, while the sign-off and the read-back read copies
+       without it. About 4,480 of the ``fwd_clk`` registers sit behind gated
+       row clocks. The early start of the ``axil_*`` and ``sym_strobe``
+       inputs stood in for a 14 ps gap at the ``cfg_clk`` port registers.
+     - serious
+     - Every timing session of the flow and of the measurements reads the
+       copies, which make writes before the floorplan. The count on release
+       2.0 showed that the router's timer timed every shift end with either
+       set of files, and that the open timer alone loses 21,336 ends on the
+       kit's files. The gap at the ports came from the port reference, which
+       the sessions picked before the wires: the constraints are now read
+       again on the wires, and a 10 ps early start stays for the measured
+       residue of the router's extraction.
+     - runs shift-1 and shift-2 (counts by class, before and after; the
+       gap at the ports by cause); ``make shift_endpoints`` on each final
+       layout, with its catch case; the sign-off's shift hold items of run
+       signoff-23
+   * - T-03
+     - The input ports are captured in test. Before its hold buffers,
+       ``lane1_data[8]`` read -69.2 ps at SS and -31.2 ps at FF at its
+       rising-edge register in shift (run cts-7), ``up_tready`` needed about
+       60 ps (run cts-6) and the ``axil_`` inputs read -3.9 ps at FF. With D
+       false in shift nothing would time them, and the 220 ps pin window
+       applies only in the functional mode.
+     - serious
+     - Not adopted. The shift constraints keep the ports' budgets against
+       ``scan_clk``, and the integration notes give them to the chip's test
+       owner as the budgets at capture.
+     - the sign-off's shift hold items; the integration notes' scan section
+   * - T-04
+     - The sign-off's ``sdc``, ``constrained`` and ``exceptions`` items,
+       run before any layout, read the synthesized netlist, which has no
+       scan registers until the floorplan stage swaps them in, so every D
+       and SI query would match nothing.
+     - minor
+     - Moot, since the change is not adopted. Any later exception on scan
+       pins is tried on the placed and stitched layout (``make early``).
+     - none needed
+   * - T-05
+     - The early start of the ``axil_*`` and ``sym_strobe`` inputs in the
+       flow's shift timing was not among the workarounds to test again.
+     - minor
+     - Tested with T-02's fix: it stays at 10 ps with its measured cause.
+     - run shift-2
+
+The same review found sound that the scan registers' next-state functions
+ignore D with scan enable at 1 and SI with it at 0, that the timer keeps D's
+check at scan enable 1 unless told to evaluate the arc conditions, that the
+registers outside the chains are fed only from their own domain, that no
+chain crosses a domain, and the figures quoted from runs signoff-22 and
+release-6. It left open how late the ``cfg_clk`` registers are clocked
+against the ``core_clk`` registers in test, and the timing of the ``scan_en``
+transitions into and out of capture, which neither mode times. Release 2.0.1
+times the second with a check of its own (``make scan_enable``), and the
+integration notes give the window for ``scan_en`` that it assumes.

@@ -15,8 +15,9 @@ runs the project's checks and the sign-off on it, and collects its views in
 ``build/handoff/``. ``make handoff`` builds the same views without the
 checks. The views that are small and text are also committed in ``views/``,
 and the sign-off's rebuilt check holds them equal to the ones built from the
-layout that it judges. The committed ones are release 2.0's (run
-signoff-22). Release 1.3.1's views are rebuilt from its own commit (``git
+layout that it judges. The committed ones are release 2.0.1's (run
+signoff-23). Release 2.0's views are rebuilt from its own commit (``git
+checkout 9ea1c5a``, then ``make signoff``). Release 1.3.1's views are rebuilt from its own commit (``git
 checkout 00b5831``, then ``make signoff``), which puts them in
 ``build/eco2/handoff/``. The others are built only, since a repository keeps
 no GDS, netlist or parasitics.
@@ -65,8 +66,9 @@ timing session give the sign-off's worst setup and hold slack of each mode
 at SS and FF within a picosecond (``make handoff_readback``, run
 handoff-1). In scan shift, such a session needs the copies of the kit's
 sequential Liberty that ``make timing_libs`` writes, in which the clock
-gates' arc has no condition on its enables; with the kit's own files the
-registers behind gates whose enables are tied go unclocked.
+gates' arc has no condition on its enables. With the kit's own files the open
+timer leaves the registers behind gates whose enables are held untimed: on
+release 2.0 it timed 8,072 of the 29,417 shift ends (run shift-1).
 
 Pin order
 ---------
@@ -79,6 +81,67 @@ between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
 ``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
 AXI4-Lite, ``sym_strobe`` and ``cfg_phase`` are in the south-east corner, and
 the resets and scan ports on the south edge below the lane band.
+
+Release 2.0.1 against release 2.0
+---------------------------------
+
+Release 2.0.1 has release 2.0's RTL, outline and pins, and a new layout from
+a flow whose repair times scan shift as the sign-off does. Its abstract
+(``views/fhc_slice.lef``) and pin order (``views/fhc_slice.pins.csv``) are
+byte for byte release 2.0's. The timing models, the resolved constraints of
+each mode and corner, and the lane margin and Gray-bus tables come from the
+new layout, so their arcs and figures change. The constraints that they are
+resolved from are release 2.0's; the shift file gains only comments. The
+clock insertion delays in the views' sessions of each corner (no OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 2.0 (signoff-22)
+     - release 2.0.1 (signoff-23)
+   * - ``core_clk``
+     - SS
+     - 253.7 to 302.3 ps
+     - 255.9 to 303.0 ps
+   * - ``core_clk``
+     - TT
+     - 188.9 to 229.0 ps
+     - 189.5 to 229.6 ps
+   * - ``core_clk``
+     - FF
+     - 151.8 to 187.6 ps
+     - 151.5 to 188.2 ps
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - SS
+     - 296.2 to 300.6 ps
+     - 296.8 to 300.6 ps
+   * - ``cfg_clk``
+     - TT
+     - 219.7 to 224.0 ps
+     - 220.1 to 224.2 ps
+   * - ``cfg_clk``
+     - FF
+     - 176.5 to 180.9 ps
+     - 176.9 to 181.2 ps
+   * - ``fwd_clk``
+     - SS
+     - 173.0 to 186.2 ps
+     - 173.1 to 186.1 ps
+   * - ``fwd_clk``
+     - TT
+     - 127.4 to 140.8 ps
+     - 127.4 to 140.6 ps
+   * - ``fwd_clk``
+     - FF
+     - 102.1 to 116.2 ps
+     - 102.1 to 116.3 ps
+
+A chip tree balanced to release 2.0's latency stays within 2.2 ps of release
+2.0.1's at every corner. The integration notes' scan section now gives the
+budgets at capture and the window for ``scan_en``, which release 2.0 left
+unstated; both hold for release 2.0's layout as well (run shift-1).
 
 Release 2.0 against release 1.3.1
 ---------------------------------
@@ -182,10 +245,12 @@ clock insertion delays are in the timing models (table above), and a
 chip-level tree that balances the blocks must use them, not ideal figures.
 
 With the specification's 5% OCV, the project's clock report gives at SS
-276.9 to 333.7 ps on ``core_clk`` over every register and macro clock pin, 329.3 to 334.4 ps on
-``cfg_clk`` and 192.4 to 206.9 ps on ``fwd_clk``, against the specification's 350, 420
-and 350 ps (run signoff-22). Release 1.3.1 had 277.6 to 346.8 ps, 329.2 to
-333.3 ps and 193.7 to 214.7 ps.
+279.0 to 334.6 ps on ``core_clk`` over every register and macro clock pin,
+330.4 to 334.9 ps on ``cfg_clk`` and 192.4 to 206.7 ps on ``fwd_clk``,
+against the specification's 350, 420 and 350 ps (run signoff-23). Release
+2.0 had 276.9 to 333.7 ps, 329.3 to 334.4 ps and 192.4 to 206.9 ps (run
+signoff-22), and release 1.3.1 277.6 to 346.8 ps, 329.2 to 333.3 ps and
+193.7 to 214.7 ps.
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
@@ -235,11 +300,13 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-22 (release 2.0) the worst margins were 99.4 ps of setup and
-115.8 ps of hold at SS and 153.2 ps of setup and 138.5 ps of hold at FF;
-release 1.3.1 had 65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the
+signoff-23 (release 2.0.1) the worst margins were 109.8 ps of setup and
+116.7 ps of hold at SS and 153.3 ps of setup and 138.6 ps of hold at FF;
+release 2.0 had 99.4, 115.8, 153.2 and 138.5 ps (run signoff-22), and
+release 1.3.1 65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the
 lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
-them, was at most 70.9 ps at SS and 30.0 ps at FF, against 300 ps.
+them, was at most 63.1 ps at SS and 32.3 ps at FF, against 300 ps (release
+2.0: 70.9 and 30.0 ps).
 
 Scan
 ----
@@ -257,6 +324,44 @@ polarity.
 
 .. include:: scan_chains.rst
 
+The capture cycle runs with ``test_mode`` at 1 and ``scan_en`` at 0. The one
+``test_mode`` hands all three domains to ``scan_clk``, and no domain has a
+clock enable of its own, so every domain captures on the same ``scan_clk``
+pulse: the lane FIFO crossings, the paths between ``core_clk`` and
+``cfg_clk`` and the paths from the inputs are captured along with the rest.
+The shift constraints time every D path as well as every scan path, so they
+time the capture cycle too, and the block meets setup and hold at capture at
+SS and FF under them (run signoff-23). The chip's test controller must keep
+the ports within these budgets at capture as in shift, counted from the mean
+clock arrival of the block's registers on ``scan_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - at the pin, against the rising ``scan_clk`` edge
+   * - every input but the clocks, ``test_mode`` and ``scan_en``
+     - may change from the edge on and must be stable 2000 ps after it
+   * - every output
+     - changes from the edge on and is stable 3000 ps after it, 2000 ps
+       before the next edge
+   * - ``scan_en``
+     - may change from the edge on and must be stable 1500 ps after it
+   * - ``test_mode``
+     - held at 1 from the first shift cycle to the end of the last unload
+
+Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so neither
+times their changes into and out of capture. The clock gates' test enables
+take ``test_mode | scan_en``, and ``test_mode`` stays 1 through capture, so
+they do not switch. ``make scan_enable`` times the ``scan_en`` tree alone on
+the final layout, in the 1500 ps window above. From the pin to the 12,781
+scan enable pins it takes 352.5 to 883.8 ps at SS and 187.8 to 494.6 ps at
+FF, against the 5000 ps ``scan_clk`` period, and every scan enable pin meets
+setup at the next edge (+232.6 ps at SS) and hold at the same edge
+(+107.7 ps at FF) (run signoff-23). The window is 500 ps shorter than the
+other inputs' budget because the falling-edge lane registers at the chain
+heads take ``scan_en`` half a period after the rising edge.
+
 Power
 -----
 
@@ -266,14 +371,16 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (189 on each rail, release 2.0). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-22 release 2.0 took 55.1 mW, of which
-42.3 mW in the macros, and its static drop was 0.61% on VDD (4.24 mV), at a clock leaf above grid bank 8, and 0.55% on VSS (3.86 mV), in the east band. The M6 straps
+bench at 1105.92 MHz. In run signoff-23 release 2.0.1 took 55.1 mW, of
+which 42.3 mW in the macros, and its static drop was 0.61% on VDD
+(4.25 mV), at a clock leaf above grid bank 8, and 0.56% on VSS (3.90 mV), in
+the east band (release 2.0, run signoff-22: 0.61% and 0.55%). The M6 straps
 stand at 10.8 um in release 2.0 (5.4 um in release 1.3.1), which leaves room
 for the grid's horizontal wires and raises the drop from release 1.3.1's
 0.44% on VDD and 0.50% on VSS (run signoff-16, 55.0 mW).
 
 The specification's limit of 2.5% per rail covers the drop from the chip's
-supply to the cells, and the drops of the levels add. The block uses
-0.61% on VDD and 0.55% on VSS of it, so the chip's grid from its supply to the bumps over the
-block may drop at most 1.89% on VDD and 1.95% on VSS. The macro power of the analysis is an
+supply to the cells, and the drops of the levels add. The block uses 0.61%
+on VDD and 0.56% on VSS of it, so the chip's grid from its supply to the
+bumps over the block may drop at most 1.89% on VDD and 1.94% on VSS. The macro power of the analysis is an
 estimate, because the macros have only a typical Liberty view.

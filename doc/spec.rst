@@ -14,7 +14,7 @@ This document is the reference for the RTL, the reference model and the
 testbench. The port-level view, including the outcome of requests that meet
 on one resource, is in the Quandary-FHC interface description.
 
-It describes the RTL in ``rtl/``, which is that of release 2.0, in progress,
+It describes the RTL in ``rtl/``, which is that of releases 2.0 and 2.0.1
 and holds the changes of releases 1.2 and 1.3 directly. Release 1.1
 allocated waiting sections to pending entries in queue slot order, so
 sections that waited for an entry could leave against C-plane order, and its
@@ -22,9 +22,10 @@ tracker took a configuration reset after an odd number of strobes as a symbol
 start. Release 1.2 fixed both with the functional ECO eco1 (design review
 R-12 and R-14). Release 1.3 added the power recovery ECO eco2, which clocks
 each macro port only in the cycles that use it (see Macro clocks), and
-release 1.3.1, the signed-off release, revised eco2 with no RTL change.
-Release 2.0 keeps release 1.3.1's behaviour at every port, which is that of
-release 1.2. ``PENDING_ENTRIES`` stays 29 as an exception to the size rule
+release 1.3.1 revised eco2 with no RTL change. Release 2.0 keeps release
+1.3.1's behaviour at every port, which is that of release 1.2, and release
+2.0.1, the signed-off release, lays the same RTL out again with a flow that
+times scan shift and capture as the sign-off does. ``PENDING_ENTRIES`` stays 29 as an exception to the size rule
 (see Size), because the number of sections open at once is part of that
 behaviour (design review R2-04).
 
@@ -212,12 +213,30 @@ bypasses the divider. Every clock gate takes ``test_mode | scan_en`` on its
 test enable, and the asynchronous resets of the reset synchronizers and of the
 lane FIFO write side are held inactive while ``test_mode`` is 1.
 
+The scan test's capture cycle runs with ``test_mode`` at 1 and ``scan_en`` at
+0. The one ``test_mode`` switches all three clock muxes to ``scan_clk``, and
+no domain has a clock enable of its own, so every domain captures on the same
+``scan_clk`` pulse. The lane FIFO crossings, the paths between ``core_clk``
+and ``cfg_clk`` and the paths from the inputs are therefore captured in test
+(design review T-01 and T-03). The library's D checks carry the condition
+"scan enable low", and the timer keeps them whatever the condition, so the
+shift constraints time every D path on ``scan_clk`` as well as every scan
+path. Their timing is the capture cycle's: hold on the crossings, between
+``core_clk`` and ``cfg_clk`` and from the inputs is capture hold, and setup
+there is capture setup at the ``scan_clk`` period. Neither mode times the
+transitions of ``scan_en`` into and out of capture, which both hold by case
+analysis; the project's own check times the ``scan_en`` tree apart (see Scan).
+
 The layout's repair sessions time both modes at once, so that hold delay for
-scan shift never takes setup that the functional mode needs (design review
-R2-05). In shift the registers of the three domains hang on separate
-``scan_clk`` branches that part at the pin, so the lane inputs and the lane
-FIFO crossings need the most hold delay at the slow corner, and hold is
-repaired at the slow corner before the fast one (design review R2-06).
+the scan constraints never takes setup that the functional mode needs (design
+review R2-05). Under those constraints the registers of the three domains
+hang on separate ``scan_clk`` branches that part at the pin, so the lane
+inputs and the lane FIFO crossings need the most capture hold delay at the
+slow corner, and hold is repaired at the slow corner before the fast one
+(design review R2-06). Every timing session of the flow reads the same
+sequential Liberty as the sign-off, copies of the kit's files without the
+enable condition on the clock gates' arc (design review T-02), and takes its
+port references on the estimated or extracted wires.
 
 Resets
 ------
@@ -1471,9 +1490,10 @@ root, a fifth of the way towards the middle of the
 ``cfg_clk`` registers, and the ``cfg_clk`` tree runs from there to the
 corner and spreads only inside it, so the ``cfg_clk`` registers are clocked
 within a few picoseconds of each other and close to the ``core_clk``
-registers. ``fwd_clk`` has its own tree in the lane band. In scan shift ``scan_clk`` reaches each
-tree through its mux, with delay on the branches so that the domains are
-clocked close together. The trees are built for 45 ps of slew, which keeps
+registers. ``fwd_clk`` has its own tree in the lane band. In test ``scan_clk``
+reaches each tree through its mux, with delay on the branches so that the
+domains are clocked close together, since every domain captures on the same
+``scan_clk`` pulse. The trees are built for 45 ps of slew, which keeps
 every clock pin under the 60 ps that sign-off allows at the typical corner.
 
 Scan
@@ -1495,6 +1515,17 @@ chains, ahead of every rising-edge register, so that each keeps its own bit
 through a load, a capture and an unload; no chain ends on a synchronizer's
 first stage. ``scan_en`` has its own buffer tree, with 16 scan enables on
 each leaf buffer.
+
+The capture cycle pulses ``scan_clk`` once with ``scan_en`` at 0 and
+``test_mode`` at 1, and every domain captures on that pulse (see Modes). Both
+modes hold ``scan_en`` by case analysis, so the project times its tree apart
+(``make scan_enable``). In release 2.0.1 it takes 352.5 to 883.8 ps at SS
+from the pin to the 12,781 scan enable pins, against the 5000 ps
+``scan_clk`` period (run signoff-23). The falling-edge lane registers at the
+chain heads take ``scan_en`` half a period after the rising edge, so
+``scan_en`` may change at the pin from a rising edge to 1500 ps after it,
+which leaves 232.6 ps of setup at SS. The clock gates' test enables take
+``test_mode`` too and do not switch at capture.
 
 Registers
 ---------

@@ -252,7 +252,8 @@ Where the checks run
    * - measurements of the final layout
      - not run
      - ``measure`` (``scan_sim``, ``clock_report``, ``gray_spread``,
-       ``lane_margin``, ``clock_slew``)
+       ``lane_margin``, ``clock_slew``, ``shift_endpoints``,
+       ``scan_enable``)
 
 ``macro_activity_netlist_catches`` and the catches of the measurements
 (``measure_catches``) need a built layout and run in neither.
@@ -346,6 +347,18 @@ Project checks
      - 60 ps at register and macro clock pins at TT, the library's
        max_transition at every pin (clock gate pins included), the
        constraints' clock path limit where they set one
+   * - ends timed in scan shift at SS and FF, by functional clock and pin
+       (D, SI, other), in a session set up as the flow's repair sessions
+       against the open timer on the sign-off's sequential files, with the
+       worst path of each class on each side
+     - ``shift_endpoints``
+     - equal counts in every class
+   * - ``scan_en`` from its pin to every scan enable pin at SS and FF, in
+       the window that the integration notes give the chip's test
+       controller (from the rising ``scan_clk`` edge to 1500 ps after it)
+     - ``scan_enable``
+     - every scan register reached, setup at the next edge and hold at the
+       same edge met
    * - floorplan and scan targets of the placed design and of the final
        layout before fill, with the outline computed by the specification's
        rule from the synthesized cell area until the RTL freeze of release
@@ -368,11 +381,16 @@ each has a bad input under ``tests/`` that it was seen to reject (targets
 ending in ``_catches``). The floorplan check's cases are a floorplan that
 breaks its targets, a scan split that the chains do not follow and two
 neighbouring north pins exchanged (``tests/cases/pins_swapped.tcl``).
+The shift endpoint check's bad input is the kit's own sequential files on
+the sign-off's side, which leave every register behind a clock gate
+untimed, and the ``scan_en`` check's is one scan enable pin taken off the
+tree (``tests/cases/scan_enable_detached.tcl``).
 
-The timing checks of the project read the router's own extraction of the
-final layout. On release 1.3.1's layout the clock report's skew over every
-sink is 69.2 ps at SS, and the sign-off's parasitics give 66.4 ps for the
-same sinks (run signoff-16), so the figure errs on the side of more skew. The
+Since release 2.0 the timing checks of the project read the parasitics of
+the sign-off's extractor (``make extract``). Up to release 1.3.1 they read
+the router's own extraction: on release 1.3.1's layout the clock report's
+skew over every sink was 69.2 ps at SS there, and the sign-off's parasitics
+gave 66.4 ps for the same sinks (run signoff-16). The
 comparison of ``cfg_clk`` against ``core_clk`` counts register clock pins
 only. The open timer finds no path between ``cfg_clk`` and a macro pin on
 release 1.3.1's layout, but the report itself does not check that.

@@ -67,3 +67,7 @@ signoff-21,17aee10,signoff,5.3,0,4.0,0,0,52067,59758,clean checkout; SIGNOFF PAS
 trim-2,1bd2d6e,eco,31.5,0,5.1,0,0,,,routed stage also takes back hold buffers serving one register where its setup at SS is under 30 ps: 150 off 82 chains; core_clk setup at SS +8.3 to +31.5 ps (router's extraction)
 signoff-22,9ea1c5a,signoff,7.3,0,4.0,0,0,52049,59758,clean checkout of release 2.0; SIGNOFF PASS 30 of 30 and every own check; func SS +7.3 ps (Gray bus) and +31.3 ps from up_tready; shift FF hold +4.0 ps; lane capture 99.4 / 115.8 ps at SS; core_clk 333.7 ps skew 56.8 ps at SS; 55.1 mW; drop 0.61%; 28 minutes 32 s
 release-6,4ec93b5,signoff,7.3,0,4.0,0,0,52049,59758,release bars on the clean checkout of signoff-22 at commit 4ec93b5: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 20 minutes 31 s
+shift-1,f2ff9ee,signoff,,,4.0,,,52049,,release 2.0's layout (commit 9ea1c5a): router's timer times 29417 shift ends with the kit's sequential Liberty and with the copies (slacks equal to 0.1 ps); open timer on the kit's files 8072; scan_en tree 359.5 to 875.7 ps at SS
+shift-2,aba29ae,eco,10.5,0,7.2,0,0,52145,,constraints read before the wires put the shift reference 12 ps late (build 1: axil_wdata[10] -2.0 ps shift hold at FF); read again on the wires and a 10 ps early start of the cfg inputs (build 2: lane window 76.9 ps at SS); lane hold buffers to LVT (build 3: 109.8 ps); sign-off timing
+signoff-23,efa06cd,signoff,10.5,0,7.2,0,0,52145,59758,clean checkout of release 2.0.1; SIGNOFF PASS 30 of 30 and every own check; func SS +10.5 ps (Gray bus); shift FF hold +7.2 ps; func FF hold +9.6 ps; lane capture 109.8 / 116.7 ps at SS; core_clk 334.6 ps skew 55.6 ps at SS; 55.1 mW; drop 0.61%; shift ends equal at 29417; 30 minutes 10 s
+release-7,91f7496,signoff,10.5,0,7.2,0,0,52145,59758,release bars on the clean checkout of signoff-23 at commit 91f7496: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 14 minutes 59 s
