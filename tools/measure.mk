@@ -15,12 +15,12 @@ SCAN_SEED       ?= 1
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
         gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
         clock_slew_macro_catches clock_report_macro_catches shift_endpoints shift_endpoints_catches \
-        scan_enable scan_enable_catches
+        scan_enable scan_enable_catches hold_cells hold_cells_catches
 
-measure: scan_sim clock_report gray_spread lane_margin clock_slew shift_endpoints scan_enable
+measure: scan_sim clock_report gray_spread lane_margin clock_slew shift_endpoints scan_enable hold_cells
 measure_catches: scan_sim_catches clock_report_catches clock_report_macro_catches gray_spread_catches \
                  lane_margin_catches clock_slew_catches clock_slew_macro_catches shift_endpoints_catches \
-                 scan_enable_catches
+                 scan_enable_catches hold_cells_catches
 
 # scan shift and load-capture-unload through every chain
 # The kit's models exist for RVT only, so the simulated copy of the netlist names every cell by its RVT twin,
@@ -76,7 +76,8 @@ measure_catches_cmd = dir=$(MEASURE_DIR)/catches/$(basename $(notdir $(3))) && m
 
 # the timing sessions read the sequential cells that make timing_libs writes
 clock_report clock_report_catches clock_report_macro_catches gray_spread gray_spread_catches lane_margin \
-lane_margin_catches clock_slew clock_slew_catches clock_slew_macro_catches scan_enable scan_enable_catches: $(TIMING_LIBS)
+lane_margin_catches clock_slew clock_slew_catches clock_slew_macro_catches scan_enable scan_enable_catches \
+hold_cells hold_cells_catches: $(TIMING_LIBS)
 
 clock_report:
 	@$(call measure_timing_cmd,scripts/clock_report.tcl,func,,$(MEASURE_DIR))
@@ -147,3 +148,22 @@ shift_endpoints_catches: $(TIMING_LIBS) $(EXTRACT_SPEF)
 	@grep -E '^FAIL' $(MEASURE_DIR)/catches/shift_endpoints.out | head -12
 	@grep -q '^FAIL shift endpoints ff: hold fwd_clk D' $(MEASURE_DIR)/catches/shift_endpoints.out
 	@echo "shift_endpoints rejected the kit's sequential files"
+
+# hold cells by the end that each serves, in both modes at SS and FF: EDITS DIR
+hold_cells_cmd = ( $(call measure_timing_cmd,scripts/hold_cells.tcl,func shift,$(1),$(2)) ) && \
+  { python3 scripts/hold_cells.py $(2)/hold_cells_*.tsv > $(2)/hold_cells.txt; status=$$?; \
+    cat $(2)/hold_cells.txt; exit $$status; }
+
+hold_cells:
+	@rm -f $(MEASURE_DIR)/hold_cells/hold_cells_*.tsv
+	@$(call hold_cells_cmd,,$(MEASURE_DIR)/hold_cells)
+
+# a hold buffer that drives nothing
+hold_cells_catches:
+	@rm -rf $(MEASURE_DIR)/catches/hold_cells && mkdir -p $(MEASURE_DIR)/catches
+	@if ( $(call hold_cells_cmd,tests/cases/hold_cell_unserved.tcl,$(MEASURE_DIR)/catches/hold_cells) ) \
+	    > $(MEASURE_DIR)/catches/hold_cells.out 2>&1; then \
+	  echo "hold_cells passed a hold buffer that serves no end"; exit 1; fi
+	@grep -E '^FAIL' $(MEASURE_DIR)/catches/hold_cells.out | head -4
+	@grep -q '^FAIL hold cells: hold_unserved is not classified' $(MEASURE_DIR)/catches/hold_cells.out
+	@echo "hold_cells rejected a hold buffer that serves no end"
