@@ -11,8 +11,8 @@ synth_units_cmd = UNIT_NAMES=1 THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $
 # layout stage: SCRIPT LOG
 pnr_cmd = $(PNR) -log $(2) $(1)
 
-# settings that a layout script sources after its constraints where its timing must agree with the sign-off's
-export TIMING_SETTINGS = $(abspath tools/timing.tcl)
+# router commands of the layout and measurement sessions, as procs
+export LAYOUT_HOOKS = $(abspath tools/layout.tcl)
 
 # reference of the RTL for the equivalence job: TOP OUT_FILE SOURCES..
 ref_cmd = $(SYNTH) ref --top $(1) --threads $(THREADS) \
