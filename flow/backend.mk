@@ -1,4 +1,4 @@
-BACKEND_SETUP = flow/settings.tcl flow/backend.tcl
+BACKEND_SETUP = flow/settings.tcl flow/backend.tcl tools/layout.tcl
 CTS_DB        = $(BUILD)/cts/$(DESIGN).odb
 ROUTED_DB     = $(BUILD)/route/$(DESIGN).odb
 ECO_DB        = $(BUILD)/eco/$(DESIGN).odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
@@ -59,7 +60,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 source $platform/setRC.tcl
 # The platform's clock wire value assumes thin layers; the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
+load_extraction_rules $platform/rcx_patterns.rules
 
 # worst slack by path group at each corner
 proc report_corners {label} {

@@ -17,7 +17,7 @@ detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/route/antenna.rpt
 
 # timing on extracted wires
-extract_parasitics -for_timing
+extract_for_timing
 report_corners detailed_route
 report_clock_trees detailed_route
 report_design_area

@@ -12,7 +12,7 @@ file mkdir $build/eco
 
 # timing on the routed wires, both modes
 add_shift_mode
-extract_parasitics -for_timing
+extract_for_timing
 read_constraints_on_wires
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -96,7 +96,7 @@ if {[llength $trim_buffers]} {
   }
   global_route -end_incremental
   detailed_route -output_drc $build/eco/drc_trim.rpt -droute_end_iter 64 -verbose 1
-  extract_parasitics -for_timing
+  extract_for_timing
   report_corners eco_trimmed
 }
 
@@ -105,7 +105,7 @@ if {[llength $trim_buffers]} {
 # again and extracts; a round that loses is undone. The hold margin covers the difference between this
 # extraction and sign-off's at the fast corner.
 set hold_margin 5
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -design_args {-case_ports}
+repair_on_routes 3 $hold_margin
 
 # lane FIFO Gray buses balanced between the modes
 # A Gray bus needs hold delay for the scan test's capture cycle, which the shift constraints time, and must stay
@@ -170,7 +170,7 @@ puts "lane input hold buffers on LVT: $lane_swapped"
 detailed_route -check_only -output_drc $build/eco/drc.rpt
 check_antennas -report_file $build/eco/antenna.rpt
 
-extract_parasitics -for_timing
+extract_for_timing
 report_corners eco_after
 report_clock_trees eco_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators

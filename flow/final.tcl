@@ -39,7 +39,7 @@ extract_parasitics
 foreach corner {ss tt ff} {
   write_spef $build/final/$design.$corner.spef
 }
-extract_parasitics -for_timing
+extract_for_timing
 report_corners final
 report_clock_trees final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

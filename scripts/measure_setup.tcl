@@ -116,7 +116,8 @@ if {$mode eq "func"} {
 if {$spef_file ne ""} {
   read_spef $spef_file
 } else {
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  source [require_env LAYOUT_HOOKS]
+  load_extraction_rules $platform/rcx_patterns.rules
   if {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
     source flow/settings.tcl
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
