@@ -15,7 +15,7 @@ SCAN_SEED       ?= 1
 .PHONY: measure measure_catches scan_sim scan_sim_catches clock_report clock_report_catches \
         gray_spread gray_spread_catches lane_margin lane_margin_catches clock_slew clock_slew_catches \
         clock_slew_macro_catches clock_report_macro_catches shift_endpoints shift_endpoints_catches \
-        scan_enable scan_enable_catches hold_cells hold_cells_catches
+        scan_enable scan_enable_catches hold_cells hold_cells_catches hold_gap
 
 measure: scan_sim clock_report gray_spread lane_margin clock_slew shift_endpoints scan_enable hold_cells
 measure_catches: scan_sim_catches clock_report_catches clock_report_macro_catches gray_spread_catches \
@@ -167,3 +167,16 @@ hold_cells_catches:
 	@grep -E '^FAIL' $(MEASURE_DIR)/catches/hold_cells.out | head -4
 	@grep -q '^FAIL hold cells: hold_unserved is not classified' $(MEASURE_DIR)/catches/hold_cells.out
 	@echo "hold_cells rejected a hold buffer that serves no end"
+
+# hold slack of the final layout's ends as each repair stage's wires read it against the sign-off's, at SS and
+# FF in both modes; the stages' hold margins are set from it
+hold_gap: $(TIMING_LIBS) $(EXTRACT_SPEF)
+	@mkdir -p $(MEASURE_DIR)/hold_gap && rm -f $(MEASURE_DIR)/hold_gap/*.tsv
+	@SIDE=flow THREADS=4 REPORT=$(MEASURE_DIR)/hold_gap/flow.tsv \
+	  laypnr -threads 4 -no_splash -exit -log $(MEASURE_DIR)/hold_gap/flow.log scripts/hold_gap.tcl > /dev/null 2>&1 & \
+	for mode in func shift; do for corner in ss ff; do \
+	  SIDE=signoff MODE=$$mode CORNER=$$corner SPEF=$(EXTRACT_SPEF) REPORT=$(MEASURE_DIR)/hold_gap/signoff_$${mode}_$$corner.tsv \
+	    openroad -threads 1 -no_splash -exit -log $(MEASURE_DIR)/hold_gap/signoff_$${mode}_$$corner.log \
+	    scripts/hold_gap.tcl > /dev/null 2>&1 & \
+	done; done; wait; \
+	python3 scripts/hold_gap.py $(MEASURE_DIR)/hold_gap/flow.tsv $(MEASURE_DIR)/hold_gap/signoff_*.tsv
