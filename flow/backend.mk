@@ -13,7 +13,7 @@ OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: cts cts_catches cts_trunk_catches cts_macro_paths route eco final views extract handoff_sdc
 
-$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/hold.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED) $(TIMING_LIBS)))
+$(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/scan_restitch.tcl flow/scan_domains.tcl flow/hold.tcl scripts/clock_report.tcl scripts/measure_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACED) $(TIMING_LIBS)))
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl flow/hold.tcl flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB) $(TIMING_LIBS)))
 $(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB) $(TIMING_LIBS)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB) $(TIMING_LIBS)))

@@ -643,6 +643,8 @@ for {set pass 0} {$pass < 5} {incr pass} {
 
 set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # setup repair at both corners, in both modes; hold follows in sessions of its own (flow/hold.tcl)
 add_shift_mode
 estimate_parasitics -placement
