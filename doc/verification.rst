@@ -253,7 +253,7 @@ Where the checks run
      - not run
      - ``measure`` (``scan_sim``, ``clock_report``, ``gray_spread``,
        ``lane_margin``, ``clock_slew``, ``shift_endpoints``,
-       ``scan_enable``)
+       ``scan_enable``, ``hold_cells``)
 
 ``macro_activity_netlist_catches`` and the catches of the measurements
 (``measure_catches``) need a built layout and run in neither.
@@ -359,6 +359,14 @@ Project checks
      - ``scan_enable``
      - every scan register reached, setup at the next edge and hold at the
        same edge met
+   * - every hold cell of the final layout, followed to the ends that it
+       serves and counted under the class of its least-slack end (scan
+       input with its launch on the same clock leaf or another, D between
+       domains, D from an input port, other D, reset pin, macro pin, output
+       port) and the mode and corner of that slack, with the area and the
+       cells in series
+     - ``hold_cells``
+     - every cell classified, in both modes at SS and FF
    * - floorplan and scan targets of the placed design and of the final
        layout before fill, with the outline computed by the specification's
        rule from the synthesized cell area until the RTL freeze of release
@@ -384,7 +392,10 @@ neighbouring north pins exchanged (``tests/cases/pins_swapped.tcl``).
 The shift endpoint check's bad input is the kit's own sequential files on
 the sign-off's side, which leave every register behind a clock gate
 untimed, and the ``scan_en`` check's is one scan enable pin taken off the
-tree (``tests/cases/scan_enable_detached.tcl``).
+tree (``tests/cases/scan_enable_detached.tcl``). The hold cell count's bad
+input is a hold buffer on a register output that drives nothing
+(``tests/cases/hold_cell_unserved.tcl``), which no mode and corner can
+classify.
 
 Since release 2.0 the timing checks of the project read the parasitics of
 the sign-off's extractor (``make extract``). Up to release 1.3.1 they read
