@@ -10,9 +10,15 @@ proc extract_for_timing {} {
   extract_parasitics -for_timing
 }
 
+# hold repair to the margin given; the router's repair would also pad ends that meet it narrowly
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # repair rounds on extracted wires: setup at the slow corner, hold at both in both modes with the margin given,
-# and the slew and load limits; each round routes the touched nets again and extracts, and a round that loses is
-# undone
+# with no padding beyond it, and the slew and load limits; each round routes the touched nets again and
+# extracts, and a round that loses is undone
 proc repair_on_routes {rounds hold_margin} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin -design_args {-case_ports}
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -design_args {-case_ports}
 }
