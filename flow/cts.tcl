@@ -645,6 +645,26 @@ set_dont_touch [get_cells [lmap cell $source_cells {$cell getName}]]
 
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
+# Gray bus launch registers on LVT
+# A Gray bus takes its capture hold delay at FF within its 220 ps bound at SS, and its launch register's
+# clock-to-output counts at both, 93.6 ps at SS and 37.2 ps at FF on RVT (run hold-2, build 11). The LVT twin
+# gains far more at SS than it loses at FF, which widens the window that the hold delay must fit. The registers
+# are kept from every later repair, which had taken them back to RVT (run hold-2, build 14).
+set launch_swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_fifo\.(write|read)_gray\\?\[} [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+  if {[string match *_R $master] && $twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr launch_swapped
+  }
+  $inst setDoNotTouch 1
+}
+puts "Gray bus launch registers moved to LVT: $launch_swapped"
+
 # setup repair at both corners, in both modes; hold follows in sessions of its own (flow/hold.tcl)
 add_shift_mode
 estimate_parasitics -placement

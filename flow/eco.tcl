@@ -31,7 +31,7 @@ proc hold_chain {pin} {
   set net [get_nets -of_objects $pin]
   while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {![string match hold* [get_full_name $driver]] || ![string match BUF* [get_property $driver ref_name]]} {
+    if {![string match hold* [get_full_name $driver]] || ![regexp {^(BUF|HB)} [get_property $driver ref_name]]} {
       break
     }
     lappend chain [get_full_name $driver]
@@ -102,9 +102,12 @@ if {[llength $trim_buffers]} {
 
 # repair rounds on extracted wires
 # Each round repairs setup at the slow corner, hold at both in both modes and the slew and load limits, routes the touched nets
-# again and extracts; a round that loses is undone. The hold margin covers the difference between this
-# extraction and sign-off's at the fast corner.
-set hold_margin 5
+# again and extracts; a round that loses is undone. The hold margin is the 10 ps that the sign-off should read
+# at FF and the router's extraction's gap to the sign-off's, 3.0 ps at the 99th percentile over the ends within
+# 30 ps of a hold miss on release 2.0.1's final layout (run hold-1). The hold cells are the clock tree and
+# route stages' (flow/hold.tcl); this repair adds buffers.
+set hold_margin 13
+
 repair_on_routes 3 $hold_margin
 
 # lane FIFO Gray buses balanced between the modes
@@ -161,9 +164,10 @@ if {[llength $corners] > 1} {
 
   # The capture hold of the lane inputs' rising-edge branches at FF binds their delay, and the trim above takes
   # only whole buffers, so a branch kept 29.6 ps of hold at FF with BUFx4 hold buffers that took its window
-  # setup at SS from 113.2 to 75.8 ps (run shift-2). Their hold buffers take the LVT twin in the same way while
-  # the window setup at SS is under 110 ps and every mode and corner keeps the trim's 15 ps of hold.
-  set lane_swapped [hold_chains_to_lvt [get_pins -hierarchical *u_capture.rise_*/D] 110.0 15.0]
+  # setup at SS from 113.2 to 75.8 ps (run shift-2). Their hold cells take the LVT twin in the same way while
+  # the window setup at SS is under 110 ps and every mode and corner keeps the trim's 15 ps of hold, on the
+  # falling-edge branches too, which the window's centring can leave short of setup by up to a hold cell.
+  set lane_swapped [hold_chains_to_lvt [get_pins -hierarchical *u_capture.*_*/D] 110.0 15.0]
 }
 puts "Gray bus hold buffers on LVT: $balanced"
 puts "lane input hold buffers on LVT: $lane_swapped"
