@@ -1509,8 +1509,14 @@ location; 765 or 766 in release 1.1). Release 1.3 keeps release 1.2's
 chains, because its macro clock gates hold no scanned state. Six ``fwd_clk`` chains rather
 than seven make the longest chain 843 registers instead of 863. The split by
 domain is kept in one constraints file that the stitcher, both modes'
-constraints, the shift simulation and the floorplan check read. Chains are stitched by placement after the first
-global placement. The falling-edge lane capture registers start their
+constraints, the shift simulation and the floorplan check read. Chains are
+stitched by location after the first global placement and, since release
+2.1, stitched again once the clock trees stand: each domain's registers keep
+their chains' lengths and scan ports and are ordered leaf by leaf, the clock
+leaves along the placement's serpentine path by their centres. A hop between
+two registers of one leaf needs no hold delay for the skew between branches.
+In release 2.1, 11,554 of the 12,765 hops stay on one leaf, against 4,279 in
+release 2.0.1's order. The falling-edge lane capture registers start their
 chains, ahead of every rising-edge register, so that each keeps its own bit
 through a load, a capture and an unload; no chain ends on a synchronizer's
 first stage. ``scan_en`` has its own buffer tree, with 16 scan enables on
