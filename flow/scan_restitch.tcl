@@ -86,22 +86,41 @@ proc trace_chain {port} {
   list $flops $head_net $tail $link_cells
 }
 
-# the load that carries the chain's end to scan_out: the port itself, or the first cell before it
+# the load that carries the chain's end to scan_out: the port itself, or the input of the first cell of the
+# path to it that drives nothing else
+# A repair inverter on the last flop's output can feed logic as well as the path to scan_out, and moving its
+# input to the new last flop changed 34 registers' next states (run hold-2, build 15), so only the cells that
+# serve the port alone move.
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc tail_load {bterm last} {
   set net [$bterm getNet]
   set last_net [scan_output $last]
+  set load $bterm
+  if {[net_loads $net] != 1} {
+    error "scan_out port [$bterm getName] shares its net"
+  }
   while {$net ne $last_net} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       error "scan_out port [$bterm getName] is not driven from its chain"
     }
     set input [[$driver getInst] findITerm A]
+    set load $input
     set net [$input getNet]
+    if {[net_loads $net] != 1} {
+      break
+    }
   }
-  if {[$bterm getNet] eq $last_net} {
-    return $bterm
-  }
-  return $input
+  return $load
 }
 
 proc serpentine_key {x y} {
