@@ -89,7 +89,7 @@ proc trace_chain {port} {
 # the load that carries the chain's end to scan_out: the port itself, or the input of the first cell of the
 # path to it that drives nothing else
 # A repair inverter on the last flop's output can feed logic as well as the path to scan_out, and moving its
-# input to the new last flop changed 34 registers' next states (run hold-2, build 15), so only the cells that
+# input to the new last flop changed 34 registers' next states (run signoff-24), so only the cells that
 # serve the port alone move.
 proc net_loads {net} {
   set count [llength [$net getBTerms]]
