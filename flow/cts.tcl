@@ -448,11 +448,13 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_trees cts_sized
 
-# macro gate branches padded
-# A macro pin more than half a delay buffer ahead of the registers' mean at SS gets that delay in its gate's own
-# branch, as buffers beside the gate, so that no shared net is loaded. The mean is the aim, not the earliest
-# register, so that the pin keeps its place among the registers as routing widens their spread. One BUFx2 (LVT)
-# into a gate's clock pin adds about 25 ps at SS. The cfg_clk divider is left out of the mean.
+# core_clk port registers near their mean
+# The port registers of each clock must lie within 30 ps of their mean arrival. The core reset synchronizer's
+# first stage stood 30 um from its leaf buffer, and the routing of that leaf put it 26.1 to 30.9 ps after the
+# mean at SS in layouts of one tree (run signoff-25). On the wires of a global route, which read it 25.9 ps late
+# where the placement estimate read 14.3 ps, a core_clk port register more than 20 ps after the mean moves
+# beside its leaf buffer. Taking its clock from the leaf's input instead made it the latest core_clk sink on
+# the placement estimate, 311.6 against 306.5 ps, at the end of a 65 um wire.
 proc arrival_at {pin clock {corner ss}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
@@ -460,6 +462,46 @@ proc arrival_at {pin clock {corner ss}} {
   }
   return [expr {($early + $late) / 2}]
 }
+global_route
+estimate_parasitics -global_routing
+set port_times {}
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {[llength $pin] != 1 || "core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    continue
+  }
+  dict set port_times $name [arrival_at $pin core_clk]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_times]] / [dict size $port_times]}]
+set port_moved 0
+dict for {name time} $port_times {
+  if {$time - $port_mean <= 20.0} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [get_cells $name]]
+  set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$leaf getInst] getLocation] x y
+  $register setLocation $x [expr {$y - $row_height}]
+  incr port_moved
+  puts [format "port register %s: %.1f ps against a mean of %.1f ps, moved beside %s" $name $time $port_mean \
+    [[$leaf getInst] getName]]
+}
+if {$port_moved} {
+  detailed_placement
+}
+estimate_parasitics -placement
+if {$port_moved} {
+  report_clock_trees cts_port_registers
+}
+
+# macro gate branches padded
+# A macro pin more than half a delay buffer ahead of the registers' mean at SS gets that delay in its gate's own
+# branch, as buffers beside the gate, so that no shared net is loaded. The mean is the aim, not the earliest
+# register, so that the pin keeps its place among the registers as routing widens their spread. One BUFx2 (LVT)
+# into a gate's clock pin adds about 25 ps at SS. The cfg_clk divider is left out of the mean.
 proc register_mean {corner} {
   set times {}
   dict for {pin time} [dict get [::clock_arrival::sinks core_clk] $corner] {
