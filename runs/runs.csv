@@ -71,3 +71,8 @@ shift-1,f2ff9ee,signoff,,,4.0,,,52049,,release 2.0's layout (commit 9ea1c5a): ro
 shift-2,aba29ae,eco,10.5,0,7.2,0,0,52145,,constraints read before the wires put the shift reference 12 ps late (build 1: axil_wdata[10] -2.0 ps shift hold at FF); read again on the wires and a 10 ps early start of the cfg inputs (build 2: lane window 76.9 ps at SS); lane hold buffers to LVT (build 3: 109.8 ps); sign-off timing
 signoff-23,efa06cd,signoff,10.5,0,7.2,0,0,52145,59758,clean checkout of release 2.0.1; SIGNOFF PASS 30 of 30 and every own check; func SS +10.5 ps (Gray bus); shift FF hold +7.2 ps; func FF hold +9.6 ps; lane capture 109.8 / 116.7 ps at SS; core_clk 334.6 ps skew 55.6 ps at SS; 55.1 mW; drop 0.61%; shift ends equal at 29417; 30 minutes 10 s
 release-7,91f7496,signoff,10.5,0,7.2,0,0,52145,59758,release bars on the clean checkout of signoff-23 at commit 91f7496: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 14 minutes 59 s
+hold-1,f5b5249,signoff,10.5,0,7.2,0,0,52145,,release 2.0.1's layout (build of signoff-23) counted by class: 5900 hold buffers of 484.96 um2 with 2889 in series; 2745 on scan hops between clock leaves; 1435 on input ports; 750 on macro pins; placement estimate global route and router's extraction read hold up to 5.1 4.4 and 3.0 ps above sign-off at the 99th percentile
+hold-2,d7716e8,eco,6.1,0,5.5,0,0,48086,,builds 1 to 17 from release 2.0.1's placement: hold cells allowed to hold repair alone (3466 at the tree stage against 4413); chains stitched again by clock leaf (2643); no padding (811 but hold +0.4 ps and slew over at HB1 test enable buffers); other buffers held; Gray buses on buffers with LVT launch registers kept; lanes centred; build 17 1883 hold cells of 134.27 um2
+signoff-24,dc75342,signoff,8.5,0,6.0,0,0,,59758,clean checkout of build 15: equivalence failed on 34 registers and the gate-level bench on 12 of 24 runs; the restitching had moved a repair inverter that also fed logic; stopped before the read-back; nothing recorded
+signoff-25,a1086dd,signoff,6.0,0,5.2,0,0,48046,59758,clean checkout of build 16: SIGNOFF PASS 30 of 30 and read-back within 1 ps; own clock report failed with the core_clk port registers 30.9 ps from their mean at SS (core reset synchronizer's first stage); 29 minutes 19 s
+signoff-26,f9b437a,signoff,6.1,0,5.5,0,0,48086,59758,clean checkout of release 2.1; SIGNOFF PASS 30 of 30 and every own check; 1883 hold cells of 134.27 um2 (5900 of 484.96); cell area 8533.0 um2 (8874.8); func SS setup +6.1 ps; shift FF hold +5.5 ps; func FF hold +11.7 ps; lane capture 103.3 / 104.7 ps at SS; core_clk 328.6 ps skew 50.5 ps at SS; port registers 19.7 ps; 54.9 mW; drop 0.60%; 27 minutes 52 s
