@@ -15,9 +15,10 @@ runs the project's checks and the sign-off on it, and collects its views in
 ``build/handoff/``. ``make handoff`` builds the same views without the
 checks. The views that are small and text are also committed in ``views/``,
 and the sign-off's rebuilt check holds them equal to the ones built from the
-layout that it judges. The committed ones are release 2.0.1's (run
-signoff-23). Release 2.0's views are rebuilt from its own commit (``git
-checkout 9ea1c5a``, then ``make signoff``). Release 1.3.1's views are rebuilt from its own commit (``git
+layout that it judges. The committed ones are release 2.1's (run
+signoff-24). Release 2.0.1's views are rebuilt from its own commit (``git
+checkout efa06cd``, then ``make signoff``), and release 2.0's from its own
+(``git checkout 9ea1c5a``). Release 1.3.1's views are rebuilt from its own commit (``git
 checkout 00b5831``, then ``make signoff``), which puts them in
 ``build/eco2/handoff/``. The others are built only, since a repository keeps
 no GDS, netlist or parasitics.
@@ -81,6 +82,69 @@ between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
 ``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
 AXI4-Lite, ``sym_strobe`` and ``cfg_phase`` are in the south-east corner, and
 the resets and scan ports on the south edge below the lane band.
+
+Release 2.1 against release 2.0.1
+---------------------------------
+
+Release 2.1 has release 2.0.1's RTL, outline, pins and constraints, and a new
+layout from a flow that stitches the scan chains again by clock leaf once the
+clock trees stand and repairs hold with the kit's hold cells. Its abstract
+(``views/fhc_slice.lef``) and pin order (``views/fhc_slice.pins.csv``) are
+byte for byte release 2.0.1's. The timing models, the resolved constraints of
+each mode and corner, and the lane margin and Gray-bus tables come from the
+new layout. Each chain keeps its ports, clock and length, but the order of
+its registers changes, so test patterns and the scan chain table below must
+come from release 2.1's netlist. The clock insertion delays in the views'
+sessions of each corner (no OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 2.0.1 (signoff-23)
+     - release 2.1 (signoff-26)
+   * - ``core_clk``
+     - SS
+     - 255.9 to 303.0 ps
+     - 254.9 to 298.2 ps
+   * - ``core_clk``
+     - TT
+     - 189.5 to 229.6 ps
+     - 189.7 to 225.8 ps
+   * - ``core_clk``
+     - FF
+     - 151.5 to 188.2 ps
+     - 152.3 to 185.0 ps
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - SS
+     - 296.8 to 300.6 ps
+     - 296.3 to 300.5 ps
+   * - ``cfg_clk``
+     - TT
+     - 220.1 to 224.2 ps
+     - 219.8 to 223.8 ps
+   * - ``cfg_clk``
+     - FF
+     - 176.9 to 181.2 ps
+     - 176.6 to 180.9 ps
+   * - ``fwd_clk``
+     - SS
+     - 173.1 to 186.1 ps
+     - 172.9 to 186.9 ps
+   * - ``fwd_clk``
+     - TT
+     - 127.4 to 140.6 ps
+     - 127.1 to 141.2 ps
+   * - ``fwd_clk``
+     - FF
+     - 102.1 to 116.3 ps
+     - 101.7 to 116.7 ps
+
+The mean latency of each clock moves by 0.5 ps at most, so a chip tree
+balanced to release 2.0.1 stays balanced to release 2.1. The latest
+``core_clk`` sink comes up to 4.8 ps earlier, since the core reset
+synchronizer's first stage now stands beside its leaf buffer.
 
 Release 2.0.1 against release 2.0
 ---------------------------------
@@ -245,12 +309,13 @@ clock insertion delays are in the timing models (table above), and a
 chip-level tree that balances the blocks must use them, not ideal figures.
 
 With the specification's 5% OCV, the project's clock report gives at SS
-279.0 to 334.6 ps on ``core_clk`` over every register and macro clock pin,
-330.4 to 334.9 ps on ``cfg_clk`` and 192.4 to 206.7 ps on ``fwd_clk``,
-against the specification's 350, 420 and 350 ps (run signoff-23). Release
-2.0 had 276.9 to 333.7 ps, 329.3 to 334.4 ps and 192.4 to 206.9 ps (run
-signoff-22), and release 1.3.1 277.6 to 346.8 ps, 329.2 to 333.3 ps and
-193.7 to 214.7 ps.
+278.0 to 328.6 ps on ``core_clk`` over every register and macro clock pin,
+329.2 to 333.8 ps on ``cfg_clk`` and 193.2 to 207.9 ps on ``fwd_clk``,
+against the specification's 350, 420 and 350 ps (run signoff-26). Release
+2.0.1 had 279.0 to 334.6 ps, 330.4 to 334.9 ps and 192.4 to 206.7 ps (run
+signoff-23), release 2.0 276.9 to 333.7 ps, 329.3 to 334.4 ps and 192.4 to
+206.9 ps (run signoff-22), and release 1.3.1 277.6 to 346.8 ps, 329.2 to
+333.3 ps and 193.7 to 214.7 ps.
 
 ``cfg_phase`` must come from the chip clock controller that divides
 ``core_clk`` for the AXI4-Lite master. It is high in the ``core_clk`` cycle
@@ -300,13 +365,14 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-23 (release 2.0.1) the worst margins were 109.8 ps of setup and
-116.7 ps of hold at SS and 153.3 ps of setup and 138.6 ps of hold at FF;
-release 2.0 had 99.4, 115.8, 153.2 and 138.5 ps (run signoff-22), and
-release 1.3.1 65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the
-lane FIFOs' Gray buses, made by ``make gray_spread`` and committed beside
-them, was at most 63.1 ps at SS and 32.3 ps at FF, against 300 ps (release
-2.0: 70.9 and 30.0 ps).
+signoff-26 (release 2.1) the worst margins were 103.3 ps of setup and
+104.7 ps of hold at SS and 156.9 ps of setup and 132.5 ps of hold at FF;
+release 2.0.1 had 109.8, 116.7, 153.3 and 138.6 ps (run signoff-23), release
+2.0 99.4, 115.8, 153.2 and 138.5 ps (run signoff-22), and release 1.3.1
+65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the lane FIFOs' Gray
+buses, made by ``make gray_spread`` and committed beside them, was at most
+56.6 ps at SS and 26.8 ps at FF, against 300 ps (release 2.0.1: 63.1 and
+32.3 ps).
 
 Scan
 ----
@@ -317,7 +383,10 @@ The split of the chains by clock is kept in ``constraints/scan_chains.tcl``,
 which the stitcher, the constraints of both modes, the shift simulation and
 the floorplan check read. The table below is generated from the shift
 simulation of the routed netlist. Falling-edge registers stand at the head
-of their chains. ASAP7's scan flip-flop has only an inverting output, so a
+of their chains. Since release 2.1 the registers of each chain follow its
+clock leaves, so that 11,554 of the 12,765 hops stay on one leaf; every chain
+keeps its ports, clock and length, but test patterns must come from the
+release's own netlist. ASAP7's scan flip-flop has only an inverting output, so a
 bit reaches ``scan_out`` inverted where the last column says so;
 ``build/measure/scan/chains.txt`` lists each register with its position and
 polarity.
@@ -331,7 +400,7 @@ pulse: the lane FIFO crossings, the paths between ``core_clk`` and
 ``cfg_clk`` and the paths from the inputs are captured along with the rest.
 The shift constraints time every D path as well as every scan path, so they
 time the capture cycle too, and the block meets setup and hold at capture at
-SS and FF under them (run signoff-23). The chip's test controller must keep
+SS and FF under them (run signoff-26). The chip's test controller must keep
 the ports within these budgets at capture as in shift, counted from the mean
 clock arrival of the block's registers on ``scan_clk``:
 
@@ -355,10 +424,10 @@ times their changes into and out of capture. The clock gates' test enables
 take ``test_mode | scan_en``, and ``test_mode`` stays 1 through capture, so
 they do not switch. ``make scan_enable`` times the ``scan_en`` tree alone on
 the final layout, in the 1500 ps window above. From the pin to the 12,781
-scan enable pins it takes 352.5 to 883.8 ps at SS and 187.8 to 494.6 ps at
+scan enable pins it takes 349.0 to 869.1 ps at SS and 187.8 to 471.8 ps at
 FF, against the 5000 ps ``scan_clk`` period, and every scan enable pin meets
-setup at the next edge (+232.6 ps at SS) and hold at the same edge
-(+107.7 ps at FF) (run signoff-23). The window is 500 ps shorter than the
+setup at the next edge (+247.3 ps at SS) and hold at the same edge
+(+106.0 ps at FF) (run signoff-26). The window is 500 ps shorter than the
 other inputs' budget because the falling-edge lane registers at the chain
 heads take ``scan_en`` half a period after the rising edge.
 
@@ -371,16 +440,17 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (189 on each rail, release 2.0). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-23 release 2.0.1 took 55.1 mW, of
-which 42.3 mW in the macros, and its static drop was 0.61% on VDD
-(4.25 mV), at a clock leaf above grid bank 8, and 0.56% on VSS (3.90 mV), in
-the east band (release 2.0, run signoff-22: 0.61% and 0.55%). The M6 straps
+bench at 1105.92 MHz. In run signoff-26 release 2.1 took 54.9 mW, of
+which 42.3 mW in the macros, and its static drop was 0.60% on VDD
+(4.21 mV), at a clock leaf above grid bank 8, and 0.56% on VSS (3.92 mV), in
+the east band (release 2.0.1, run signoff-23: 55.1 mW, 0.61% and 0.56%;
+release 2.0, run signoff-22: 0.61% and 0.55%). The M6 straps
 stand at 10.8 um in release 2.0 (5.4 um in release 1.3.1), which leaves room
 for the grid's horizontal wires and raises the drop from release 1.3.1's
 0.44% on VDD and 0.50% on VSS (run signoff-16, 55.0 mW).
 
 The specification's limit of 2.5% per rail covers the drop from the chip's
-supply to the cells, and the drops of the levels add. The block uses 0.61%
+supply to the cells, and the drops of the levels add. The block uses 0.60%
 on VDD and 0.56% on VSS of it, so the chip's grid from its supply to the
-bumps over the block may drop at most 1.89% on VDD and 1.94% on VSS. The macro power of the analysis is an
+bumps over the block may drop at most 1.90% on VDD and 1.94% on VSS. The macro power of the analysis is an
 estimate, because the macros have only a typical Liberty view.

@@ -12,7 +12,175 @@ ECO on it. Release 2.0 holds both ECOs in its RTL and is laid out afresh. SS is
 0.63 V and 100 C with 5% OCV. Every figure names its commit and run, and the
 runs are recorded in ``runs/``. Release 2.0.1 lays release 2.0's RTL out
 again with a flow that times scan shift, and the capture cycle that the shift
-constraints also time, as the sign-off does.
+constraints also time, as the sign-off does. Release 2.1 lays the same RTL
+out again with a third of release 2.0.1's hold cells.
+
+Release 2.1
+-----------
+
+Release 2.1 recovers area from the hold cells of release 2.0.1, with its
+RTL, bench, outline, pins, constraints and test protocol. From a clean
+checkout of commit f9b437a, ``make signoff`` gave SIGNOFF PASS with 30
+checks passed and every own check passing in 27 minutes 52 s (run
+signoff-26), and the pending list is empty. The release bars gave SIGNOFF PASS with 31
+checks passed at commit bb804ee, which adds that run's table (run
+release-8).
+
+Count. ``make hold_cells`` follows every hold cell of the final layout to
+the ends that it serves and counts it under the class of its least-slack
+end, in the mode and corner of that slack. On release 2.0.1's layout it
+counted 5,900 hold buffers: 2,751 on scan inputs, 2,745 of them on hops
+between two clock leaves; 1,435 on paths from input ports, which the capture
+cycle and the lanes' window need; 750 on macro pins, 525 on other D pins and
+416 between domains (run hold-1). ``make hold_gap`` read each stage's hold
+against the sign-off's, end by end: the placement estimate, a global route
+and the router's extraction read up to 5.1, 4.4 and 3.0 ps better at the
+99th percentile.
+
+Flow. Once the clock trees stand, each domain's scan registers are stitched
+again leaf by leaf, keeping their chains' lengths, ports and rules, so that
+11,554 of the 12,765 hops stay on one clock leaf, against 4,279. The kit's
+hold cells ``HB1xp67`` to ``HB4xp67`` serve hold repair alone; every other
+buffer is held while it runs, since the repair would otherwise take them
+down to hold cells. The repair stops at its margin, without the router's
+padding. The margins are the hold that the sign-off should read plus each
+stage's measured gap: 41 ps in the slow corner's session, 15 ps with both
+corners and 13 ps on the routed layout. The lane FIFO Gray buses, which
+must fit their capture hold at FF under their 220 ps bound at SS, are
+repaired with buffers in a pass of their own, and their launch registers are
+set to LVT at the tree stage and kept there. The lane capture registers are
+centred in the window at SS with hold cells, and the routed stage's LVT step
+serves both edges' branches (run hold-2). The latest ``core_clk`` port
+register, the core reset synchronizer's first stage, moves beside its leaf
+buffer at the tree stage, after a clean build put it 30.9 ps from the port
+registers' mean (run signoff-25). A first clean build failed equivalence, because the restitching
+had moved a repair inverter that also fed logic (run signoff-24).
+
+Checks. ``make hold_cells`` runs among the measurements of the final layout
+and fails on a hold cell that no mode and corner classifies, as on a hold
+buffer that drives nothing. ``make hold_gap`` is a probe, not a check.
+
+.. list-table:: Hold cells by class, release 2.0.1 (run hold-1) and release 2.1 (run signoff-26)
+   :header-rows: 1
+
+   * - class
+     - release 2.0.1
+     - release 2.1
+   * - scan input, launch on the same clock leaf
+     - 6
+     - 28
+   * - scan input, launch on another leaf
+     - 2,745
+     - 103
+   * - scan input from a port
+     - 12
+     - 0
+   * - D between domains
+     - 416
+     - 258
+   * - D from an input port
+     - 1,435
+     - 852
+   * - other D
+     - 525
+     - 366
+   * - asynchronous reset pin
+     - 11
+     - 3
+   * - macro pin
+     - 750
+     - 273
+   * - all, and their area
+     - 5,900, 484.96 um2
+     - 1,883, 134.27 um2
+   * - in series with another
+     - 2,889
+     - 1,132
+
+.. list-table:: Release 2.1 against release 2.0.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.0.1 (signoff-23)
+     - release 2.1 (signoff-26)
+   * - standard-cell area; routed cells; utilization
+     - 8,874.8 um2; 52,145; 60.5%
+     - 8,533.0 um2; 48,086; 60.0%
+   * - setup, func, SS / FF
+     - +10.5 / +113.7 ps
+     - +6.1 / +111.9 ps
+   * - hold, func, SS / FF
+     - +35.5 / +9.6 ps
+     - +41.6 / +11.7 ps
+   * - setup, shift, SS / FF
+     - +185.4 / +295.9 ps
+     - +189.9 / +295.9 ps
+   * - hold, shift, SS / FF
+     - +33.5 / +7.2 ps
+     - +35.7 / +5.5 ps
+   * - ``core_clk`` insertion, skew over every sink, SS
+     - 334.6, 55.6 ps
+     - 328.6, 50.5 ps
+   * - ``core_clk`` skew over every sink, FF
+     - 44.7 ps
+     - 39.7 ps
+   * - port registers from their mean, worst (``core_clk``, SS)
+     - 26.9 ps
+     - 19.7 ps
+   * - ``cfg_clk`` and ``fwd_clk`` insertion, SS
+     - 334.9, 206.7 ps
+     - 333.8, 207.9 ps
+   * - lane window setup / hold, SS
+     - 109.8 / 116.7 ps
+     - 103.3 / 104.7 ps
+   * - lane window setup / hold, FF
+     - 153.3 / 138.6 ps
+     - 156.9 / 132.5 ps
+   * - Gray-bus spread, SS / FF
+     - 63.1 / 32.3 ps
+     - 56.6 / 26.8 ps
+   * - ``scan_en`` tree, SS
+     - 352.5 to 883.8 ps
+     - 349.0 to 869.1 ps
+   * - scan chains, registers per chain
+     - 842 or 843 / 314 / 823 or 824
+     - the same
+   * - scan hops on one clock leaf
+     - 4,279 of 12,765
+     - 11,554 of 12,765
+   * - slew at SS, capacitance at FF
+     - 259.6 ps, 9.2 fF
+     - 263.5 ps, 9.3 fF
+   * - power, workload
+     - 55.1 mW
+     - 54.9 mW
+   * - static drop, VDD / VSS
+     - 0.61% / 0.56%
+     - 0.60% / 0.56%
+
+Kept or beaten: the hold cells and their area, the cell area, functional hold
+at SS and FF, hold in shift at SS, shift setup, the ``core_clk`` insertion,
+skew and port register spread, the lane window's setup at FF, the Gray-bus
+spread, the register files' read enables (+94.6 and +96.0 ps at SS, against
++78.3 and +81.1), the power and the drop. Worse, with their causes:
+
+* Functional setup at SS is +6.1 ps (10.5), on lane 3's read pointer Gray
+  bus, and capture hold at FF in shift is +5.5 ps (7.2), on lane 1's write
+  pointer bus. Each bus fits its capture hold at FF within its 220 ps bound at
+  SS, and without the router's padding its cells stop at the margin; the
+  routed stage's LVT step then trades the two as before.
+* The lane window at SS keeps 103.3 ps of setup and 104.7 ps of hold (109.8
+  and 116.7 ps), and 132.5 ps of hold at FF (138.6 ps). Without the padding
+  the falling-edge branches are centred by whole hold cells, whose smallest
+  takes about 35 ps at SS in front of a capture register.
+* ``fwd_clk`` insertion is 207.9 ps (206.7) and the lane capture skew at
+  most 8.2 ps (7.8); the ``scan_en`` tree keeps +205.3 ps of hold at SS and
+  +106.0 ps at FF (208.3, 107.7); the worst slew at SS is 263.5 ps (259.6).
+  Each is within 4 ps, from different routing of the same trees.
+
+Not run: no test patterns are generated; a build with the lane inputs'
+branches on buffers, as the Gray buses are, which might restore the window
+at SS; the R2-02 catch case stays a listed miss (``make cts_catches``).
 
 Release 2.0.1
 -------------

@@ -23,10 +23,12 @@ start. Release 1.2 fixed both with the functional ECO eco1 (design review
 R-12 and R-14). Release 1.3 added the power recovery ECO eco2, which clocks
 each macro port only in the cycles that use it (see Macro clocks), and
 release 1.3.1 revised eco2 with no RTL change. Release 2.0 keeps release
-1.3.1's behaviour at every port, which is that of release 1.2, and release
-2.0.1, the signed-off release, lays the same RTL out again with a flow that
-times scan shift and capture as the sign-off does. ``PENDING_ENTRIES`` stays 29 as an exception to the size rule
-(see Size), because the number of sections open at once is part of that
+1.3.1's behaviour at every port, which is that of release 1.2. Release 2.0.1
+lays the same RTL out again with a flow that times scan shift and capture as
+the sign-off does, and release 2.1, the signed-off release, lays it out
+again with under a third of the hold cells, its scan chains ordered by clock
+leaf (see Scan). ``PENDING_ENTRIES`` stays 29 as an exception to the size
+rule (see Size), because the number of sections open at once is part of that
 behaviour (design review R2-04).
 
 Data flow
@@ -121,6 +123,15 @@ routed tree. On release 2.0's tree the placement estimate read the
 capacitance, and at 258.6 to 298.1 ps with the extraction rules, about 40 ps
 earlier than the global route (run cts-4). Release 1.1's latest register
 moved from 289.7 ps at this stage to 310.6 ps once routed.
+
+The port registers of each clock lie within 30 ps of their mean arrival at SS
+and FF. The latest ``core_clk`` port register is the core reset
+synchronizer's first stage, which placement puts near the ``core_rst_n`` pin,
+30 um from its leaf buffer; routed, it came 26.1 to 30.9 ps after the mean in
+layouts of one tree (run signoff-25). Since release 2.1 the tree stage moves
+a ``core_clk`` port register that a global route reads more than 20 ps after
+the mean beside its leaf buffer, which puts the port registers within 19.7 ps
+of their mean (run signoff-26).
 
 .. list-table:: Clock report on release 2.0's clock tree database, global route (run cts-4)
    :header-rows: 1
