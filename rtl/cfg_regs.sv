@@ -85,7 +85,6 @@ module cfg_regs (
   logic        load_slot;
   logic [3:0]  load_symbol;
   logic        sym_load_armed;
-  logic        strobe;
 
   // write channels
   // Address and data are sampled whenever the slave is ready. The full flags
@@ -315,15 +314,6 @@ module cfg_regs (
 
   assign axil_rresp = read_response_error ? RESP_SLVERR : RESP_OKAY;
 
-  // symbol strobe from the pin
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      strobe <= 1'b0;
-    end else begin
-      strobe <= sym_strobe;
-    end
-  end
-
   // symbol counter
   logic [7:0]  frame;
   logic [3:0]  subframe;
@@ -358,11 +348,13 @@ module cfg_regs (
       sym_load_armed <= 1'b0;
     end else if (write_accept && write_sym_load) begin
       sym_load_armed <= 1'b1;
-    end else if (strobe) begin
+    end else if (sym_strobe) begin
       sym_load_armed <= 1'b0;
     end
   end
 
+  // The strobe is taken straight from the pin, so the counter changes on the edge that takes it. A register at
+  // the pin would leave the old symbol on the compressor's tag for the next two core_clk cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame      <= '0;
@@ -371,7 +363,7 @@ module cfg_regs (
       symbol     <= '0;
       sym_index  <= '0;
       sym_toggle <= 1'b0;
-    end else if (strobe) begin
+    end else if (sym_strobe) begin
       sym_toggle <= ~sym_toggle;
       if (sym_load_armed) begin
         frame     <= load_frame;

@@ -22,7 +22,7 @@ module cplane_parser (
   output logic         reserve,
   output logic         record_write,
   output logic [6:0]   record_slot,
-  output logic [113:0] record_data,
+  output logic [96:0]  record_data,
   output logic         message_commit,
   output logic         message_abort
 );
@@ -103,9 +103,6 @@ module cplane_parser (
   logic [5:0]   message_slot;
   logic [5:0]   message_symbol;
   logic [5:0]   sections_left;
-  logic [16:0]  frame_part;
-  logic [8:0]   slot_part;
-  logic [16:0]  message_start_index;
 
   logic [11:0]  section_id;
   logic [9:0]   section_start_prb;
@@ -357,19 +354,12 @@ module cplane_parser (
     .gated_clk   (header_clock)
   );
 
-  // start symbol index, frameId * 280 first, the rest a cycle later
   always_ff @(posedge header_clock) begin
     message_direction <= beat_byte[0];
     message_frame     <= beat_byte[1];
     message_subframe  <= field_subframe;
     message_slot      <= field_slot;
     message_symbol    <= field_symbol;
-    frame_part        <= {1'b0, beat_byte[1], 8'd0} + {5'd0, beat_byte[1], 4'd0} + {6'd0, beat_byte[1], 3'd0};
-    slot_part         <= {field_subframe, 5'd0} - {3'd0, field_subframe, 2'd0} + (field_slot[0] ? 9'd14 : 9'd0) + {5'd0, field_symbol[3:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    message_start_index <= frame_part + {8'd0, slot_part};
   end
 
   always_ff @(posedge clk) begin
@@ -400,7 +390,6 @@ module cplane_parser (
 
   // the message fields stay put for the cycle after the last section beat
   assign record_data = {
-    message_start_index,
     section_last_prb,
     section_prbs,
     section_start_prb,

@@ -125,7 +125,7 @@ module fhc_slice #(
   logic         reserve;
   logic         record_write;
   logic [6:0]   record_slot;
-  logic [113:0] record_data;
+  logic [96:0]  record_data;
   logic         message_commit;
   logic         message_abort;
   logic         alloc_valid;
@@ -133,7 +133,7 @@ module fhc_slice #(
   logic [2:0]   alloc_carrier;
   logic [8:0]   alloc_last_prb;
   logic [5:0]   alloc_symbol;
-  logic [11:0]  alloc_arrival;
+  logic [29:0]  alloc_arrival;
   logic [3:0]   alloc_num_symbol;
   logic         alloc_accept;
   logic         retire_valid;

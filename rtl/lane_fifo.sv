@@ -153,7 +153,9 @@ module lane_fifo (
   // empty handshake
   // The request is held until the write side is alive and acknowledges, then the lane waits for the
   // acknowledge to fall, so both pointers restart from 0 together. A lost write side, a pointer step
-  // that is not single, or an overflow starts it again.
+  // that is not single, an overflow or a lock read of an empty FIFO starts it again. Such a read has
+  // moved the read pointer past the writes, by 17 at the skip, which the write side would take for a
+  // full FIFO once a stopped fwd_clk runs again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_request <= 1'b1;
@@ -168,7 +170,7 @@ module lane_fifo (
       end else if (!acknowledge_seen) begin
         running <= 1'b1;
       end
-    end else if (!alive_seen || pointer_error || overflow_seen) begin
+    end else if (!alive_seen || pointer_error || overflow_seen || (read_enable && empty)) begin
       flush_request <= 1'b1;
       running       <= 1'b0;
     end
@@ -198,7 +200,7 @@ module lane_fifo (
     end
   end
 
-  // a read past the last write leaves the pointer ahead until the writes pass it
+  // a read past the last write shows as empty until the restart clears the pointers
   assign fill   = write_count - read_pointer;
   assign behind = fill[5:4] == 2'b11;
   assign empty  = fill == 6'd0 || behind;

@@ -10,7 +10,7 @@ module section_queue (
   input  logic         reserve,
   input  logic         record_write,
   input  logic [6:0]   record_slot,
-  input  logic [113:0] record_data,
+  input  logic [96:0]  record_data,
   input  logic         message_commit,
   input  logic         message_abort,
 
@@ -19,7 +19,7 @@ module section_queue (
   output logic [2:0]   alloc_carrier,
   output logic [8:0]   alloc_last_prb,
   output logic [5:0]   alloc_symbol,
-  output logic [11:0]  alloc_arrival,
+  output logic [29:0]  alloc_arrival,
   output logic [3:0]   alloc_num_symbol,
   input  logic         alloc_accept,
   input  logic         retire_valid,
@@ -44,6 +44,9 @@ module section_queue (
 
   localparam int LIST_DEPTH = 10;
 
+  localparam int ARRIVAL_BITS = 30;
+  localparam int BLOCK_BITS   = ARRIVAL_BITS - 2;
+
   logic [1:0]   slot_state [128];
   logic [1:0]   slot_state_next [128];
   logic [127:0] free_now;
@@ -56,9 +59,9 @@ module section_queue (
   logic [127:0] reserve_decode;
   logic [127:0] reserve_onehot;
 
-  logic [11:0]  arrival_base;
-  logic [11:0]  arrival_next;
-  logic [9:0]   arrival_ahead;
+  logic [ARRIVAL_BITS-1:0] arrival_base;
+  logic [ARRIVAL_BITS-1:0] arrival_next;
+  logic [BLOCK_BITS-1:0]   arrival_ahead;
   logic [127:0] slot_previous;
   logic         previous_live;
   logic         window_closed;
@@ -95,7 +98,7 @@ module section_queue (
   logic         sweep_end;
   logic         sweep_idle;
   logic         sweep_start;
-  logic [11:0]  sweep_limit;
+  logic [ARRIVAL_BITS-1:0] sweep_limit;
   logic         candidate_valid;
   logic         offer_phase;
   logic         offer_start;
@@ -109,13 +112,13 @@ module section_queue (
   logic [LIST_DEPTH-1:0] take_neighbour;
   logic [LIST_DEPTH-1:0] list_load;
   logic [6:0]   list_slot       [LIST_DEPTH];
-  logic [11:0]  list_arrival    [LIST_DEPTH];
+  logic [ARRIVAL_BITS-1:0] list_arrival [LIST_DEPTH];
   logic [2:0]   list_carrier    [LIST_DEPTH];
   logic [8:0]   list_last_prb   [LIST_DEPTH];
   logic [5:0]   list_symbol     [LIST_DEPTH];
   logic [3:0]   list_num_symbol [LIST_DEPTH];
   logic [6:0]   second_slot;
-  logic [11:0]  second_arrival;
+  logic [ARRIVAL_BITS-1:0] second_arrival;
   logic [2:0]   second_carrier;
   logic [8:0]   second_last_prb;
   logic [5:0]   second_symbol;
@@ -186,7 +189,7 @@ module section_queue (
     .rdata      (macro_rdata_high),
     .write      (record_write),
     .write_addr (record_slot),
-    .wdata      ({2'd0, arrival_next, record_data[113:64]})
+    .wdata      ({1'b0, arrival_next, record_data[96:64]})
   );
 
   // slot state
@@ -278,23 +281,24 @@ module section_queue (
       arrival_next <= arrival_base;
     end else begin
       if (record_write)
-        arrival_next <= arrival_next + 12'd1;
+        arrival_next <= arrival_next + ARRIVAL_BITS'(1);
       if (message_commit)
-        arrival_base <= arrival_next + 12'(record_write);
+        arrival_base <= arrival_next + ARRIVAL_BITS'(record_write);
     end
   end
 
   // arrival window
-  // Numbers are compared modulo 4,096 and slots are freed out of order, so the next block of 1,024 numbers
+  // Numbers are compared modulo 2^30 and slots are freed out of order, so the next block of 2^28 numbers
   // is opened only once no waiting or allocated section is left from the block before the current one.
-  // Live numbers then span less than half the range, and the hold costs nothing while every section leaves
-  // before 1,024 later ones arrive. A slot's flag is set when a new block opens and cleared when the slot
-  // takes a number; an aborted message can leave flags set early, which only delays the next opening.
+  // Live numbers then span less than half the range. No valid section stays live for a whole ring of
+  // symbols, so at the stated section rate the hold is never reached. A slot's flag is set when a new block
+  // opens and cleared when the slot takes a number; an aborted message can leave flags set early, which only
+  // delays the next opening.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
       if (record_write && record_slot == 7'(i))
         slot_previous[i] <= 1'b0;
-      else if (record_write && arrival_next[9:0] == 10'd0)
+      else if (record_write && arrival_next[BLOCK_BITS-1:0] == '0)
         slot_previous[i] <= 1'b1;
     end
   end
@@ -307,8 +311,8 @@ module section_queue (
   end
 
   always_comb begin
-    arrival_ahead = arrival_next[9:0] + 10'(record_write) + 10'(reserve);
-    window_closed = arrival_ahead == 10'd0 && previous_live;
+    arrival_ahead = arrival_next[BLOCK_BITS-1:0] + BLOCK_BITS'(record_write) + BLOCK_BITS'(reserve);
+    window_closed = arrival_ahead == '0 && previous_live;
   end
 
   // sweep restart
@@ -400,15 +404,22 @@ module section_queue (
   end
 
   // classify the start symbol against the current one
+  // The record holds no start index, so it is formed here from frameId, subframeId, slotId and symbolId.
   always_comb begin
-    start_index      = section_read_data[113:97];
+    start_index      = {1'b0, section_read_data[34:27], 8'd0}
+                     + {5'd0, section_read_data[34:27], 4'd0}
+                     + {6'd0, section_read_data[34:27], 3'd0}
+                     + {8'd0, section_read_data[38:35], 5'd0}
+                     - {11'd0, section_read_data[38:35], 2'd0}
+                     + (section_read_data[39] ? 17'd14 : 17'd0)
+                     + {13'd0, section_read_data[48:45]};
     distance_direct  = {1'b0, start_index} - {1'b0, symbol_now};
     distance_wrapped = 17'(distance_direct + SYMBOLS_PER_RING);
     distance         = distance_direct[17] ? distance_wrapped : distance_direct[16:0];
     class_current    = distance == 17'd0;
     class_next       = distance == 17'd1;
     class_past       = distance >= HALF_RING;
-    class_listable   = 1'((section_read_data[125:114] - sweep_limit) >> 11);
+    class_listable   = 1'((section_read_data[126:97] - sweep_limit) >> (ARRIVAL_BITS - 1));
   end
 
   always_ff @(posedge clk) begin
@@ -434,7 +445,7 @@ module section_queue (
   // The candidate is held in the offer register, which a sweep loads with every classified record.
   always_comb begin
     for (int i = 0; i < LIST_DEPTH; i++)
-      list_before[i] = !list_valid[i] || 1'((alloc_arrival - list_arrival[i]) >> 11);
+      list_before[i] = !list_valid[i] || 1'((alloc_arrival - list_arrival[i]) >> (ARRIVAL_BITS - 1));
     take_candidate[0] = candidate_valid && list_before[0];
     take_neighbour[0] = 1'b0;
     for (int i = 1; i < LIST_DEPTH; i++) begin
@@ -463,7 +474,7 @@ module section_queue (
     for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_list
       logic       list_clock;
       logic [6:0] slot;
-      logic [11:0] arrival;
+      logic [ARRIVAL_BITS-1:0] arrival;
       logic [2:0] carrier;
       logic [8:0] last_prb;
       logic [5:0] symbol;
@@ -577,7 +588,7 @@ module section_queue (
       alloc_num_symbol <= section_read_data[54:51];
       alloc_last_prb   <= section_read_data[96:88];
       alloc_symbol     <= start_index[5:0];
-      alloc_arrival    <= section_read_data[125:114];
+      alloc_arrival    <= section_read_data[126:97];
     end
   end
 

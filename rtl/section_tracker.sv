@@ -23,7 +23,7 @@ module section_tracker #(
   input  logic [2:0]  alloc_carrier,
   input  logic [8:0]  alloc_last_prb,
   input  logic [5:0]  alloc_symbol,
-  input  logic [11:0] alloc_arrival,
+  input  logic [29:0] alloc_arrival,
   input  logic [3:0]  alloc_num_symbol,
   output logic        alloc_accept,
   output logic        retire_valid,
@@ -38,6 +38,7 @@ module section_tracker #(
 
   localparam int ENTRIES = PENDING_ENTRIES;
   localparam int GROUPS  = (ENTRIES + 7) / 8;
+  localparam int ARRIVAL_BITS = 30;
 
   // symbol timing
   logic [5:0]  symbol_now;
@@ -148,7 +149,7 @@ module section_tracker #(
   logic [2:0]         entry_carrier [ENTRIES];
   logic [8:0]         entry_last    [ENTRIES];
   logic [6:0]         entry_slot    [ENTRIES];
-  logic [11:0]        entry_arrival [ENTRIES];
+  logic [ARRIVAL_BITS-1:0] entry_arrival [ENTRIES];
   logic [3:0]         entry_num     [ENTRIES];
 
   logic [ENTRIES-1:0] entry_match;
@@ -298,7 +299,7 @@ module section_tracker #(
       logic [2:0] carrier;
       logic [8:0] last_prb;
       logic [6:0] slot;
-      logic [11:0] arrival;
+      logic [ARRIVAL_BITS-1:0] arrival;
       logic [3:0] num_symbol;
 
       clock_gate u_fixed_gate (
@@ -376,36 +377,36 @@ module section_tracker #(
   localparam int POSITIONS = (ENTRIES + LANES - 1) / LANES;
 
   // the section queue keeps every two live arrival numbers within half the range
-  function automatic logic first_older(input logic valid_a, input logic [11:0] arrival_a,
-                                       input logic valid_b, input logic [11:0] arrival_b);
+  function automatic logic first_older(input logic valid_a, input logic [ARRIVAL_BITS-1:0] arrival_a,
+                                       input logic valid_b, input logic [ARRIVAL_BITS-1:0] arrival_b);
     logic a_before_b;
-    a_before_b = 1'((arrival_a - arrival_b) >> 11);
+    a_before_b = 1'((arrival_a - arrival_b) >> (ARRIVAL_BITS - 1));
     return valid_a && (!valid_b || a_before_b);
   endfunction
 
   logic [3:0]  sweep_position;
   logic [3:0]  compare_position;
   logic        lane_valid   [LANES];
-  logic [11:0] lane_arrival [LANES];
+  logic [ARRIVAL_BITS-1:0] lane_arrival [LANES];
   logic [5:0]  lane_index   [LANES];
   logic        lane_valid_q   [LANES];
-  logic [11:0] lane_arrival_q [LANES];
+  logic [ARRIVAL_BITS-1:0] lane_arrival_q [LANES];
   logic [5:0]  lane_index_q   [LANES];
   logic        pair_valid   [2];
-  logic [11:0] pair_arrival [2];
+  logic [ARRIVAL_BITS-1:0] pair_arrival [2];
   logic [5:0]  pair_index   [2];
   logic        round_valid;
-  logic [11:0] round_arrival;
+  logic [ARRIVAL_BITS-1:0] round_arrival;
   logic [5:0]  round_index;
   logic [3:0]  merge_position;
   logic        round_valid_q;
-  logic [11:0] round_arrival_q;
+  logic [ARRIVAL_BITS-1:0] round_arrival_q;
   logic [5:0]  round_index_q;
   logic        best_valid;
-  logic [11:0] best_arrival;
+  logic [ARRIVAL_BITS-1:0] best_arrival;
   logic [5:0]  best_index;
   logic        sweep_valid;
-  logic [11:0] sweep_arrival;
+  logic [ARRIVAL_BITS-1:0] sweep_arrival;
   logic [5:0]  sweep_index;
   logic        pick_valid;
   logic        pick_dropped;
