@@ -130,10 +130,10 @@ AXI4-Lite slave
 
 The slave has one write and one read in flight. It takes the write address
 and the write data in either order, or together, and answers on the B channel
-one or more cycles after it holds both. It takes no new write until the
-response has been accepted. A read answers on the R channel one or more
-cycles after the address, and takes no new read until the data has been
-accepted. ``axil_bresp`` and ``axil_rresp`` are OKAY (0) or SLVERR (2).
+one or more cycles after it holds both. It takes a new write from the cycle
+after the response handshake. A read answers on the R channel one or more
+cycles after the address, and takes a new read from the cycle after the data
+handshake. ``axil_bresp`` and ``axil_rresp`` are OKAY (0) or SLVERR (2).
 Address bits 1:0 are ignored. ``axil_wstrb`` selects the bytes written to
 read-write fields. A write to a counter clears it whatever the strobes.
 
@@ -143,7 +143,8 @@ same register return the value from before the write.
 Register map
 ------------
 
-Unlisted addresses read 0 with SLVERR and ignore writes with SLVERR.
+Unlisted addresses read 0 with SLVERR and ignore writes with SLVERR. Bits
+outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +243,13 @@ apply to the value after the byte strobes are merged. Writes to ID and
 SYM_NOW are ignored and answered with OKAY. Address bits 11:2 are decoded in
 full.
 
-The counters saturate at 65,535. They are held in the ``core_clk`` domain and
-cleared by ``core_rst_n``; the other registers are cleared by ``cfg_rst_n``. A
-counter that is cleared in the cycle in which it counts reads 0 afterwards.
-When several eAxC table entries hold the same valid ID, the lowest carrier
-index wins. A change to the eAxC table applies to messages whose header beat
-is taken after the write response.
+The counters saturate at 65,535. The counters and LANE_STATUS [15:8] are held
+in the ``core_clk`` domain and cleared by ``core_rst_n``; the other registers
+are cleared by ``cfg_rst_n``. A counter that is cleared in the cycle in which
+it counts reads 0 afterwards. When several eAxC table entries hold the same
+valid ID, the lowest carrier index wins. A change to CONTROL or to the eAxC
+table applies to messages whose header beat is taken after the write
+response.
 
 Reset timing
 ------------
@@ -272,15 +274,16 @@ one. The counters are held through the reset and count as follows.
      - one at the first ``sym_strobe`` after the reset for each section in a
        pending entry that targeted the current symbol when the reset
        asserted, and one at the second strobe for each that targeted the
-       next symbol, unless the section's last PRB is written first
+       next symbol, unless, before that strobe, its last PRB is written by a
+       run whose symbol index equals the entry's target modulo 64
    * - CP_LATE
      - one for each waiting section whose start symbol the restarted counter
        puts in the past, when the queue next reads it, including a section
        that was about to take a pending entry
    * - UP_OVERRUN
-     - one for each release after the reset of a section whose own symbol
-       differs from the restarted counter's, and no packet is sent for that
-       release
+     - one for each release after the reset whose PRBs carry a tag other
+       than the section's own symbol (a run begun after the reset is tagged
+       from the restarted counter), and no packet is sent for that release
 
 U-plane packet order
 --------------------
@@ -288,9 +291,10 @@ U-plane packet order
 A section's packets leave in PRB order. Sections leave one at a time, in the
 order set by the section tracker. A section completes when its last PRB is
 written, or when it takes a pending entry if that PRB has already been
-written. The tracker picks the oldest complete section in rounds of 8
-``core_clk`` cycles, among the sections that were complete when the round
-began, and offers its pick once the packetizer has taken the previous one.
+written. The tracker picks the oldest complete section in rounds of
+``PENDING_ENTRIES`` / 4 ``core_clk`` cycles, rounded up (8 at 29 entries),
+among the sections that were complete when the round began, and offers its
+pick once the packetizer has taken the previous one.
 Sections complete at the start of one round therefore leave in C-plane
 order, which is the order in which ``cp_*`` delivered them, and a section
 that completes during a round waits at least for the next round.

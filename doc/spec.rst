@@ -274,8 +274,8 @@ may stop ``fwd_clk`` at any time, during reset too.
    * - ``core_rst_n``
      - every ``core_clk`` register: lane read sides and alignment, TD
        schedule, compressor, grid control, parser, queue, tracker, packetizer,
-       egress FIFO, SEQ_ID counters, event counters; requests the write side
-       of each lane FIFO to empty
+       egress FIFO, SEQ_ID counters, event counters, sticky lane flags;
+       requests the write side of each lane FIFO to empty
      - 16 ``core_clk`` cycles
    * - ``cfg_rst_n``
      - every ``cfg_clk`` register: AXI4-Lite slave, CONTROL, PACKET,
@@ -568,10 +568,12 @@ free queue slot or no arrival number (see below), for the two cycles after
 that in which its two-beat hold buffer drains, and while the core domain is in
 reset.
 
-A message is counted once, at its first fault. A fault in bytes 0 to 15
-outranks an unknown eAxC, and CONTROL and the eAxC table are sampled when the
-common header beat is decoded. An invalid section counts in CP_ERR when it is
-seen, so a message that fails later counts once more. A message whose
+A message is counted once, at its first fault. A fault of the first beat
+(bytes 0 and 1, its ``cp_tkeep`` or ``cp_tlast``) outranks an unknown eAxC,
+which outranks every later fault. CONTROL and the eAxC table are sampled when
+the common header beat is decoded. An invalid section counts in CP_ERR when it
+is seen, so a message that fails later counts once more. A section beat on
+which the message fails counts once, for the message. A message whose
 sections are all invalid still counts in CP_RX. A missing ``cp_tlast`` is
 found on the last section beat that numberOfSections announces, and the beats
 up to the next ``cp_tlast`` are discarded.
@@ -743,12 +745,12 @@ that are active and complete. The round considers only entries of the
 snapshot that are still active and complete when it visits them, and an
 entry that is allocated again during the round leaves the snapshot. An entry
 that completes during a round is first considered in the next round, which
-adds at most one round (8 cycles) to the release latency. Among the entries
-complete at the start of a round, the oldest is released first, so two
-sections completed by one PRB event, or allocated in consecutive cycles and
-complete at once, leave in arrival order (design review E-02). Without the
-snapshot, a round that compares entries visited in different cycles could
-pick the younger of the two.
+adds at most one round (8 cycles at 29 entries) to the release latency. Among
+the entries complete at the start of a round, the oldest is released first,
+so two sections completed by one PRB event, or allocated in consecutive
+cycles and complete at once, leave in arrival order (design review E-02).
+Without the snapshot, a round that compares entries visited in different
+cycles could pick the younger of the two.
 
 The pick is held until its handshake, so an entry that completes later is
 offered next even if it is older. A release that is accepted after the
@@ -1659,11 +1661,11 @@ The handshake takes 4 to 8 ``fwd_clk`` and 4 to 8 ``core_clk`` cycles, which
 is 18 to 37 ``core_clk`` cycles. Steps 2 and 3 proceed during a core reset, so
 after a core reset of 16 cycles the lane leaves down about 11 cycles after
 the reset ends, and after a ``fwd_clk`` reset about 25 cycles after the pin
-is released. Hunt then needs four markers, and lock follows 1,100 to 1,200
-``core_clk`` cycles after the end of either reset. While ``fwd_clk`` is
-stopped the handshake waits at step 2 or 4, and the read side uses nothing
-from the write side but the lane-alive flag and the acknowledge, which the
-asynchronous clear has made known.
+is released. Hunt then needs four markers, and lock follows 900 to 1,250
+``core_clk`` cycles after the end of either reset, by where the first marker
+falls. While ``fwd_clk`` is stopped the handshake waits at step 2 or 4, and
+the read side uses nothing from the write side but the lane-alive flag and
+the acknowledge, which the asynchronous clear has made known.
 
 The minimum reset lengths of the reset table hold for the lanes. The lane
 logic on ``core_clk`` needs a single cycle of its delayed reset, and the
