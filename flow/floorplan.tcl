@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# outline from the synthesized area
+# outline from the frozen netlist's area
 # The core holds the standard cells and the macros at the starting utilization, in a 1.25:1 rectangle with the
 # long edges north and south. Width and height are rounded up to whole sites and rows.
 set cell_area 0.0
@@ -29,11 +29,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($outline_cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2 (%.1f um2 frozen), macros %.1f um2, core %.2f x %.2f um, starting utilization %.4f" \
+  $cell_area $outline_cell_area $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 file mkdir $build/floorplan
 set outline [open $build/floorplan/outline.tcl w]

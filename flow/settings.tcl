@@ -3,6 +3,9 @@ set design fhc_slice
 set core_utilization 0.56
 set core_aspect 1.25
 set die_margin 2.16
+# The outline was frozen with the release 2.0 netlist, so the rule takes that netlist's standard-cell area and later
+# netlists keep the outline and the pins.
+set outline_cell_area 6343.86
 
 # floorplan bands and channels, in microns
 set lane_band 35.0

@@ -69,12 +69,12 @@ foreach inst [$block getInsts] {
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set rule_area [expr {($synthesized_cell_area + $macro_area) / $target_utilization}]
+set rule_area [expr {($outline_cell_area + $macro_area) / $target_utilization}]
 set rule_width [expr {ceil(sqrt($rule_area * $target_aspect) / $site_width) * $site_width}]
 set rule_height [expr {ceil($rule_width / $target_aspect / $row_height) * $row_height}]
 check [expr {abs($core_width - $rule_width) < 0.001 && abs($core_height - $rule_height) < 0.001}] \
-  [format "core %.3f x %.3f um, %.3f x %.3f um by the rule from %.1f um2 of synthesized cells" \
-    $core_width $core_height $rule_width $rule_height $synthesized_cell_area]
+  [format "core %.3f x %.3f um, %.3f x %.3f um by the rule from %.1f um2 of cells of the netlist that froze the outline" \
+    $core_width $core_height $rule_width $rule_height $outline_cell_area]
 set die [$block getDieArea]
 set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
 set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
@@ -100,8 +100,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# A later netlist keeps the frozen outline, so it may start above the target but never below it.
 set start [expr {($synthesized_cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {abs($start - $target_utilization) < 0.005}] [format "utilization at the floorplan %.3f" $start]
+set frozen_start [expr {($outline_cell_area + $macro_area) / ($core_width * $core_height)}]
+check [expr {abs($frozen_start - $target_utilization) < 0.005}] \
+  [format "utilization at the floorplan %.3f with the netlist that froze the outline" $frozen_start]
+check [expr {$start > $target_utilization - 0.005}] \
+  [format "utilization at the floorplan %.3f with the present netlist (%.1f um2 of cells)" $start $synthesized_cell_area]
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 check [expr {$placed < 0.75}] [format "utilization after placement %.3f" $placed]
 
