@@ -263,7 +263,8 @@ of ``core_clk``. After ``cfg_rst_n`` rises, ``axil_awready``, ``axil_wready`` an
 A configuration reset alone restarts the symbol counter at 0, but it is
 never a symbol start, whatever the number of strobes before it. A
 ``sym_strobe`` that ``cfg_clk`` took before ``cfg_rst_n`` asserted is still
-one. The counters are held through the reset and count as follows.
+one, and so is one taken by the first or the second ``cfg_clk`` edge after the
+assertion. A strobe taken later is not. The counters are held through the reset and count as follows.
 
 .. list-table::
    :header-rows: 1

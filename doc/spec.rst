@@ -386,8 +386,8 @@ derived in the section on lane FIFO sizing.
 * Lock: the read side reads one sample per carrier in every 9-cycle frame on
   a fixed schedule and checks that each basic frame starts with the marker at
   unit 0. Two consecutive basic frames with the marker missing or misplaced,
-  a fill outside the band, or an underflow drop the lane back to hunt and
-  count a relock. A write-side overflow does the same after the empty
+  or a fill outside the band, drop the lane back to hunt and count a relock.
+  An underflow or a write-side overflow does the same after the empty
   handshake of the section on lane FIFO sizing.
 
 ``fft_td_valid`` is set only for carriers of locked lanes. The sample of
@@ -422,7 +422,10 @@ FFT output. The symbol counter holds frameId (8 bits), subframeId (4 bits,
 timing fields at 30 kHz subcarrier spacing. It advances at each strobe,
 symbolId first, with carries at 14 symbols, 2 slots, 10 subframes and 256
 frames. A value written to SYM_LOAD is taken at the next strobe in place of
-the increment. After ``cfg_rst_n`` the counter is 0.
+the increment. After ``cfg_rst_n`` the counter is 0. The counter, its index and
+the toggle below change on the ``cfg_clk`` edge that takes ``sym_strobe`` at
+the pin, so the compressor's tag, the queue's index and the tracker's symbol
+start all take the new symbol from the next ``core_clk`` edge.
 
 The configuration registers pass each strobe to the tracker as a change of a
 toggle, and the tracker takes each change as a symbol start. The
@@ -430,8 +433,10 @@ configuration reset clears the toggle, so the tracker ignores the toggle
 while the ``cfg_clk`` domain is in reset and takes its value as the new
 reference when the domain leaves reset. A configuration reset is therefore
 never a symbol start, whatever the number of strobes before it, while a
-strobe that ``cfg_clk`` took before the reset asserted is still one.
-``cfg_clk`` is synchronous to ``core_clk``, so the tracker reads the last
+strobe that ``cfg_clk`` took before the reset asserted is still one. So is a
+strobe taken by the first or the second ``cfg_clk`` edge after the assertion,
+because ``cfg_rst_sn`` falls on the second and clears the counter on the
+third, and a strobe taken later is not. ``cfg_clk`` is synchronous to ``core_clk``, so the tracker reads the last
 stage of the domain's reset (``cfg_rst_sn``), which clears the domain's
 logic, on a timed path. The toggle clears on the ``cfg_clk`` edge after
 ``cfg_rst_sn`` falls and holds until the domain leaves reset, so the tracker
@@ -447,15 +452,15 @@ at the next strobe, and one that targeted the next symbol expires at the
 strobe after that, unless a PRB event matches it first. Each expiry counts one miss. An entry whose section
 has symbols left then steps to the current symbol of the restarted counter
 and is released when that symbol's last PRB is written. The packetizer checks
-the PRBs' tag, written from the restarted counter, against the section's own
-symbol (startSymbolId plus the offset), so a release fails the tag check,
+the PRBs' tag (written from the restarted counter for a run begun after the
+reset) against the section's own symbol (startSymbolId plus the offset), so a release fails the tag check,
 counts once in UP_OVERRUN and sends nothing unless the two symbols are the
 same. The entry is freed with its queue slot after the section's last
 symbol.
 
 The symbol index is the counter as a single number,
 ``frameId * 280 + subframeId * 28 + slotId * 14 + symbolId``, from 0 to
-71,679. The parser, queue and tracker compare symbols by index modulo
+71,679. The queue and the tracker compare symbols by index modulo
 71,680: a section whose start symbol index minus the current index, modulo
 71,680, is 0 is current, 1 is next, from 2 to 35,839 is in the future, and
 from 35,840 up is in the past.
@@ -492,7 +497,9 @@ address ``carrier * 273 + PRB``, in nine 256 x 256 macros. Bank ``addr[11:8]``
 holds word ``addr[7:0]``. A grid word holds PRB byte k in bits ``8k + 7:8k``
 (k = 0 to 27) and the PRB's symbol tag in bits 255:224, which is
 ``{8'h00, frameId, subframeId, slotId, symbolId}`` of the symbol counter
-when the run's ``fft_fd_first`` arrived.
+when the run's ``fft_fd_first`` arrived. A run whose ``fft_fd_first`` is taken
+after the ``cfg_clk`` edge that takes ``sym_strobe`` carries the new symbol;
+one taken at that edge or before carries the old.
 
 Writes come only from the compressor and reads only from the packetizer. A
 write has priority: a read of the same bank in the same cycle is refused and
@@ -583,27 +590,34 @@ Section queue and allocation
 
 The queue holds 128 sections of 128 bits in two 1R1W 128 x 64 macros side by
 side. Each slot has a state held in registers: free, reserved, waiting,
-allocated. A new section takes the lowest free slot and gets a 12-bit arrival
+allocated. A new section takes the lowest free slot and gets a 30-bit arrival
 number that counts accepted sections, so that C-plane order survives the
 free choice of slot. A slot is freed as soon as its section is finished, so a
-long section does not hold the slots of the sections behind it.
+long section does not hold the slots of the sections behind it. A record
+holds the section's fields as the packetizer reads them (bits 96:0) and the
+arrival number (bits 126:97). The start symbol index is not stored. The queue
+forms it from frameId, subframeId, slotId and symbolId whenever it reads a
+record.
 
 Because slots are freed out of order, the distance between two live sections
-is not bounded by the queue depth: a section of 14 symbols can stay while
-hundreds of one-symbol sections pass. Arrival numbers are compared modulo
-4,096, which is exact while every two live sections (waiting or allocated)
-are less than 2,048 apart. The queue enforces that bound in blocks of 1,024
-numbers. It marks every slot whose number lies in the block before the
-current one, and it gives a section the first number of the next block only
-when no live section is left among the marked slots. Until then the section
-beat finds no arrival number and is held like one that finds no free slot.
-Live numbers therefore lie in two adjacent blocks. The hold never occurs
-while every section leaves the queue before 1,024 later sections have been
-accepted; a section waiting for a later slot counts as live. One case is
-held earlier: a message that is dropped after one of its sections took the
-first number of a block has marked the slots already, and because the
-numbers roll back, the next message opens that block again and is held
-until the marked sections have left.
+is not bounded by the queue depth: a section of 14 symbols, or one that waits
+for a later symbol, can stay while many thousands of others pass. Arrival
+numbers are compared modulo 2^30, which is exact while every two live
+sections (waiting or allocated) are less than 2^29 apart. No section stays
+live for a whole ring of 71,680 symbols, because a waiting section whose start
+symbol falls in the past is freed at its next read and a pending entry
+expires at the strobes. At the stated rate of 2,184 sections a symbol, fewer
+than 156.6 million sections (71,680 x 2,184) arrive in that time, which is
+less than 2^28. The queue enforces the bound in blocks of 2^28 numbers. It
+marks every slot whose number lies in the block before the current one, and
+it gives a section the first number of the next block only when no live
+section is left among the marked slots. Until then the section beat finds no
+arrival number and is held like one that finds no free slot. Live numbers
+therefore lie in two adjacent blocks. With the strobes running and the
+counter advanced only by them, the hold never occurs, and ``cp_tready`` falls
+only while the queue is full. A section can stay live longer only while the
+strobes stop or SYM_LOAD moves the counter back, and the hold then keeps the
+order exact.
 
 The single read port of the queue serves the packetizer first and the
 allocation scanner second. The scanner works in sweeps. A sweep visits the
@@ -615,7 +629,7 @@ next cycle.
 At the start of each sweep the queue takes the committed arrival count as the
 sweep's limit. This is the arrival number that the next committed section
 will receive (``arrival_base``). A section committed before the sweep began
-has an arrival number older than the limit, compared modulo 4,096 as above.
+has an arrival number older than the limit, compared modulo 2^30 as above.
 The limit is needed because a message commits all its sections at once, and
 they can land in slots on both sides of the sweep's position. Without it, the
 younger of two sections of one message could be listed ahead of the older,
@@ -661,7 +675,7 @@ Every eligible section that a sweep saw and did not list is younger than the
 youngest listed one, and every section committed after the sweep began is
 younger than all of them. An eligible section is therefore allocated only
 when no older eligible section waits in the queue, older meaning an earlier
-arrival number modulo 4,096. Sections that wait for a pending entry take the
+arrival number modulo 2^30. Sections that wait for a pending entry take the
 entries in C-plane order, and a section for a later symbol still never
 blocks one for the current symbol.
 
@@ -1623,12 +1637,15 @@ handshake below, which clears the flag. Samples read in the 2 to 4 cycles
 before the flag arrives may come from overwritten rows. Underflow is
 detected on the read side, when a scheduled read in lock finds a fill of 0
 or a read pointer past the write count. That read gives no sample, the
-sticky underflow flag is set and the lane drops to hunt. A flag that is set
-and cleared in the same cycle stays set.
+sticky underflow flag is set, and the lane drops to hunt and runs the empty
+handshake. The read has moved the read pointer past the writes, by 17 at the
+skip of units 69 to 4, and without the handshake the write side would take
+that lead for a full FIFO once a stopped ``fwd_clk`` runs again. A flag that
+is set and cleared in the same cycle stays set.
 
 The empty handshake runs after every core reset, after the read side sees
 the lane-alive flag fall, after a Gray step of the write pointer that is not
-a single step, and after an overflow. The write pointer, the acknowledge and
+a single step, after an overflow and after an underflow. The write pointer, the acknowledge and
 the lane-alive flag are the only registers cleared asynchronously by the
 ``fwd_clk`` reset, and that reset also stops the writes at once.
 
