@@ -613,11 +613,15 @@ marks every slot whose number lies in the block before the current one, and
 it gives a section the first number of the next block only when no live
 section is left among the marked slots. Until then the section beat finds no
 arrival number and is held like one that finds no free slot. Live numbers
-therefore lie in two adjacent blocks. With the strobes running and the
-counter advanced only by them, the hold never occurs, and ``cp_tready`` falls
-only while the queue is full. A section can stay live longer only while the
-strobes stop or SYM_LOAD moves the counter back, and the hold then keeps the
-order exact.
+therefore lie in two adjacent blocks. A message that is dropped after one of
+its sections took the first number of a block clears every mark, because no
+live slot was marked when the block opened, so the rolled-back numbers open it
+again without a hold. With the strobes running, the counter advanced only by
+them and the U-plane output taking packets, the hold never occurs, and
+``cp_tready`` falls only while the queue is full. A section can stay live
+longer only while the strobes stop, SYM_LOAD or a configuration reset moves the
+counter back, or ``up_tready`` stays low, and the hold then keeps the order
+exact.
 
 The single read port of the queue serves the packetizer first and the
 allocation scanner second. The scanner works in sweeps. A sweep visits the
@@ -1640,12 +1644,16 @@ or a read pointer past the write count. That read gives no sample, the
 sticky underflow flag is set, and the lane drops to hunt and runs the empty
 handshake. The read has moved the read pointer past the writes, by 17 at the
 skip of units 69 to 4, and without the handshake the write side would take
-that lead for a full FIFO once a stopped ``fwd_clk`` runs again. A flag that
+that lead for a full FIFO once a stopped ``fwd_clk`` runs again. A skip that
+finds fewer than 17 entries also leaves the pointer past the writes. In lock
+the next read then underflows, and a lane that leaves lock at that skip runs
+the handshake at once. A flag that
 is set and cleared in the same cycle stays set.
 
 The empty handshake runs after every core reset, after the read side sees
 the lane-alive flag fall, after a Gray step of the write pointer that is not
-a single step, after an overflow and after an underflow. The write pointer, the acknowledge and
+a single step, after an overflow, after an underflow, and when a lane out of
+lock has its read pointer past the write count. The write pointer, the acknowledge and
 the lane-alive flag are the only registers cleared asynchronously by the
 ``fwd_clk`` reset, and that reset also stops the writes at once.
 

@@ -61,6 +61,7 @@ module lane_channel #(
     .read_enable     (read_enable),
     .read_skip       (read_skip),
     .follow          (follow),
+    .locked          (locked),
     .clear_overflow  (clear_overflow),
     .clear_underflow (clear_underflow),
     .running         (running),

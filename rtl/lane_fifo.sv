@@ -10,6 +10,7 @@ module lane_fifo (
   input  logic        read_enable,
   input  logic        read_skip,
   input  logic        follow,
+  input  logic        locked,
   input  logic        clear_overflow,
   input  logic        clear_underflow,
   output logic        running,
@@ -153,9 +154,11 @@ module lane_fifo (
   // empty handshake
   // The request is held until the write side is alive and acknowledges, then the lane waits for the
   // acknowledge to fall, so both pointers restart from 0 together. A lost write side, a pointer step
-  // that is not single, an overflow or a lock read of an empty FIFO starts it again. Such a read has
-  // moved the read pointer past the writes, by 17 at the skip, which the write side would take for a
-  // full FIFO once a stopped fwd_clk runs again.
+  // that is not single, an overflow or a lock read of an empty FIFO starts it again, and so does a read
+  // pointer left past the writes by a lane that has left lock. A lock read of an empty FIFO moves the
+  // pointer past the writes, by 17 at the skip, and so does a skip that finds fewer than 17 entries; the
+  // write side would take that lead for a full FIFO once a stopped fwd_clk runs again. In lock the next
+  // read finds the FIFO empty and restarts it with the underflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_request <= 1'b1;
@@ -170,7 +173,7 @@ module lane_fifo (
       end else if (!acknowledge_seen) begin
         running <= 1'b1;
       end
-    end else if (!alive_seen || pointer_error || overflow_seen || (read_enable && empty)) begin
+    end else if (!alive_seen || pointer_error || overflow_seen || (read_enable && empty) || (behind && !locked)) begin
       flush_request <= 1'b1;
       running       <= 1'b0;
     end

@@ -64,6 +64,8 @@ module section_queue (
   logic [BLOCK_BITS-1:0]   arrival_ahead;
   logic [127:0] slot_previous;
   logic         previous_live;
+  logic         block_opening;
+  logic         block_opened;
   logic         window_closed;
 
   logic [16:0]  symbol_now;
@@ -292,13 +294,25 @@ module section_queue (
   // is opened only once no waiting or allocated section is left from the block before the current one.
   // Live numbers then span less than half the range. No valid section stays live for a whole ring of
   // symbols, so at the stated section rate the hold is never reached. A slot's flag is set when a new block
-  // opens and cleared when the slot takes a number; an aborted message can leave flags set early, which only
-  // delays the next opening.
+  // opens and cleared when the slot takes a number. A message that is dropped after it opened a block clears
+  // every flag, because no live slot was flagged when the block opened, and the rolled-back numbers open it
+  // again without a hold.
+  assign block_opening = record_write && arrival_next[BLOCK_BITS-1:0] == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || message_commit || message_abort)
+      block_opened <= 1'b0;
+    else if (block_opening)
+      block_opened <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
-      if (record_write && record_slot == 7'(i))
+      if (message_abort && (block_opened || block_opening))
         slot_previous[i] <= 1'b0;
-      else if (record_write && arrival_next[BLOCK_BITS-1:0] == '0)
+      else if (record_write && record_slot == 7'(i))
+        slot_previous[i] <= 1'b0;
+      else if (block_opening)
         slot_previous[i] <= 1'b1;
     end
   end
