@@ -257,15 +257,16 @@ signoff: final views
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
 	exit $$status
 
-# views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
-# mode and corner, the pin order and the lane and Gray-bus tables of the routed layout; built only, the GDS, the
-# routed netlist and the parasitics of each corner
+# views for the top level: as committed in views/, the abstract, the timing models and their chip-level
+# exceptions, the constraints of each mode and corner, the pin order and the lane and Gray-bus tables of the
+# routed layout; built only, the GDS, the routed netlist and the parasitics of each corner
 HANDOFF = $(BUILD)/handoff
 handoff: views handoff_sdc extract final
 	mkdir -p $(HANDOFF)
 	for file in $(DESIGN).lef $(DESIGN).ss.lib $(DESIGN).tt.lib $(DESIGN).ff.lib $(notdir $(HANDOFF_SDC)); do \
 	  python3 scripts/handoff_copy.py $(BUILD)/final/$$file $(HANDOFF)/$$file || exit 1; \
 	done
+	cp constraints/$(DESIGN).model.sdc $(HANDOFF)/
 	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).v $(HANDOFF)/
 	for corner in $(VIEW_CORNERS); do cp $(EXTRACT_SPEF) $(HANDOFF)/$(DESIGN).$$corner.spef || exit 1; done
 	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(HANDOFF)/$(DESIGN).pins.csv
