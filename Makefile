@@ -24,7 +24,7 @@ PLACED     = $(BUILD)/place/$(DESIGN).odb
 
 .PHONY: all synth floorplan place timing_libs early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
         bench_four_state_catches \
-        handoff_readback handoff_readback_catches FORCE
+        handoff_readback handoff_readback_catches model_check FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -255,6 +255,7 @@ signoff: final views
 	$(MAKE) check_floorplan_final || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
+	$(MAKE) model_check || status=1; \
 	exit $$status
 
 # views for the top level: as committed in views/, the abstract, the timing models and their chip-level
@@ -308,6 +309,36 @@ handoff_readback_catches: timing_libs
 	@grep -E 'FAIL' $(READBACK_CASE)/readback.out
 	@grep -Eq '^func +ss +setup .* FAIL$$' $(READBACK_CASE)/readback.out
 	@echo "the read-back rejected the changed budget"
+
+# the timing models with their chip-level exceptions, each corner in a top of its own, against the block's
+# own slack at every AXI4-Lite port and sym_strobe from the hand-off netlist, parasitics and constraints timed
+# alone: setup at SS and hold at FF in the functional mode, since scan shift has no cfg_clk
+MODEL_CHECK   = $(BUILD)/model_check
+MODEL_CORNERS = ss ff
+
+# HANDOFF_DIR OUT_DIR: the top of one block, and the block's own figures of each corner
+model_block_cmd = mkdir -p $(2) && rm -f $(2)/block.* $(2)/top.v && \
+  python3 scripts/model_top.py $(1)/$(DESIGN).v $(DESIGN) $(DESIGN)_top $(2)/top.v && \
+  for corner in $(MODEL_CORNERS); do \
+    CORNER=$$corner HANDOFF=$(1) LIBERTY=$(BUILD)/liberty FIGURES=$(2)/block.$$corner.txt \
+      sta -no_splash -threads $(THREADS) -exit scripts/model_check_block.tcl > $(2)/block.$$corner.log 2>&1; \
+    grep -E '^(model_check|FAIL|unannotated)' $(2)/block.$$corner.log; \
+  done
+
+# HANDOFF_DIR EXCEPTIONS BLOCK_DIR OUT_DIR: the models' figures in the top of BLOCK_DIR, and their comparison
+# with the block's; exit status 0 only when every pin agrees
+model_side_cmd = mkdir -p $(4) && rm -f $(4)/model.* && \
+  for corner in $(MODEL_CORNERS); do \
+    CORNER=$$corner HANDOFF=$(1) TOP=$(3)/top.v EXCEPTIONS=$(2) REFERENCE=$(3)/block.$$corner.reference \
+      FIGURES=$(4)/model.$$corner.txt sta -no_splash -threads $(THREADS) -exit scripts/model_check.tcl \
+      > $(4)/model.$$corner.log 2>&1; \
+    grep -E '^(model_check|FAIL)' $(4)/model.$$corner.log; \
+  done; \
+  python3 scripts/model_check.py $(3) $(4)
+
+model_check: timing_libs
+	@$(call model_block_cmd,$(HANDOFF),$(MODEL_CHECK))
+	@$(call model_side_cmd,$(HANDOFF),$(HANDOFF)/$(DESIGN).model.sdc,$(MODEL_CHECK),$(MODEL_CHECK))
 
 # bump feed points of the drop analysis, from the routed layout
 power_sources: $(FINAL_DB)
