@@ -24,7 +24,7 @@ PLACED     = $(BUILD)/place/$(DESIGN).odb
 
 .PHONY: all synth floorplan place timing_libs early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
         bench_four_state_catches \
-        handoff_readback handoff_readback_catches model_check FORCE
+        handoff_readback handoff_readback_catches model_check model_check_catches FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -339,6 +339,34 @@ model_side_cmd = mkdir -p $(4) && rm -f $(4)/model.* && \
 model_check: timing_libs
 	@$(call model_block_cmd,$(HANDOFF),$(MODEL_CHECK))
 	@$(call model_side_cmd,$(HANDOFF),$(HANDOFF)/$(DESIGN).model.sdc,$(MODEL_CHECK),$(MODEL_CHECK))
+
+# the check must fail on the exceptions without their multicycle paths and on the exceptions without the
+# derate of the block's cells, each time with setup misses at SS that the hand-off's own exceptions lack
+MODEL_CHECK_CASE = $(MODEL_CHECK)/catches
+MODEL_CHECK_BAD  = model_multicycle_removed model_derate_removed
+model_check_catches: timing_libs
+	@rm -rf $(MODEL_CHECK_CASE) && mkdir -p $(MODEL_CHECK_CASE)
+	@$(call model_block_cmd,$(HANDOFF),$(MODEL_CHECK_CASE))
+	@( $(call model_side_cmd,$(HANDOFF),$(HANDOFF)/$(DESIGN).model.sdc,$(MODEL_CHECK_CASE),$(MODEL_CHECK_CASE)/good) ) \
+	  > $(MODEL_CHECK_CASE)/good.out 2>&1 || true
+	@grep -E 'FAIL$$' $(MODEL_CHECK_CASE)/good.out | awk '{print $$1, $$2, $$3}' | sort > $(MODEL_CHECK_CASE)/good.fail || true
+	@for case in $(MODEL_CHECK_BAD); do \
+	  sed -E -f tests/cases/$$case.sed $(HANDOFF)/$(DESIGN).model.sdc > $(MODEL_CHECK_CASE)/$$case.sdc; \
+	  if cmp -s $(HANDOFF)/$(DESIGN).model.sdc $(MODEL_CHECK_CASE)/$$case.sdc; then \
+	    echo "tests/cases/$$case.sed changed nothing"; exit 1; fi; \
+	  if ( $(call model_side_cmd,$(HANDOFF),$(MODEL_CHECK_CASE)/$$case.sdc,$(MODEL_CHECK_CASE),$(MODEL_CHECK_CASE)/$$case) ) \
+	      > $(MODEL_CHECK_CASE)/$$case.out 2>&1; then \
+	    echo "the model check passed $$case"; exit 1; fi; \
+	  grep -E 'FAIL$$' $(MODEL_CHECK_CASE)/$$case.out | awk '{print $$1, $$2, $$3}' | sort > $(MODEL_CHECK_CASE)/$$case.fail; \
+	  comm -13 $(MODEL_CHECK_CASE)/good.fail $(MODEL_CHECK_CASE)/$$case.fail > $(MODEL_CHECK_CASE)/$$case.new; \
+	  if grep -q '^ss setup ' $(MODEL_CHECK_CASE)/$$case.new; then \
+	    awk 'NR == FNR {new[$$1 " " $$2 " " $$3]; next} ($$1 " " $$2 " " $$3) in new' \
+	      $(MODEL_CHECK_CASE)/$$case.new $(MODEL_CHECK_CASE)/$$case.out; \
+	    echo "the model check caught $$case"; \
+	  else \
+	    echo "the model check failed $$case, but with no new setup miss at SS"; exit 1; \
+	  fi; \
+	done
 
 # bump feed points of the drop analysis, from the routed layout
 power_sources: $(FINAL_DB)

@@ -1,0 +1,1 @@
+/^set_multicycle_path /d
