@@ -17,7 +17,7 @@ $(eval $(call content_stamp,cts,$(BACKEND_SETUP) flow/cts.tcl flow/scan_restitch
 $(eval $(call content_stamp,route,$(BACKEND_SETUP) flow/route.tcl flow/hold.tcl flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_DB) $(TIMING_LIBS)))
 $(eval $(call content_stamp,eco,$(BACKEND_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTED_DB) $(TIMING_LIBS)))
 $(eval $(call content_stamp,final,$(BACKEND_SETUP) flow/final.tcl flow/gds_merge.py $(SDC_FUNC),$(ECO_DB) $(TIMING_LIBS)))
-$(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB) $(TIMING_LIBS)))
+$(eval $(call content_stamp,views,$(BACKEND_SETUP) flow/views.tcl $(SDC_FUNC),$(FINAL_DB) $(EXTRACT_SPEF) $(TIMING_LIBS)))
 $(eval $(call content_stamp,extract,flow/handoff_extract.tcl,$(FINAL_DB)))
 $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/*.tcl),$(EXTRACT_SPEF) $(TIMING_LIBS)))
 
@@ -120,7 +120,8 @@ $(FINAL_DB): $(STAMPS)/final.sum
 $(FINAL_GDS): $(FINAL_DB)
 	python3 flow/gds_merge.py $(PLATFORM_DIR) $(BUILD)/final/$(DESIGN).def $@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
-# timing models and the abstract, one corner a session, with each corner's timing and clocks alone
+# timing models and the abstract, one corner a session, with each corner's timing and clocks alone, on the
+# parasitics of the hand-off
 views: $(VIEWS)
 $(VIEWS) &: $(STAMPS)/views.sum
 	for corner in $(VIEW_CORNERS); do \

@@ -19,7 +19,9 @@ close $source
 close $copy
 read_sdc $build/final/views_$corners.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final/$design.$corners.spef
+# The hand-off's parasitics, from the open extractor: with the router's own, which give the vias no
+# resistance, the models' AXI4-Lite slack was up to 15 ps from the sign-off's.
+read_spef $build/extract/$design.spef
 report_corners views
 report_clock_trees views
 report_clock_slew views
