@@ -38,7 +38,12 @@ no GDS, netlist or parasitics.
    * - timing models
      - ``views/fhc_slice.ss.lib``, ``.tt.lib``, ``.ff.lib``
      - one corner each, written in a session with only that corner loaded,
-       from constraints without the port drivers
+       from constraints without the port drivers, on the hand-off's
+       parasitics
+   * - model constraints
+     - ``views/fhc_slice.model.sdc``
+     - the chip-level exceptions and derates that go with the timing models,
+       read by the chip after its own constraints
    * - routed netlist
      - ``fhc_slice.v`` (built only)
      - the netlist with scan, for flat timing and simulation of the chip
@@ -70,6 +75,62 @@ sequential Liberty that ``make timing_libs`` writes, in which the clock
 gates' arc has no condition on its enables. With the kit's own files the open
 timer leaves the registers behind gates whose enables are held untimed: on
 release 2.0 it timed 8,072 of the 29,417 shift ends (run shift-1).
+
+Timing models at the chip level
+-------------------------------
+
+The AXI4-Lite ports and ``sym_strobe`` are timed inside the block on
+``cfg_clk``, which the block divides from ``core_clk`` and which
+``cfg_phase`` holds in phase with the chip's own divide-by-two (see
+Clocks). The timing models have no ``cfg_clk``, because the open timer
+cannot read a generated clock from Liberty, so their arcs at these pins are
+related to ``core_clk``. Timed on the models alone, the chip would capture
+each input one ``core_clk`` period after its launch and launch each output
+from every ``core_clk`` edge, one period short of the transfer that the
+block is signed off with.
+
+``views/fhc_slice.model.sdc`` gives these transfers back their ``cfg_clk``
+period. It finds every instance of ``fhc_slice`` by its cell and sets
+multicycle paths of two ``core_clk`` periods for setup and one for hold,
+with ``-end`` on the paths into the AXI4-Lite inputs and ``sym_strobe`` and
+``-start`` on the paths through the AXI4-Lite outputs. The exception holds
+only while the chip's AXI4-Lite master and the source of ``sym_strobe`` run
+on the divide-by-two that drives ``cfg_phase``, so that their edges are
+those of the block's ``cfg_clk``. The models capture these inputs on
+``core_clk``, so the chip must give the transfers from its divided clock to
+``core_clk`` the specification's 54 ps setup uncertainty of ``cfg_clk``.
+``cfg_rst_n`` and the scan ports of the ``cfg_clk`` chain are also timed on
+``cfg_clk`` inside the block. The file leaves them to the chip, because the
+reset is asynchronous and released through a synchronizer, and the scan
+ports carry nothing in the functional mode.
+
+The models carry the specification's 5% OCV in their setup and hold arcs
+but give their clock-to-output arcs, on every output, at nominal delay. The
+file therefore derates the cell delays of each instance by 5% early and late,
+which takes the place of the chip's own derate there. The models' arcs hold
+only with a propagated ``core_clk`` at the block's pin. With an ideal clock
+the open timer takes the models' clock tree path off every arc.
+
+``make model_check`` times the SS and FF models each in a top with one
+block and every pin on a port of its own, with ``core_clk`` at the block's
+period and, for the master, a virtual clock of twice that period in phase
+with it. The budgets, uncertainties, drivers and loads come from the
+hand-off constraints, together with the ``cfg_clk`` arrival at the register
+that each budget counts from. The check holds the setup slack at SS and the
+hold slack at FF of every AXI4-Lite pin and ``sym_strobe`` to the block's
+own slack at that port, from the hand-off netlist, parasitics and
+constraints timed alone as in the read-back, within 3 ps. Scan shift has no
+``cfg_clk``, so only the functional mode is checked. At an input the
+sign-off removes the pessimism on ``cfg_clk``'s path from the ``core_clk``
+pin to its root, which the budget's reference register shares with the
+capturing one, and the check counts that shared path as the sign-off does.
+The models have no such shared path, so a chip whose master launches at the
+reference register's arrival sees that pessimism as less slack at the
+inputs than the sign-off gives (26 ps at SS and 14 ps at FF on release
+2.1). Release 2.1's models were written on the router's own parasitics,
+which move the slack at these pins by up to 14.8 ps from the hand-off's,
+so they fail the check. Against the block timed on those same parasitics,
+every pin agrees within 1.3 ps.
 
 Pin order
 ---------

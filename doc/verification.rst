@@ -254,9 +254,14 @@ Where the checks run
      - ``measure`` (``scan_sim``, ``clock_report``, ``gray_spread``,
        ``lane_margin``, ``clock_slew``, ``shift_endpoints``,
        ``scan_enable``, ``hold_cells``)
+   * - hand-off timed alone and timing models against it
+     - not run
+     - ``handoff_readback``, ``model_check``
 
-``macro_activity_netlist_catches`` and the catches of the measurements
-(``measure_catches``) need a built layout and run in neither.
+``macro_activity_netlist_catches``, the catches of the measurements
+(``measure_catches``) and of the hand-off checks
+(``handoff_readback_catches``, ``model_check_catches``) need a built layout
+and run in neither.
 
 Releases 1.1 to 1.3.1
 ---------------------
