@@ -24,7 +24,7 @@ PLACED     = $(BUILD)/place/$(DESIGN).odb
 
 .PHONY: all synth floorplan place timing_libs early equivalence check_floorplan check_floorplan_catches picture versions signoff handoff \
         bench_four_state_catches \
-        handoff_readback handoff_readback_catches FORCE
+        handoff_readback handoff_readback_catches model_check model_check_catches FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a sum of its
@@ -255,17 +255,19 @@ signoff: final views
 	$(MAKE) check_floorplan_final || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) handoff_readback SIGNOFF_RUN=$(BUILD)/signoff || status=1; \
+	$(MAKE) model_check || status=1; \
 	exit $$status
 
-# views for the top level: as committed in views/, the abstract, the timing models, the constraints of each
-# mode and corner, the pin order and the lane and Gray-bus tables of the routed layout; built only, the GDS, the
-# routed netlist and the parasitics of each corner
+# views for the top level: as committed in views/, the abstract, the timing models and their chip-level
+# exceptions, the constraints of each mode and corner, the pin order and the lane and Gray-bus tables of the
+# routed layout; built only, the GDS, the routed netlist and the parasitics of each corner
 HANDOFF = $(BUILD)/handoff
 handoff: views handoff_sdc extract final
 	mkdir -p $(HANDOFF)
 	for file in $(DESIGN).lef $(DESIGN).ss.lib $(DESIGN).tt.lib $(DESIGN).ff.lib $(notdir $(HANDOFF_SDC)); do \
 	  python3 scripts/handoff_copy.py $(BUILD)/final/$$file $(HANDOFF)/$$file || exit 1; \
 	done
+	cp constraints/$(DESIGN).model.sdc $(HANDOFF)/
 	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).v $(HANDOFF)/
 	for corner in $(VIEW_CORNERS); do cp $(EXTRACT_SPEF) $(HANDOFF)/$(DESIGN).$$corner.spef || exit 1; done
 	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def $(HANDOFF)/$(DESIGN).pins.csv
@@ -307,6 +309,64 @@ handoff_readback_catches: timing_libs
 	@grep -E 'FAIL' $(READBACK_CASE)/readback.out
 	@grep -Eq '^func +ss +setup .* FAIL$$' $(READBACK_CASE)/readback.out
 	@echo "the read-back rejected the changed budget"
+
+# the timing models with their chip-level exceptions, each corner in a top of its own, against the block's
+# own slack at every AXI4-Lite port and sym_strobe from the hand-off netlist, parasitics and constraints timed
+# alone: setup at SS and hold at FF in the functional mode, since scan shift has no cfg_clk
+MODEL_CHECK   = $(BUILD)/model_check
+MODEL_CORNERS = ss ff
+
+# HANDOFF_DIR OUT_DIR: the top of one block, and the block's own figures of each corner
+model_block_cmd = mkdir -p $(2) && rm -f $(2)/block.* $(2)/top.v && \
+  python3 scripts/model_top.py $(1)/$(DESIGN).v $(DESIGN) $(DESIGN)_top $(2)/top.v && \
+  for corner in $(MODEL_CORNERS); do \
+    CORNER=$$corner HANDOFF=$(1) LIBERTY=$(BUILD)/liberty FIGURES=$(2)/block.$$corner.txt \
+      sta -no_splash -threads $(THREADS) -exit scripts/model_check_block.tcl > $(2)/block.$$corner.log 2>&1; \
+    grep -E '^(model_check|FAIL|unannotated)' $(2)/block.$$corner.log; \
+  done
+
+# HANDOFF_DIR EXCEPTIONS BLOCK_DIR OUT_DIR: the models' figures in the top of BLOCK_DIR, and their comparison
+# with the block's; exit status 0 only when every pin agrees
+model_side_cmd = mkdir -p $(4) && rm -f $(4)/model.* && \
+  for corner in $(MODEL_CORNERS); do \
+    CORNER=$$corner HANDOFF=$(1) TOP=$(3)/top.v EXCEPTIONS=$(2) REFERENCE=$(3)/block.$$corner.reference \
+      FIGURES=$(4)/model.$$corner.txt sta -no_splash -threads $(THREADS) -exit scripts/model_check.tcl \
+      > $(4)/model.$$corner.log 2>&1; \
+    grep -E '^(model_check|FAIL)' $(4)/model.$$corner.log; \
+  done; \
+  python3 scripts/model_check.py $(3) $(4)
+
+model_check: timing_libs
+	@$(call model_block_cmd,$(HANDOFF),$(MODEL_CHECK))
+	@$(call model_side_cmd,$(HANDOFF),$(HANDOFF)/$(DESIGN).model.sdc,$(MODEL_CHECK),$(MODEL_CHECK))
+
+# the check must fail on the exceptions without their multicycle paths and on the exceptions without the
+# derate of the block's cells, each time with setup misses at SS that the hand-off's own exceptions lack
+MODEL_CHECK_CASE = $(MODEL_CHECK)/catches
+MODEL_CHECK_BAD  = model_multicycle_removed model_derate_removed
+model_check_catches: timing_libs
+	@rm -rf $(MODEL_CHECK_CASE) && mkdir -p $(MODEL_CHECK_CASE)
+	@$(call model_block_cmd,$(HANDOFF),$(MODEL_CHECK_CASE))
+	@( $(call model_side_cmd,$(HANDOFF),$(HANDOFF)/$(DESIGN).model.sdc,$(MODEL_CHECK_CASE),$(MODEL_CHECK_CASE)/good) ) \
+	  > $(MODEL_CHECK_CASE)/good.out 2>&1 || true
+	@grep -E 'FAIL$$' $(MODEL_CHECK_CASE)/good.out | awk '{print $$1, $$2, $$3}' | sort > $(MODEL_CHECK_CASE)/good.fail || true
+	@for case in $(MODEL_CHECK_BAD); do \
+	  sed -E -f tests/cases/$$case.sed $(HANDOFF)/$(DESIGN).model.sdc > $(MODEL_CHECK_CASE)/$$case.sdc; \
+	  if cmp -s $(HANDOFF)/$(DESIGN).model.sdc $(MODEL_CHECK_CASE)/$$case.sdc; then \
+	    echo "tests/cases/$$case.sed changed nothing"; exit 1; fi; \
+	  if ( $(call model_side_cmd,$(HANDOFF),$(MODEL_CHECK_CASE)/$$case.sdc,$(MODEL_CHECK_CASE),$(MODEL_CHECK_CASE)/$$case) ) \
+	      > $(MODEL_CHECK_CASE)/$$case.out 2>&1; then \
+	    echo "the model check passed $$case"; exit 1; fi; \
+	  grep -E 'FAIL$$' $(MODEL_CHECK_CASE)/$$case.out | awk '{print $$1, $$2, $$3}' | sort > $(MODEL_CHECK_CASE)/$$case.fail; \
+	  comm -13 $(MODEL_CHECK_CASE)/good.fail $(MODEL_CHECK_CASE)/$$case.fail > $(MODEL_CHECK_CASE)/$$case.new; \
+	  if grep -q '^ss setup ' $(MODEL_CHECK_CASE)/$$case.new; then \
+	    awk 'NR == FNR {new[$$1 " " $$2 " " $$3]; next} ($$1 " " $$2 " " $$3) in new' \
+	      $(MODEL_CHECK_CASE)/$$case.new $(MODEL_CHECK_CASE)/$$case.out; \
+	    echo "the model check caught $$case"; \
+	  else \
+	    echo "the model check failed $$case, but with no new setup miss at SS"; exit 1; \
+	  fi; \
+	done
 
 # bump feed points of the drop analysis, from the routed layout
 power_sources: $(FINAL_DB)
