@@ -2059,7 +2059,7 @@ module fhc_slice_tb;
   task automatic test_fwd_stop();
     int relocks[4] = '{1, 1, 1, 1};
     logic [31:0] data;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     sym_period = 1000;
 
     // stopped through the whole reset
@@ -2102,6 +2102,25 @@ module fhc_slice_tb;
     clear_lane_flags(12, 4'hF, "underflow");
     expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after the W1C");
 
+    // Stopped for 300 cycles just after lane 0 has read sample 21 to 27 of a basic frame, one stop each. The reads
+    // that find the FIFO empty include the skip of units 69 to 4, and nothing can be overwritten, so only the
+    // underflow flags may be set.
+    for (int sample = 21; sample <= 27; sample++) begin
+      lane_disturbed = 4'hF;
+      wait (td_in_sync[0] && td_next[0] % 32 == sample + 1);
+      fwd_stop_request = 1'b1;
+      wait (fwd_stopped);
+      core_wait(300);
+      fwd_stop_request = 1'b0;
+      wait_locked(4'hF, 6000);
+      lane_disturbed = 4'h0;
+      expect_register(LANE_STATUS, 32'hF0FF, 32'hFFFF, $sformatf("LANE_STATUS after a stop at sample %0d of lane 0", sample));
+      for (int lane = 0; lane < 4; lane++)
+        relocks[lane]++;
+      expect_relocks(relocks);
+      clear_lane_flags(12, 4'hF, "underflow");
+    end
+
     // stopped again after unit 76: the skip from unit 68 to unit 5 leaves the read pointer past the write count
     lane_disturbed = 4'hF;
     fwd_stop_unit = 76;
@@ -2114,6 +2133,7 @@ module fhc_slice_tb;
     lane_disturbed = 4'h0;
     for (int lane = 0; lane < 4; lane++)
       relocks[lane]++;
+    expect_register(LANE_STATUS, 32'hF0FF, 32'hFFFF, "LANE_STATUS after the stop at unit 76");
     clear_lane_flags(12, 4'hF, "underflow");
     wait_symbols(12);
     strobes_on = 1'b0;
