@@ -82,7 +82,8 @@
       "+test=fwd_stop",
       "+test=relock",
       "+test=registers,arrival_order",
-      "+test=queue_reuse"
+      "+test=queue_reuse",
+      "+test=strobe_timing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -411,6 +411,9 @@ module fhc_slice_tb;
   int fd_total = 0;
   int fd_scale = 0;
   int fd_start_delay = 0;
+  bit fd_on_strobe = 1'b1;
+  longint unsigned fd_start_cycle = 0;
+  int fd_start_symbol = 0;
   logic [63:0] fd_pairs[6];
   prb_bytes_t fd_written[$];
   longint unsigned fd_stream_cycles = 0;
@@ -731,8 +734,12 @@ module fhc_slice_tb;
     string problem;
     if (cfg_tick && sym_strobe)
       sym_strobe = 1'b0;
-    if (cycle == strobe_cycle + FD_DELAY + fd_start_delay && strobe_count > 0)
+    if (fd_on_strobe && cycle == strobe_cycle + FD_DELAY + fd_start_delay && strobe_count > 0)
       fd_start(sym_now);
+    if (fd_start_cycle != 0 && cycle == fd_start_cycle) begin
+      fd_start(fd_start_symbol);
+      fd_start_cycle = 0;
+    end
     if (!(strobes_on && cfg_tick && cycle >= next_strobe))
       return;
     sym_strobe = 1'b1;
@@ -3106,6 +3113,140 @@ module fhc_slice_tb;
     drain_and_check(relocks);
   endtask
 
+  // FFT runs that start around a strobe
+  // A strobe driven in cycle S is taken by the cfg_clk edge that starts cycle S + 2, and a run started in cycle
+  // S + d has its first pair taken d cycles after that edge. A run whose first pair comes after the edge carries
+  // the new symbol, so the section for that symbol is sent; one whose first pair comes at the edge or before carries
+  // the old symbol, and the section expires. Each run covers all 1,638 pairs of carrier 2.
+  task automatic runs_around_strobe();
+    int delays[5] = '{-1, 0, 1, 2, 3};
+    int misses;
+    logic [31:0] counted;
+    fd_on_strobe = 1'b0;
+    fd_carriers = 8'h04;
+    fd_prbs[2] = PRBS_PER_CARRIER;
+    sym_period = 1800;
+    check_deadlines = 1'b0;
+    start_symbols(3000);
+    strobe_run_case(delays[0]);
+    misses = 0;
+    for (int k = 0; k < 5; k++) begin
+      string edge_name;
+      edge_name = $sformatf("E %s %0d", (delays[k] < 0) ? "-" : "+", (delays[k] < 0) ? -delays[k] : delays[k]);
+      wait_symbols(1);
+      core_wait(1000);
+      if (delays[k] > 0 && !section_packets.exists(600 + delays[k]))
+        fail($sformatf("first pair of carrier 2 taken at core_clk edge %s, E the cfg_clk edge that took sym_strobe: the section for the new symbol %0d was not sent",
+                       edge_name, sym_now));
+      if (delays[k] <= 0 && section_packets.exists(600 + delays[k]))
+        fail($sformatf("first pair of carrier 2 taken at core_clk edge %s, E the cfg_clk edge that took sym_strobe: the section for the new symbol %0d was sent",
+                       edge_name, sym_now));
+      if (k > 0 && delays[k - 1] <= 0)
+        misses++;
+      read_ok(TRK_MISS, counted);
+      if (counted[15:0] != 16'(misses) || model.count_miss != misses)
+        fail($sformatf("TRK_MISS %0d in the symbol of the run from edge %s, expected %0d (the model counts %0d)", counted[15:0],
+                       edge_name, misses, model.count_miss));
+      if (k < 4)
+        strobe_run_case(delays[k + 1]);
+    end
+    wait_symbols(1);
+    fd_on_strobe = 1'b1;
+    fd_carriers = 8'hFF;
+    fd_prbs = '{default: 12};
+    check_deadlines = 1'b1;
+  endtask
+
+  // a section for the next symbol, and a run at the next strobe with the symbol that its tag must carry
+  task automatic strobe_run_case(int delay);
+    section_field_t sections[$];
+    sections.push_back(default_section(600 + delay, 0, 10, 1));
+    send(section_message(2, symbol_wrap(sym_now + 1), sections));
+    fd_start_cycle = next_strobe + longint'(delay);
+    fd_start_symbol = (delay > 0) ? symbol_wrap(sym_now + 1) : sym_now;
+  endtask
+
+  // a strobe taken by the first, second or third cfg_clk edge after cfg_rst_n asserts
+  // Sections for the current and the next symbol hold pending entries, and the FFT writes nothing, so both can only
+  // expire. A strobe taken by the first or second edge is still a symbol start: the first section expires at once
+  // and the second at the restarted counter's first strobe. A later strobe is not, and the two expire at the first
+  // and the second strobe after the reset.
+  task automatic strobe_into_cfg_reset(int strobe_edge);
+    section_field_t sections[$];
+    int miss_base;
+    int expected[3];
+    logic [31:0] counted;
+    bit symbol_start;
+    symbol_start = (strobe_edge <= 2);
+    fd_carriers = 8'h00;
+    sym_period = 3000;
+    strobes_on = 1'b1;
+    next_strobe = cycle + 2;
+    @(strobe_event);
+    sections.push_back(default_section(700 + 2 * strobe_edge, 0, 4, 1));
+    send(section_message(5, sym_now, sections));
+    sections.delete();
+    sections.push_back(default_section(701 + 2 * strobe_edge, 0, 4, 1));
+    send(section_message(6, symbol_wrap(sym_now + 1), sections));
+    wait_cplane_idle();
+    core_wait(300);
+    strobes_on = 1'b0;
+    miss_base = model.count_miss;
+    expected = symbol_start ? '{1, 2, 2} : '{0, 1, 2};
+
+    // the reset just after a cfg_clk edge, the strobe on edge strobe_edge after it
+    cfg_wait();
+    cfg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      if (edge_count == strobe_edge)
+        sym_strobe = 1'b1;
+      cfg_wait();
+    end
+    if (symbol_start) begin
+      model.symbol_end(sym_now);
+      sym_now = symbol_wrap(sym_now + 1);
+      model.symbol_begin(sym_now);
+    end
+    model.counter_jump(sym_now, 0);
+    registers.reset();
+    model.enabled = 1'b0;
+    model.max_prb = 52;
+    sym_now = 0;
+    cfg_rst_n = 1'b1;
+    check_cfg_release();
+
+    // TRK_MISS after the reset and after each of the next two strobes
+    for (int strobes = 0; strobes < 3; strobes++) begin
+      if (strobes > 0) begin
+        strobes_on = 1'b1;
+        next_strobe = cycle + 2;
+        @(strobe_event);
+        strobes_on = 1'b0;
+        core_wait(100);
+      end
+      read_ok(TRK_MISS, counted);
+      if (model.count_miss - miss_base != expected[strobes])
+        fail($sformatf("bench error: the model counts %0d misses %0d strobes after the cfg reset, expected %0d",
+                       model.count_miss - miss_base, strobes, expected[strobes]));
+      if (counted[15:0] != 16'(model.count_miss))
+        fail($sformatf("strobe taken by cfg_clk edge %0d after cfg_rst_n asserted: TRK_MISS %0d with %0d strobes since the reset, expected %0d",
+                       strobe_edge, counted[15:0], strobes, model.count_miss));
+    end
+    configure(4'h0, 1'b1);
+  endtask
+
+  task automatic test_strobe_timing();
+    int relocks[4] = '{0, 0, 0, 0};
+    watchdog_cycles = 40000;
+    release_resets();
+    configure(4'h0, 1'b1);
+    runs_around_strobe();
+    for (int strobe_edge = 1; strobe_edge <= 3; strobe_edge++)
+      strobe_into_cfg_reset(strobe_edge);
+    fd_carriers = 8'hFF;
+    drain_and_check(relocks);
+  endtask
+
   // every domain reset again between two tests of one run
   task automatic restart_all();
     strobes_on = 1'b0;
@@ -3141,6 +3282,8 @@ module fhc_slice_tb;
     fd_gaps = 1'b0;
     fd_run = -1;
     fd_start_delay = 0;
+    fd_on_strobe = 1'b1;
+    fd_start_cycle = 0;
     section_packets.delete();
     section_first_cycle.delete();
     section_last_cycle.delete();
@@ -3214,6 +3357,7 @@ module fhc_slice_tb;
         "queue_reuse": number = 10;
         "registers": number = 11;
         "arrival_order": number = 12;
+        "strobe_timing": number = 13;
         default: fail({"unknown test ", names[n]});
       endcase
       if (n > 0)
@@ -3350,6 +3494,16 @@ module fhc_slice_tb;
       @(test_start);
       if (current_test == 12) begin
         test_arrival_order();
+        -> test_end;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (current_test == 13) begin
+        test_strobe_timing();
         -> test_end;
       end
     end
