@@ -83,7 +83,8 @@
       "+test=relock",
       "+test=registers,arrival_order",
       "+test=queue_reuse",
-      "+test=strobe_timing"
+      "+test=strobe_timing",
+      "+test=arrival_window"
     ],
     "timescale": "1ns/1ps"
   },

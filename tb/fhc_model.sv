@@ -6,7 +6,8 @@ package fhc_model;
   localparam int SYMBOL_COUNT = 71680;
   localparam int EGRESS_WORDS = 512;
   localparam int ORDER_MARGIN = 64;
-  localparam int ARRIVAL_SPAN = 2048;
+  localparam int ARRIVAL_COUNT = 1 << 30;
+  localparam int ARRIVAL_SPAN = 1 << 29;
 
   typedef logic [223:0] prb_bytes_t;
   typedef logic [7:0] byte_queue_t[$];
@@ -33,6 +34,13 @@ package fhc_model;
     value[11:6] = 6'((wrapped % 28) / 14);
     value[5:0] = 6'(wrapped % 14);
     return value;
+  endfunction
+
+  // arrival numbers of 30 bits, compared modulo 2^30
+  function automatic bit arrival_older(int first, int second);
+    int distance;
+    distance = (second - first) & (ARRIVAL_COUNT - 1);
+    return distance > 0 && distance < ARRIVAL_SPAN;
   endfunction
 
   // 0 current, 1 next, 2 future, 3 past
@@ -498,7 +506,7 @@ package fhc_model;
         section_t section;
         section = result.sections[s];
         section.arrival = next_arrival;
-        next_arrival++;
+        next_arrival = (next_arrival + 1) % ARRIVAL_COUNT;
         if (problem == "")
           problem = arrival_span(section);
         if (symbol_class(section.start_index, now) == 3) begin
@@ -515,16 +523,30 @@ package fhc_model;
       return problem;
     endfunction
 
-    // The queue compares arrival numbers modulo 4,096 and holds a section beat back rather than let two live
-    // sections be 2,048 or more apart, which these unbounded numbers never do. A section whose last symbol is
-    // complete is left out, because the queue may already have freed its slot.
+    // The queue holds a section beat back rather than let two live sections be 2^29 or more apart, and that hold
+    // needs 2^28 arrivals with one section live, which no run reaches. A section whose last symbol is complete is
+    // left out, because the queue may already have freed its slot.
     function string arrival_span(section_t section);
       foreach (live[n])
-        if (!resolved[n][live[n].symbols - 1] && section.arrival - live[n].arrival >= ARRIVAL_SPAN)
+        if (!resolved[n][live[n].symbols - 1] && !arrival_older(live[n].arrival, section.arrival))
           return $sformatf("section %0d of carrier %0d accepted with arrival %0d while section %0d of carrier %0d with arrival %0d is live, %0d apart",
                            section.section_id, section.carrier, section.arrival, live[n].section_id, live[n].carrier,
-                           live[n].arrival, section.arrival - live[n].arrival);
+                           live[n].arrival, (section.arrival - live[n].arrival) & (ARRIVAL_COUNT - 1));
       return "";
+    endfunction
+
+    // live sections that may still hold a queue slot: all but those whose last symbol has been sent or dropped
+    function int queued();
+      bit unsent[int];
+      int count;
+      foreach (open[r])
+        if (open[r].offset == open[r].section.symbols - 1)
+          unsent[open[r].section.arrival] = 1'b1;
+      count = 0;
+      foreach (live[n])
+        if (!resolved[n][live[n].symbols - 1] || unsent.exists(live[n].arrival))
+          count++;
+      return count;
     endfunction
 
     // a section that found every pending entry held until its symbol had passed is dropped as late
@@ -743,7 +765,7 @@ package fhc_model;
       // are taken in arrival order, and the oldest of the complete entries leaves first.
       if (record.delivered == 0)
         foreach (open[r])
-          if (r != match && open[r].delivered == 0 && open[r].section.arrival < record.section.arrival) begin
+          if (r != match && open[r].delivered == 0 && arrival_older(open[r].section.arrival, record.section.arrival)) begin
             if (open[r].complete_cycle + ORDER_MARGIN < record.complete_cycle)
               return $sformatf("release of carrier %0d symbol %0d section %0d sent ahead of the older carrier %0d section %0d, complete %0d cycles earlier",
                                carrier, symbol, section_id, open[r].section.carrier, open[r].section.section_id,

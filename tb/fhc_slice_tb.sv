@@ -666,6 +666,48 @@ module fhc_slice_tb;
     cp_ready_seen = cp_tready;
   endfunction
 
+  // cp_tready may fall only while every queue slot is in use
+  // The bench bounds the slots in use by the live sections that the model still holds, the sections of the message
+  // in progress and every late section committed in the last LATE_HOLD_CYCLES, since a sweep frees a late section
+  // when it next visits its slot. The parser may keep cp_tready low for a few cycles after a slot frees.
+  localparam int QUEUE_SLOTS = 128;
+  localparam int LATE_HOLD_CYCLES = 1000;
+  localparam int STALL_GRACE = 8;
+  bit slot_watch = 1'b0;
+  longint unsigned late_commits[$];
+  int late_seen = 0;
+  int slot_stall = 0;
+
+  function automatic void slot_monitor();
+    int waiting;
+    int reserved;
+    if (!slot_watch || model.count_late < late_seen) begin
+      late_commits.delete();
+      late_seen = model.count_late;
+    end
+    while (late_seen < model.count_late) begin
+      late_commits.push_back(cycle);
+      late_seen++;
+    end
+    while (late_commits.size() > 0 && late_commits[0] + LATE_HOLD_CYCLES < cycle)
+      void'(late_commits.pop_front());
+    if (!slot_watch || !cp_tvalid || cp_tready !== 1'b0) begin
+      slot_stall = 0;
+      return;
+    end
+    waiting = model.queued();
+    reserved = (cp_current != null && cp_beat > 2) ? cp_beat - 2 : 0;
+    if (waiting + late_commits.size() + reserved >= QUEUE_SLOTS) begin
+      slot_stall = 0;
+      return;
+    end
+    slot_stall++;
+    if (slot_stall > STALL_GRACE)
+      fail($sformatf("cp_tready low for %0d cycles with at most %0d queue slots in use (%0d sections live, %0d late, %0d reserved), the message in progress from arrival number %0d",
+                     slot_stall, waiting + late_commits.size() + reserved, waiting, late_commits.size(), reserved,
+                     model.next_arrival));
+  endfunction
+
   // u-plane beats
   function automatic void up_monitor();
     bit ready;
@@ -807,6 +849,7 @@ module fhc_slice_tb;
     end
     cp_drive(core_reset_window);
     cp_sample();
+    slot_monitor();
     fd_drive();
     symbol_step();
     if (cfg_tick)
@@ -2255,21 +2298,22 @@ module fhc_slice_tb;
     expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after the lane faults");
   endtask
 
-  // release order and arrival window around one long section
+  // release order around one long section
   // The output stalls in symbol 9 while carriers 0 to 2 fill the egress FIFO, so that the long section and later
-  // ones of carriers 5 to 7 wait complete together and must leave by arrival number.
+  // ones of carriers 5 to 7 wait complete together and must leave by arrival number. Then 2,000 more sections pass
+  // while it is live, and one of them completes together with its last symbol.
   task automatic long_section_order();
     section_field_t sections[$];
     int first;
     int remaining;
     int count;
     int long_id;
-    longint unsigned written_cycle;
-    longint unsigned opened_cycle;
+    int young_id;
     longint unsigned stall_before;
     sym_period = 1000;
     fd_prbs = '{default: 12};
     long_id = 3900;
+    young_id = 3950;
     first = 14 * 20;
     start_symbols(first - 1);
     if (model.next_arrival != 0)
@@ -2306,9 +2350,10 @@ module fhc_slice_tb;
     send_symbol(symbol_wrap(first + 10));
     wait_cplane_idle();
 
-    // late sections up to arrival 1,935
+    // late sections up to arrival 1,935, with the long section live
+    slot_watch = 1'b1;
     stall_before = cp_stall_cycles;
-    remaining = ARRIVAL_SPAN - model.next_arrival - 4 * 28;
+    remaining = 2048 - model.next_arrival - 4 * 28;
     for (int m = 0; remaining > 0; m++) begin
       count = (remaining % 32 > 0) ? remaining % 32 : 32;
       sections.delete();
@@ -2318,7 +2363,7 @@ module fhc_slice_tb;
       remaining -= count;
     end
 
-    // the last 112 numbers of the block wait in most other slots for symbol 15, and must not delay the opening
+    // the last 112 numbers below 2,048 wait in most other slots for symbol 15
     for (int m = 0; m < 4; m++) begin
       sections.delete();
       for (int n = 0; n < 28; n++)
@@ -2326,35 +2371,34 @@ module fhc_slice_tb;
       send(section_message(4, symbol_wrap(first + 15), sections));
     end
 
-    // four messages that need the next block
+    // four late messages from arrival 2,048 on, and a section of carrier 3 for the long section's last symbol,
+    // which its PRB 3 completes together with the long section
     for (int m = 0; m < 4; m++) begin
       sections.delete();
       for (int n = 0; n < 32; n++)
         sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
       send(section_message(m, symbol_wrap(first - 14), sections));
     end
+    sections.delete();
+    sections.push_back(default_section(young_id, 3, 1, 1));
+    send(section_message(3, symbol_wrap(first + 13), sections));
     wait_symbols(4);
     up_mode = 0;
 
-    // the last symbol of the long section: the beat waits until that section has been read
-    if (model.next_arrival != ARRIVAL_SPAN || cp_tready !== 1'b0)
-      fail($sformatf("%0d sections accepted and cp_tready %b in the last symbol of the long section, expected %0d and 0",
-                     model.next_arrival, cp_tready, ARRIVAL_SPAN));
-    // last pair of PRB 3 of carrier 3, the fourth run of the FFT
-    written_cycle = strobe_cycle + FD_DELAY + 6 * (3 * fd_prbs[0] + 4);
-    for (int n = 0; n < 2 * sym_period && cp_tready !== 1'b1; n++)
-      core_wait();
-    opened_cycle = cycle;
+    // the last symbol of the long section: every message has been taken
+    if (model.next_arrival != 2048 + 129 || cp_current != null || cp_queue.size() > 0)
+      fail($sformatf("%0d sections accepted in the last symbol of the long section, expected %0d", model.next_arrival, 2048 + 129));
     wait_symbols(1);
+    slot_watch = 1'b0;
     if (!section_packets.exists(long_id) || section_packets[long_id] != 14)
       fail($sformatf("the long section was sent %0d times, expected 14", section_packets.exists(long_id) ? section_packets[long_id] : 0));
-    else if (opened_cycle <= written_cycle || opened_cycle > section_last_cycle[long_id] + 150)
-      fail($sformatf("cp_tready rose in cycle %0d, the long section's last PRB was written in cycle %0d and sent in cycle %0d",
-                     opened_cycle, written_cycle, section_last_cycle[long_id]));
-    $display("cp_tready low for %0d cycles during the late sections, high again %0d cycles after the long section's last PRB",
-             cp_stall_cycles - stall_before, opened_cycle - written_cycle);
+    else if (!section_packets.exists(young_id))
+      fail("the section completed together with the long section's last symbol was never sent");
+    else if (section_first_cycle[young_id] <= section_last_cycle[long_id])
+      fail($sformatf("the section with arrival %0d, completed together with the long section with arrival 0, left first", 2048 + 128));
+    $display("cp_tready low for %0d cycles during the late sections, the queue full", cp_stall_cycles - stall_before);
 
-    // sections again after the hold, and a longer symbol 15 for the 112 that waited
+    // sections again, and a longer symbol 15 for the 112 that waited
     sym_period = 2000;
     send_symbol(symbol_wrap(first + 16));
     wait_symbols(1);
@@ -2363,217 +2407,146 @@ module fhc_slice_tb;
     strobes_on = 1'b0;
   endtask
 
-  // arrival hold with the old live section in a given queue slot
-  // Sections for an earlier symbol fill the slots below it and leave first. They all take PRB 0 of carrier 0, so
-  // that the model sees them complete together, because they outnumber the pending entries and leave in the order
-  // in which entries free.
-  task automatic hold_in_slot(int slot, int held_id);
+  // old sections in every queue slot, each live while 3,040 later sections pass
+  // Pass q puts 32 sections for a far symbol in queue slots 32q to 32q + 31, behind fillers that a counter load
+  // turns late. Late sections follow, then 32 sections for the same symbol, carrier and PRB that lie 3,072
+  // arrivals after the old ones, where 12-bit arrival numbers would compare the other way. All 64 complete with
+  // one PRB event, outnumber the pending entries and take them in C-plane order, so they must leave oldest first.
+  task automatic old_sections_in_every_slot();
     section_field_t sections[$];
     int filler_symbol;
-    int held_symbol;
-    int boundary;
-    int remaining;
-    int count;
-    longint unsigned written_cycle;
-    longint unsigned opened_cycle;
-    sym_period = 200;
-    fd_prbs = '{default: 8};
-    up_mode = 0;
-    if (model.live.size() != 0 || cp_queue.size() != 0 || cp_current != null)
-      fail("bench error: the queue must be empty before a hold case");
-    start_symbols(symbol_wrap(sym_now + 100));
-    filler_symbol = symbol_wrap(sym_now + 2);
-    held_symbol = symbol_wrap(sym_now + 40);
-
-    for (int n = 0; n < slot; n += 32) begin
-      sections.delete();
-      for (int k = n; k < slot && k < n + 32; k++)
-        sections.push_back(default_section(2100 + k, 0, 1, 1));
-      send(section_message(0, filler_symbol, sections));
-    end
-    sections.delete();
-    sections.push_back(default_section(held_id, fd_prbs[1] - 1, 1, 1));
-    send(section_message(1, held_symbol, sections));
-    wait_cplane_idle();
-
-    // late sections up to the block after next, and a message that needs its first number
-    boundary = (model.next_arrival - 1) / 1024 * 1024 + 2048;
-    remaining = boundary - model.next_arrival;
-    for (int m = 0; remaining > 0; m++) begin
-      count = (remaining % 32 > 0) ? remaining % 32 : 32;
-      sections.delete();
-      for (int n = 0; n < count; n++)
-        sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
-      send(section_message(m % 8, symbol_wrap(sym_now - 100), sections));
-      remaining -= count;
-    end
-    sections.delete();
-    for (int n = 0; n < 32; n++)
-      sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
-    send(section_message(2, symbol_wrap(sym_now - 100), sections));
-
-    // a symbol long enough for the fillers, which leave one by one as pending entries free
-    wait_symbols(1);
-    sym_period = FD_DELAY + 16 * slot + 200;
-    wait_symbols(1);
-    sym_period = 400;
-
-    // the section beat that needs that number waits until the held section has been read
-    while (model.next_arrival < boundary && sym_now != symbol_wrap(held_symbol - 1))
-      core_wait();
-    core_wait(40);
-    if (model.next_arrival != boundary || cp_tready !== 1'b0 || sym_now == symbol_wrap(held_symbol - 1))
-      fail($sformatf("%0d sections accepted and cp_tready %b in symbol %0d, expected %0d and 0 until the section in queue slot %0d is sent in symbol %0d",
-                     model.next_arrival, cp_tready, sym_now, boundary, slot, held_symbol));
-
-    // the counter moves on to the symbol before the held section's
-    write_ok(SYM_LOAD, {8'h0, symbol_time(held_symbol - 1)});
-    while (sym_now != symbol_wrap(held_symbol - 1))
-      @(strobe_event);
-    sym_period = 500;
-    for (int n = 0; n < 1000 && cp_tready !== 1'b1; n++)
-      core_wait();
-    opened_cycle = cycle;
-    if (sym_now != held_symbol)
-      fail($sformatf("cp_tready rose in symbol %0d, the section in queue slot %0d is sent in symbol %0d", sym_now, slot, held_symbol));
-    // last pair of PRB 7 of carrier 1
-    written_cycle = strobe_cycle + FD_DELAY + 6 * 2 * fd_prbs[0];
-    for (int n = 0; n < 300 && !section_packets.exists(held_id); n++)
-      core_wait();
-    if (!section_packets.exists(held_id))
-      fail($sformatf("the section in queue slot %0d was never sent", slot));
-    else if (opened_cycle <= written_cycle || opened_cycle > section_last_cycle[held_id] + 150)
-      fail($sformatf("cp_tready rose in cycle %0d, the last PRB of the section in queue slot %0d was written in cycle %0d and sent in cycle %0d",
-                     opened_cycle, slot, written_cycle, section_last_cycle[held_id]));
-    $display("arrival hold with the old section in queue slot %0d: cp_tready high again %0d cycles after its last PRB", slot,
-             opened_cycle - written_cycle);
-
-    // the held symbol ends, and the late sections of the last message leave the queue before the next case
-    wait_cplane_idle();
-    wait_symbols(1);
-    core_wait(300);
-    strobes_on = 1'b0;
-  endtask
-
-  // arrival hold with the old section in every queue slot
-  // Section k waits for symbol first + 4k in queue slot k, behind k - 1 fillers and section k - 1. A counter load
-  // drops the fillers as late and gives section k - 1 a pending entry, so that when late sections reach the next
-  // block, section k - 1 is the only marked one live and the beat that needs the first number waits for it.
-  task automatic hold_in_every_slot();
-    section_field_t sections[$];
-    int first;
-    int boundary;
-    int previous;
-    int opened_min;
-    int opened_max;
-    longint unsigned start_cycle;
-    longint unsigned written_cycle;
-    longint unsigned opened_cycle;
+    int far_symbol;
+    int old_arrival;
     longint unsigned limit;
-    if (model.live.size() != 0 || cp_queue.size() != 0 || cp_current != null)
-      fail("bench error: the queue must be empty before the hold in every slot");
-    start_cycle = cycle;
-    watchdog_cycles = cycle + 128 * 2000 + 10000;
+    if (model.queued() != 0 || cp_queue.size() != 0 || cp_current != null)
+      fail("bench error: the queue must be empty before the old sections in every slot");
+    watchdog_cycles = cycle + 40000;
     sym_period = 1000000;
     fd_carriers = 8'h02;
     fd_prbs[1] = 1;
     up_mode = 0;
-    opened_min = 1000;
-    opened_max = 0;
     start_symbols(symbol_wrap(sym_now + 20));
-    first = symbol_wrap(sym_now + 4);
-
-    // section 0 in the empty queue, then a new block with no older section live
-    sections.delete();
-    sections.push_back(default_section(2400, 0, 1, 1));
-    send(section_message(1, first, sections));
-    wait_cplane_idle();
-    send_late((model.next_arrival + 1023) / 1024 * 1024 + 32 - model.next_arrival);
-    wait_cplane_idle();
-    core_wait(200);
-
-    for (int slot = 1; slot <= 128; slot++) begin
-      for (int id = 2560; id < 2564; id++)
-        if (section_packets.exists(id)) begin
-          section_packets.delete(id);
-          section_first_cycle.delete(id);
-          section_last_cycle.delete(id);
-        end
-
-      // fillers in slots 0 to slot - 2, then section slot
-      if (slot < 128) begin
-        for (int n = 0; n < slot - 1; n += 32) begin
-          sections.delete();
-          for (int k = n; k < slot - 1 && k < n + 32; k++)
-            sections.push_back(default_section(k, k % 8, 1, 1));
-          send(section_message((n / 32) % 8, symbol_wrap(sym_now + 2), sections));
-        end
+    slot_watch = 1'b1;
+    for (int pass = 0; pass < 4; pass++) begin
+      filler_symbol = symbol_wrap(sym_now + 4);
+      far_symbol = symbol_wrap(sym_now + 10);
+      for (int m = 0; m < pass; m++) begin
         sections.delete();
-        sections.push_back(default_section(2400 + slot, 0, 1, 1));
-        send(section_message(1, symbol_wrap(first + 4 * slot), sections));
-        wait_cplane_idle();
+        for (int n = 0; n < 32; n++)
+          sections.push_back(default_section(n, n % 8, 1, 1));
+        send(section_message(m, filler_symbol, sections));
       end
-
-      // late sections up to the next block, four sections that need its first numbers, and the load
-      boundary = (model.next_arrival + 1023) / 1024 * 1024;
-      send_late(boundary - model.next_arrival);
+      wait_cplane_idle();
+      old_arrival = model.next_arrival;
       sections.delete();
-      for (int n = 0; n < 4; n++)
-        sections.push_back(default_section(2560 + n, 0, 1, 1));
-      send(section_message(1, symbol_wrap(first + 4 * (slot - 1)), sections));
-      previous = sym_now;
-      write_ok(SYM_LOAD, {8'h0, symbol_time(first + 4 * (slot - 1) - 1)});
-      strobe_now();
-      model.counter_jump(previous, sym_now);
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(2400 + 64 * pass + n, 0, 1, 1));
+      send(section_message(1, far_symbol, sections));
+      wait_cplane_idle();
+      load_symbol(symbol_wrap(filler_symbol + 1));
 
-      // held until the section of slot - 1 is sent in the next symbol
-      while (model.next_arrival < boundary)
-        core_wait();
-      core_wait(12);
-      if (model.next_arrival != boundary || cp_tready !== 1'b0)
-        fail($sformatf("%0d sections accepted and cp_tready %b, expected %0d and 0 while the section in queue slot %0d is live",
-                       model.next_arrival, cp_tready, boundary, slot - 1));
-      strobe_now();
-      written_cycle = strobe_cycle + FD_DELAY + 6;
-      while (cycle <= written_cycle) begin
-        if (model.next_arrival != boundary || cp_tready !== 1'b0)
-          fail($sformatf("cp_tready %b in cycle %0d, before the last PRB of the section in queue slot %0d was written in cycle %0d",
-                         cp_tready, cycle, slot - 1, written_cycle));
-        core_wait();
-      end
-      for (int n = 0; n < 300 && cp_tready !== 1'b1; n++)
-        core_wait();
-      opened_cycle = cycle;
-      if (cp_tready !== 1'b1)
-        fail($sformatf("cp_tready still low in cycle %0d, the last PRB of the section in queue slot %0d was written in cycle %0d",
-                       cycle, slot - 1, written_cycle));
+      // late sections, then the young ones
+      send_late(old_arrival + 3072 - model.next_arrival);
+      sections.delete();
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(2432 + 64 * pass + n, 0, 1, 1));
+      send(section_message(1, far_symbol, sections));
+      wait_cplane_idle();
 
-      // the section of slot - 1 is sent, then the four behind the hold
-      limit = cycle + 300;
-      while (cycle < limit && !(section_packets.exists(2400 + slot - 1) && section_packets.exists(2563)))
+      // the far symbol
+      load_symbol(symbol_wrap(far_symbol - 1));
+      strobe_now();
+      limit = cycle + 3000;
+      while (cycle < limit && !section_packets.exists(2463 + 64 * pass))
         core_wait();
-      if (!section_packets.exists(2400 + slot - 1))
-        fail($sformatf("the section in queue slot %0d was never sent", slot - 1));
-      else if (opened_cycle > section_last_cycle[2400 + slot - 1] + 150)
-        fail($sformatf("cp_tready rose in cycle %0d, the section in queue slot %0d was sent in cycle %0d", opened_cycle, slot - 1,
-                       section_last_cycle[2400 + slot - 1]));
-      for (int id = 2560; id < 2564; id++)
+      for (int n = 0; n < 64; n++) begin
+        int id;
+        id = 2400 + 64 * pass + n;
         if (!section_packets.exists(id))
-          fail($sformatf("section %0d, held behind the section in queue slot %0d, was never sent", id, slot - 1));
-        else if (section_first_cycle[id] <= section_last_cycle[2400 + slot - 1])
-          fail($sformatf("section %0d, held behind the section in queue slot %0d, sent ahead of it", id, slot - 1));
-      if (opened_cycle - written_cycle < opened_min)
-        opened_min = int'(opened_cycle - written_cycle);
-      if (opened_cycle - written_cycle > opened_max)
-        opened_max = int'(opened_cycle - written_cycle);
-      core_wait(4);
+          fail($sformatf("section %0d with arrival %0d was never sent", id, old_arrival + ((n < 32) ? n : n + 3040)));
+        else if (n > 0 && section_packets.exists(id - 1) && section_first_cycle[id] <= section_first_cycle[id - 1])
+          fail($sformatf("section %0d with arrival %0d sent ahead of the older section %0d", id,
+                         old_arrival + ((n < 32) ? n : n + 3040), id - 1));
+      end
     end
-    $display("arrival hold in queue slots 0 to 127: cp_tready high again %0d to %0d cycles after the last PRB, %0d cycles a slot",
-             opened_min, opened_max, (cycle - start_cycle) / 128);
+    slot_watch = 1'b0;
     fd_carriers = 8'hFF;
     fd_prbs = '{default: 8};
     strobes_on = 1'b0;
     sym_period = 1000;
+  endtask
+
+  // one old section in the highest queue slot while enough late sections pass to saturate CP_LATE
+  // The young sections lie a multiple of 4,096 plus 3,072 arrivals after it, and leave after it.
+  task automatic old_section_through_saturation();
+    section_field_t sections[$];
+    int filler_symbol;
+    int far_symbol;
+    int old_arrival;
+    int needed;
+    longint unsigned limit;
+    longint unsigned start_cycle;
+    if (model.queued() != 0 || cp_queue.size() != 0 || cp_current != null)
+      fail("bench error: the queue must be empty before the old section in slot 127");
+    watchdog_cycles = cycle + 100000;
+    sym_period = 1000000;
+    fd_carriers = 8'h02;
+    fd_prbs[1] = 1;
+    up_mode = 0;
+    start_symbols(symbol_wrap(sym_now + 20));
+    slot_watch = 1'b1;
+    start_cycle = cycle;
+    filler_symbol = symbol_wrap(sym_now + 4);
+    far_symbol = symbol_wrap(sym_now + 10);
+    for (int m = 0; m < 4; m++) begin
+      sections.delete();
+      for (int n = 0; n < ((m < 3) ? 32 : 31); n++)
+        sections.push_back(default_section(n, n % 8, 1, 1));
+      send(section_message(m, filler_symbol, sections));
+    end
+    wait_cplane_idle();
+    old_arrival = model.next_arrival;
+    sections.delete();
+    sections.push_back(default_section(2700, 0, 1, 1));
+    send(section_message(1, far_symbol, sections));
+    wait_cplane_idle();
+    load_symbol(symbol_wrap(filler_symbol + 1));
+
+    needed = 65536 + 16 - model.count_late;
+    needed += ((3071 - needed) % 4096 + 4096) % 4096;
+    send_late(needed);
+    sections.delete();
+    for (int n = 0; n < 4; n++)
+      sections.push_back(default_section(2701 + n, 0, 1, 1));
+    send(section_message(1, far_symbol, sections));
+    wait_cplane_idle();
+    $display("old section in queue slot 127: %0d late sections passed in %0d cycles, the young ones %0d arrivals later",
+             needed, cycle - start_cycle, model.next_arrival - 4 - old_arrival);
+
+    load_symbol(symbol_wrap(far_symbol - 1));
+    strobe_now();
+    limit = cycle + 1000;
+    while (cycle < limit && !section_packets.exists(2704))
+      core_wait();
+    for (int id = 2700; id < 2705; id++)
+      if (!section_packets.exists(id))
+        fail($sformatf("section %0d was never sent", id));
+      else if (id > 2700 && section_packets.exists(id - 1) && section_first_cycle[id] <= section_first_cycle[id - 1])
+        fail($sformatf("section %0d sent ahead of the older section %0d", id, id - 1));
+    slot_watch = 1'b0;
+    fd_carriers = 8'hFF;
+    fd_prbs = '{default: 8};
+    strobes_on = 1'b0;
+    sym_period = 1000;
+  endtask
+
+  // the symbol counter loaded at once
+  task automatic load_symbol(int symbol);
+    int previous;
+    previous = sym_now;
+    write_ok(SYM_LOAD, {8'h0, symbol_time(symbol)});
+    strobe_now();
+    model.counter_jump(previous, sym_now);
   endtask
 
   // queue slots freed in a scattered order and taken again lowest first; releases keep C-plane order
@@ -2644,11 +2617,10 @@ module fhc_slice_tb;
     strobes_on = 1'b0;
     drain_and_check(relocks);
 
-    // the arrival hold again, with the old section in a middle and in the highest queue slot
-    hold_in_slot(64, 3960);
-    hold_in_slot(127, 3961);
+    // old sections live in every queue slot while thousands of later ones pass
+    old_sections_in_every_slot();
     drain_and_check(relocks);
-    hold_in_every_slot();
+    old_section_through_saturation();
     drain_and_check(relocks);
   endtask
 
@@ -3247,6 +3219,70 @@ module fhc_slice_tb;
     drain_and_check(relocks);
   endtask
 
+  // a section of 14 symbols and one for a far symbol stay live while 1,200 later sections pass
+  // In each symbol ten one-PRB sections of each carrier arrive for the next symbol. The live sections take arrival
+  // numbers 1,022 and 1,023 after late ones, so that 12-bit numbers in blocks of 1,024 would hold the C-plane once
+  // 1,024 more had arrived. Every section must be sent in its own symbol, each live one ahead of the younger section
+  // for the same PRB, and cp_tready may fall only while the queue is full.
+  task automatic test_arrival_window();
+    int relocks[4] = '{0, 0, 0, 0};
+    section_field_t sections[$];
+    int first;
+    int far_symbol;
+    int symbols;
+    logic [31:0] late;
+    logic [31:0] miss;
+    watchdog_cycles = 60000;
+    sym_period = 1800;
+    fd_prbs = '{default: 10};
+    symbols = 15;
+    release_resets();
+    configure(4'h0, 1'b1);
+    first = 14 * 100;
+    far_symbol = first + 14;
+    start_symbols(first - 2);
+    send_late(1022);
+    wait_cplane_idle();
+    slot_watch = 1'b1;
+    wait_symbols(1);
+
+    // the two live sections, then the sections of each symbol in the symbol before
+    sections.delete();
+    sections.push_back(default_section(4000, 9, 1, 1));
+    send(section_message(1, far_symbol, sections));
+    sections.delete();
+    sections.push_back(default_section(4001, 9, 1, 14));
+    send(section_message(0, first, sections));
+    for (int k = 0; k < symbols; k++) begin
+      if (k > 0)
+        wait_symbols(1);
+      for (int c = 0; c < 8; c++) begin
+        sections.delete();
+        for (int n = 0; n < 10; n++)
+          sections.push_back(default_section(80 * k + 10 * c + n, n, 1, 1));
+        send(section_message(c, first + k, sections));
+      end
+    end
+    wait_symbols(2);
+    slot_watch = 1'b0;
+    strobes_on = 1'b0;
+
+    for (int id = 0; id < 80 * symbols; id++)
+      if (!section_packets.exists(id))
+        fail($sformatf("section %0d of carrier %0d for symbol %0d was never sent", id, (id % 80) / 10, first + id / 80));
+    if (!section_packets.exists(4001) || section_packets[4001] != 14)
+      fail($sformatf("the section of 14 symbols was sent %0d times", section_packets.exists(4001) ? section_packets[4001] : 0));
+    if (!section_packets.exists(4000))
+      fail($sformatf("the section for symbol %0d, which waited 15 symbols, was never sent", far_symbol));
+    read_ok(CP_LATE, late);
+    read_ok(TRK_MISS, miss);
+    if (late[15:0] != 1022 || miss[15:0] != 0)
+      fail($sformatf("CP_LATE %0d and TRK_MISS %0d, expected the 1022 late sections sent first and no miss", late[15:0], miss[15:0]));
+    $display("two sections live through %0d later ones: cp_tready low for %0d cycles while a beat waited, the queue full",
+             80 * symbols, cp_stall_cycles);
+    drain_and_check(relocks);
+  endtask
+
   // every domain reset again between two tests of one run
   task automatic restart_all();
     strobes_on = 1'b0;
@@ -3284,6 +3320,7 @@ module fhc_slice_tb;
     fd_start_delay = 0;
     fd_on_strobe = 1'b1;
     fd_start_cycle = 0;
+    slot_watch = 1'b0;
     section_packets.delete();
     section_first_cycle.delete();
     section_last_cycle.delete();
@@ -3358,6 +3395,7 @@ module fhc_slice_tb;
         "registers": number = 11;
         "arrival_order": number = 12;
         "strobe_timing": number = 13;
+        "arrival_window": number = 14;
         default: fail({"unknown test ", names[n]});
       endcase
       if (n > 0)
@@ -3504,6 +3542,16 @@ module fhc_slice_tb;
       @(test_start);
       if (current_test == 13) begin
         test_strobe_timing();
+        -> test_end;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (current_test == 14) begin
+        test_arrival_window();
         -> test_end;
       end
     end
