@@ -2371,13 +2371,14 @@ module fhc_slice_tb;
       send(section_message(4, symbol_wrap(first + 15), sections));
     end
 
-    // four late messages from arrival 2,048 on, and a section of carrier 3 for the long section's last symbol,
-    // which its PRB 3 completes together with the long section
-    for (int m = 0; m < 4; m++) begin
+    // 128 late sections from arrival 2,048 on, in messages of eight, which fit the slots that the long section and
+    // the 112 leave free, and a section of carrier 3 for the long section's last symbol, which its PRB 3 completes
+    // together with the long section
+    for (int m = 0; m < 16; m++) begin
       sections.delete();
-      for (int n = 0; n < 32; n++)
+      for (int n = 0; n < 8; n++)
         sections.push_back(default_section(n, n % fd_prbs[0], 1, 1));
-      send(section_message(m, symbol_wrap(first - 14), sections));
+      send(section_message(m % 8, symbol_wrap(first - 14), sections));
     end
     sections.delete();
     sections.push_back(default_section(young_id, 3, 1, 1));
