@@ -19,13 +19,15 @@ the AXI4-Lite master and the symbol timing would. It compares every sample on
 ``fft_td_*`` with its carrier's stream and its place in the 9-cycle frame,
 and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
 packet, reads every counter at the end of each run, and ends with
-``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model and bench in
-``tb/`` are those of release 1.2, which release 2.0 keeps, and the runs of
-``design.json`` below are the ones that every bench, gate-level, coverage and
-mutant check takes.
+``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model numbers the
+sections with 30-bit arrival numbers, as the queue does, and compares them
+modulo 2^30. The runs of ``design.json`` below are the ones that every bench,
+gate-level, coverage and mutant check takes. Together they take 29.8 s of
+simulation in the sign-off's bench check, against its aim of 40 s.
 
 Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
-carrier, 10,000 cycles in the back-pressure run), because ``sym_strobe`` sets
+carrier, 10,000 cycles in the back-pressure run and 1,800 in the
+``strobe_timing`` and ``arrival_window`` runs), because ``sym_strobe`` sets
 the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
 ``core_clk`` periods with a triangular phase wander of 1.5 ns either way.
 
@@ -54,9 +56,7 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        either count the first section expires at the first strobe and the
        other two at the second, since the reset is never a symbol start
        (design review R-14). The ten-symbol section then overruns once in
-       each of its six remaining symbols and sends no packet. Both
-       ten-symbol sections leave their queue slots, which 2,000 later
-       sections show by passing the arrival-number hold. A third reset
+       each of its six remaining symbols and sends no packet. A third reset
        comes while every pending entry is in use and 64 sections wait for
        one, with the restarted counter equal to their symbol in its low six
        bits. The waiting sections are freed as late, and those that held
@@ -80,7 +80,11 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        size against bytes to ``tlast``, SEQ_ID continuity, UP_OVERRUN
    * - ``fwd_stop``
      - ``fwd_clk`` stopped through every reset and in mid-traffic, the
-       underflow flags of every lane and their clear
+       underflow flags of every lane and their clear; seven stops of 300
+       cycles just after lane 0 has read sample 21 to 27 of a basic frame,
+       and one after unit 76, each leaving LANE_STATUS at 0xF0FF (underflow
+       on every lane, no overflow) once the lanes relock, with one relock
+       each
    * - ``relock``
      - lane loss and relock, the lock and loss rules on every lane, an
        overflow on every lane, pending entries of a lost lane's carriers
@@ -99,33 +103,59 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
    * - ``queue_reuse``
      - a section of 14 symbols followed by 181 later sections, with the
        U-plane stalled so that it completes together with sections about
-       150 arrivals younger, released in C-plane order; arrival numbers used
-       up to 2,047 while it is live, ``cp_tready`` low until it leaves and high
-       again within 150 cycles of its last packet, with the held section in
-       queue slot 0, 64 and 127; queue slots freed in a
-       scattered order and refilled, with the release order kept; then the
-       same hold with the held section in each of the 128 queue slots in
-       turn, each time the only live section of the block before the
-       current one, and four sections sent after it from the new block;
-       CP_LATE saturated at 65,535 by the late sections
+       150 arrivals younger, released in C-plane order; then 2,000 more
+       sections taken while it is live, one of which, 2,176 arrivals
+       younger, completes with its last symbol and leaves after it; queue
+       slots freed in a scattered order and refilled, with the release
+       order kept; 32 sections for a far symbol in each quarter of the
+       queue slots in turn, live while 3,040 late sections pass, then sent
+       ahead of 32 sections 3,072 arrivals younger that complete with the
+       same PRB event; one section in queue slot 127 live while 52,223 late
+       sections pass, sent ahead of four younger ones; CP_LATE saturated at
+       65,535 by the late sections
+   * - ``strobe_timing``
+     - an FFT run of carrier 2 over all 1,638 pairs with its first pair
+       taken one ``core_clk`` cycle before, at, and one, two and three
+       cycles after the ``cfg_clk`` edge that takes ``sym_strobe``; the
+       section for the new symbol is sent only when the first pair comes
+       after that edge, and expires otherwise; strobes taken by the first,
+       second and third ``cfg_clk`` edge after ``cfg_rst_n`` asserts, with
+       pending entries for the current and the next symbol, of which the
+       first two strobes are symbol starts, read through TRK_MISS after the
+       reset and after each of the next two strobes
+   * - ``arrival_window``
+     - a section of 14 symbols and a section that waits 15 symbols, with
+       arrival numbers 1,022 and 1,023, live while 80 one-PRB sections a
+       symbol for 15 symbols, 1,200 in all, arrive a symbol ahead; every
+       section sent in its own symbol, each live section ahead of the
+       younger one completed by the same PRB event, no TRK_MISS, and
+       CP_LATE only for the late sections sent first
 
 In every run the AXI4-Lite outputs must change only at the chip's own
 ``cfg_clk`` edges, and the first-ready edges are checked at the release of
 the resets at the start. The model checks that no section is released while
-an older one was complete and eligible no later. The twelve runs must also
+an older one was complete and eligible no later. The fourteen runs must also
 end with ``BENCH PASS`` in the four-state simulator (``make
 bench_four_state``).
 
-The hold in every queue slot costs about 1,330 cycles a slot. The section
-for slot k waits for a far symbol behind k - 1 sections for a near one and
-the section of slot k - 1. A load of the symbol counter then turns the near
-ones late, so that they leave at once, and late sections run up to the next
-block of arrival numbers.
+In the ``queue_reuse`` and ``arrival_window`` runs a watch on ``cp_tready``
+fails the run when a beat has waited for more than 8 cycles while fewer than
+128 queue slots can be in use. It counts the live sections of the model,
+less those whose last symbol has been sent, the sections of the message in
+progress, and every late section committed in the last 1,000 cycles, since a
+sweep frees a late section only when it next visits its slot. The count is
+therefore an upper bound, and after late sections the watch sees a hold only
+once 1,000 cycles have passed since the last of them was taken.
 
 The bench does not cover the following:
 
 * saturation of the counters other than CP_LATE, which does not fit the
   runs' time
+* the arrival hold and the slot marks behind it, which need 2^28 arrivals
+  with one section live, so a fault in them survives every run
+* that the ten-symbol sections of ``cfg_reset`` leave their queue slots,
+  because the 2,000 late sections sent after them pass whether those
+  sections hold a slot or not
 * the exact cycle of a count that meets a clear, which is not visible at the
   ports
 * a macro clock gate whose enable is held at 1, because such a macro is
@@ -219,10 +249,7 @@ pins within 10 ps of release 1.2's, was retired with the fold, since the
 layouts of releases 1.1 and 1.2 are no longer built.
 
 Mutants: the sign-off draws 30 mutants over all modules and 20 in control
-logic. The mutant that stops the slot mark of queue slot 88 from being set
-when a new block of arrival numbers opens fails ``queue_reuse`` only in the
-hold in every queue slot, because the cases with the held section in slots
-0, 64 and 127 do not reach it.
+logic.
 
 Where the checks run
 --------------------
@@ -380,7 +407,7 @@ Project checks
      - ``macro_activity_all``, ``macro_activity_rtl``,
        ``macro_activity_netlist``
      - equal counts at every pin
-   * - the bench's twelve runs in the four-state simulator on ``rtl/``
+   * - the bench's fourteen runs in the four-state simulator on ``rtl/``
      - ``bench_four_state``
      - BENCH PASS in every run
 
