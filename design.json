@@ -82,7 +82,9 @@
       "+test=fwd_stop",
       "+test=relock",
       "+test=registers,arrival_order",
-      "+test=queue_reuse"
+      "+test=queue_reuse",
+      "+test=strobe_timing",
+      "+test=arrival_window"
     ],
     "timescale": "1ns/1ps"
   },
