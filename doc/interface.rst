@@ -237,8 +237,10 @@ outside the listed fields read 0 and ignore writes.
 
 A write to PACKET with max_prb of 0 or over 64, or to SYM_LOAD with a
 subframeId over 9, a slotId over 1 or a symbolId over 13, is ignored and
-answered with SLVERR. A write to SYM_LOAD sets armed, whatever its strobes. At the next
-``sym_strobe`` the counter takes the value and armed clears. Range checks
+answered with SLVERR. A write to SYM_LOAD sets armed, whatever its strobes, on
+the ``cfg_clk`` edge on which its write response (``axil_bvalid``) rises. At the
+first ``sym_strobe`` taken after that edge the counter takes the value and armed
+clears. A strobe taken on that edge or earlier is not affected by the write. Range checks
 apply to the value after the byte strobes are merged. Writes to ID and
 SYM_NOW are ignored and answered with OKAY. Address bits 11:2 are decoded in
 full.
@@ -263,8 +265,10 @@ of ``core_clk``. After ``cfg_rst_n`` rises, ``axil_awready``, ``axil_wready`` an
 A configuration reset alone restarts the symbol counter at 0, but it is
 never a symbol start, whatever the number of strobes before it. A
 ``sym_strobe`` that ``cfg_clk`` took before ``cfg_rst_n`` asserted is still
-one, and so is one taken by the first or the second ``cfg_clk`` edge after the
-assertion. A strobe taken later is not. The counters are held through the reset and count as follows.
+one, and so is one taken by the first or the second ``cfg_clk`` edge that
+sees the assertion. A strobe taken later is not. These strobes are the symbol
+starts of the table below. The counters are held through the reset and count
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +276,12 @@ assertion. A strobe taken later is not. The counters are held through the reset 
    * - counter
      - after ``cfg_rst_n`` alone
    * - TRK_MISS
-     - one at the first ``sym_strobe`` after the reset for each section in a
-       pending entry that targeted the current symbol when the reset
-       asserted, and one at the second strobe for each that targeted the
-       next symbol, unless, before that strobe, its last PRB is written by a
-       run whose symbol index equals the entry's target modulo 64
+     - one at the first symbol start after ``cfg_rst_n`` asserts for each
+       section in a pending entry that targeted the current symbol at the
+       assertion, and one at the second symbol start for each that targeted
+       the next symbol, unless, before that symbol start, its last PRB is
+       written by a run whose symbol index equals the entry's target modulo
+       64
    * - CP_LATE
      - one for each waiting section whose start symbol the restarted counter
        puts in the past, when the queue next reads it, including a section
@@ -345,7 +350,8 @@ Requests that meet on one resource
      - clear and count in the same cycle
      - the counter reads 0 afterwards
    * - symbol counter
-     - SYM_LOAD write and ``sym_strobe`` in the same cycle
+     - SYM_LOAD write whose response rises on the edge that takes
+       ``sym_strobe``
      - the strobe increments the old value; the new value waits for the next
        strobe
    * - symbol start

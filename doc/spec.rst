@@ -754,7 +754,12 @@ At each symbol start, every entry that is not complete and whose target was
 the symbol just ended has expired. The miss is counted, and the entry steps
 to the next symbol if it has one left, or is freed with its queue slot.
 Entries therefore target only the current or the next symbol, and 6 bits of
-symbol index are enough to tell them apart from any PRB event.
+symbol index are enough to tell them apart from any PRB event. The symbol
+start comes two ``core_clk`` cycles after the ``cfg_clk`` edge that takes
+``sym_strobe``, and a PRB's event completes its entry five cycles after the
+PRB's last pair is taken, so a section's last PRB must have its last pair
+taken at least four ``core_clk`` cycles before the edge that takes the next
+strobe. A later one finds the entry expired.
 
 The oldest complete entry by arrival number is offered to the packetizer. The
 pick visits four entries a cycle, so a round over the 29 entries takes eight
