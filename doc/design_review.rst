@@ -18,7 +18,8 @@ eco2 that closes release 1.3 (release 1.3.1) has the next one. The re-spin of
 release 2.0, which folds both ECOs into the RTL and lays the block out
 afresh, has the next one (R2-01 to R2-04), with the findings of its routing
 and closure (R2-05 to R2-08). A proposed change to the test-mode constraints
-has the last one (T-01 to T-05), which release 2.0.1 covers.
+has the next one (T-01 to T-05), which release 2.0.1 covers, and the RTL mends
+of release 2.2 the last one (R22-01 to R22-07).
 
 .. list-table::
    :header-rows: 1
@@ -828,3 +829,104 @@ against the ``core_clk`` registers in test, and the timing of the ``scan_en``
 transitions into and out of capture, which neither mode times. Release 2.0.1
 times the second with a check of its own (``make scan_enable``), and the
 integration notes give the window for ``scan_en`` that it assumes.
+
+Release 2.2 review
+------------------
+
+Release 2.2 mends three faults of release 2.1's RTL. A section that stayed
+live while about 2,048 later sections arrived held ``cp_tready`` low until it
+left, because 12-bit arrival numbers needed the window of design review
+RZ-03; this is R-04's failing outcome, come back at the stated section rate.
+A run whose first pair came one or two ``core_clk`` cycles after the edge
+that took ``sym_strobe`` was tagged with the old symbol, because the counter
+stepped one ``cfg_clk`` cycle after its pin register. A lock read of an empty
+lane FIFO left the read pointer past the writes, and a ``fwd_clk`` that
+stopped there and ran again raised a false overflow flag. The mends (30-bit
+arrival numbers in the record bits of the start index, the counter stepped on
+the strobe's own edge, and a FIFO restart after such a read) were reviewed
+against the requirements, the plan, the specification and the changed RTL,
+and each finding was checked against the RTL. R22-01 to R22-07 follow, with
+the fix that release 2.2 carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22-01
+     - The bench and its reference model still expected the hold at 2,048
+       arrivals, so ``queue_reuse`` failed on the mended RTL. A hold now
+       needs 2^28 arrivals with one section live, which no bench run
+       reaches, so a fault in the window logic would pass every run.
+     - serious
+     - The model numbers sections modulo 2^30. ``queue_reuse`` checks that
+       thousands of sections pass one or 32 old live sections in each part
+       of the queue without a hold and that the old ones leave first, and a
+       watch fails a run whose beat waits while a slot is free. The window
+       logic stays unreached by simulation and is listed in the
+       verification notes.
+     - ``queue_reuse``, ``arrival_window``; both fail on release 2.1
+   * - R22-02
+     - The bound assumed that every section leaves within a ring of
+       symbols. A complete entry that the packetizer cannot take, or a
+       counter moved back by SYM_LOAD or a configuration reset, keeps a
+       section live longer. A message dropped after it opened a block left
+       every slot marked, so the next message waited until every section of
+       the current block had left.
+     - minor
+     - The specification states the conditions under which the hold can
+       still come. A message dropped after it opened a block clears the
+       marks, since no live slot was marked when the block opened.
+     - reasoning only: a block boundary needs 2^28 arrivals
+   * - R22-03
+     - A skip read that finds fewer than 17 entries also leaves the read
+       pointer past the writes. A lane that leaves lock at that read (two
+       bad markers, or disabled) reads nothing more, so a stopped
+       ``fwd_clk`` still left a false overflow flag.
+     - minor
+     - A lane out of lock whose read pointer is past the write count runs
+       the empty handshake at once.
+     - ``fwd_stop``
+   * - R22-04
+     - A SYM_LOAD write whose last handshake came one ``cfg_clk`` cycle
+       before the strobe was taken at that strobe, and now waits for the
+       next, while the interface said only "at the next strobe".
+     - minor
+     - The interface names the edge: a write arms on the edge that raises
+       ``axil_bvalid``, and only a strobe taken after that edge takes it.
+     - ``registers``: the outcome at each offset from -3 to +3 cycles
+   * - R22-05
+     - Strobes taken by the first two ``cfg_clk`` edges that see
+       ``cfg_rst_n`` are symbol starts, one more than before, and the
+       TRK_MISS row counted from the strobes after the reset.
+     - minor
+     - The interface states which strobes are symbol starts and counts
+       TRK_MISS from the symbol starts after the assertion.
+     - ``strobe_timing``: strobes at the first, second and third edge
+   * - R22-06
+     - A section's last pair must now come two ``core_clk`` cycles earlier
+       before the next strobe, and no document gave that deadline.
+     - minor
+     - The specification gives it: at least four cycles before the edge
+       that takes the next strobe.
+     - ``strobe_timing``: the last pair at six to two cycles before
+   * - R22-07
+     - The mends add 3,568 cells and 507 um2 at synthesis (839 registers),
+       so the outline by the rule would grow and move every pin.
+     - minor
+     - The outline stays the one frozen with release 2.0, so the abstract
+       and the pins are unchanged, and the netlist starts at 56.8%.
+     - floorplan check; the integration notes
+
+The same review found sound the modulo compare at 30 bits, including a
+sweep limit exactly 2^29 ahead of the oldest live number; that the start
+index formed at each read equals the parser's, term by term, and that 97
+bits of fields and 30 of number fit the 128-bit record; that the tag, the
+queue's index and the tracker's symbol start agree in every cycle, strobes in
+consecutive ``cfg_clk`` cycles included; that the FIFO restart sets the
+underflow flag and counts a relock once and leaves lock times unchanged; and
+that the added registers fit nine ``core_clk`` chains of about 918.
