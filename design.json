@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset,strobe_timing",
       "+test=fwd_reset",
       "+test=resets_together",
       "+test=reset_phase",
@@ -82,9 +82,7 @@
       "+test=fwd_stop",
       "+test=relock",
       "+test=registers,arrival_order",
-      "+test=queue_reuse",
-      "+test=strobe_timing",
-      "+test=arrival_window"
+      "+test=queue_reuse,arrival_window"
     ],
     "timescale": "1ns/1ps"
   },

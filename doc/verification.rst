@@ -22,7 +22,9 @@ packet, reads every counter at the end of each run, and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model numbers the
 sections with 30-bit arrival numbers, as the queue does, and compares them
 modulo 2^30. The runs of ``design.json`` below are the ones that every bench,
-gate-level, coverage and mutant check takes. Together they take 29.8 s of
+gate-level, coverage and mutant check takes. The sign-off allows at most 12
+runs, so ``strobe_timing`` runs after ``cfg_reset`` and ``arrival_window``
+after ``queue_reuse`` in one run each, with every domain reset between. Together they take 29.8 s of
 simulation in the sign-off's bench check, against its aim of 40 s.
 
 Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
