@@ -50,8 +50,8 @@ equivalence: $(SYNTH_NET)
 
 # the bench's runs in the four-state simulator, on the RTL and bench that BENCH4_FILES lists, one run a plusarg
 # A run passes only with BENCH PASS in its log and exit status 0.
-BENCH4_RUNS  = workload core_reset cfg_reset fwd_reset resets_together reset_phase cplane_errors backpressure \
-               fwd_stop relock registers,arrival_order queue_reuse strobe_timing arrival_window
+BENCH4_RUNS  = workload core_reset cfg_reset,strobe_timing fwd_reset resets_together reset_phase cplane_errors backpressure \
+               fwd_stop relock registers,arrival_order queue_reuse,arrival_window
 BENCH4_FILES ?= $(abspath $(sort $(wildcard rtl/*.sv)) $(wildcard tb/models/*.v) tb/fhc_model.sv tb/fhc_slice_tb.sv)
 BENCH4_DIR   ?= $(BUILD)/bench_four_state
 
