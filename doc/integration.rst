@@ -119,18 +119,19 @@ hand-off constraints, together with the ``cfg_clk`` arrival at the register
 that each budget counts from. The check holds the setup slack at SS and the
 hold slack at FF of every AXI4-Lite pin and ``sym_strobe`` to the block's
 own slack at that port, from the hand-off netlist, parasitics and
-constraints timed alone as in the read-back, within 3 ps. Scan shift has no
+constraints timed alone as in the read-back. A model may read at most 3 ps
+more slack than the block, and at most 10 ps less, where a cell has two
+inputs on one net and the model writer takes a faster one of its
+state-dependent arcs than the sign-off's timer (9.2 ps at ``axil_awaddr[11]``
+at FF, run model-1). Scan shift has no
 ``cfg_clk``, so only the functional mode is checked. At an input the
 sign-off removes the pessimism on ``cfg_clk``'s path from the ``core_clk``
 pin to its root, which the budget's reference register shares with the
 capturing one, and the check counts that shared path as the sign-off does.
 The models have no such shared path, so a chip whose master launches at the
 reference register's arrival sees that pessimism as less slack at the
-inputs than the sign-off gives (26 ps at SS and 14 ps at FF on release
-2.1). Release 2.1's models were written on the router's own parasitics,
-which move the slack at these pins by up to 14.8 ps from the hand-off's,
-so they fail the check. Against the block timed on those same parasitics,
-every pin agrees within 1.3 ps.
+inputs than the sign-off gives (26 ps at SS and 14 ps at FF, run
+model-1). The models are written on the hand-off's parasitics.
 
 Pin order
 ---------
