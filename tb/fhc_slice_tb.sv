@@ -3210,7 +3210,7 @@ module fhc_slice_tb;
 
   task automatic test_strobe_timing();
     int relocks[4] = '{0, 0, 0, 0};
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     release_resets();
     configure(4'h0, 1'b1);
     runs_around_strobe();
@@ -3233,7 +3233,7 @@ module fhc_slice_tb;
     int symbols;
     logic [31:0] late;
     logic [31:0] miss;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     sym_period = 1800;
     fd_prbs = '{default: 10};
     symbols = 15;
