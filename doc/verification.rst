@@ -90,8 +90,12 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        overflow on every lane, pending entries of a lost lane's carriers
        expiring while the other carriers flow
    * - ``registers,arrival_order``
-     - every register, byte strobes, range checks, SLVERR, the symbol
-       counter's carries, a read and a write in one cycle, W1C, followed by
+     - every register, byte strobes, range checks, SYM_LOAD writes with
+       ``sym_strobe`` taken from three ``cfg_clk`` edges before to three
+       after the edge that raises the write response, of which a strobe on
+       that edge or earlier must step the old value and leave the load armed
+       for the next strobe, SLVERR, the symbol counter's carries, a read and
+       a write in one cycle, W1C, followed by
        the arrival-order cases of design review R-12 and E-01 to E-03: 64
        sections in slots whose order differs from their arrival order,
        completed by one PRB event and outnumbering the entries (R-12), a

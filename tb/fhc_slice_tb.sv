@@ -811,6 +811,9 @@ module fhc_slice_tb;
   logic [40:0] axi_outputs;
   logic [40:0] axi_outputs_before;
   logic phase_before;
+  logic bvalid_before = 1'b0;
+  longint unsigned strobe_edge_cycle = 0;
+  longint unsigned response_edge_cycle = 0;
 
   // one core cycle, just after the rising edge
   always @(posedge tick) begin
@@ -835,6 +838,15 @@ module fhc_slice_tb;
       fail($sformatf("control output unknown: fft_td_valid %b up_tvalid %b cp_tready %b", fft_td_valid, up_tvalid, cp_tready));
     if (monitors_on && cfg_tick && cfg_rst_n && $isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
       fail("AXI4-Lite control output unknown");
+
+    // cfg_clk edges that take sym_strobe and raise the write response
+    if (cfg_tick) begin
+      if (sym_strobe)
+        strobe_edge_cycle = cycle;
+      if (axil_bvalid && !bvalid_before)
+        response_edge_cycle = cycle;
+      bvalid_before = axil_bvalid;
+    end
 
     // Every AXI4-Lite output is a cfg_clk register, so none may change on a core_clk edge that ends a cycle with
     // cfg_phase low. The divider has no reset and takes its phase from the pin, so this holds from the third edge.
@@ -2710,42 +2722,76 @@ module fhc_slice_tb;
     core_wait(8);
     expect_register(SYM_NOW, 0, 32'hFFFFFFFF, "SYM_NOW after the wrap");
 
-    // SYM_LOAD against a strobe, at offsets around the same cycle
-    for (int offset = -3; offset <= 3; offset++) begin
-      int previous;
-      logic [31:0] after_first;
-      logic [31:0] after_second;
-      read_ok(SYM_NOW, data);
-      previous = symbol_index(data[23:0]);
-      fork
-        axi_write(SYM_LOAD, {8'h0, 8'h11, 4'd2, 6'd1, 6'd3}, 4'hF, response);
-        begin
-          cfg_wait(3 + offset);
-          sym_strobe = 1'b1;
-          cfg_wait();
-          sym_strobe = 1'b0;
-        end
-      join
-      cfg_wait(4);
-      read_ok(SYM_NOW, after_first);
-      sym_strobe = 1'b1;
-      cfg_wait();
-      sym_strobe = 1'b0;
-      cfg_wait(4);
-      read_ok(SYM_NOW, after_second);
-      if (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3}) begin
-        if (symbol_index(after_second[23:0]) != symbol_index({8'h11, 4'd2, 6'd1, 6'd3}) + 1)
-          fail($sformatf("offset %0d: loaded, then %h", offset, after_second));
-      end else if (symbol_index(after_first[23:0]) == symbol_wrap(previous + 1)) begin
-        if (after_second[23:0] != {8'h11, 4'd2, 6'd1, 6'd3})
-          fail($sformatf("offset %0d: the load was lost at the next strobe, %h", offset, after_second));
-      end else begin
-        fail($sformatf("offset %0d: SYM_NOW %h after one strobe from %0d", offset, after_first, previous));
+    // SYM_LOAD against strobes taken from three cfg_clk edges before to three after the edge that raises its write
+    // response. A strobe taken on that edge or earlier increments the old value and leaves the load armed for the
+    // next one.
+    begin
+      bit [6:0] covered;
+      covered = '0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        int previous;
+        int edges;
+        bit waits;
+        string taken;
+        string outcome;
+        logic [23:0] value;
+        logic [31:0] now_first;
+        logic [31:0] load_first;
+        logic [31:0] now_second;
+        logic [23:0] expected_first;
+        logic [23:0] expected_second;
+        value = symbol_time(4000 + 1000 * offset);
+        read_ok(SYM_NOW, data);
+        previous = symbol_index(data[23:0]);
+        fork
+          begin
+            cfg_wait(2);
+            axi_write(SYM_LOAD, {8'h0, value}, 4'hF, response);
+          end
+          begin
+            cfg_wait(offset + 4);
+            sym_strobe = 1'b1;
+            cfg_wait();
+            sym_strobe = 1'b0;
+          end
+        join
+        edges = (int'(strobe_edge_cycle) - int'(response_edge_cycle)) / 2;
+        waits = (edges <= 0);
+        if (edges >= -3 && edges <= 3)
+          covered[edges + 3] = 1'b1;
+        if (edges == 0)
+          taken = "on the edge";
+        else if (edges == -1)
+          taken = "1 cfg_clk edge before the edge";
+        else if (edges == 1)
+          taken = "1 cfg_clk edge after the edge";
+        else if (edges < 0)
+          taken = $sformatf("%0d cfg_clk edges before the edge", -edges);
+        else
+          taken = $sformatf("%0d cfg_clk edges after the edge", edges);
+        outcome = waits ? "loaded at the next strobe" : "loaded at once";
+        cfg_wait(4);
+        read_ok(SYM_NOW, now_first);
+        read_ok(SYM_LOAD, load_first);
+        sym_strobe = 1'b1;
+        cfg_wait();
+        sym_strobe = 1'b0;
+        cfg_wait(4);
+        read_ok(SYM_NOW, now_second);
+        expected_first = waits ? symbol_time(previous + 1) : value;
+        expected_second = waits ? value : symbol_time(symbol_index(value) + 1);
+        if (response != 0)
+          fail($sformatf("SYM_LOAD write of %h answered %0d", value, response));
+        else if (now_first[23:0] !== expected_first || load_first !== {waits, 7'h0, value})
+          fail($sformatf("sym_strobe taken %s that raised the SYM_LOAD write response: SYM_NOW %h and SYM_LOAD %h after the strobe, expected %h and %h",
+                         taken, now_first[23:0], load_first, expected_first, {waits, 7'h0, value}));
+        else if (now_second[23:0] !== expected_second)
+          fail($sformatf("sym_strobe taken %s that raised the SYM_LOAD write response: SYM_NOW %h after the next strobe, expected %h",
+                         taken, now_second[23:0], expected_second));
+        $display("SYM_LOAD with sym_strobe taken %s that raised the write response: %s", taken, outcome);
       end
-      if (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3})
-        $display("SYM_LOAD with a strobe at offset %0d: loaded at once", offset);
-      else
-        $display("SYM_LOAD with a strobe at offset %0d: loaded at the next strobe", offset);
+      if (covered[4:2] != 3'b111)
+        fail($sformatf("bench error: strobes around the SYM_LOAD write response covered the edges %b from -3 to 3", covered));
     end
     registers.armed = 1'b0;
 
