@@ -21,7 +21,9 @@ and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
 packet, reads every counter at the end of each run, and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model numbers the
 sections with 30-bit arrival numbers, as the queue does, and compares them
-modulo 2^30. The runs of ``design.json`` below are the ones that every bench,
+modulo 2^30. It lets a section's symbol expire when the last pair of its
+last PRB is taken fewer than four ``core_clk`` cycles before the ``cfg_clk``
+edge that takes the next strobe. The runs of ``design.json`` below are the ones that every bench,
 gate-level, coverage and mutant check takes. Together they take 29.8 s of
 simulation in the sign-off's bench check, against its aim of 40 s.
 
@@ -118,9 +120,13 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        sections pass, sent ahead of four younger ones; CP_LATE saturated at
        65,535 by the late sections
    * - ``strobe_timing``
-     - an FFT run of carrier 2 over all 1,638 pairs with its first pair
-       taken one ``core_clk`` cycle before, at, and one, two and three
-       cycles after the ``cfg_clk`` edge that takes ``sym_strobe``; the
+     - a section whose last PRB has its last pair taken 6, 5, 4, 3 and 2
+       ``core_clk`` cycles before the ``cfg_clk`` edge that takes the next
+       strobe, sent at 6, 5 and 4 and expired at 3 and 2 with TRK_MISS
+       counting each; an FFT run of carrier 2 over all 1,638 pairs with
+       its first pair taken one ``core_clk`` cycle before, at, and one, two
+       and three cycles after the ``cfg_clk`` edge that takes
+       ``sym_strobe``; the
        section for the new symbol is sent only when the first pair comes
        after that edge, and expires otherwise; strobes taken by the first,
        second and third ``cfg_clk`` edge after ``cfg_rst_n`` asserts, with

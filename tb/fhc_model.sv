@@ -8,6 +8,7 @@ package fhc_model;
   localparam int ORDER_MARGIN = 64;
   localparam int ARRIVAL_COUNT = 1 << 30;
   localparam int ARRIVAL_SPAN = 1 << 29;
+  localparam int LAST_PAIR_LEAD = 4;
 
   typedef logic [223:0] prb_bytes_t;
   typedef logic [7:0] byte_queue_t[$];
@@ -407,6 +408,8 @@ package fhc_model;
     int delivered;
     bit may_truncate;
     longint complete_cycle;
+    longint taken_edge;
+    int lead;
 
     function void split(int max_prb);
       int first;
@@ -453,6 +456,7 @@ package fhc_model;
     bit [13:0] resolved[$];
     prb_bytes_t grid[int][$];
     release_record open[$];
+    release_record expired[$];
     release_record active;
     int truncate_limit;
     longint now_cycle;
@@ -471,6 +475,7 @@ package fhc_model;
       live.delete();
       resolved.delete();
       open.delete();
+      expired.delete();
       active = null;
       next_arrival = 0;
       for (int c = 0; c < CARRIERS; c++)
@@ -518,7 +523,7 @@ package fhc_model;
         live.push_back(section);
         resolved.push_back('0);
         if (symbol_class(section.start_index, now) == 0)
-          resolve(live.size() - 1, now);
+          resolve(live.size() - 1, now, -1);
       end
       return problem;
     endfunction
@@ -564,19 +569,20 @@ package fhc_model;
       return 1'b0;
     endfunction
 
-    // the compressor has written count PRBs of a carrier in symbol
-    function void written(int carrier, int symbol, prb_bytes_t prbs[$]);
+    // the compressor has written count PRBs of a carrier in symbol, the last pair of the last one taken by the core_clk
+    // edge in cycle taken_edge
+    function void written(int carrier, int symbol, prb_bytes_t prbs[$], longint taken_edge = -1);
       grid[grid_key(carrier, symbol)] = prbs;
       if (grid.exists(grid_key(carrier, symbol - 4)))
         grid.delete(grid_key(carrier, symbol - 4));
       for (int n = 0; n < live.size(); n++)
         if (live[n].carrier == carrier)
-          resolve(n, symbol);
+          resolve(n, symbol, taken_edge);
     endfunction
 
     // A release is checked against the section's own symbol, which differs from the written one only after a
     // configuration reset. Any difference fails the tag check and sends nothing.
-    function void resolve(int n, int symbol);
+    function void resolve(int n, int symbol, longint taken_edge);
       int offset;
       int own;
       int key;
@@ -603,11 +609,24 @@ package fhc_model;
       record.delivered = 0;
       record.may_truncate = truncatable.exists(key);
       record.complete_cycle = now_cycle;
+      record.taken_edge = taken_edge;
       open.push_back(record);
     endfunction
 
-    // symbol has ended: unresolved section symbols expire
-    function void symbol_end(int symbol);
+    // Symbol has ended, and strobe_edge is the cycle of the cfg_clk edge that takes the strobe: unresolved section
+    // symbols expire. So does a release whose last pair came fewer than LAST_PAIR_LEAD core_clk cycles before that
+    // edge, because its PRB event finds the entry expired.
+    function void symbol_end(int symbol, longint strobe_edge = -1);
+      for (int r = open.size() - 1; r >= 0; r--)
+        if (strobe_edge >= 0 && open[r].symbol == symbol && open[r].delivered == 0 && open[r].taken_edge >= 0
+            && open[r].taken_edge + LAST_PAIR_LEAD > strobe_edge) begin
+          foreach (live[n])
+            if (live[n].arrival == open[r].section.arrival)
+              resolved[n] = resolved[n] & ~(14'd1 << open[r].offset);
+          open[r].lead = int'(strobe_edge - open[r].taken_edge);
+          expired.push_back(open[r]);
+          open.delete(r);
+        end
       for (int n = live.size() - 1; n >= 0; n--) begin
         int offset;
         offset = symbol_wrap(symbol - live[n].shift - live[n].start_index);
@@ -712,6 +731,19 @@ package fhc_model;
         end
     endfunction
 
+    // a packet of a release whose entry expired at the last pair's deadline
+    function string expired_packet(byte_queue_t bytes);
+      int symbol;
+      int section_id;
+      symbol = int'(bytes[9]) * 280 + int'(bytes[10][7:4]) * 28 + int'({bytes[10][3:0], bytes[11][7:6]}) * 14 + int'(bytes[11][5:0]);
+      section_id = int'({bytes[12], bytes[13][7:4]});
+      foreach (expired[r])
+        if (expired[r].section.eaxc == {bytes[4], bytes[5]} && expired[r].symbol == symbol && expired[r].section.section_id == section_id)
+          return $sformatf("packet of carrier %0d symbol %0d section %0d, whose last PRB had its last pair taken %0d core_clk cycles before the edge that took the next strobe, so that its entry expired",
+                           expired[r].section.carrier, symbol, section_id, expired[r].lead);
+      return "";
+    endfunction
+
     // check one U-plane packet; returns an empty string when it matches
     function string check_packet(byte_queue_t bytes);
       int carrier;
@@ -731,6 +763,8 @@ package fhc_model;
       foreach (open[r])
         if (carrier < 0 && open[r].section.eaxc == {bytes[4], bytes[5]})
           carrier = open[r].section.carrier;
+      if (carrier < 0 && expired_packet(bytes) != "")
+        return expired_packet(bytes);
       if (carrier < 0)
         return $sformatf("packet for eAxC %h, which has no release open", {bytes[4], bytes[5]});
       symbol = int'(bytes[9]) * 280 + int'(bytes[10][7:4]) * 28 + int'({bytes[10][3:0], bytes[11][7:6]}) * 14 + int'(bytes[11][5:0]);
@@ -755,9 +789,12 @@ package fhc_model;
         if (match < 0 && open[r].section.carrier == carrier && open[r].symbol == symbol && open[r].section.section_id == section_id
             && open[r].delivered < open[r].packets() && open[r].packet_first[open[r].delivered] == first)
           match = r;
-      if (match < 0)
+      if (match < 0) begin
+        if (expired_packet(bytes) != "")
+          return expired_packet(bytes);
         return $sformatf("unexpected packet: carrier %0d symbol %0d section %0d startPrbu %0d numPrbu %0d seq %0d",
                          carrier, symbol, section_id, first, count, bytes[6]);
+      end
       record = open[match];
 
       // A release that completed long after an older complete one must not overtake it. Nor may one that completed

@@ -413,6 +413,7 @@ module fhc_slice_tb;
   int fd_start_delay = 0;
   bit fd_on_strobe = 1'b1;
   longint unsigned fd_start_cycle = 0;
+  longint unsigned fd_last_pair_edge = 0;
   int fd_start_symbol = 0;
   logic [63:0] fd_pairs[6];
   prb_bytes_t fd_written[$];
@@ -602,11 +603,13 @@ module fhc_slice_tb;
     fft_fd_iq = random_pair(fd_scale);
     if (fd_counting)
       fd_stream_cycles++;
+    if (fd_pair == fd_limit - 1)
+      fd_last_pair_edge = cycle + 1;
     if (fd_pair < fd_limit) begin
       fd_pairs[fd_pair % 6] = fft_fd_iq;
       if (fd_pair % 6 == 5) begin
         fd_written.push_back(compress_prb(fd_pairs));
-        model.written(fd_carrier, fd_symbol, fd_written);
+        model.written(fd_carrier, fd_symbol, fd_written, longint'(cycle) + 1);
         fd_scale = $urandom % 10;
       end
     end
@@ -788,7 +791,7 @@ module fhc_slice_tb;
     if (verbose)
       $display("cycle %0d: strobe", cycle);
     if (strobe_count > 0) begin
-      model.symbol_end(sym_now);
+      model.symbol_end(sym_now, longint'(cycle) + 2);
       if (check_deadlines) begin
         problem = model.overdue(symbol_wrap(sym_now - 1));
         if (problem != "")
@@ -3132,6 +3135,59 @@ module fhc_slice_tb;
     drain_and_check(relocks);
   endtask
 
+  // A section's last PRB has its last pair taken 6, 5, 4, 3 and 2 core_clk cycles before the cfg_clk edge that takes
+  // the next strobe. Its PRB event completes the entry five cycles after that pair and the symbol start comes two
+  // cycles after the edge, so the section is sent down to four cycles and expires at three and two.
+  task automatic last_pair_deadline();
+    int leads[5] = '{6, 5, 4, 3, 2};
+    int misses;
+    logic [31:0] counted;
+    fd_on_strobe = 1'b0;
+    fd_carriers = 8'h04;
+    fd_prbs[2] = 10;
+    sym_period = 1800;
+    start_symbols(4000);
+    misses = model.count_miss;
+    for (int k = 0; k < 5; k++) begin
+      section_field_t sections[$];
+      int id;
+      int lead;
+      bit sent;
+      string outcome;
+      id = 620 + leads[k];
+      sections.push_back(default_section(id, 0, 10, 1));
+      send(section_message(2, sym_now, sections));
+      fd_start_cycle = next_strobe + 2 - longint'(leads[k]) - 61;
+      fd_start_symbol = sym_now;
+      wait_symbols(1);
+      core_wait(600);
+      lead = int'(strobe_edge_cycle) - int'(fd_last_pair_edge);
+      if (lead != leads[k])
+        fail($sformatf("bench error: the last pair of carrier 2 taken %0d cycles before the edge that took the strobe, planned %0d", lead,
+                       leads[k]));
+      sent = section_packets.exists(id);
+      if (leads[k] < LAST_PAIR_LEAD)
+        misses++;
+      outcome = sent ? "sent" : "expired";
+      if (sent && leads[k] < LAST_PAIR_LEAD)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: the section was sent",
+                       leads[k]));
+      if (!sent && leads[k] >= LAST_PAIR_LEAD)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: the section was not sent",
+                       leads[k]));
+      read_ok(TRK_MISS, counted);
+      if (counted[15:0] != 16'(misses) || model.count_miss != misses)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: TRK_MISS %0d, expected %0d (the model counts %0d)",
+                       leads[k], counted[15:0], misses, model.count_miss));
+      $display("last pair of a section's last PRB taken %0d core_clk cycles before the edge that took the next strobe: %s", leads[k], outcome);
+    end
+    strobes_on = 1'b0;
+    write_ok(TRK_MISS, 0);
+    model.count_miss = 0;
+    fd_on_strobe = 1'b1;
+    fd_prbs = '{default: 12};
+  endtask
+
   // FFT runs that start around a strobe
   // A strobe driven in cycle S is taken by the cfg_clk edge that starts cycle S + 2, and a run started in cycle
   // S + d has its first pair taken d cycles after that edge. A run whose first pair comes after the edge carries
@@ -3259,6 +3315,7 @@ module fhc_slice_tb;
     watchdog_cycles = 40000;
     release_resets();
     configure(4'h0, 1'b1);
+    last_pair_deadline();
     runs_around_strobe();
     for (int strobe_edge = 1; strobe_edge <= 3; strobe_edge++)
       strobe_into_cfg_reset(strobe_edge);
