@@ -86,7 +86,13 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        cycles just after lane 0 has read sample 21 to 27 of a basic frame,
        and one after unit 76, each leaving LANE_STATUS at 0xF0FF (underflow
        on every lane, no overflow) once the lanes relock, with one relock
-       each
+       each; fourteen stops just after unit 68 to 81 of a basic frame has
+       been written, so that the skip of units 69 to 4 leaves the read
+       pointer past the writes, each with three lanes that have lost the
+       markers of that frame and the one before and leave lock at the skip,
+       and once more after unit 75 with one lane disabled in CONTROL in the
+       cycle after its skip read; no lane may show an overflow, and only the
+       lanes that stayed in lock an underflow
    * - ``relock``
      - lane loss and relock, the lock and loss rules on every lane, an
        overflow on every lane, pending entries of a lost lane's carriers
@@ -171,6 +177,17 @@ The bench does not cover the following:
 * a macro clock gate whose enable is held at 1, because such a macro is
   clocked in every cycle and its unknown output in idle cycles is never
   captured (the macro clock activity check below covers it)
+
+The stops at the skip rest on two figures that the documents do not give.
+A stop of ``fwd_clk`` leaves the last three units presented at the pins
+unseen by the read side, so the bench stops the clock three units after the
+last unit it means to have written. A deeper capture would shift every stop
+by a unit, and the stop after unit 68 would then find the FIFO empty at the
+skip and fail on the underflow flags. The disabled lane is chosen so that
+its skip read ends a cycle before a ``cfg_clk`` edge, and the write to
+CONTROL is timed for its response to rise on that edge, on the assumption
+that CONTROL, like SYM_LOAD, takes the value on the edge that raises the
+write response.
 
 The arrival-order cases have known weaknesses:
 

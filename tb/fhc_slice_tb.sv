@@ -451,6 +451,7 @@ module fhc_slice_tb;
   bit td_in_sync[8];
   int td_next[8];
   longint unsigned td_last_cycle[8];
+  longint unsigned td_frame_end[8];
   longint td_latency_min[8];
   longint td_latency_max[8];
   int td_episodes[8];
@@ -549,6 +550,8 @@ module fhc_slice_tb;
       if (td_latency_max[carrier] - td_latency_min[carrier] > 4)
         fail($sformatf("carrier %0d: TD latency moved from %0d to %0d ps", carrier, td_latency_min[carrier], latency));
     end
+    if (number % 32 == 31)
+      td_frame_end[carrier] = cycle;
     td_next[carrier] = number + 1;
     td_last_cycle[carrier] = cycle;
   endfunction
@@ -2124,7 +2127,7 @@ module fhc_slice_tb;
   task automatic test_fwd_stop();
     int relocks[4] = '{1, 1, 1, 1};
     logic [31:0] data;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 80000;
     sym_period = 1000;
 
     // stopped through the whole reset
@@ -2200,9 +2203,126 @@ module fhc_slice_tb;
       relocks[lane]++;
     expect_register(LANE_STATUS, 32'hF0FF, 32'hFFFF, "LANE_STATUS after the stop at unit 76");
     clear_lane_flags(12, 4'hF, "underflow");
+    stops_at_skip(relocks);
+    disable_at_skip(relocks);
     wait_symbols(12);
     strobes_on = 1'b0;
     drain_and_check(relocks);
+  endtask
+
+  // A stop of fwd_clk leaves the last three units presented at the pins unseen by the read side.
+  localparam int CAPTURE_UNITS = 3;
+
+  // Stops of 300 cycles just after unit 68 to 81 of a basic frame has been written, so that the skip of units 69 to 4
+  // finds fewer than 17 entries and leaves the read pointer past the writes. Three lanes have lost the markers of that
+  // frame and the one before, so they leave lock at the skip and never read in lock again. The fourth, a different one
+  // each time, stays in lock and underflows at its next read.
+  task automatic stops_at_skip(ref int relocks[4]);
+    logic [31:0] data;
+    int response;
+    for (int written = 68; written <= 81; written++) begin
+      int steady;
+      int frame;
+      logic [3:0] leaving;
+      steady = written % 4;
+      leaving = 4'hF & ~(4'b1 << steady);
+      lane_disturbed = 4'hF;
+      wait (lane_unit[0] == 10);
+      frame = lane_frame[0] + 2;
+      for (int lane = 0; lane < 4; lane++)
+        if (leaving[lane]) begin
+          marker_missing[lane][frame - 1] = 1'b1;
+          marker_missing[lane][frame] = 1'b1;
+        end
+      wait (lane_frame[0] == frame && lane_unit[0] == 40);
+      fwd_stop_unit = (written + 1 + CAPTURE_UNITS) % 80;
+      fwd_stop_request = 1'b1;
+      wait (fwd_stopped);
+      fwd_stop_unit = -1;
+      core_wait(300);
+      fwd_stop_request = 1'b0;
+      wait_locked(4'hF, 6000);
+      lane_disturbed = 4'h0;
+      read_ok(LANE_STATUS, data);
+      if (verbose)
+        $display("stop after unit %0d, lanes %b leaving lock at the skip: LANE_STATUS %h", written, leaving, data);
+      if (data[11:8] != 4'h0)
+        fail($sformatf("fwd_clk stopped after unit %0d of a basic frame was written, lanes %b leaving lock at the skip of units 69 to 4: LANE_STATUS %h, overflow on lanes %b",
+                       written, leaving, data, data[11:8]));
+      else if (data[7:0] != 8'hFF || data[15:12] != 4'(1 << steady))
+        fail($sformatf("fwd_clk stopped after unit %0d of a basic frame was written, lanes %b leaving lock at the skip of units 69 to 4: LANE_STATUS %h, expected every lane locked and an underflow on lane %0d alone",
+                       written, leaving, data, steady));
+      for (int lane = 0; lane < 4; lane++)
+        relocks[lane]++;
+      expect_relocks(relocks);
+      axi_write(LANE_STATUS, 32'h0000_FF00, 4'h2, response);
+      expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after clearing the flags of a stop at the skip");
+    end
+  endtask
+
+  // The stop after unit 75 once more, with no marker lost and one lane disabled in CONTROL in the cycle after its
+  // skip read. That read takes unit 68, the last sample of carrier B, which leaves on fft_td_* four cycles later and
+  // 288 cycles after the same sample of the frame before. CONTROL changes on the edge that raises its write response,
+  // so the lane must be one whose skip read ends a cycle with cfg_phase high. A disabled lane goes down, not to hunt,
+  // so its relock count stays.
+  task automatic disable_at_skip(ref int relocks[4]);
+    logic [31:0] data;
+    longint unsigned skip_cycle;
+    longint unsigned issued;
+    int latency;
+    int frame;
+    int lane;
+    int response;
+    lane_disturbed = 4'hF;
+
+    // cycles from the write call to the edge that raises the response
+    cfg_wait();
+    issued = cycle;
+    write_ok(CONTROL, 32'h10F);
+    latency = int'(response_edge_cycle - issued);
+
+    wait (lane_unit[0] == 10);
+    frame = lane_frame[0] + 1;
+    wait (lane_frame[0] == frame && lane_unit[0] == 40);
+    lane = -1;
+    for (int l = 3; l >= 0; l--)
+      if (cycle < td_frame_end[2 * l + 1] + 288 && (td_frame_end[2 * l + 1] + 288 - 4 + 1) % 2 == 0)
+        lane = l;
+    if (lane < 0)
+      fail("bench error: no lane has its skip read in the cycle before a cfg_clk edge");
+    skip_cycle = td_frame_end[2 * lane + 1] + 288 - 4;
+    fwd_stop_unit = (75 + 1 + CAPTURE_UNITS) % 80;
+    fwd_stop_request = 1'b1;
+    wait (fwd_stopped);
+    fwd_stop_unit = -1;
+    while (cycle + latency < skip_cycle + 1)
+      cfg_wait();
+    write_ok(CONTROL, 32'h100 | (32'hF & ~(32'b1 << lane)));
+    if (response_edge_cycle != skip_cycle + 1)
+      fail($sformatf("bench error: the CONTROL write for the cycle after the skip read of lane %0d in cycle %0d answered in cycle %0d",
+                     lane, skip_cycle, response_edge_cycle));
+    core_wait(300);
+    fwd_stop_request = 1'b0;
+    write_ok(CONTROL, 32'h10F);
+    for (int c = 0; c < 8; c++)
+      td_desync(c);
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    read_ok(LANE_STATUS, data);
+    if (verbose)
+      $display("lane %0d disabled after its skip read in cycle %0d: LANE_STATUS %h", lane, skip_cycle, data);
+    if (data[11:8] != 4'h0)
+      fail($sformatf("fwd_clk stopped after unit 75 of a basic frame was written, lane %0d disabled in the cycle after its skip read of units 69 to 4: LANE_STATUS %h, overflow on lanes %b",
+                     lane, data, data[11:8]));
+    else if (data[7:0] != 8'hFF || (data[15:12] | 4'(1 << lane)) != 4'hF)
+      fail($sformatf("fwd_clk stopped after unit 75 of a basic frame was written, lane %0d disabled in the cycle after its skip read of units 69 to 4: LANE_STATUS %h, expected every lane locked and an underflow on the others",
+                     lane, data));
+    for (int l = 0; l < 4; l++)
+      if (l != lane)
+        relocks[l]++;
+    expect_relocks(relocks);
+    axi_write(LANE_STATUS, 32'h0000_FF00, 4'h2, response);
+    expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after clearing the flags of the stop with a lane disabled");
   endtask
 
   task automatic test_relock();
