@@ -15,17 +15,18 @@ from the FFT pairs, C-plane sections from the messages, their allocation,
 completion, expiry and release order, packet split and headers, SEQ_ID, the
 drops on overwrite, and the registers. The bench (``tb/fhc_slice_tb.sv``)
 drives the ports as the quad, the FFT engine, the Ethernet parser and MAC,
-the AXI4-Lite master and the symbol timing would. It compares every sample on
-``fft_td_*`` with its carrier's stream and its place in the 9-cycle frame,
-and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
-packet, reads every counter at the end of each run, and ends with
+the AXI4-Lite master and the symbol timing would. It compares every sample
+on ``fft_td_*`` with its carrier's stream and its place in the 9-cycle
+frame, and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the
+model's packet, reads every counter at the end of each run, and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model numbers the
 sections with 30-bit arrival numbers, as the queue does, and compares them
 modulo 2^30. It lets a section's symbol expire when the last pair of its
 last PRB is taken fewer than four ``core_clk`` cycles before the ``cfg_clk``
-edge that takes the next strobe. The runs of ``design.json`` below are the ones that every bench,
-gate-level, coverage and mutant check takes. Together they take 29.8 s of
-simulation in the sign-off's bench check, against its aim of 40 s.
+edge that takes the next strobe. The runs of ``design.json`` below are the
+ones that every bench, gate-level, coverage and mutant check takes. Together
+they take 29 to 32 s of simulation in the sign-off's bench check, against
+its aim of 40 s.
 
 Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
 carrier, 10,000 cycles in the back-pressure run and 1,800 in the
@@ -58,11 +59,15 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        either count the first section expires at the first strobe and the
        other two at the second, since the reset is never a symbol start
        (design review R-14). The ten-symbol section then overruns once in
-       each of its six remaining symbols and sends no packet. A third reset
-       comes while every pending entry is in use and 64 sections wait for
-       one, with the restarted counter equal to their symbol in its low six
-       bits. The waiting sections are freed as late, and those that held
-       entries leave oldest first (design review E-04)
+       each of its six remaining symbols and sends no packet. Once both
+       ten-symbol sections have ended, four messages of 32 sections for a
+       far symbol must be committed without ``cp_tready`` falling, and a
+       fifth of one section must be held with ``cp_tready`` low, so every
+       queue slot was free. A third reset comes while every pending entry is
+       in use and 64 sections wait for one, with the restarted counter equal
+       to their symbol in its low six bits. The waiting sections are freed
+       as late, and those that held entries leave oldest first (design
+       review E-04)
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
        ``core_clk`` cycle of a Gray pointer transfer in both directions
@@ -169,9 +174,6 @@ The bench does not cover the following:
   runs' time
 * the arrival hold and the slot marks behind it, which need 2^28 arrivals
   with one section live, so a fault in them survives every run
-* that the ten-symbol sections of ``cfg_reset`` leave their queue slots,
-  because the 2,000 late sections sent after them pass whether those
-  sections hold a slot or not
 * the exact cycle of a count that meets a clear, which is not visible at the
   ports
 * a macro clock gate whose enable is held at 1, because such a macro is

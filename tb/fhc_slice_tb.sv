@@ -1543,20 +1543,57 @@ module fhc_slice_tb;
     if (section_packets[913] != 3)
       fail($sformatf("section 913 sent %0d packets, expected only the 3 from before the cfg reset", section_packets[913]));
 
-    // The ten-symbol sections must have left their queue slots. Were one still live, the section beat that needs
-    // arrival number 2,048 would wait for it.
-    begin
-      longint unsigned limit;
-      limit = cycle + 4000;
-      send_late(2048 + 32 - model.next_arrival);
-      while ((cp_queue.size() > 0 || cp_current != null) && cycle < limit)
-        core_wait();
-      if (cp_current != null)
-        fail($sformatf("C-plane held at arrival number %0d, with a section from before a cfg reset still live", model.next_arrival));
-      core_wait(300);
-    end
+    all_slots_free();
     reset_with_listed_sections();
     drain_and_check(relocks);
+  endtask
+
+  // Once the sections held through the cfg resets have ended, the ten-symbol ones included, every queue slot must be
+  // free. Four messages of 32 sections for a far symbol are then committed without cp_tready falling, and a fifth of
+  // one section finds the queue full: its beats may still enter the parser's hold buffer, but it is not committed
+  // and cp_tready stays low. A slot still held would stop the fourth message. A load of the symbol counter past the
+  // far symbol then frees the 129 sections as late.
+  task automatic all_slots_free();
+    section_field_t sections[$];
+    longint unsigned stall_before;
+    logic [31:0] received;
+    logic [31:0] counted;
+    int far_symbol;
+    if (model.queued() != 0)
+      fail($sformatf("bench error: %0d sections live before the full-queue check", model.queued()));
+    far_symbol = symbol_wrap(sym_now + 1000);
+    read_ok(CP_RX, received);
+    stall_before = cp_stall_cycles;
+    for (int m = 0; m < QUEUE_SLOTS / 32; m++) begin
+      sections.delete();
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(2000 + 32 * m + n, n, 1, 1));
+      send(section_message(m, far_symbol, sections));
+    end
+    for (int n = 0; n < 2000 && (cp_queue.size() > 0 || cp_current != null); n++)
+      core_wait();
+    core_wait(100);
+    read_ok(CP_RX, counted);
+    if (counted[15:0] != received[15:0] + 16'd4 || cp_tready !== 1'b1 || cp_stall_cycles != stall_before)
+      fail($sformatf("C-plane held with %0d of four messages of 32 sections committed to an empty queue, so a section from before the cfg resets still holds a queue slot",
+                     counted[15:0] - received[15:0]));
+
+    sections.delete();
+    sections.push_back(default_section(2200, 0, 1, 1));
+    send(section_message(4, far_symbol, sections));
+    core_wait(200);
+    read_ok(CP_RX, counted);
+    if (counted[15:0] != received[15:0] + 16'd4 || cp_tready !== 1'b0)
+      fail($sformatf("a message committed or cp_tready %b with a section beyond the 128 queue slots: CP_RX %0d, expected %0d", cp_tready,
+                     counted[15:0], received[15:0] + 16'd4));
+
+    strobes_on = 1'b1;
+    load_symbol(far_symbol + 1);
+    strobes_on = 1'b0;
+    wait_cplane_idle();
+    core_wait(500);
+    expect_register(CP_RX, received[15:0] + 16'd5, 32'hFFFF, "CP_RX after the full-queue check");
+    expect_register(CP_LATE, model.count_late, 32'hFFFF, "CP_LATE after the full-queue check");
   endtask
 
   // A cfg reset while every pending entry is in use and sections wait for one. The output stalls, so that complete
