@@ -15,16 +15,19 @@ from the FFT pairs, C-plane sections from the messages, their allocation,
 completion, expiry and release order, packet split and headers, SEQ_ID, the
 drops on overwrite, and the registers. The bench (``tb/fhc_slice_tb.sv``)
 drives the ports as the quad, the FFT engine, the Ethernet parser and MAC,
-the AXI4-Lite master and the symbol timing would. It compares every sample on
-``fft_td_*`` with its carrier's stream and its place in the 9-cycle frame,
-and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the model's
-packet, reads every counter at the end of each run, and ends with
+the AXI4-Lite master and the symbol timing would. It compares every sample
+on ``fft_td_*`` with its carrier's stream and its place in the 9-cycle
+frame, and every U-plane byte with ``up_tkeep`` and ``up_tlast`` with the
+model's packet, reads every counter at the end of each run, and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and its reason. The model numbers the
 sections with 30-bit arrival numbers, as the queue does, and compares them
-modulo 2^30. The runs of ``design.json`` below are the ones that every bench,
-gate-level, coverage and mutant check takes. The sign-off allows at most 12
-runs, so ``strobe_timing`` runs after ``cfg_reset`` and ``arrival_window``
-after ``queue_reuse`` in one run each, with every domain reset between. Together they take 29.8 s of
+modulo 2^30. It lets a section's symbol expire when the last pair of its
+last PRB is taken fewer than four ``core_clk`` cycles before the ``cfg_clk``
+edge that takes the next strobe. The runs of ``design.json`` below are the
+ones that every bench, gate-level, coverage and mutant check takes. The
+sign-off allows at most 12 runs, so ``strobe_timing`` runs after
+``cfg_reset`` and ``arrival_window`` after ``queue_reuse`` in one run each,
+with every domain reset between. Together they take 29 to 32 s of
 simulation in the sign-off's bench check, against its aim of 40 s.
 
 Symbols in the bench are short (1,000 ``core_clk`` cycles with 12 PRBs per
@@ -58,11 +61,15 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        either count the first section expires at the first strobe and the
        other two at the second, since the reset is never a symbol start
        (design review R-14). The ten-symbol section then overruns once in
-       each of its six remaining symbols and sends no packet. A third reset
-       comes while every pending entry is in use and 64 sections wait for
-       one, with the restarted counter equal to their symbol in its low six
-       bits. The waiting sections are freed as late, and those that held
-       entries leave oldest first (design review E-04)
+       each of its six remaining symbols and sends no packet. Once both
+       ten-symbol sections have ended, four messages of 32 sections for a
+       far symbol must be committed without ``cp_tready`` falling, and a
+       fifth of one section must be held with ``cp_tready`` low, so every
+       queue slot was free. A third reset comes while every pending entry is
+       in use and 64 sections wait for one, with the restarted counter equal
+       to their symbol in its low six bits. The waiting sections are freed
+       as late, and those that held entries leave oldest first (design
+       review E-04)
    * - ``resets_together``
      - all resets at their minimum lengths, twelve times, asserted at every
        ``core_clk`` cycle of a Gray pointer transfer in both directions
@@ -86,14 +93,24 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        cycles just after lane 0 has read sample 21 to 27 of a basic frame,
        and one after unit 76, each leaving LANE_STATUS at 0xF0FF (underflow
        on every lane, no overflow) once the lanes relock, with one relock
-       each
+       each; fourteen stops just after unit 68 to 81 of a basic frame has
+       been written, so that the skip of units 69 to 4 leaves the read
+       pointer past the writes, each with three lanes that have lost the
+       markers of that frame and the one before and leave lock at the skip,
+       and once more after unit 75 with one lane disabled in CONTROL in the
+       cycle after its skip read; no lane may show an overflow, and only the
+       lanes that stayed in lock an underflow
    * - ``relock``
      - lane loss and relock, the lock and loss rules on every lane, an
        overflow on every lane, pending entries of a lost lane's carriers
        expiring while the other carriers flow
    * - ``registers,arrival_order``
-     - every register, byte strobes, range checks, SLVERR, the symbol
-       counter's carries, a read and a write in one cycle, W1C, followed by
+     - every register, byte strobes, range checks, SYM_LOAD writes with
+       ``sym_strobe`` taken from three ``cfg_clk`` edges before to three
+       after the edge that raises the write response, of which a strobe on
+       that edge or earlier must step the old value and leave the load armed
+       for the next strobe, SLVERR, the symbol counter's carries, a read and
+       a write in one cycle, W1C, followed by
        the arrival-order cases of design review R-12 and E-01 to E-03: 64
        sections in slots whose order differs from their arrival order,
        completed by one PRB event and outnumbering the entries (R-12), a
@@ -116,9 +133,13 @@ the symbol and a full symbol would not fit the runs' time. ``fwd_clk`` is 18/5
        sections pass, sent ahead of four younger ones; CP_LATE saturated at
        65,535 by the late sections
    * - ``strobe_timing``
-     - an FFT run of carrier 2 over all 1,638 pairs with its first pair
-       taken one ``core_clk`` cycle before, at, and one, two and three
-       cycles after the ``cfg_clk`` edge that takes ``sym_strobe``; the
+     - a section whose last PRB has its last pair taken 6, 5, 4, 3 and 2
+       ``core_clk`` cycles before the ``cfg_clk`` edge that takes the next
+       strobe, sent at 6, 5 and 4 and expired at 3 and 2 with TRK_MISS
+       counting each; an FFT run of carrier 2 over all 1,638 pairs with
+       its first pair taken one ``core_clk`` cycle before, at, and one, two
+       and three cycles after the ``cfg_clk`` edge that takes
+       ``sym_strobe``; the
        section for the new symbol is sent only when the first pair comes
        after that edge, and expires otherwise; strobes taken by the first,
        second and third ``cfg_clk`` edge after ``cfg_rst_n`` asserts, with
@@ -155,14 +176,22 @@ The bench does not cover the following:
   runs' time
 * the arrival hold and the slot marks behind it, which need 2^28 arrivals
   with one section live, so a fault in them survives every run
-* that the ten-symbol sections of ``cfg_reset`` leave their queue slots,
-  because the 2,000 late sections sent after them pass whether those
-  sections hold a slot or not
 * the exact cycle of a count that meets a clear, which is not visible at the
   ports
 * a macro clock gate whose enable is held at 1, because such a macro is
   clocked in every cycle and its unknown output in idle cycles is never
   captured (the macro clock activity check below covers it)
+
+The stops at the skip rest on two figures that the documents do not give.
+A stop of ``fwd_clk`` leaves the last three units presented at the pins
+unseen by the read side, so the bench stops the clock three units after the
+last unit it means to have written. A deeper capture would shift every stop
+by a unit, and the stop after unit 68 would then find the FIFO empty at the
+skip and fail on the underflow flags. The disabled lane is chosen so that
+its skip read ends a cycle before a ``cfg_clk`` edge, and the write to
+CONTROL is timed for its response to rise on that edge, on the assumption
+that CONTROL, like SYM_LOAD, takes the value on the edge that raises the
+write response.
 
 The arrival-order cases have known weaknesses:
 

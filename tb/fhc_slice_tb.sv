@@ -413,6 +413,7 @@ module fhc_slice_tb;
   int fd_start_delay = 0;
   bit fd_on_strobe = 1'b1;
   longint unsigned fd_start_cycle = 0;
+  longint unsigned fd_last_pair_edge = 0;
   int fd_start_symbol = 0;
   logic [63:0] fd_pairs[6];
   prb_bytes_t fd_written[$];
@@ -450,6 +451,7 @@ module fhc_slice_tb;
   bit td_in_sync[8];
   int td_next[8];
   longint unsigned td_last_cycle[8];
+  longint unsigned td_frame_end[8];
   longint td_latency_min[8];
   longint td_latency_max[8];
   int td_episodes[8];
@@ -548,6 +550,8 @@ module fhc_slice_tb;
       if (td_latency_max[carrier] - td_latency_min[carrier] > 4)
         fail($sformatf("carrier %0d: TD latency moved from %0d to %0d ps", carrier, td_latency_min[carrier], latency));
     end
+    if (number % 32 == 31)
+      td_frame_end[carrier] = cycle;
     td_next[carrier] = number + 1;
     td_last_cycle[carrier] = cycle;
   endfunction
@@ -602,11 +606,13 @@ module fhc_slice_tb;
     fft_fd_iq = random_pair(fd_scale);
     if (fd_counting)
       fd_stream_cycles++;
+    if (fd_pair == fd_limit - 1)
+      fd_last_pair_edge = cycle + 1;
     if (fd_pair < fd_limit) begin
       fd_pairs[fd_pair % 6] = fft_fd_iq;
       if (fd_pair % 6 == 5) begin
         fd_written.push_back(compress_prb(fd_pairs));
-        model.written(fd_carrier, fd_symbol, fd_written);
+        model.written(fd_carrier, fd_symbol, fd_written, longint'(cycle) + 1);
         fd_scale = $urandom % 10;
       end
     end
@@ -788,7 +794,7 @@ module fhc_slice_tb;
     if (verbose)
       $display("cycle %0d: strobe", cycle);
     if (strobe_count > 0) begin
-      model.symbol_end(sym_now);
+      model.symbol_end(sym_now, longint'(cycle) + 2);
       if (check_deadlines) begin
         problem = model.overdue(symbol_wrap(sym_now - 1));
         if (problem != "")
@@ -811,6 +817,9 @@ module fhc_slice_tb;
   logic [40:0] axi_outputs;
   logic [40:0] axi_outputs_before;
   logic phase_before;
+  logic bvalid_before = 1'b0;
+  longint unsigned strobe_edge_cycle = 0;
+  longint unsigned response_edge_cycle = 0;
 
   // one core cycle, just after the rising edge
   always @(posedge tick) begin
@@ -835,6 +844,15 @@ module fhc_slice_tb;
       fail($sformatf("control output unknown: fft_td_valid %b up_tvalid %b cp_tready %b", fft_td_valid, up_tvalid, cp_tready));
     if (monitors_on && cfg_tick && cfg_rst_n && $isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
       fail("AXI4-Lite control output unknown");
+
+    // cfg_clk edges that take sym_strobe and raise the write response
+    if (cfg_tick) begin
+      if (sym_strobe)
+        strobe_edge_cycle = cycle;
+      if (axil_bvalid && !bvalid_before)
+        response_edge_cycle = cycle;
+      bvalid_before = axil_bvalid;
+    end
 
     // Every AXI4-Lite output is a cfg_clk register, so none may change on a core_clk edge that ends a cycle with
     // cfg_phase low. The divider has no reset and takes its phase from the pin, so this holds from the third edge.
@@ -1525,20 +1543,57 @@ module fhc_slice_tb;
     if (section_packets[913] != 3)
       fail($sformatf("section 913 sent %0d packets, expected only the 3 from before the cfg reset", section_packets[913]));
 
-    // The ten-symbol sections must have left their queue slots. Were one still live, the section beat that needs
-    // arrival number 2,048 would wait for it.
-    begin
-      longint unsigned limit;
-      limit = cycle + 4000;
-      send_late(2048 + 32 - model.next_arrival);
-      while ((cp_queue.size() > 0 || cp_current != null) && cycle < limit)
-        core_wait();
-      if (cp_current != null)
-        fail($sformatf("C-plane held at arrival number %0d, with a section from before a cfg reset still live", model.next_arrival));
-      core_wait(300);
-    end
+    all_slots_free();
     reset_with_listed_sections();
     drain_and_check(relocks);
+  endtask
+
+  // Once the sections held through the cfg resets have ended, the ten-symbol ones included, every queue slot must be
+  // free. Four messages of 32 sections for a far symbol are then committed without cp_tready falling, and a fifth of
+  // one section finds the queue full: its beats may still enter the parser's hold buffer, but it is not committed
+  // and cp_tready stays low. A slot still held would stop the fourth message. A load of the symbol counter past the
+  // far symbol then frees the 129 sections as late.
+  task automatic all_slots_free();
+    section_field_t sections[$];
+    longint unsigned stall_before;
+    logic [31:0] received;
+    logic [31:0] counted;
+    int far_symbol;
+    if (model.queued() != 0)
+      fail($sformatf("bench error: %0d sections live before the full-queue check", model.queued()));
+    far_symbol = symbol_wrap(sym_now + 1000);
+    read_ok(CP_RX, received);
+    stall_before = cp_stall_cycles;
+    for (int m = 0; m < QUEUE_SLOTS / 32; m++) begin
+      sections.delete();
+      for (int n = 0; n < 32; n++)
+        sections.push_back(default_section(2000 + 32 * m + n, n, 1, 1));
+      send(section_message(m, far_symbol, sections));
+    end
+    for (int n = 0; n < 2000 && (cp_queue.size() > 0 || cp_current != null); n++)
+      core_wait();
+    core_wait(100);
+    read_ok(CP_RX, counted);
+    if (counted[15:0] != received[15:0] + 16'd4 || cp_tready !== 1'b1 || cp_stall_cycles != stall_before)
+      fail($sformatf("C-plane held with %0d of four messages of 32 sections committed to an empty queue, so a section from before the cfg resets still holds a queue slot",
+                     counted[15:0] - received[15:0]));
+
+    sections.delete();
+    sections.push_back(default_section(2200, 0, 1, 1));
+    send(section_message(4, far_symbol, sections));
+    core_wait(200);
+    read_ok(CP_RX, counted);
+    if (counted[15:0] != received[15:0] + 16'd4 || cp_tready !== 1'b0)
+      fail($sformatf("a message committed or cp_tready %b with a section beyond the 128 queue slots: CP_RX %0d, expected %0d", cp_tready,
+                     counted[15:0], received[15:0] + 16'd4));
+
+    strobes_on = 1'b1;
+    load_symbol(far_symbol + 1);
+    strobes_on = 1'b0;
+    wait_cplane_idle();
+    core_wait(500);
+    expect_register(CP_RX, received[15:0] + 16'd5, 32'hFFFF, "CP_RX after the full-queue check");
+    expect_register(CP_LATE, model.count_late, 32'hFFFF, "CP_LATE after the full-queue check");
   endtask
 
   // A cfg reset while every pending entry is in use and sections wait for one. The output stalls, so that complete
@@ -2109,7 +2164,7 @@ module fhc_slice_tb;
   task automatic test_fwd_stop();
     int relocks[4] = '{1, 1, 1, 1};
     logic [31:0] data;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 80000;
     sym_period = 1000;
 
     // stopped through the whole reset
@@ -2185,9 +2240,126 @@ module fhc_slice_tb;
       relocks[lane]++;
     expect_register(LANE_STATUS, 32'hF0FF, 32'hFFFF, "LANE_STATUS after the stop at unit 76");
     clear_lane_flags(12, 4'hF, "underflow");
+    stops_at_skip(relocks);
+    disable_at_skip(relocks);
     wait_symbols(12);
     strobes_on = 1'b0;
     drain_and_check(relocks);
+  endtask
+
+  // A stop of fwd_clk leaves the last three units presented at the pins unseen by the read side.
+  localparam int CAPTURE_UNITS = 3;
+
+  // Stops of 300 cycles just after unit 68 to 81 of a basic frame has been written, so that the skip of units 69 to 4
+  // finds fewer than 17 entries and leaves the read pointer past the writes. Three lanes have lost the markers of that
+  // frame and the one before, so they leave lock at the skip and never read in lock again. The fourth, a different one
+  // each time, stays in lock and underflows at its next read.
+  task automatic stops_at_skip(ref int relocks[4]);
+    logic [31:0] data;
+    int response;
+    for (int written = 68; written <= 81; written++) begin
+      int steady;
+      int frame;
+      logic [3:0] leaving;
+      steady = written % 4;
+      leaving = 4'hF & ~(4'b1 << steady);
+      lane_disturbed = 4'hF;
+      wait (lane_unit[0] == 10);
+      frame = lane_frame[0] + 2;
+      for (int lane = 0; lane < 4; lane++)
+        if (leaving[lane]) begin
+          marker_missing[lane][frame - 1] = 1'b1;
+          marker_missing[lane][frame] = 1'b1;
+        end
+      wait (lane_frame[0] == frame && lane_unit[0] == 40);
+      fwd_stop_unit = (written + 1 + CAPTURE_UNITS) % 80;
+      fwd_stop_request = 1'b1;
+      wait (fwd_stopped);
+      fwd_stop_unit = -1;
+      core_wait(300);
+      fwd_stop_request = 1'b0;
+      wait_locked(4'hF, 6000);
+      lane_disturbed = 4'h0;
+      read_ok(LANE_STATUS, data);
+      if (verbose)
+        $display("stop after unit %0d, lanes %b leaving lock at the skip: LANE_STATUS %h", written, leaving, data);
+      if (data[11:8] != 4'h0)
+        fail($sformatf("fwd_clk stopped after unit %0d of a basic frame was written, lanes %b leaving lock at the skip of units 69 to 4: LANE_STATUS %h, overflow on lanes %b",
+                       written, leaving, data, data[11:8]));
+      else if (data[7:0] != 8'hFF || data[15:12] != 4'(1 << steady))
+        fail($sformatf("fwd_clk stopped after unit %0d of a basic frame was written, lanes %b leaving lock at the skip of units 69 to 4: LANE_STATUS %h, expected every lane locked and an underflow on lane %0d alone",
+                       written, leaving, data, steady));
+      for (int lane = 0; lane < 4; lane++)
+        relocks[lane]++;
+      expect_relocks(relocks);
+      axi_write(LANE_STATUS, 32'h0000_FF00, 4'h2, response);
+      expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after clearing the flags of a stop at the skip");
+    end
+  endtask
+
+  // The stop after unit 75 once more, with no marker lost and one lane disabled in CONTROL in the cycle after its
+  // skip read. That read takes unit 68, the last sample of carrier B, which leaves on fft_td_* four cycles later and
+  // 288 cycles after the same sample of the frame before. CONTROL changes on the edge that raises its write response,
+  // so the lane must be one whose skip read ends a cycle with cfg_phase high. A disabled lane goes down, not to hunt,
+  // so its relock count stays.
+  task automatic disable_at_skip(ref int relocks[4]);
+    logic [31:0] data;
+    longint unsigned skip_cycle;
+    longint unsigned issued;
+    int latency;
+    int frame;
+    int lane;
+    int response;
+    lane_disturbed = 4'hF;
+
+    // cycles from the write call to the edge that raises the response
+    cfg_wait();
+    issued = cycle;
+    write_ok(CONTROL, 32'h10F);
+    latency = int'(response_edge_cycle - issued);
+
+    wait (lane_unit[0] == 10);
+    frame = lane_frame[0] + 1;
+    wait (lane_frame[0] == frame && lane_unit[0] == 40);
+    lane = -1;
+    for (int l = 3; l >= 0; l--)
+      if (cycle < td_frame_end[2 * l + 1] + 288 && (td_frame_end[2 * l + 1] + 288 - 4 + 1) % 2 == 0)
+        lane = l;
+    if (lane < 0)
+      fail("bench error: no lane has its skip read in the cycle before a cfg_clk edge");
+    skip_cycle = td_frame_end[2 * lane + 1] + 288 - 4;
+    fwd_stop_unit = (75 + 1 + CAPTURE_UNITS) % 80;
+    fwd_stop_request = 1'b1;
+    wait (fwd_stopped);
+    fwd_stop_unit = -1;
+    while (cycle + latency < skip_cycle + 1)
+      cfg_wait();
+    write_ok(CONTROL, 32'h100 | (32'hF & ~(32'b1 << lane)));
+    if (response_edge_cycle != skip_cycle + 1)
+      fail($sformatf("bench error: the CONTROL write for the cycle after the skip read of lane %0d in cycle %0d answered in cycle %0d",
+                     lane, skip_cycle, response_edge_cycle));
+    core_wait(300);
+    fwd_stop_request = 1'b0;
+    write_ok(CONTROL, 32'h10F);
+    for (int c = 0; c < 8; c++)
+      td_desync(c);
+    wait_locked(4'hF, 6000);
+    lane_disturbed = 4'h0;
+    read_ok(LANE_STATUS, data);
+    if (verbose)
+      $display("lane %0d disabled after its skip read in cycle %0d: LANE_STATUS %h", lane, skip_cycle, data);
+    if (data[11:8] != 4'h0)
+      fail($sformatf("fwd_clk stopped after unit 75 of a basic frame was written, lane %0d disabled in the cycle after its skip read of units 69 to 4: LANE_STATUS %h, overflow on lanes %b",
+                     lane, data, data[11:8]));
+    else if (data[7:0] != 8'hFF || (data[15:12] | 4'(1 << lane)) != 4'hF)
+      fail($sformatf("fwd_clk stopped after unit 75 of a basic frame was written, lane %0d disabled in the cycle after its skip read of units 69 to 4: LANE_STATUS %h, expected every lane locked and an underflow on the others",
+                     lane, data));
+    for (int l = 0; l < 4; l++)
+      if (l != lane)
+        relocks[l]++;
+    expect_relocks(relocks);
+    axi_write(LANE_STATUS, 32'h0000_FF00, 4'h2, response);
+    expect_register(LANE_STATUS, 32'hFF, 32'hFFFF, "LANE_STATUS after clearing the flags of the stop with a lane disabled");
   endtask
 
   task automatic test_relock();
@@ -2710,42 +2882,76 @@ module fhc_slice_tb;
     core_wait(8);
     expect_register(SYM_NOW, 0, 32'hFFFFFFFF, "SYM_NOW after the wrap");
 
-    // SYM_LOAD against a strobe, at offsets around the same cycle
-    for (int offset = -3; offset <= 3; offset++) begin
-      int previous;
-      logic [31:0] after_first;
-      logic [31:0] after_second;
-      read_ok(SYM_NOW, data);
-      previous = symbol_index(data[23:0]);
-      fork
-        axi_write(SYM_LOAD, {8'h0, 8'h11, 4'd2, 6'd1, 6'd3}, 4'hF, response);
-        begin
-          cfg_wait(3 + offset);
-          sym_strobe = 1'b1;
-          cfg_wait();
-          sym_strobe = 1'b0;
-        end
-      join
-      cfg_wait(4);
-      read_ok(SYM_NOW, after_first);
-      sym_strobe = 1'b1;
-      cfg_wait();
-      sym_strobe = 1'b0;
-      cfg_wait(4);
-      read_ok(SYM_NOW, after_second);
-      if (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3}) begin
-        if (symbol_index(after_second[23:0]) != symbol_index({8'h11, 4'd2, 6'd1, 6'd3}) + 1)
-          fail($sformatf("offset %0d: loaded, then %h", offset, after_second));
-      end else if (symbol_index(after_first[23:0]) == symbol_wrap(previous + 1)) begin
-        if (after_second[23:0] != {8'h11, 4'd2, 6'd1, 6'd3})
-          fail($sformatf("offset %0d: the load was lost at the next strobe, %h", offset, after_second));
-      end else begin
-        fail($sformatf("offset %0d: SYM_NOW %h after one strobe from %0d", offset, after_first, previous));
+    // SYM_LOAD against strobes taken from three cfg_clk edges before to three after the edge that raises its write
+    // response. A strobe taken on that edge or earlier increments the old value and leaves the load armed for the
+    // next one.
+    begin
+      bit [6:0] covered;
+      covered = '0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        int previous;
+        int edges;
+        bit waits;
+        string taken;
+        string outcome;
+        logic [23:0] value;
+        logic [31:0] now_first;
+        logic [31:0] load_first;
+        logic [31:0] now_second;
+        logic [23:0] expected_first;
+        logic [23:0] expected_second;
+        value = symbol_time(4000 + 1000 * offset);
+        read_ok(SYM_NOW, data);
+        previous = symbol_index(data[23:0]);
+        fork
+          begin
+            cfg_wait(2);
+            axi_write(SYM_LOAD, {8'h0, value}, 4'hF, response);
+          end
+          begin
+            cfg_wait(offset + 4);
+            sym_strobe = 1'b1;
+            cfg_wait();
+            sym_strobe = 1'b0;
+          end
+        join
+        edges = (int'(strobe_edge_cycle) - int'(response_edge_cycle)) / 2;
+        waits = (edges <= 0);
+        if (edges >= -3 && edges <= 3)
+          covered[edges + 3] = 1'b1;
+        if (edges == 0)
+          taken = "on the edge";
+        else if (edges == -1)
+          taken = "1 cfg_clk edge before the edge";
+        else if (edges == 1)
+          taken = "1 cfg_clk edge after the edge";
+        else if (edges < 0)
+          taken = $sformatf("%0d cfg_clk edges before the edge", -edges);
+        else
+          taken = $sformatf("%0d cfg_clk edges after the edge", edges);
+        outcome = waits ? "loaded at the next strobe" : "loaded at once";
+        cfg_wait(4);
+        read_ok(SYM_NOW, now_first);
+        read_ok(SYM_LOAD, load_first);
+        sym_strobe = 1'b1;
+        cfg_wait();
+        sym_strobe = 1'b0;
+        cfg_wait(4);
+        read_ok(SYM_NOW, now_second);
+        expected_first = waits ? symbol_time(previous + 1) : value;
+        expected_second = waits ? value : symbol_time(symbol_index(value) + 1);
+        if (response != 0)
+          fail($sformatf("SYM_LOAD write of %h answered %0d", value, response));
+        else if (now_first[23:0] !== expected_first || load_first !== {waits, 7'h0, value})
+          fail($sformatf("sym_strobe taken %s that raised the SYM_LOAD write response: SYM_NOW %h and SYM_LOAD %h after the strobe, expected %h and %h",
+                         taken, now_first[23:0], load_first, expected_first, {waits, 7'h0, value}));
+        else if (now_second[23:0] !== expected_second)
+          fail($sformatf("sym_strobe taken %s that raised the SYM_LOAD write response: SYM_NOW %h after the next strobe, expected %h",
+                         taken, now_second[23:0], expected_second));
+        $display("SYM_LOAD with sym_strobe taken %s that raised the write response: %s", taken, outcome);
       end
-      if (after_first[23:0] == {8'h11, 4'd2, 6'd1, 6'd3})
-        $display("SYM_LOAD with a strobe at offset %0d: loaded at once", offset);
-      else
-        $display("SYM_LOAD with a strobe at offset %0d: loaded at the next strobe", offset);
+      if (covered[4:2] != 3'b111)
+        fail($sformatf("bench error: strobes around the SYM_LOAD write response covered the edges %b from -3 to 3", covered));
     end
     registers.armed = 1'b0;
 
@@ -3086,6 +3292,59 @@ module fhc_slice_tb;
     drain_and_check(relocks);
   endtask
 
+  // A section's last PRB has its last pair taken 6, 5, 4, 3 and 2 core_clk cycles before the cfg_clk edge that takes
+  // the next strobe. Its PRB event completes the entry five cycles after that pair and the symbol start comes two
+  // cycles after the edge, so the section is sent down to four cycles and expires at three and two.
+  task automatic last_pair_deadline();
+    int leads[5] = '{6, 5, 4, 3, 2};
+    int misses;
+    logic [31:0] counted;
+    fd_on_strobe = 1'b0;
+    fd_carriers = 8'h04;
+    fd_prbs[2] = 10;
+    sym_period = 1800;
+    start_symbols(4000);
+    misses = model.count_miss;
+    for (int k = 0; k < 5; k++) begin
+      section_field_t sections[$];
+      int id;
+      int lead;
+      bit sent;
+      string outcome;
+      id = 620 + leads[k];
+      sections.push_back(default_section(id, 0, 10, 1));
+      send(section_message(2, sym_now, sections));
+      fd_start_cycle = next_strobe + 2 - longint'(leads[k]) - 61;
+      fd_start_symbol = sym_now;
+      wait_symbols(1);
+      core_wait(600);
+      lead = int'(strobe_edge_cycle) - int'(fd_last_pair_edge);
+      if (lead != leads[k])
+        fail($sformatf("bench error: the last pair of carrier 2 taken %0d cycles before the edge that took the strobe, planned %0d", lead,
+                       leads[k]));
+      sent = section_packets.exists(id);
+      if (leads[k] < LAST_PAIR_LEAD)
+        misses++;
+      outcome = sent ? "sent" : "expired";
+      if (sent && leads[k] < LAST_PAIR_LEAD)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: the section was sent",
+                       leads[k]));
+      if (!sent && leads[k] >= LAST_PAIR_LEAD)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: the section was not sent",
+                       leads[k]));
+      read_ok(TRK_MISS, counted);
+      if (counted[15:0] != 16'(misses) || model.count_miss != misses)
+        fail($sformatf("last pair of a section's last PRB taken %0d core_clk cycles before the cfg_clk edge that took the next strobe: TRK_MISS %0d, expected %0d (the model counts %0d)",
+                       leads[k], counted[15:0], misses, model.count_miss));
+      $display("last pair of a section's last PRB taken %0d core_clk cycles before the edge that took the next strobe: %s", leads[k], outcome);
+    end
+    strobes_on = 1'b0;
+    write_ok(TRK_MISS, 0);
+    model.count_miss = 0;
+    fd_on_strobe = 1'b1;
+    fd_prbs = '{default: 12};
+  endtask
+
   // FFT runs that start around a strobe
   // A strobe driven in cycle S is taken by the cfg_clk edge that starts cycle S + 2, and a run started in cycle
   // S + d has its first pair taken d cycles after that edge. A run whose first pair comes after the edge carries
@@ -3213,6 +3472,7 @@ module fhc_slice_tb;
     watchdog_cycles = cycle + 40000;
     release_resets();
     configure(4'h0, 1'b1);
+    last_pair_deadline();
     runs_around_strobe();
     for (int strobe_edge = 1; strobe_edge <= 3; strobe_edge++)
       strobe_into_cfg_reset(strobe_edge);
