@@ -78,3 +78,4 @@ signoff-25,a1086dd,signoff,6.0,0,5.2,0,0,48046,59758,clean checkout of build 16:
 signoff-26,f9b437a,signoff,6.1,0,5.5,0,0,48086,59758,clean checkout of release 2.1; SIGNOFF PASS 30 of 30 and every own check; 1883 hold cells of 134.27 um2 (5900 of 484.96); cell area 8533.0 um2 (8874.8); func SS setup +6.1 ps; shift FF hold +5.5 ps; func FF hold +11.7 ps; lane capture 103.3 / 104.7 ps at SS; core_clk 328.6 ps skew 50.5 ps at SS; port registers 19.7 ps; 54.9 mW; drop 0.60%; 27 minutes 52 s
 release-8,bb804ee,signoff,6.1,0,5.5,0,0,48086,59758,release bars on the clean checkout of signoff-26 at commit bb804ee: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 17 minutes 54 s
 model-1,d2ae537,views,,,,,,,,"timing models at the AXI4-Lite pins and sym_strobe: release 2.1 models (router parasitics) fail 124 of 214 figures by up to 14.8 ps against the hand-off; release 2.2 models on the hand-off parasitics within 1.7 ps except axil_awaddr[11] 9.2 ps pessimistic at FF hold (AO32x1 with two inputs on one net); check allows 3 ps above and 10 ps below"
+faults-1,5ff32e8,bench,,,,,,,,"bench cases of the three faults of release 2.1 and of the review of their mends: queue_reuse with arrival_window, cfg_reset with strobe_timing, fwd_stop and registers fail on the release 2.1 RTL and pass on release 2.2; the arrival hold is unreached (2^28 arrivals)"
