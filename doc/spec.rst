@@ -1424,6 +1424,9 @@ section list, and the macros take 27,103.3 um2, so the core needs
 0.27 um (810), the core is 273.24 x 218.70 um, and with the margin the die is
 277.56 x 223.02 um (run freeze-1). Release 1.x's outline, which releases 1.1
 to 1.3.1 share, came by the same rule from release 1.1's frozen netlist.
+Later netlists keep the outline and the pins. Release 2.2's netlist has
+6,850.7 um2 of standard cells, for its 30-bit arrival numbers, and starts at
+(6,850.7 + 27,103.3) / 59,757.6 = 56.8% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -1823,6 +1826,29 @@ The equivalence job takes an unknown of the RTL as any value, and the pick's
 read of the taken flags at an index past the last entry is such an unknown,
 so the job is sound only while that index stays in range (design review
 R2-08, run equiv-1). Synthesis gives the same 37,441 cells.
+
+Release 2.2 changes the RTL for three faults that the bench shows on release
+2.1 (run faults-1), and for two findings of the design review of the mends.
+The outline stays the one frozen with release 2.0, so the 2.2 netlist starts
+at 56.8% in it (see Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - bd13537
+     - 30-bit arrival numbers in the record bits of the start index; the
+       symbol counter stepped on the edge that takes ``sym_strobe``; the
+       lane FIFO restarted by a lock read that finds it empty
+     - ``queue_reuse``, ``arrival_window``, ``strobe_timing`` and
+       ``fwd_stop`` fail on release 2.1
+   * - 5b65c64
+     - the arrival marks cleared by a dropped message that opened a block;
+       the lane FIFO restarted when a lane out of lock has its read pointer
+       past the writes
+     - design review R22-02 and R22-03
 
 Release 1.1's RTL was frozen as of commit 3c38b6b, and release 1.x's outline
 with it, which releases 1.1 to 1.3.1 share. Releases 1.2 to 1.3.1 left this
