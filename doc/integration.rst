@@ -15,10 +15,11 @@ runs the project's checks and the sign-off on it, and collects its views in
 ``build/handoff/``. ``make handoff`` builds the same views without the
 checks. The views that are small and text are also committed in ``views/``,
 and the sign-off's rebuilt check holds them equal to the ones built from the
-layout that it judges. The committed ones are release 2.1's (run
-signoff-24). Release 2.0.1's views are rebuilt from its own commit (``git
-checkout efa06cd``, then ``make signoff``), and release 2.0's from its own
-(``git checkout 9ea1c5a``). Release 1.3.1's views are rebuilt from its own commit (``git
+layout that it judges. The committed ones are release 2.2's, from a build
+of commit d2ae537 and judged by run signoff-27 at commit 5ff32e8. Release
+2.1's views are rebuilt from its own commit (``git checkout f9b437a``, then
+``make signoff``), release 2.0.1's from its own (``git checkout efa06cd``), and
+release 2.0's from its own (``git checkout 9ea1c5a``). Release 1.3.1's views are rebuilt from its own commit (``git
 checkout 00b5831``, then ``make signoff``), which puts them in
 ``build/eco2/handoff/``. The others are built only, since a repository keeps
 no GDS, netlist or parasitics.
@@ -144,6 +145,86 @@ between lanes 1 and 2, so the quad's lane-to-lane routing needs no crossing.
 ``core_clk`` is at the middle of the north edge, where the FFT engine abuts.
 AXI4-Lite, ``sym_strobe`` and ``cfg_phase`` are in the south-east corner, and
 the resets and scan ports on the south edge below the lane band.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 is laid out afresh from RTL that mends three faults, with
+release 2.1's flow, outline, pins and constraints. Its abstract
+(``views/fhc_slice.lef``) and pin order (``views/fhc_slice.pins.csv``) are
+byte for byte release 2.1's. The timing models, now written on the hand-off's
+parasitics, the resolved constraints of each mode and corner, and the lane
+margin and Gray-bus tables come from the new layout, and
+``views/fhc_slice.model.sdc`` is new (see Timing models at the chip level).
+The mends add 839 registers, so the nine ``core_clk`` chains grow from 823 or
+824 registers to 917 or 918 and the ``cfg_clk`` chain shrinks from 314 to
+313. Test patterns and the scan chain table must come from release 2.2's
+netlist. At the ports the block differs from release 2.1 as follows.
+
+* ``cp_tready`` no longer falls for want of an arrival number while a
+  section of 14 symbols or one for a later symbol stays live. It falls only
+  while the 128 queue slots are in use.
+* A run whose ``fft_fd_first`` is taken after the ``cfg_clk`` edge that takes
+  ``sym_strobe`` carries the new symbol, from the next ``core_clk`` edge on,
+  two cycles earlier than before. The last pair of a section's last PRB must
+  be taken at least four ``core_clk`` cycles before the edge that takes the
+  next strobe, two cycles earlier than before.
+* A SYM_LOAD write is taken by the first strobe after the edge that raises
+  its write response, one ``cfg_clk`` cycle later than before, and a strobe
+  taken by the second ``cfg_clk`` edge that sees ``cfg_rst_n`` is still a
+  symbol start.
+* A lane whose read side finds its FIFO empty in lock runs the empty
+  handshake before it hunts again, so its alive bit in LANE_STATUS falls for
+  that time, and a stopped ``fwd_clk`` leaves no false overflow flag.
+
+The clock insertion delays in the views' sessions of each corner (no OCV)
+move as follows. The ``core_clk`` tree was built again for the new
+registers, and its mean arrives 12.7 ps earlier at SS, so a chip tree
+balanced to release 2.1 must be balanced again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 2.1 (signoff-26)
+     - release 2.2 (signoff-27)
+   * - ``core_clk``
+     - SS
+     - 254.9 to 298.2 ps, mean 271.1
+     - 244.3 to 278.1 ps, mean 258.4
+   * - ``core_clk``
+     - TT
+     - 189.7 to 225.8 ps, mean 202.3
+     - 181.2 to 214.7 ps, mean 193.7
+   * - ``core_clk``
+     - FF
+     - 152.3 to 185.0 ps, mean 164.3
+     - 146.4 to 180.6 ps, mean 157.6
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - SS
+     - 296.3 to 300.5 ps, mean 298.6
+     - 298.0 to 301.4 ps, mean 300.3
+   * - ``cfg_clk``
+     - TT
+     - 219.8 to 223.8 ps, mean 222.3
+     - 222.6 to 226.5 ps, mean 225.1
+   * - ``cfg_clk``
+     - FF
+     - 176.6 to 180.9 ps, mean 179.3
+     - 180.1 to 184.3 ps, mean 182.7
+   * - ``fwd_clk``
+     - SS
+     - 172.9 to 186.9 ps, mean 179.8
+     - 170.0 to 185.3 ps, mean 176.1
+   * - ``fwd_clk``
+     - TT
+     - 127.1 to 141.2 ps, mean 134.5
+     - 123.8 to 139.7 ps, mean 130.9
+   * - ``fwd_clk``
+     - FF
+     - 101.7 to 116.7 ps, mean 109.5
+     - 97.9 to 116.6 ps, mean 106.3
 
 Release 2.1 against release 2.0.1
 ---------------------------------
