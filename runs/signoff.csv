@@ -2,19 +2,19 @@ name,figure,value
 fhc_slice,bench_prb_per_kcycle,166
 fhc_slice,bench_sections_per_symbol,2184
 fhc_slice,bench_td_samples_per_kcycle,888
-fhc_slice,cell_area_um2,8532.97
+fhc_slice,cell_area_um2,9122.82
 fhc_slice,core_area_um2,59757.6
 fhc_slice,die_area_um2,61901.4
 fhc_slice,excepted_endpoints,576
 fhc_slice,exceptions,14
-fhc_slice,hold_slack_ns,0.005478
+fhc_slice,hold_slack_ns,0.008044
 fhc_slice,max_delays_ns,1.12423
 fhc_slice,period_ns,0.904224
-fhc_slice,power_mw,54.8997
-fhc_slice,setup_slack_ns,0.006081
-fhc_slice,synth_cells,37428
-fhc_slice,timed_endpoints,58840
-fhc_slice,wire_length_um,880760
+fhc_slice,power_mw,55.2438
+fhc_slice,setup_slack_ns,0.009003
+fhc_slice,synth_cells,40988
+fhc_slice,timed_endpoints,61720
+fhc_slice,wire_length_um,910204
 fhc_slice_eco1,bench_prb_per_kcycle,166
 fhc_slice_eco1,bench_sections_per_symbol,2184
 fhc_slice_eco1,bench_td_samples_per_kcycle,888
