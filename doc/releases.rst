@@ -13,7 +13,172 @@ ECO on it. Release 2.0 holds both ECOs in its RTL and is laid out afresh. SS is
 runs are recorded in ``runs/``. Release 2.0.1 lays release 2.0's RTL out
 again with a flow that times scan shift, and the capture cycle that the shift
 constraints also time, as the sign-off does. Release 2.1 lays the same RTL
-out again with a third of release 2.0.1's hold cells.
+out again with a third of release 2.0.1's hold cells. Release 2.2 mends three
+faults of that RTL and is laid out afresh in the same outline.
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's flow, outline, pins, constraints and test
+protocol, and RTL that mends three faults of release 2.1, each shown first by
+a bench case that fails on release 2.1's RTL (run faults-1). From a clean
+checkout of commit 5ff32e8, ``make signoff`` gave SIGNOFF PASS with
+{PASSED} checks passed and every own check passing in {MINUTES} (run
+signoff-27), and the pending list is empty. The release bars gave SIGNOFF
+PASS with {RELPASSED} checks passed at commit {TABLE}, which adds that run's
+table (run release-9).
+
+Mends. A section that stayed live while about 2,048 later sections arrived
+held ``cp_tready`` low until it left, because 12-bit arrival numbers needed
+a window that opened a new block of numbers only when the block before the
+current one had no live section. At the stated 2,184 sections a symbol a
+numSymbol 14 section does so within its first symbol. Arrival numbers are
+now 30 bits, in the record bits that held the start symbol index, which the
+queue forms from the record's frameId, subframeId, slotId and symbolId at
+each read. No valid section lives for a whole ring of symbols, and fewer than
+2^28 sections arrive in that time, so the window, now on blocks of 2^28,
+never holds valid traffic. A run whose first pair came one or two
+``core_clk`` cycles after the edge that took ``sym_strobe`` carried the old
+symbol, because the counter stepped one ``cfg_clk`` cycle after a register at
+the pin. The counter, its index and the tracker's toggle now step on the edge
+that takes the pin. A lock read that found the lane FIFO empty moved the read
+pointer past the writes, and a ``fwd_clk`` that stopped there and ran again
+raised a false overflow flag. Such a read now starts the empty handshake. The
+design review of the mends (R22-01 to R22-07) added two changes: a dropped
+message that opened a block of numbers clears the marks, and a lane out of
+lock whose read pointer is past its writes restarts its FIFO. It also had
+the interface state when a SYM_LOAD write is taken, which strobes after
+``cfg_rst_n`` are symbol starts, and by when a section's last pair must come.
+
+Views. The timing models relate the AXI4-Lite pins and ``sym_strobe`` to
+``core_clk``, the block's only clock port, so a chip timed on release 2.1's
+models captured these inputs one ``core_clk`` period after launch.
+``views/fhc_slice.model.sdc`` gives them their ``cfg_clk`` period with
+multicycle paths and derates the models' nominal clock-to-output arcs, and
+``make model_check`` holds the models in a top of one block to the block's
+own slack at each of these pins. Release 2.1's models were written on the
+router's parasitics and missed the check at 124 of 214 figures, by up to
+14.8 ps. Release 2.2's are written on the hand-off's and agree within 1.7 ps,
+but for 9.2 ps less slack at ``axil_awaddr[11]`` at FF, where the model
+writer takes a faster state-dependent arc of an AO32x1 with two inputs on one
+net (run model-1).
+
+Outline. The mends add 3,568 cells and 507 um2 at synthesis, 839 of them
+registers. The outline and the pins stay release 2.0's, so the abstract and
+the pin order are byte for byte release 2.1's, and the netlist starts at
+56.8% of the core against 56% at the freeze. The floorplan check holds the
+outline to the rule of the netlist that froze it and reports the present
+netlist's start. The routed layout holds 51,604 cells, 3.2% over the plan's
+50,000 at 29 pending entries, and the nine ``core_clk`` chains hold 917 or
+918 registers.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (signoff-26)
+     - release 2.2 (signoff-27)
+   * - standard-cell area; routed cells; utilization
+     - 8,533.0 um2; 48,086; 60.0%
+     - 9,122.8 um2; 51,604; 61.0%
+   * - setup, func, SS / FF
+     - +6.1 / +111.9 ps
+     - +9.0 / +114.7 ps
+   * - hold, func, SS / FF
+     - +41.6 / +11.7 ps
+     - +41.4 / +8.8 ps
+   * - setup, shift, SS / FF
+     - +189.9 / +295.9 ps
+     - +173.2 / +250.3 ps
+   * - hold, shift, SS / FF
+     - +35.7 / +5.5 ps
+     - +22.4 / +8.0 ps
+   * - ``core_clk`` insertion, skew over every sink, SS
+     - 328.6, 50.5 ps
+     - 307.6, 41.7 ps
+   * - ``core_clk`` skew over every sink, FF
+     - 39.7 ps
+     - 39.7 ps
+   * - port registers from their mean, worst (``core_clk``, SS)
+     - 19.7 ps
+     - 10.9 ps
+   * - ``cfg_clk`` and ``fwd_clk`` insertion, SS; ``cfg_clk`` against ``core_clk``
+     - 333.8, 207.9 ps; 55.8 ps
+     - 330.6, 207.4 ps; 60.5 ps
+   * - lane capture skew, SS
+     - 4.3 to 8.2 ps
+     - 5.1 to 10.5 ps
+   * - lane window setup / hold, SS
+     - 103.3 / 104.7 ps
+     - 97.9 / 101.3 ps
+   * - lane window setup / hold, FF
+     - 156.9 / 132.5 ps
+     - 154.3 / 135.4 ps
+   * - Gray-bus spread, SS / FF
+     - 56.6 / 26.8 ps
+     - 63.6 / 30.9 ps
+   * - ``scan_en`` tree, SS; setup, hold at SS; hold at FF
+     - 349.0 to 869.1 ps; +247.3, +205.3 ps; +106.0 ps
+     - 347.3 to 909.6 ps; +198.1, +191.8 ps; +105.7 ps
+   * - scan chains, registers per chain
+     - 842 or 843 / 314 / 823 or 824
+     - 842 or 843 / 313 / 917 or 918
+   * - scan hops on one clock leaf
+     - 11,554 of 12,765
+     - 12,675 of 13,605
+   * - hold cells, area
+     - 1,883, 134.27 um2
+     - 1,528, 110.09 um2
+   * - slew at SS, capacitance at FF
+     - 263.5 ps, 9.3 fF
+     - 272.3 ps, 11.9 fF
+   * - register files' read enables at SS
+     - +94.6, +96.0 ps
+     - +74.8, +78.5 ps
+   * - power, workload
+     - 54.9 mW
+     - 55.2 mW
+   * - static drop, VDD / VSS
+     - 0.60% / 0.56%
+     - 0.55% / 0.57%
+
+Every target and limit is met again, the throughput figures (888 samples and
+166 PRBs per 1,000 cycles, 2,184 sections a symbol) and the 4-cycle latency
+included. Kept or beaten: functional setup, shift hold at FF, the
+``core_clk`` insertion, skew and port register spread, the lane window's
+hold at FF, the hold cells and the drop on VDD. Worse, with their causes:
+
+* The standard-cell area, the cell count and the utilization grow with the
+  mends' 839 registers and their compares, so the standard-cell area is no
+  longer under release 2.0.1's 8,874.8 um2, which release 2.1 aimed for, and
+  the power rises by 0.3 mW. The hold cells, which that aim was about, fall
+  again, to 110.1 um2.
+* Functional hold at FF is +8.8 ps (11.7), at the data input of egress macro
+  0 from the packetizer, which the routed repair leaves at its margin on the
+  macro's typical view. Shift hold at SS is +22.4 ps (35.7), on lane 0's read
+  pointer Gray bus in the capture cycle, and shift setup is +173.2 ps at SS
+  (189.9) from ``scan_in[5]`` to the first register of its chain.
+* The lane window at SS keeps 97.9 ps of setup and 101.3 ps of hold (103.3
+  and 104.7 ps), the capture skew reaches 10.5 ps (8.2) in lane 2, and the
+  Gray-bus spread 63.6 ps at SS (56.6) on lane 2's write bus. The lane band's
+  cells and wires are placed and routed anew beside the larger netlist, and the
+  window is centred by whole hold cells as before.
+* ``cfg_clk`` registers stand 60.5 ps from the ``core_clk`` registers at SS
+  (55.8), within 80 ps, because the earliest ``core_clk`` registers now
+  arrive 7.8 ps earlier.
+* The ``scan_en`` tree reaches 909.6 ps (869.1) over 839 more scan enable
+  pins, with +198.1 ps of setup and +191.8 ps of hold at SS (+247.3, +205.3).
+* The worst slew at SS is 272.3 ps (263.5) and the worst capacitance at FF
+  11.9 fF (9.3), both at one hold cell's output, within the Liberty's limits.
+* The register files' read enables keep +74.8 and +78.5 ps at SS (+94.6,
+  +96.0), against release 1.3.1's +10.9 and +13.1 ps, with the queue's
+  control placed anew beside its wider list.
+
+Not run: no test patterns are generated; the arrival hold and the marks
+behind it are reached by no bench run, because a block boundary needs 2^28
+arrivals, and the sign-off's mutant check keeps one survivor there (mutant
+26, ``block_opening`` inverted where the marks are set); the R2-02 catch case
+stays a listed miss (``make cts_catches``).
 
 Release 2.1
 -----------
