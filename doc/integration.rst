@@ -452,10 +452,11 @@ clock insertion delays are in the timing models (table above), and a
 chip-level tree that balances the blocks must use them, not ideal figures.
 
 With the specification's 5% OCV, the project's clock report gives at SS
-278.0 to 328.6 ps on ``core_clk`` over every register and macro clock pin,
-329.2 to 333.8 ps on ``cfg_clk`` and 193.2 to 207.9 ps on ``fwd_clk``,
-against the specification's 350, 420 and 350 ps (run signoff-26). Release
-2.0.1 had 279.0 to 334.6 ps, 330.4 to 334.9 ps and 192.4 to 206.7 ps (run
+265.9 to 307.6 ps on ``core_clk`` over every register and macro clock pin,
+326.7 to 330.6 ps on ``cfg_clk`` and 191.7 to 207.4 ps on ``fwd_clk``,
+against the specification's 350, 420 and 350 ps (run signoff-27). Release
+2.1 had 278.0 to 328.6 ps, 329.2 to 333.8 ps and 193.2 to 207.9 ps (run
+signoff-26), release 2.0.1 279.0 to 334.6 ps, 330.4 to 334.9 ps and 192.4 to 206.7 ps (run
 signoff-23), release 2.0 276.9 to 333.7 ps, 329.3 to 334.4 ps and 192.4 to
 206.9 ps (run signoff-22), and release 1.3.1 277.6 to 346.8 ps, 329.2 to
 333.3 ps and 193.7 to 214.7 ps.
@@ -508,14 +509,15 @@ pin, with the window of 220 ps either side of every edge, including the
 quad's lane-to-lane skew, as the data's valid time. The per-lane table of
 setup and hold margin against that window at SS and FF is made by
 ``make lane_margin`` on the routed layout and committed in ``views/``. In run
-signoff-26 (release 2.1) the worst margins were 103.3 ps of setup and
-104.7 ps of hold at SS and 156.9 ps of setup and 132.5 ps of hold at FF;
-release 2.0.1 had 109.8, 116.7, 153.3 and 138.6 ps (run signoff-23), release
+signoff-27 (release 2.2) the worst margins were 97.9 ps of setup and
+101.3 ps of hold at SS and 154.3 ps of setup and 135.4 ps of hold at FF;
+release 2.1 had 103.3, 104.7, 156.9 and 132.5 ps (run signoff-26), release
+2.0.1 109.8, 116.7, 153.3 and 138.6 ps (run signoff-23), release
 2.0 99.4, 115.8, 153.2 and 138.5 ps (run signoff-22), and release 1.3.1
 65.2, 103.0, 130.6 and 135.6 ps. The arrival spread of the lane FIFOs' Gray
 buses, made by ``make gray_spread`` and committed beside them, was at most
-56.6 ps at SS and 26.8 ps at FF, against 300 ps (release 2.0.1: 63.1 and
-32.3 ps).
+63.6 ps at SS and 30.9 ps at FF, against 300 ps (release 2.1: 56.6 and
+26.8 ps; release 2.0.1: 63.1 and 32.3 ps).
 
 Scan
 ----
@@ -543,7 +545,7 @@ pulse: the lane FIFO crossings, the paths between ``core_clk`` and
 ``cfg_clk`` and the paths from the inputs are captured along with the rest.
 The shift constraints time every D path as well as every scan path, so they
 time the capture cycle too, and the block meets setup and hold at capture at
-SS and FF under them (run signoff-26). The chip's test controller must keep
+SS and FF under them (run signoff-27). The chip's test controller must keep
 the ports within these budgets at capture as in shift, counted from the mean
 clock arrival of the block's registers on ``scan_clk``:
 
@@ -566,11 +568,11 @@ Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so neither
 times their changes into and out of capture. The clock gates' test enables
 take ``test_mode | scan_en``, and ``test_mode`` stays 1 through capture, so
 they do not switch. ``make scan_enable`` times the ``scan_en`` tree alone on
-the final layout, in the 1500 ps window above. From the pin to the 12,781
-scan enable pins it takes 349.0 to 869.1 ps at SS and 187.8 to 471.8 ps at
+the final layout, in the 1500 ps window above. From the pin to the 13,621
+scan enable pins it takes 347.3 to 909.6 ps at SS and 189.0 to 489.4 ps at
 FF, against the 5000 ps ``scan_clk`` period, and every scan enable pin meets
-setup at the next edge (+247.3 ps at SS) and hold at the same edge
-(+106.0 ps at FF) (run signoff-26). The window is 500 ps shorter than the
+setup at the next edge (+198.1 ps at SS) and hold at the same edge
+(+105.7 ps at FF) (run signoff-27). The window is 500 ps shorter than the
 other inputs' budget because the falling-edge lane registers at the chain
 heads take ``scan_en`` half a period after the rising edge.
 
@@ -583,10 +585,11 @@ VSS alternating, given as feed points in ``signoff/power_sources.toml``
 (189 on each rail, release 2.0). Each macro draws its Liberty power with the
 specification's figure added (3.5, 1.5 and 1.2 mW per 256x256, 256x64 and
 128x64 macro), and the logic draws the power of the workload run of the
-bench at 1105.92 MHz. In run signoff-26 release 2.1 took 54.9 mW, of
-which 42.3 mW in the macros, and its static drop was 0.60% on VDD
-(4.21 mV), at a clock leaf above grid bank 8, and 0.56% on VSS (3.92 mV), in
-the east band (release 2.0.1, run signoff-23: 55.1 mW, 0.61% and 0.56%;
+bench at 1105.92 MHz. In run signoff-27 release 2.2 took 55.2 mW, of
+which 42.3 mW in the macros, and its static drop was 0.55% on VDD
+(3.82 mV) and 0.57% on VSS (3.96 mV), each at a clock leaf above grid bank 8
+(release 2.1, run signoff-26: 54.9 mW, 0.60% and 0.56%; release 2.0.1, run
+signoff-23: 55.1 mW, 0.61% and 0.56%;
 release 2.0, run signoff-22: 0.61% and 0.55%). The M6 straps
 stand at 10.8 um in release 2.0 (5.4 um in release 1.3.1), which leaves room
 for the grid's horizontal wires and raises the drop from release 1.3.1's

@@ -130,8 +130,8 @@ synchronizer's first stage, which placement puts near the ``core_rst_n`` pin,
 30 um from its leaf buffer; routed, it came 26.1 to 30.9 ps after the mean in
 layouts of one tree (run signoff-25). Since release 2.1 the tree stage moves
 a ``core_clk`` port register that a global route reads more than 20 ps after
-the mean beside its leaf buffer, which puts the port registers within 19.7 ps
-of their mean (run signoff-26).
+the mean beside its leaf buffer, which puts the port registers within 10.9 ps
+of their mean (run signoff-27).
 
 .. list-table:: Clock report on release 2.0's clock tree database, global route (run cts-4)
    :header-rows: 1
