@@ -300,7 +300,8 @@ domain alone does the following.
   configuration registers keep their values.
 * ``cfg_rst_n`` alone: the AXI4-Lite slave stops accepting (``axil_awready``,
   ``axil_wready`` and ``axil_arready`` low) and returns to idle, and every
-  configuration register takes its reset value. Because CONTROL is then 0,
+  configuration register takes its reset value. The sticky lane flags, held
+  in the ``core_clk`` domain, are kept. Because CONTROL is then 0,
   the lanes go down and C-plane messages are consumed and dropped. A response
   that was pending when the reset came is lost.
 * ``fwd_rst_n`` alone: the capture and write side clear, the core side of
