@@ -23,9 +23,9 @@ Release 2.2 has release 2.1's flow, outline, pins, constraints and test
 protocol, and RTL that mends three faults of release 2.1, each shown first by
 a bench case that fails on release 2.1's RTL (run faults-1). From a clean
 checkout of commit 5ff32e8, ``make signoff`` gave SIGNOFF PASS with
-{PASSED} checks passed and every own check passing in {MINUTES} (run
+30 checks passed and every own check passing in 64 minutes 23 s (run
 signoff-27), and the pending list is empty. The release bars gave SIGNOFF
-PASS with {RELPASSED} checks passed at commit {TABLE}, which adds that run's
+PASS with 31 checks passed at commit 33f0a24, which adds that run's
 table (run release-9).
 
 Mends. A section that stayed live while about 2,048 later sections arrived
