@@ -21,11 +21,14 @@ set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 create_clock -name fwd_clk -period $fwd_period [get_ports fwd_clk]
 set_clock_uncertainty -setup 65 [get_clocks fwd_clk]
 set_clock_uncertainty -hold 10 [get_clocks fwd_clk]
-# The quad's duty cycle of 50 +/- 5% is charged only to the half-cycle transfer inside the lane capture, at the
-# rising-edge registers that take the falling-edge half; the pin window is given against each edge. Its hold
-# check has half a period in hand and keeps the plain uncertainty.
+# The quad's duty cycle of 50 +/- 5% is charged only to the setup check of the half-cycle transfer inside the
+# lane capture, at the rising-edge registers that take the falling-edge half; the pin window is given against
+# each edge. An uncertainty set on a pin replaces the clock's for both checks, so these pins are given the
+# plain hold uncertainty as well.
 set duty_cycle_error [expr {0.05 * $fwd_period}]
-set_clock_uncertainty -setup [expr {65 + $duty_cycle_error}] [get_pins *u_capture.late_*/CLK]
+set late_clock_pins [get_pins *u_capture.late_*/CLK]
+set_clock_uncertainty -setup [expr {65 + $duty_cycle_error}] $late_clock_pins
+set_clock_uncertainty -hold 10 $late_clock_pins
 
 # scan_clk
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
