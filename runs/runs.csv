@@ -81,3 +81,5 @@ model-1,d2ae537,views,,,,,,,,"timing models at the AXI4-Lite pins and sym_strobe
 faults-1,5ff32e8,bench,,,,,,,,"bench cases of the three faults of release 2.1 and of the review of their mends: queue_reuse with arrival_window, cfg_reset with strobe_timing, fwd_stop and registers fail on the release 2.1 RTL and pass on release 2.2; the arrival hold is unreached (2^28 arrivals)"
 signoff-27,5ff32e8,signoff,9.0,0,8.0,0,0,51604,59758,"clean checkout of release 2.2; SIGNOFF PASS 30 of 30, every own check, read-back within 1 ps and model check; func SS setup +9.0 ps; func FF hold +8.8 ps; shift SS hold +22.4 ps; 1528 hold cells of 110.09 um2; cell area 9122.8 um2 (8533.0); 51604 routed cells; lane capture 97.9 / 101.3 ps at SS; core_clk 307.6 ps skew 41.7 ps at SS; 55.2 mW; drop 0.57%; mutant survivor 26 in the arrival marks; 64 minutes 23 s"
 release-9,33f0a24,signoff,9.0,0,8.0,0,0,51604,59758,"release bars on the clean checkout of signoff-27 at commit 33f0a24: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 40 minutes 26 s; CI 15 of 15 from a fresh clone of 8498338 in 19 minutes 11 s"
+uncertainty-1,2799502,views,,,,,,,,"hold uncertainty 10 ps on the 72 late capture registers, which had a pin setup uncertainty alone and so no hold uncertainty; make signoff stopped after the hand-off; every view but the three functional constraint files byte-equal to release 2.2; late registers hold -10.0 ps, worst 313.3 ps at FF (late_marker), setup unchanged"
+signoff-28,e6372d3,signoff,9.0,0,8.0,0,0,51604,59758,"clean checkout of release 2.2.1; SIGNOFF PASS 30 of 30, every own check, read-back within 1 ps and model check; the 16 recorded figures equal signoff-27; 41 minutes 37 s"
