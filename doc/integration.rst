@@ -15,11 +15,16 @@ runs the project's checks and the sign-off on it, and collects its views in
 ``build/handoff/``. ``make handoff`` builds the same views without the
 checks. The views that are small and text are also committed in ``views/``,
 and the sign-off's rebuilt check holds them equal to the ones built from the
-layout that it judges. The committed ones are release 2.2's, from a build
-of commit d2ae537 and judged by run signoff-27 at commit 5ff32e8. Release
-2.1's views are rebuilt from its own commit (``git checkout f9b437a``, then
-``make signoff``), release 2.0.1's from its own (``git checkout efa06cd``), and
-release 2.0's from its own (``git checkout 9ea1c5a``). Release 1.3.1's views are rebuilt from its own commit (``git
+layout that it judges. The committed ones are release 2.2.1's, from a build
+of commit 2799502 and judged by run signoff-28 at commit e6372d3. They are
+release 2.2's but for the functional constraints of each corner, which give
+the late capture registers' clock pins a hold uncertainty of 10 ps beside
+their setup value, so a chip that takes release 2.2's views needs only the
+three new constraint files. Release 2.2's views are rebuilt from its own
+commit (``git checkout 5ff32e8``, then ``make signoff``), release 2.1's from
+its own (``git checkout f9b437a``), release 2.0.1's from its own (``git
+checkout efa06cd``) and release 2.0's from its own (``git checkout
+9ea1c5a``). Release 1.3.1's views are rebuilt from its own commit (``git
 checkout 00b5831``, then ``make signoff``), which puts them in
 ``build/eco2/handoff/``. The others are built only, since a repository keeps
 no GDS, netlist or parasitics.

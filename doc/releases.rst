@@ -14,7 +14,33 @@ runs are recorded in ``runs/``. Release 2.0.1 lays release 2.0's RTL out
 again with a flow that times scan shift, and the capture cycle that the shift
 constraints also time, as the sign-off does. Release 2.1 lays the same RTL
 out again with a third of release 2.0.1's hold cells. Release 2.2 mends three
-faults of that RTL and is laid out afresh in the same outline.
+faults of that RTL and is laid out afresh in the same outline. Release
+2.2.1 is release 2.2's layout with its functional constraints mended.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 has release 2.2's RTL, flow, layout and test protocol. Its
+functional constraints give the 72 rising-edge registers that take the
+falling-edge half of each lane (``late_data``, ``late_ctrl`` and
+``late_marker``) a hold uncertainty of 10 ps on their clock pins beside the
+setup uncertainty there, which adds the quad's duty-cycle error to the 65 ps.
+The setup value alone replaced the clock's uncertainty at these pins for
+both checks, so release 2.2 timed their hold with none, against the
+specification's 10 ps. Release 2.2 therefore missed the check
+``fhc_slice:sdc:uncertainty/func``, which asks for both ``-setup`` and
+``-hold`` wherever an uncertainty is set and which the sign-off command does
+not make. Their hold now reads 10 ps less, 313.3 ps or more at FF, and no other
+figure moves (run uncertainty-1).
+
+The flow, given the mended constraints, builds a layout whose every view but
+the functional constraints of each corner is byte for byte release 2.2's, so
+the abstract, the timing models, the pin order, the lane margins and the
+Gray-bus spread are unchanged, and the chip needs only the new constraint
+files. From a clean checkout of commit e6372d3, ``make signoff`` gave SIGNOFF
+PASS with 30 checks passed and every own check passing in 41 minutes 37 s
+(run signoff-28), and the 16 recorded figures equal release 2.2's. The
+pending list is empty. Release 2.2's open items stay open, as listed below.
 
 Release 2.2
 -----------
