@@ -40,7 +40,9 @@ Gray-bus spread are unchanged, and the chip needs only the new constraint
 files. From a clean checkout of commit e6372d3, ``make signoff`` gave SIGNOFF
 PASS with 30 checks passed and every own check passing in 41 minutes 37 s
 (run signoff-28), and the 16 recorded figures equal release 2.2's. The
-pending list is empty. Release 2.2's open items stay open, as listed below.
+release bars gave SIGNOFF PASS with 31 checks passed at commit a0d6427, which
+adds the run records and documents (run release-10). The pending list is
+empty. Release 2.2's open items stay open, as listed below.
 
 Release 2.2
 -----------

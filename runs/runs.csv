@@ -83,3 +83,4 @@ signoff-27,5ff32e8,signoff,9.0,0,8.0,0,0,51604,59758,"clean checkout of release 
 release-9,33f0a24,signoff,9.0,0,8.0,0,0,51604,59758,"release bars on the clean checkout of signoff-27 at commit 33f0a24: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 40 minutes 26 s; CI 15 of 15 from a fresh clone of 8498338 in 19 minutes 11 s"
 uncertainty-1,2799502,views,,,,,,,,"hold uncertainty 10 ps on the 72 late capture registers, which had a pin setup uncertainty alone and so no hold uncertainty; make signoff stopped after the hand-off; every view but the three functional constraint files byte-equal to release 2.2; late registers hold -10.0 ps, worst 313.3 ps at FF (late_marker), setup unchanged"
 signoff-28,e6372d3,signoff,9.0,0,8.0,0,0,51604,59758,"clean checkout of release 2.2.1; SIGNOFF PASS 30 of 30, every own check, read-back within 1 ps and model check; the 16 recorded figures equal signoff-27; 41 minutes 37 s"
+release-10,a0d6427,signoff,9.0,0,8.0,0,0,51604,59758,"release bars on the clean checkout of signoff-28 at commit a0d6427: SIGNOFF PASS 31 of 31 with lock rebuilt goals faults and record; 24 minutes 4 s; CI 15 of 15 from a fresh clone of a0d6427 in 11 minutes 47 s"
